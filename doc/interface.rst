@@ -1,0 +1,230 @@
+.. ===========================================================================
+.. interface.rst : GFC ports, registers and their behaviour
+.. ===========================================================================
+
+===========================
+GFC interface specification
+===========================
+
+1. Ports
+========
+
+The block has a sample input on the west edge, a sample output on the east
+edge, a register port with the interrupt and mute status on the north edge,
+and clocks, resets and scan on the south edge. Every data port is sampled or
+launched on the rising edge of the clock given in the table.
+
+==========================  ===  =====  =======  ===========================================
+Port                        Dir  Width  Clock    Function
+==========================  ===  =====  =======  ===========================================
+``clk_smp``                 in   1      -        sample clock, 90.72 MHz
+``clk_reg``                 in   1      -        register clock, 50 MHz, asynchronous
+``rst_smp_n``               in   1      -        sample-domain reset, active low
+``rst_reg_n``               in   1      -        register-domain reset, active low
+``smp_in_valid``            in   1      clk_smp  input sample strobe
+``smp_in_i``                in   12     clk_smp  input sample, in-phase
+``smp_in_q``                in   12     clk_smp  input sample, quadrature
+``smp_in_frame_start``      in   1      clk_smp  first sample of a frame header
+``smp_in_header_mode``      in   2      clk_smp  header mode with the frame start
+``smp_out_valid``           out  1      clk_smp  output sample strobe
+``smp_out_i``               out  12     clk_smp  output sample, in-phase
+``smp_out_q``               out  12     clk_smp  output sample, quadrature
+``smp_out_frame_start``     out  1      clk_smp  input's frame start, delayed
+``smp_out_header_mode``     out  2      clk_smp  input's header mode, delayed
+``reg_req``                 in   1      clk_reg  transfer request
+``reg_write``               in   1      clk_reg  1 for a write, 0 for a read
+``reg_addr``                in   8      clk_reg  register address
+``reg_wdata``               in   16     clk_reg  write data
+``reg_ack``                 out  1      clk_reg  transfer done, one cycle
+``reg_rdata``               out  16     clk_reg  read data, with ``reg_ack``
+``reg_irq``                 out  1      clk_reg  interrupt, level
+``reg_mute``                out  1      clk_reg  oscillation mute latched, level
+``scan_en``                 in   1      -        scan shift enable
+``test_mode``               in   1      -        test mode, bypasses reset synchronizers
+``scan_in``                 in   8      -        scan chain inputs
+``scan_out``                out  8      -        scan chain outputs
+==========================  ===  =====  =======  ===========================================
+
+Samples are two's complement. ``smp_in_header_mode`` is 1 for PN420, 2 for
+PN595 and 3 for PN945, and is read only with ``smp_in_frame_start``. In
+functional mode ``scan_en`` and ``test_mode`` must be 0.
+
+2. Sample port
+==============
+
+2.1 Input and output
+--------------------
+
+An input sample is taken when ``smp_in_valid`` is high at a rising edge of
+``clk_smp``. The output of an accepted sample appears exactly 7 cycles later:
+a sample present on the input pins at edge *k* is present on the output pins
+at edge *k* + 7, with ``smp_out_valid`` high for that one cycle and its
+``frame_start`` and ``header_mode`` unchanged. Between output samples
+``smp_out_valid`` is low and the other outputs hold no meaning.
+
+2.2 Spacing
+-----------
+
+Samples arrive at most once every six cycles. A valid sample less than six
+cycles after the previous accepted sample is dropped: it produces no output,
+its frame start is lost, and ``STATUS.SPACING`` is set. Longer gaps are
+allowed and do not change the latency.
+
+2.3 Output value
+----------------
+
+Each output sample is the input less the echo estimate, times the gain,
+rounded and clipped to 12 bits, as specified in section 3 of :doc:`plan`.
+While muted, valid output samples carry zero data.
+
+3. Register port
+================
+
+3.1 Transfers
+-------------
+
+A transfer starts when ``reg_req`` is high at a rising edge of ``clk_reg`` and
+the port is idle. The host holds ``reg_req``, ``reg_write``, ``reg_addr`` and
+``reg_wdata`` stable until the cycle in which ``reg_ack`` is high, which ends
+the transfer. ``reg_ack`` is high for exactly one cycle per transfer. For a
+read, ``reg_rdata`` holds the data in that cycle. For a write it reads 0. The
+host may present the next transfer in the following cycle by keeping
+``reg_req`` high with new values.
+
+The port passes each transfer into the ``clk_smp`` domain with a four-phase
+handshake through two-stage synchronizers. A transfer takes about ten cycles
+of ``clk_reg``, and transfers are carried out in the order that they are
+acknowledged. A write lands in the register file in one ``clk_smp`` cycle,
+whole, before ``reg_ack``. A read returns the register's value at one
+``clk_smp`` edge after the request was seen.
+
+3.2 Registers
+-------------
+
+Addresses not listed read 0, and writes to them are ignored. Bits not listed
+read 0. RW fields read back as written. W1C bits are cleared by writing 1.
+
+========  ==============  ======  =========  =================================================
+Address   Name            Access  Reset      Fields
+========  ==============  ======  =========  =================================================
+0x00      ``ID``          RO      0x6FC4     15:4 0x6FC, 3:0 ``LANES``
+0x01      ``CTRL``        RW      0x0023     0 ``CANCEL_EN``, 1 ``EST_EN``, 2 ``HOLD``,
+                                             3 ``HOST_MUTE``, 6:4 ``STEP``
+0x02      ``CMD``         WO      -          0 ``LOAD``
+0x03      ``STATUS``      mixed   0x0000     0 ``MUTE`` (W1C), 1 ``REF_INVALID`` (W1C),
+                                             2 ``DISCARDED`` (W1C), 3 ``SPACING`` (W1C),
+                                             4 ``SKIPPED`` (W1C), 5 ``UPDATED`` (W1C),
+                                             8 ``BUSY`` (RO), 9 ``FILLED`` (RO)
+0x04      ``IRQ_EN``      RW      0x0000     5:0 enables of ``STATUS`` bits 5:0
+0x05      ``DELAY``       RW      0x0004     7:0 bulk delay *D*; a write below 4 stores 4
+0x06      ``GAIN_I``      RW      0x1000     15:0 gain, in-phase, 12 fractional bits
+0x07      ``GAIN_Q``      RW      0x0000     15:0 gain, quadrature
+0x08      ``OSC_LIMIT``   RW      0x0040     10:0 clipped samples a window that trip the mute;
+                                             0 disables the detector
+0x09      ``PN_NEXT``     RW      0x0001     9:0 PN start state of the next header
+0x0A      ``TAP_INDEX``   RW      0x0000     4:0 tap addressed by 0x0B to 0x0E
+0x0B      ``TAP_I``       RW      -          write: stages tap I; read: shadow tap I
+0x0C      ``TAP_Q``       RW      -          write: commits the tap; read: shadow tap Q
+0x0D      ``ACT_I``       RO      -          active tap I
+0x0E      ``ACT_Q``       RO      -          active tap Q
+0x10      ``PWR_IN``      RO      0x0000     input power of the last window
+0x11      ``PWR_RES``     RO      0x0000     residual power of the last window
+0x12      ``CLIP_COUNT``  RO      0x0000     clipped samples in the last window
+0x13      ``EST_COUNT``   RO      0x0000     valid updates, wrapping
+0x14      ``LOAD_COUNT``  RO      0x0000     active-bank loads, wrapping
+0x20-2F   ``PULSE[i]``    RW      table      donor pulse correlation at lag 4 + *i*
+========  ==============  ======  =========  =================================================
+
+The ``ID`` reset value is for ``LANES`` = 4. Both tap banks reset to zero.
+``STEP`` *k* sets the step size to 2^-k. ``reg_irq`` is high while any
+``STATUS`` bit 5:0 is 1 with its ``IRQ_EN`` bit set. ``BUSY`` is 1 from the
+start of a capture until its automatic load, cancellation or discard.
+
+The reset values of ``PULSE`` are listed below (15 fractional bits).
+
+=========  ======  ======  ======  ======  ======  ======  ======  ======
+*i*        0, 1    2, 3    4, 5    6, 7    8, 9    10, 11  12, 13  14, 15
+=========  ======  ======  ======  ======  ======  ======  ======  ======
+Lag        4, 5    6, 7    8, 9    10, 11  12, 13  14, 15  16, 17  18, 19
+Value      2513    -1770   1351    -1079   887     -743    631     -540
+=========  ======  ======  ======  ======  ======  ======  ======  ======
+
+3.3 Taps
+--------
+
+A tap is 32 bits, written as two halves. A write of ``TAP_I`` stores the I half
+in a staging register. A write of ``TAP_Q`` writes the staged I half and the
+written Q half into shadow tap ``TAP_INDEX`` in one cycle, so no load or update
+sees half a tap. ``TAP_Q`` writes are carried out only while ``CTRL.HOLD`` is
+1 and ``TAP_INDEX`` is below *T*; otherwise they are ignored. Reads with
+``TAP_INDEX`` at *T* or above return 0.
+
+``CMD.LOAD`` loads the whole active bank from the shadow bank at the next
+accepted sample (section 6.4 of :doc:`plan`). The usual host sequence is:
+set ``HOLD``, write the taps, write ``CMD.LOAD``, clear ``HOLD``.
+
+4. Requests that meet
+=====================
+
+The outcome of every pair of requests that can meet on one register or
+resource is given below.
+
+============================================  =========================================================
+Requests                                      Outcome
+============================================  =========================================================
+Host tap write and estimator update           cannot meet: ``HOLD`` cancels the update and any pending
+                                              shadow write, and tap writes are taken only under ``HOLD``
+Setting ``HOLD`` and an update in progress    the update's shadow writes stop at once; taps already
+                                              written stay; the automatic load is cancelled
+``CMD.LOAD`` and the automatic load           at most one load per sample; both copy the whole shadow
+                                              bank, so the order is free
+``CMD.LOAD`` without ``HOLD``                 carried out; copies the shadow bank as it stands
+``PN_NEXT`` write and a frame start           a write landing in the frame start's cycle or earlier
+                                              is used for that header; a later one for the next header
+``DELAY`` write and the history fill count    the count restarts at the write; ``FILLED`` reads 0 until
+                                              *D* + *T* - 1 samples have been written after it
+``DELAY`` write while samples flow            takes effect at the next accepted sample; the history
+                                              before it is treated as zero, so the echo restarts
+Mute clear (``STATUS.MUTE`` W1C) and a new    the new oscillation wins: the mute stays latched
+oscillation in the same cycle
+Mute clear and sample flow                    the mute ends at a sample boundary; the detector's
+                                              window and count restart
+``STATUS`` W1C and a new event on that bit    the event wins: the bit stays 1
+Write of ``GAIN``, ``CTRL`` or ``PULSE``      takes effect at one ``clk_smp`` edge; samples in flight
+while samples flow                            may see either value, sample by sample
+Frame start while the estimator is busy       not captured; ``STATUS.SKIPPED`` is set
+Frame start inside a capture window           the capture is discarded (``STATUS.DISCARDED``), and the
+                                              new header is not captured
+============================================  =========================================================
+
+5. Resets
+=========
+
+Both resets assert asynchronously and release through two-stage synchronizers
+in their own domain. A reset of one domain alone behaves as follows.
+
+========================  ================================================================
+Reset                     Behaviour
+========================  ================================================================
+``rst_smp_n`` low         ``smp_out_valid`` is low and ``smp_in_valid`` is ignored; the
+                          register file, tap banks, estimator, monitor and mute are reset;
+                          the register port acknowledges no transfer. ``clk_reg`` logic keeps
+                          running; a transfer in flight waits and is carried out once after
+                          the release, against the reset register values
+``rst_smp_n`` released    the sample count restarts at 0; the history reads as zero until
+                          filled; the first accepted sample is the first valid one taken
+                          at or after the synchronized release
+``rst_reg_n`` low         ``reg_ack``, ``reg_irq`` and ``reg_mute`` are low and no transfer
+                          is accepted; the sample path keeps running on its register values
+``rst_reg_n`` released    no new transfer is started until the acknowledge returned from
+                          the ``clk_smp`` side reads 0, so a write cut by the reset lands
+                          whole or not at all; a request held high across the release is
+                          then accepted as a new transfer
+========================  ================================================================
+
+Only the request and acknowledge flip-flops of the bridge are reset. Address,
+write data, write flag and read data are loaded when a transfer starts and
+stay stable until the synchronized acknowledge has fallen.
+
+In ``test_mode`` the reset synchronizers are bypassed, so the tester drives
+both resets directly from the pins.

@@ -1,0 +1,473 @@
+.. ===========================================================================
+.. plan.rst : GFC block specification and implementation plan
+.. ===========================================================================
+
+==========================================
+GFC feedback canceller: block specification
+==========================================
+
+1. Design
+=========
+
+The GFC block cancels the transmit signal of a DTMB on-channel repeater that
+leaks back into the repeater's receive antenna. Each complex input sample has an
+echo estimate subtracted from it. The estimate is the repeater's own output,
+delayed by a programmable bulk delay *D* and convolved with a complex loop
+estimate of *T* taps. The residual is scaled by a complex gain, clipped and
+sent on after a constant latency of 7 cycles. During each frame header the
+residual is captured and correlated with the locally generated PN sequence, and
+the correction updates a shadow tap bank, which is loaded into the active bank
+at a sample boundary.
+
+The block is one flat level in sky130hd. It runs at 90.72 MHz on ``clk_smp``
+(twelve times the 7.56 MHz symbol rate), so a sample at 15.12 Msps arrives at
+most once every six cycles. The register port runs on its own 50 MHz clock,
+``clk_reg``. Ports, registers and the behaviour seen at them are specified in
+:doc:`interface`. The floorplan, power grid and clock tree are specified in
+:doc:`floorplan`.
+
+The main sizes are given below.
+
+=============================  ===========================================
+Quantity                       Value
+=============================  ===========================================
+MAC lanes (``LANES``)          4 (3 to 5 allowed)
+Taps *T*                       6 x ``LANES`` = 24
+Tap format                     16-bit I and Q, two's complement, 15
+                               fractional bits
+Gain format                    16-bit I and Q, two's complement, 12
+                               fractional bits
+Sample format                  12-bit I and Q, two's complement
+Bulk delay *D*                 4 to 255 samples
+Latency                        7 cycles, constant
+Tap-load deadline              8,192 cycles after the header's end
+=============================  ===========================================
+
+2. Sample stream and latency
+============================
+
+A sample is *accepted* when ``smp_in_valid`` is high at a rising edge of
+``clk_smp``, the block is out of reset, and at least six cycles have passed
+since the previous accepted sample. A valid sample closer than six cycles to
+the previous accepted one is dropped and sets ``STATUS.SPACING``. Longer gaps
+are allowed. Accepted samples are numbered *n* = 0, 1, 2 ... from the last
+release of ``rst_smp_n``. All sample indices in this document count accepted
+samples.
+
+The forward path has exactly seven register stages. A sample taken in by S1 at
+rising edge *k* is presented at the east pins after edge *k* + 6 and is sampled
+by the neighbouring block at edge *k* + 7. The sideband signals
+(``frame_start``, ``header_mode``) travel with their sample.
+
+The stages are listed below.
+
+=====  ==========================================================  ===============
+Stage  Work                                                        Place
+=====  ==========================================================  ===============
+S1     input register                                              west edge
+S2     residual *r* = sat13(*x* - *e*)                             MAC cluster
+S3     partial products of the four real gain products, in
+       carry-save form                                             output stage
+S4     complex combine and carry-propagate add                     output stage
+S5     rounding, clipping to 12 bits, mute                         output stage
+S6     transport register into the middle channel                  channel, west
+S7     output register                                             east edge
+=====  ==========================================================  ===============
+
+A full complex product in one stage does not close at the slow corner (five
+full-adder levels and a 29-bit add take about 11.3 ns), so S3 ends in
+carry-save registers.
+
+3. Arithmetic
+=============
+
+3.1 Notation
+------------
+
+``sat_w(v)`` limits an integer to the range of a *w*-bit two's complement
+number. ``>>>`` is an arithmetic right shift, which rounds towards minus
+infinity. Complex products are written out in real terms, and each formula
+below is exact in integers of sufficient width.
+
+3.2 Echo and residual
+---------------------
+
+For accepted sample *n* with input *x(n)*, the echo and residual are
+
+.. code-block:: text
+
+   E_i(n) = sum over t = 0 .. T-1 of  h_i(t) * s_i(n-D-t) - h_q(t) * s_q(n-D-t)
+   E_q(n) = sum over t = 0 .. T-1 of  h_i(t) * s_q(n-D-t) + h_q(t) * s_i(n-D-t)
+   e(n)   = sat13(E(n) >>> 15)              each component
+   r(n)   = sat13(x(n) - e(n))              each component
+
+*h* is the active tap bank that was in force when the echo of sample *n* was
+computed (section 6.4). *e(n)* is zero while ``CTRL.CANCEL_EN`` is 0. The
+transmit history *s(j)* is the output sample *y(j)* of accepted sample *j*,
+and is zero for every *j* < 0 and for every sample *j* taken in before the
+latest release of ``rst_smp_n`` or the latest write of ``DELAY``.
+
+3.3 Output stage
+----------------
+
+.. code-block:: text
+
+   P_i(n) = G_i * r_i(n) - G_q * r_q(n)
+   P_q(n) = G_i * r_q(n) + G_q * r_i(n)
+   u(n)   = (P(n) + 2048) >>> 12            each component
+   clip(n) = 1 when either component of u(n) lies outside -2048 .. 2047
+   y(n)   = 0 when muted, else sat12(u(n))  each component
+
+*G* is the gain register pair (``GAIN_I``, ``GAIN_Q``). The output is muted
+while ``CTRL.HOST_MUTE`` is 1 or the oscillation mute is latched. A muted
+sample keeps ``smp_out_valid`` high and its sideband, with zero data. The
+transmit history stores *y(n)*, so muted samples are stored as zero.
+
+3.4 Monitor
+-----------
+
+The monitor works on windows of 1,024 accepted samples, counted from the
+release of ``rst_smp_n``. At the end of each window it loads
+
+.. code-block:: text
+
+   PWR_IN   = sat16u( (sum of x_i^2 + x_q^2) >> 17 )
+   PWR_RES  = sat16u( (sum of r_i^2 + r_q^2) >> 17 )
+   CLIP_COUNT = number of samples with clip(n) = 1
+
+where sat16u limits to 0 .. 65,535. Both powers use the same scale, so their
+ratio is the cancellation seen at the input.
+
+The oscillation detector counts samples with clip(n) = 1 within the current
+window. When the count reaches ``OSC_LIMIT`` (non-zero), the mute latches and
+applies from sample *n* + 1 on, where *n* is the sample that reached the limit.
+The mute stays latched until the host clears it (:doc:`interface`). A clear
+restarts the window and the count. ``OSC_LIMIT`` = 0 disables the detector.
+
+4. Echo path
+============
+
+4.1 Schedule
+------------
+
+The sample rate gives six cycles per sample, so each of the ``LANES`` lanes
+performs one complex multiply-accumulate per cycle and *T* = 6 x ``LANES`` taps
+fit in one sample slot. The echo for sample *n* + 2 is computed during the
+slot of sample *n* and waits in a two-entry register until sample *n* + 2
+reaches S2. The echo of samples 0 and 1 after a reset is zero.
+
+4.2 Shortest bulk delay
+-----------------------
+
+Output *y(j)* leaves S5 four cycles after sample *j* is taken in by S1. It is
+written to the history SRAM on the next edge, read back on the edge after
+that, registered after the half-cycle read and shifted into the transmit line,
+so it is ready for the MAC lanes eight cycles after its S1 edge. The slot of
+sample *n* starts at the earliest twelve cycles after the S1 edge of sample
+*n* - 2 and six cycles after that of *n* - 1. The echo computed in slot *n*
+is that of sample *n* + 2, which needs *s(n + 2 - D)*, so the newest history
+sample that it can use is *n* - 2 and the shortest bulk delay is
+
+.. code-block:: text
+
+   n + 2 - D <= n - 2   gives   D >= 4
+
+A write of ``DELAY`` below 4 stores 4. The longest delay, 255, reads the
+history entry written 255 samples earlier, one short of the 256-word SRAM.
+
+4.3 Transmit history and fill count
+-----------------------------------
+
+The history SRAM has no reset. A saturating count *F* of samples written since
+the latest reset release or write of ``DELAY`` forces the history read data to
+zero until every tap reads a sample written after that event. The echo of
+sample *n* uses samples down to *n* - *D* - *T* + 1, so the history is
+*filled* once *F* >= *D* + *T* - 1, and ``STATUS.FILLED`` reads 1 from then on.
+The transmit line and the echo register are reset, so the echo never uses
+power-up contents or samples from before the reset.
+
+5. Header capture
+=================
+
+5.1 Frame headers
+-----------------
+
+``smp_in_frame_start`` marks the first sample of a frame header, and
+``smp_in_header_mode`` on that sample gives its mode. A frame start with mode 0
+starts no capture. Header samples are numbered *k* = 0, 1, 2 ... from the
+frame-start sample. Each PN chip is held for two samples.
+
+The three header modes are listed below.
+
+=====  =======  ==============  ===============  =================  =============
+Mode   Header   Header samples  PN generator     Correlation        Window words
+                                                 window *W*
+=====  =======  ==============  ===============  =================  =============
+1      PN420    840             8-bit, 255 chips *k* = 330 to 839   510
+2      PN595    1,190           10-bit, 1,023    *k* = 0 to 1,189   1,190
+3      PN945    1,890           9-bit, 511       *k* = 868 to 1,889 1,022
+=====  =======  ==============  ===============  =================  =============
+
+For PN420 and PN945 the window is the header's last 510 or 1,022 samples,
+which is exactly one period of the PN sequence. The header is a cyclic
+extension of its sequence by 330 samples (PN420) or 868 samples (PN945), so
+for every lag *L* = *D* + *t* up to 255 + 29 = 284 both the donor's own header
+and its echo appear in the window as whole rotations of the sequence. The
+previous frame body's tail never enters the window, and the donor's
+contribution to each tap correlation is the sequence's cyclic autocorrelation
+floor. PN595 has no cyclic extension. Its window is the whole header, and the
+reference for lag *L* is zero for its first *L* samples, so the body tail is
+not correlated, but the donor leaves its aperiodic autocorrelation (of the
+order of the square root of the window length, relative to the peak) in each
+tap correlation. That residual error is accepted for PN595.
+
+5.2 Capture
+-----------
+
+The capture writer stores each window sample's residual as one 24-bit word at
+word address *k* - *W*\ :sub:`start`,
+
+.. code-block:: text
+
+   w_i(k) = r_i(k) >>> 1          (13 to 12 bits)
+   w_q(k) = r_q(k) >>> 1
+
+which keeps the correlation linear while the canceller is not yet converged.
+The buffer holds 2,048 words over six 1024 x 8 SRAMs: bank = address bit 10,
+and each bank holds three byte lanes (bits 7:0, 15:8 and 23:16 of the word
+{w_q, w_i}).
+
+A capture starts at a frame start with mode 1 to 3 when ``CTRL.EST_EN`` is 1,
+``CTRL.HOLD`` is 0 and the estimator is idle. A frame start that arrives while
+the estimator is busy sets ``STATUS.SKIPPED`` and is not captured. The capture
+is discarded, and ``STATUS.DISCARDED`` is set, when any of the following occurs
+between the frame start and the update (section 6.3):
+
+- the output is muted (host or oscillation mute),
+- the history is not filled (section 4.3) for a window sample,
+- ``CTRL.HOLD`` is set or ``CTRL.EST_EN`` is cleared,
+- another frame start arrives.
+
+6. Estimator
+============
+
+6.1 PN generator
+----------------
+
+Each mode has a Fibonacci LFSR of *m* bits. The state *q* is loaded from the
+start state at the frame start (section 6.5). The chip bit is *q[m-1]*, the
+chip value is *c* = +1 for bit 0 and -1 for bit 1, and one step is
+
+.. code-block:: text
+
+   q <= { q[m-2:0], f }
+
+with the feedback *f* given below. Each polynomial is maximal, so the sequence
+repeats after 2^m - 1 chips.
+
+=====  ===  ===========================================  ======
+Mode   m    f                                            Period
+=====  ===  ===========================================  ======
+1      8    q[7] ^ q[5] ^ q[4] ^ q[0]                    255
+2      10   q[9] ^ q[2]                                  1,023
+3      9    q[8] ^ q[3]                                  511
+=====  ===  ===========================================  ======
+
+Header chip *j* is the chip bit before step *j*, so chip 0 is the start
+state's top bit. Header sample *k* carries chip *floor(k/2)*. The 4QAM symbol
+of a chip is *p* = *c* (1 + j), and *p(k)* = 0 for *k* < 0.
+
+6.2 Correlation
+---------------
+
+After the window closes, the estimator reads each captured word once. Over
+the window it forms, for every tap *t* with lag *L(t)* = *D* + *t*, the tap
+correlation *C(t)*, the lag-0 reference *c0* and the residual level *S*:
+
+.. code-block:: text
+
+   C_i(t) = sum over k in W of  c(k-L) * ( w_i(k) + w_q(k) )
+   C_q(t) = sum over k in W of  c(k-L) * ( w_q(k) - w_i(k) )
+   c0     = the same with L = 0
+   S      = sum over k in W of  |w_i(k)| + |w_q(k)|
+
+where *c(k-L)* is the chip value of header sample *k* - *L*, and zero for
+*k* - *L* < 0. Since the conjugate of *p* is *c* (1 - j), *C(t)* is the sum
+of *w(k)* times the conjugate of *p(k - L)*, with no scaling. All sums fit in
+24-bit accumulators (1,190 words of at most 4,095 each).
+
+6.3 Update
+----------
+
+The update takes place only when the capture was not discarded and the
+reference is valid. With the gain *G* and ``STEP`` = *k*:
+
+.. code-block:: text
+
+   P_i = G_i * c0_i - G_q * c0_q
+   P_q = G_i * c0_q + G_q * c0_i
+   M   = max(|P_i|, |P_q|)
+   valid = (M >= 2^14) and (8 * (|c0_i| + |c0_q|) >= S)
+
+An invalid reference sets ``STATUS.REF_INVALID`` and leaves both banks and
+the pending load unchanged. This rejects a header whose local PN has the
+wrong phase (a missed start-state write), a donor fade and a zero gain, where
+the ratio of two small correlations would move every tap. For a clean header
+the reference is about 0.7 to 1.4 times *S*, and for a wrong phase or a fade
+it is of the order of *S* divided by the square root of the window length.
+
+For a valid reference, each tap correlation first loses the donor pulse's own
+correlation at its lag. The donor is band-limited, so against held chips its
+correlation does not vanish at small lags. ``PULSE[i]`` holds the normalised
+correlation at lag 4 + *i* (section 6.6):
+
+.. code-block:: text
+
+   for 4 <= L(t) <= 19:
+       C'_i(t) = C_i(t) - ( (PULSE[L-4] * c0_i) >>> 15 )
+       C'_q(t) = C_q(t) - ( (PULSE[L-4] * c0_q) >>> 15 )
+   otherwise C'(t) = C(t)
+
+Then the correction is normalised by the reference. *lz* is the position of
+the leading one of *M* (14 or more for a valid reference):
+
+.. code-block:: text
+
+   N_i = P_i >>> (lz - 14)                  |N| < 2^15
+   N_q = P_q >>> (lz - 14)
+   X_i = C'_i(t) * N_i + C'_q(t) * N_q      C' times conj(N)
+   X_q = C'_q(t) * N_i - C'_i(t) * N_q
+   d   = X >>> (lz - 10 + k)                each component
+   h_shadow(t) = sat16( h_active(t) + d )   each component
+
+Derivation: the residual contains *(g - h) G a p* at each lag, so
+*C(t) / (G c0)* estimates the tap error, and with 15 fractional bits in *h*
+and 12 in *G* the correction is
+*2^27 C conj(P) / |P|^2*. Since *|N|^2* lies between 2^28 and 2^31, dividing
+by 2^31 sets the effective step between 1/8 and 1 times 2^-k, so the loop
+never overshoots for any ``STEP``.
+
+The update reads the active bank and writes the shadow bank. One complex
+multiplier serves *P*, the pulse terms and the *T* corrections in turn. A valid
+update sets ``STATUS.UPDATED``, increments ``EST_COUNT`` and arms the
+automatic load.
+
+6.4 Tap banks and loads
+-----------------------
+
+The active bank drives the MAC lanes. The shadow bank takes the estimator's
+updates and the host's tap writes. A load copies all *T* taps of the shadow
+bank into the active bank in one cycle, at a sample boundary: the load takes
+place at the clock edge at which an accepted sample *m* is taken in by S1, and
+the echo of sample *m* + 2 is the first to use the new taps.
+
+The automatic load takes place at the first accepted sample taken in at least
+4,096 cycles after the last window sample was taken in. The estimator's pass
+and update end well before that (section 6.5), so the load time depends on
+neither the mode nor *D*. The worst case is 4,096 cycles plus one sample gap,
+against the deadline of 8,192 cycles after the header's end.
+
+Setting ``CTRL.HOLD``, clearing ``CTRL.EST_EN`` or a mute before the
+automatic load cancels that load, and also the update if it has not yet
+written the shadow bank. Host tap writes are accepted only while
+``CTRL.HOLD`` is 1, and a host load command (``CMD.LOAD``) loads the active
+bank at the next accepted sample. After ``CTRL.HOLD`` clears, the estimator
+resumes with the next complete header. Because the update reads the active
+bank, a cancelled load leaves no half-applied correction behind.
+
+6.5 Estimator schedule and PN start state
+-----------------------------------------
+
+The PN start state is double-buffered. The host writes ``PN_NEXT`` at any
+time, and the state is taken at the next frame start, so a multiplex with
+phase-variable headers is followed with one write a frame, and a
+constant-phase one needs none. A write that lands in the same cycle as a frame
+start is taken for that frame.
+
+The estimator's work after the window's last sample, counted at one word or
+one step a cycle, is at most
+
+=========================================  ==============
+Step                                       Cycles, worst
+=========================================  ==============
+PN generator advance to the first lag      868
+Window pass (PN595)                        1,190
+Pulse terms and normalisation              40
+Updates, *T* = 30, two cycles each         60
+Total                                      2,158
+=========================================  ==============
+
+which ends well inside the 4,096 cycles before the automatic load.
+
+6.6 Donor pulse table
+---------------------
+
+The reset values of ``PULSE[0..15]`` are those of a raised-cosine donor pulse
+with 5% roll-off at two samples a symbol, correlated with held chips and
+normalised to lag 0. For a pulse *g(t)* (*t* in symbols) the entry for lag *L*
+is *(g(L/2) + g((L+1)/2)) / (g(0) + g(1/2))* in 15 fractional bits. The values
+are listed with the register in :doc:`interface`. The host can replace them
+with the response of its receive filter.
+
+7. Memories
+===========
+
+Only port 0 (read and write) of each dual-port macro is used. Port 1 is held
+deselected (``csb1`` high, ``clk1`` and ``addr1`` low) by tie cells.
+
+=================  ======================================  =====  =================================
+Use                Macro                                   Count  Access
+=================  ======================================  =====  =================================
+Transmit history   sky130_sram_1kbyte_1rw1r_32x256_8       1      one write and one read a slot
+Header capture     sky130_sram_1kbyte_1rw1r_8x1024_8       6      writes in the window, reads after
+=================  ======================================  =====  =================================
+
+Read data appears after the falling edge, so each read is registered on the
+next rising edge by flip-flops within 100 um of the read pins. The half-cycle
+path has about 4.5 ns (5.51 ns less 0.33 ns uncertainty, 0.56 ns of derated
+read delay and setup). The macros have typical Liberty only, so their timing
+carries a 10% derate, and every figure that rests on it is an estimate.
+
+8. Clocks, resets and modes
+===========================
+
+=========  ===========  ============  ===================  ===============================
+Clock      Period func  Period shift  Uncertainty setup    Domain
+                                      / hold
+=========  ===========  ============  ===================  ===============================
+clk_smp    11.022 ns    40 ns         330 / 50 ps          all but the register bridge
+clk_reg    20 ns        40 ns         600 / 50 ps          register bridge
+=========  ===========  ============  ===================  ===============================
+
+Two clock gates with a test enable (``gfc_clock_gate``) stop the capture writer
+and the estimator between headers. ``scan_en`` forces every gate open.
+
+Each domain has its own reset synchronizer, with asynchronous assertion and a
+two-stage synchronous release. In ``test_mode`` both synchronizers are
+bypassed so that the tester drives the resets from the pins. What a reset of
+one domain alone does is specified in :doc:`interface`.
+
+The modes are ``func`` (``test_mode`` and ``scan_en`` held at 0) and
+``shift`` (both at 1, both clocks at 40 ns). Full mux-D scan puts every
+flip-flop on one of eight chains: seven balanced chains in ``clk_smp`` and one
+in ``clk_reg``. No chain crosses a domain, and no chain ends on a
+synchronizer's first stage.
+
+9. Timing budgets
+=================
+
+The main paths have these budgets at ss_100C_1v60 with 5% OCV.
+
+====================================  =====================================
+Path                                  Budget
+====================================  =====================================
+west pins to S1                       11.022 - 4.4 - 0.33 = 6.29 ns
+S7 to east pins                       11.022 - 5.0 - 0.33 = 5.69 ns
+register port in and out              20 - 10 - 0.6 = 9.4 ns
+SRAM read data to its register        half cycle, about 4.5 ns
+MAC select, multiply and accumulate   three stages, each under one period
+====================================  =====================================
+
+Crossings between the two clocks are bounded by ``set_max_delay
+-ignore_clock_latency`` with ``set_false_path -hold``. There is no multicycle
+path.
