@@ -1,0 +1,166 @@
+.. ===========================================================================
+.. design_review.rst : review findings on the plan and their cover
+.. ===========================================================================
+
+=====================
+Design review results
+=====================
+
+1. Scope
+========
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it: area and pin counts against the floorplan, timing
+budgets across boundaries and corners, the clock and power plans, and the
+design's own hazards. Each finding below gives the failing case, its severity,
+the fix that the specification now carries, and the test or run that covers
+it. A second round on the same plan added the cases R2-1 to R2-5.
+
+Cases that were worked and held: the area and outline arithmetic (1.410,
+1.813 and 2.837 mm2, 2,498 x 1,136 um, a 59 um strip, 47.8% narrowed), the pin
+counts per edge, the port budgets, the shortest bulk delay of 4 samples,
+*D* = 255 against the 256-word history, the two-entry echo register with
+gaps, the S6 to S7 transport, the met5 IR estimate, and the cyclic protection
+for *T* up to 30.
+
+2. Findings
+===========
+
+The findings and their cover are listed below. A bench run is named by its
+``+test`` argument (``tb/gfc_tb.sv``). The cover column states what exists now;
+an entry marked *open* has no test or run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The correlation of a tap is about *G c0* times its error, so a plain
+       update turns the error by the donor phase and runs away at 90 and 180
+       degrees.
+     - serious
+     - Lag-0 reference correlator; correction times conj(*G c0*),
+       normalised by its leading one, then scaled by the step size.
+     - ``workload`` (donor phase 0, 90, 180, 270 degrees per header)
+   * - DR-2
+     - With one fixed PN start state, a phase-shifted header puts the echo
+       outside the taps or updates the wrong ones.
+     - serious
+     - Double-buffered start state ``PN_NEXT``, taken at the frame start.
+     - ``pn_phase``
+   * - DR-3
+     - The history SRAM holds power-up or pre-reset contents for up to
+       *D* + *T* - 1 samples after a reset.
+     - serious
+     - Fill count forces history data to zero until filled; transmit line
+       and echo register are reset.
+     - ``reset_smp``; four-state reset check; gate simulation from random
+       starts (open)
+   * - DR-4
+     - A reset of one domain alone tears a register transfer or returns data
+       from logic in reset.
+     - serious
+     - Only request and acknowledge reset; held address and data; no new
+       request until the acknowledge reads 0.
+     - ``reset_smp``, ``reset_reg`` (mid-transfer, first-cycle access)
+   * - DR-5
+     - A load or update between the two 16-bit halves of a tap write leaves
+       a torn tap.
+     - serious
+     - Staged I half, Q write commits 32 bits; host writes only under
+       ``HOLD``.
+     - ``taps``
+   * - DR-6
+     - The PN945 window with the largest lag overflowed the 2,048-word
+       buffer.
+     - serious
+     - Capture only the correlation window (at most 1,190 words).
+     - ``long_delay`` (PN945 at *D* = 255)
+   * - DR-7
+     - Four full products in S3 take 11.29 ns against 11.02 ns.
+     - serious
+     - S3 ends in carry-save registers; S4 combines and adds.
+     - placed timing at ss_100C_1v60 with the S3/S4 path report (open)
+   * - DR-8
+     - Fenced regions reach 71% while the channel stays empty.
+     - serious
+     - Regions are neighbourhoods; uniform density; channel takes the
+       monitor, capture writer, read registers, S6 and S7.
+     - density and congestion maps at placement, both outlines (open)
+   * - DR-9
+     - A chip-spaced correlator window leaves half the taps without update.
+     - minor
+     - Sample-spaced window, each chip held for two samples.
+     - ``single_tap`` (taps 0, 1 and *T* - 1)
+   * - DR-10
+     - The 13-bit residual does not fit the 12-bit capture word.
+     - minor
+     - Store each component shifted right by one bit.
+     - ``single_tap`` (large echo)
+   * - DR-11
+     - 200 um of read-data wire exceeds the 27.6 fF that ``dout0`` allows.
+     - minor
+     - Read-data registers within 100 um of the pins.
+     - electrical check of sign-off (open)
+   * - DR-12
+     - A bulk delay below 4 reads 256-sample-old history.
+     - minor
+     - Writes below 4 store 4.
+     - ``registers``
+   * - DR-13
+     - The half-cycle read budget was stated as 5.2 ns.
+     - minor
+     - The budget is 4.5 ns; registers sit beside the macro.
+     - slack of the read-data registers at ss_100C_1v60 (open)
+   * - R2-1
+     - A missed ``PN_NEXT`` write, a donor fade or a zero gain gives a
+       lag-0 reference near the noise floor, and the ratio moves every tap
+       by about 1/(8 *G*).
+     - serious
+     - The update and the automatic load are skipped, and
+       ``STATUS.REF_INVALID`` is set, unless *M* >= 2^14 and the lag-0
+       magnitude is at least one eighth of the residual level.
+     - ``pn_phase`` (missed write), ``fade`` (fade and zero gain)
+   * - R2-2
+     - PN420 at *D* = 255: per-lag windows reach 112 samples into the
+       donor's frame body, and the lag-0 window sees the previous body
+       through the echo.
+     - serious
+     - One common window for all lags: the header's last 510 (PN420) or
+       1,022 (PN945) samples, with the local PN rotated by each lag.
+     - ``long_delay`` (PN420 and PN945 at *D* = 255)
+   * - R2-3
+     - While muted the estimator keeps adding the autocorrelation floor to
+       every tap, so a late mute clear restarts the oscillation.
+     - serious
+     - Any capture during which the output was muted or the history forced
+       to zero is discarded, and a mute cancels a pending load.
+     - ``clip_mute`` (headers while muted)
+   * - R2-4
+     - A band-limited donor correlates with held chips at lags 4 and 5 by
+       0.078 of lag 0, which the estimator learns as loop echo.
+     - serious
+     - The donor pulse correlation (``PULSE`` table, raised cosine with 5%
+       roll-off at reset) times *c0* is subtracted at lags 4 to 19.
+     - ``bandlimited`` (no leakage, *D* = 4)
+   * - R2-5
+     - The estimator's retry after a collision overwrote the host's tap
+       write, and a hold set in mid-update left the order of the remaining
+       corrections open.
+     - serious
+     - Setting ``HOLD`` cancels the capture, update and pending load; tap
+       writes are taken only under ``HOLD``; the update reads the active
+       bank, so nothing half-applied remains.
+     - ``taps``
+
+3. Left open
+============
+
+Clock-tree insertion and skew, hold, the 70 mW power figure, per-unit cell
+counts and the test enable of inferred clock gates were not checked in the
+review. They are judged by the layout runs and sign-off.
