@@ -1,0 +1,98 @@
+# ==========================================================================
+# Makefile   Build of the gfc block
+# ==========================================================================
+
+OUTLINE     ?= full
+LAYOUT_ROOT ?= build/gfc
+NETLIST     ?= build/gfc/synth/gfc.v
+SDC         ?= build/gfc/synth/gfc.sdc
+LAYOUT_DIR   = $(LAYOUT_ROOT)/$(OUTLINE)
+VIEWS_DIR    = $(LAYOUT_DIR)/views
+
+FLOORPLAN_DB = $(LAYOUT_DIR)/floorplan/gfc.odb
+PLACE_DB     = $(LAYOUT_DIR)/place/gfc.odb
+PICTURES     = $(LAYOUT_DIR)/pictures/pictures.done
+
+EQ_PLACED    = $(LAYOUT_DIR)/place/gfc_place.v
+
+ifeq ($(filter $(OUTLINE),full narrow),)
+$(error OUTLINE must be full or narrow)
+endif
+
+.DEFAULT_GOAL := place
+.DELETE_ON_ERROR:
+
+# --------------------------------------------------------------------------
+# Inputs of each stage
+# --------------------------------------------------------------------------
+
+SETUP_INPUTS     = flow/settings.tcl flow/setup.tcl
+FLOORPLAN_INPUTS = $(SETUP_INPUTS) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(NETLIST)
+PLACE_INPUTS     = $(SETUP_INPUTS) flow/place.tcl flow/scan_stitch.tcl $(SDC) $(FLOORPLAN_DB)
+PICTURE_INPUTS   = $(SETUP_INPUTS) flow/pictures.tcl $(PLACE_DB)
+
+# --------------------------------------------------------------------------
+# Stage keys
+# --------------------------------------------------------------------------
+
+# A stage runs again only when the hash of what it reads changes: scripts,
+# settings, upstream database, netlist, constraints, outline and command.
+# The key file is rewritten only then, so its date follows its content.
+# $(1) lists the input files and $(2) the words that join them.
+define stage_key
+	@mkdir -p $(@D)
+	@{ echo '$(strip $(2))'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+$(LAYOUT_DIR)/floorplan/inputs.key: $(FLOORPLAN_INPUTS) FORCE
+	$(call stage_key,$(FLOORPLAN_INPUTS),$(OUTLINE) $(FLOORPLAN_COMMAND))
+
+$(LAYOUT_DIR)/place/inputs.key: $(PLACE_INPUTS) FORCE
+	$(call stage_key,$(PLACE_INPUTS),$(OUTLINE) $(PLACE_COMMAND))
+
+$(LAYOUT_DIR)/pictures/inputs.key: $(PICTURE_INPUTS) FORCE
+	$(call stage_key,$(PICTURE_INPUTS),$(OUTLINE) $(PICTURE_COMMAND))
+
+# --------------------------------------------------------------------------
+# Tools
+# --------------------------------------------------------------------------
+
+include tools/synth.mk
+include tools/pnr.mk
+
+# --------------------------------------------------------------------------
+# Targets
+# --------------------------------------------------------------------------
+
+.PHONY: synth floorplan place pictures check-floorplan check-floorplan-fails check-pins
+
+synth: $(NETLIST)
+floorplan: $(FLOORPLAN_DB)
+place: $(PLACE_DB)
+pictures: $(PICTURES)
+
+# The check must fail on a copy of the placed DEF whose first capture SRAM
+# is turned upside down and whose first west pin is moved south of its span.
+DAMAGED_DEF = /tmp/gfc-$(OUTLINE)-damaged.def
+
+check-floorplan-fails: $(PLACE_DB)
+	awk 'BEGIN { macro = 0; pin = 0 } \
+	     /sky130_sram_1kbyte_1rw1r_8x1024_8 \+ FIXED/ && !macro { sub(/ N ;$$/, " S ;"); sub(/ FS ;$$/, " S ;"); macro = 1 } \
+	     /^ *- smp_in_/ && !pin { pin = 1; moving = 1 } \
+	     moving && /\+ FIXED/ { sub(/ [0-9]+ \) /, " 20000 ) "); moving = 0 } \
+	     { print }' $(LAYOUT_DIR)/place/gfc.def > $(DAMAGED_DEF)
+	! $(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(DAMAGED_DEF) > $(DAMAGED_DEF).log 2>&1 \
+	    || { echo "check-floorplan passed a damaged DEF"; exit 1; }
+	grep -E '^FAIL' $(DAMAGED_DEF).log
+	grep -q '^FAIL  orientation' $(DAMAGED_DEF).log
+	grep -q '^FAIL  pins' $(DAMAGED_DEF).log
+	@echo "check-floorplan failed on the damaged DEF, as it must"
+
+check-pins:
+	$(MAKE) --no-print-directory floorplan OUTLINE=full
+	$(MAKE) --no-print-directory floorplan OUTLINE=narrow
+	tclsh flow/check_pins.tcl $(LAYOUT_ROOT)/full/floorplan/gfc.def $(LAYOUT_ROOT)/narrow/floorplan/gfc.def

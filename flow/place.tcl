@@ -1,0 +1,91 @@
+# ==========================================================================
+# place.tcl   Scan stitching and timing-driven global placement
+# ==========================================================================
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+source $flow_dir/setup.tcl
+
+set stage_dir $::env(STAGE_DIR)
+file mkdir $stage_dir
+
+read_db $::env(INPUT_DB)
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+set_routing_layers -signal $signal_layers
+
+# conb_1 next to some cells breaks npc.2, so it keeps a site free each side.
+set_placement_padding -masters $padded_masters -left 1 -right 1
+
+set core [$block getCoreArea]
+foreach box $soft_blockages {
+    lassign $box x1 y1 x2 y2
+    set x0 [expr {[$core xMin] / double($dbu)}]
+    set y0 [expr {[$core yMin] / double($dbu)}]
+    create_blockage -soft -region [list [expr {$x0 + $x1}] [expr {$y0 + $y1}] [expr {$x0 + $x2}] [expr {$y0 + $y2}]]
+}
+
+# --------------------------------------------------------------------------
+# First placement and scan chains
+# --------------------------------------------------------------------------
+
+global_placement -density $place_density -random_seed $place_seed
+source $flow_dir/scan_stitch.tcl
+
+# The constraints give each scan port the clock of the chain behind it, so
+# they are read once the chains exist.
+read_sdc $::env(SDC)
+
+# --------------------------------------------------------------------------
+# Timing-driven placement
+# --------------------------------------------------------------------------
+
+utl::teeStringBegin
+global_placement -timing_driven -density $place_density -random_seed $place_seed
+set placer_log [utl::teeStringEnd]
+regexp {Final overflow: ([0-9.]+)} $placer_log -> overflow
+
+estimate_parasitics -placement
+
+# --------------------------------------------------------------------------
+# Results
+# --------------------------------------------------------------------------
+
+# Utilization counts every standard cell but the taps over the core less
+# the macros and their halos.
+set cells 0
+set taps 0
+set cell_area 0.0
+set keepout 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set width  [expr {[$master getWidth] / double($dbu)}]
+    set height [expr {[$master getHeight] / double($dbu)}]
+    if {[$master isBlock]} {
+        set keepout [expr {$keepout + ($width + 2 * $macro_halo) * ($height + 2 * $macro_halo)}]
+    } elseif {[$master getName] eq $tap_master} {
+        incr taps
+    } else {
+        incr cells
+        set cell_area [expr {$cell_area + $width * $height}]
+    }
+}
+set core_area [expr {[$core dx] * [$core dy] / double($dbu) / $dbu}]
+
+set report [open $stage_dir/place.rpt w]
+puts $report [format "%-28s %s"    outline          $outline]
+puts $report [format "%-28s %d"    placed_cells     $cells]
+puts $report [format "%-28s %d"    tap_cells        $taps]
+puts $report [format "%-28s %.0f"  cell_area_um2    $cell_area]
+puts $report [format "%-28s %.1f"  utilization_pct  [expr {100.0 * $cell_area / ($core_area - $keepout)}]]
+puts $report [format "%-28s %s"    overflow         $overflow]
+puts $report [format "%-28s %.3f"  wns_ns           [worst_slack -max]]
+puts $report [format "%-28s %.3f"  tns_ns           [total_negative_slack -max]]
+close $report
+
+write_db  $stage_dir/gfc.odb
+write_def $stage_dir/gfc.def
+write_verilog -remove_cells [list $tap_master] $stage_dir/gfc_place.v

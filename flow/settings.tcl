@@ -1,0 +1,115 @@
+# ==========================================================================
+# settings.tcl   Layout settings of the gfc block, by stage
+# ==========================================================================
+
+set outline             $::env(OUTLINE)
+set design_top          gfc
+
+if {$outline ni {full narrow}} {
+    error "OUTLINE must be full or narrow, not '$outline'"
+}
+
+# --------------------------------------------------------------------------
+# Outline
+# --------------------------------------------------------------------------
+
+# Utilization is standard-cell area, scan flip-flops included, over the
+# core area that macros and their halos leave free.
+set target_util         0.41
+set aspect_ratio        2.2
+set strip_share         [expr {1.0 / 7.0}]
+set core_margin_x       4.60
+set core_margin_y       5.44
+set site_name           unithd
+set min_channel         40.0
+
+# --------------------------------------------------------------------------
+# Macros
+# --------------------------------------------------------------------------
+
+set capture_master      sky130_sram_1kbyte_1rw1r_8x1024_8
+set history_master      sky130_sram_1kbyte_1rw1r_32x256_8
+set capture_columns     3
+set macro_halo          30.0
+set macro_spacing       60.0
+
+# Top edges 0.8 um above a multiple of 6.9 um, in die coordinates. Other
+# offsets overflowed global routing over the SRAM pin rows.
+set macro_top_grid      6.9
+set macro_top_offset    0.8
+
+# --------------------------------------------------------------------------
+# Pins
+# --------------------------------------------------------------------------
+
+# Each group is: edge, first position along the edge in core coordinates
+# (or "channel" to centre the group in the middle channel), pitch, ports.
+# Bus bits follow in index order. The narrowed outline keeps every position;
+# only the north edge moves.
+set pin_layer_west      met3
+set pin_layer_east      met3
+set pin_layer_north     met2
+set pin_layer_south     met2
+
+set pin_groups {
+    west    252.0    5.44  {smp_in_valid smp_in_i* smp_in_q* smp_in_frame_start smp_in_header_mode*}
+    east    channel  2.04  {smp_out_valid smp_out_i* smp_out_q* smp_out_frame_start smp_out_header_mode*}
+    north   560.0    8.28  {reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata* reg_irq reg_mute}
+    south   120.0   30.36  {scan_in[0] scan_out[0] scan_in[1] scan_out[1] scan_in[2] scan_out[2] scan_in[3] scan_out[3]}
+    south   445.0    9.66  {test_mode scan_en rst_smp_n clk_smp clk_reg rst_reg_n}
+    south   600.0   30.36  {scan_in[4] scan_out[4] scan_in[5] scan_out[5] scan_in[6] scan_out[6] scan_in[7] scan_out[7]}
+}
+
+# --------------------------------------------------------------------------
+# Scan
+# --------------------------------------------------------------------------
+
+# A flip-flop's scan twin is the library cell of the same name with an
+# "s" in front (dfrtp_1 becomes sdfrtp_1).
+set flop_pattern        {^sky130_fd_sc_hd__(df|edf)[a-z]+_[0-9]+$}
+set scan_prefix         sky130_fd_sc_hd__s
+set scan_enable_port    scan_en
+set scan_in_port        scan_in
+set scan_out_port       scan_out
+set scan_band           20.0
+
+# Chain numbers of each clock domain. Within a domain the chains are cut
+# from west to east and take their ports in the same order.
+set scan_chains {
+    clk_smp     {0 1 2 3 4 5 6}
+    clk_reg     {7}
+}
+
+# Register name patterns of synchronizer first stages, on top of those that
+# are found from their inputs.
+set sync_first_patterns {}
+
+# --------------------------------------------------------------------------
+# Power grid
+# --------------------------------------------------------------------------
+
+# Widths and pitches are derived in the floorplan document.
+set power_net           vccd1
+set ground_net          vssd1
+set rail_width          0.48
+set met4_strap_width    1.60
+set met4_strap_pitch    55.20
+set met4_strap_offset   13.80
+set met5_strap_width    1.60
+set met5_strap_pitch    27.20
+set met5_strap_offset   13.60
+set tap_master          sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance        14.0
+
+# --------------------------------------------------------------------------
+# Placement
+# --------------------------------------------------------------------------
+
+set signal_layers       met1-met4
+set dont_use_cells      {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow*}
+set place_density       uniform
+set padded_masters      {sky130_fd_sc_hd__conb_1}
+set place_seed          1
+
+# Soft blockages, as boxes in core coordinates.
+set soft_blockages      {}

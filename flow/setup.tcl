@@ -1,0 +1,77 @@
+# ==========================================================================
+# setup.tcl   Libraries, LEF views and parasitics of the kit
+# ==========================================================================
+
+set platform_dir        $::env(FLOW_HOME)/platforms/sky130hd
+set cell_lib_dir        $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set sram_dir            $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+set rc_rules            $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+set views_dir           $::env(VIEWS_DIR)
+set sram_masters        {sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_1kbyte_1rw1r_32x256_8}
+
+file mkdir $views_dir
+
+proc write_view {path text} {
+    set stream [open $path.tmp w]
+    puts -nonewline $stream $text
+    close $stream
+    file rename -force $path.tmp $path
+}
+
+# --------------------------------------------------------------------------
+# Run-time SRAM views
+# --------------------------------------------------------------------------
+
+# The SRAM LEFs carry no antenna data, so nets into them could break the
+# antenna rule unseen. Each input pin gets a gate area in a copy.
+foreach master $sram_masters {
+    set stream [open $sram_dir/lef/$master.lef]
+    set text [read $stream]
+    close $stream
+    regsub -all {(\n\s*DIRECTION INPUT ;)} $text "\\1\n      ANTENNAGATEAREA 0.06 ;" text
+    write_view $views_dir/$master.lef $text
+}
+
+# The SRAMs' 0.04 ns slew limit on address and mask pins is met by no cell
+# and would stop repair. The copy drops it; the SDC and sign-off carry it.
+foreach master $sram_masters {
+    set stream [open $sram_dir/lib/${master}_TT_1p8V_25C.lib]
+    set text [read $stream]
+    close $stream
+    regsub -all {\n\s*max_transition\s*:\s*0\.04\s*;} $text "" text
+    write_view $views_dir/${master}_TT_1p8V_25C.lib $text
+}
+
+# --------------------------------------------------------------------------
+# LEF
+# --------------------------------------------------------------------------
+
+read_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+read_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+foreach master $sram_masters {
+    read_lef $views_dir/$master.lef
+}
+
+if {[info exists lef_only] && $lef_only} {
+    return
+}
+
+# --------------------------------------------------------------------------
+# Liberty, slow corner
+# --------------------------------------------------------------------------
+
+read_liberty $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
+foreach master $sram_masters {
+    read_liberty $views_dir/${master}_TT_1p8V_25C.lib
+}
+foreach pattern $dont_use_cells {
+    set_dont_use [get_lib_cells */$pattern]
+}
+
+# --------------------------------------------------------------------------
+# Parasitics
+# --------------------------------------------------------------------------
+
+# The kit's calibre rules at maximum RC. The spef_extractor rules give
+# about half the capacitance.
+set_extraction_rules_file $rc_rules
