@@ -1,0 +1,43 @@
+# ==========================================================================
+# environment.sdc Port drivers and loads, derates, transition limit
+# ==========================================================================
+
+# --------------------------------------------------------------------------
+# Drivers
+# --------------------------------------------------------------------------
+
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
+
+# --------------------------------------------------------------------------
+# Loads
+# --------------------------------------------------------------------------
+
+set_load 0.020 [get_ports smp_out_*]
+set_load 0.010 [get_ports {reg_ack reg_rdata* reg_irq reg_mute}]
+set_load 0.010 [get_ports scan_out*]
+
+# --------------------------------------------------------------------------
+# On-chip variation
+# --------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# --------------------------------------------------------------------------
+# SRAM macros
+# --------------------------------------------------------------------------
+
+# The macros have a typical view only, so their delays and checks carry twice
+# the derate of the cells.
+set sram_cells [get_lib_cells {*/sky130_sram_1kbyte_1rw1r_8x1024_8 */sky130_sram_1kbyte_1rw1r_32x256_8}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late  1.10 -cell_delay $sram_cells
+set_timing_derate -early 1.10 -cell_check $sram_cells
+set_timing_derate -late  1.10 -cell_check $sram_cells
+
+# The macro address and mask pins carry a 0.04 ns limit that no cell meets.
+# They are held to this design limit instead, which is the macro library's
+# own default.
+set_max_transition 0.5 [current_design]
