@@ -191,17 +191,19 @@ module gfc_output_stage (
   // S4: carry-propagate add, u = (P + 2048) >>> 12
   // --------------------------------------------------------------------------
 
-  logic [16:0] rounded_i;
-  logic [16:0] rounded_q;
+  logic [WIDTH-1:0] product_i;
+  logic [WIDTH-1:0] product_q;
+
+  assign product_i = WIDTH'(s3_row_i0) + WIDTH'({s3_row_i1, 4'b0})
+                   + WIDTH'(s3_row_i2) + WIDTH'({s3_row_i3, 10'b0}) + ROW_OFFSET;
+  assign product_q = WIDTH'(s3_row_q0) + WIDTH'({s3_row_q1, 4'b0})
+                   + WIDTH'(s3_row_q2) + WIDTH'({s3_row_q3, 10'b0}) + ROW_OFFSET;
+
   logic [11:0] unused_fraction_i;
   logic [11:0] unused_fraction_q;
 
-  assign {rounded_i, unused_fraction_i} = WIDTH'(s3_row_i0) + WIDTH'({s3_row_i1, 4'b0})
-                                        + WIDTH'(s3_row_i2) + WIDTH'({s3_row_i3, 10'b0})
-                                        + ROW_OFFSET;
-  assign {rounded_q, unused_fraction_q} = WIDTH'(s3_row_q0) + WIDTH'({s3_row_q1, 4'b0})
-                                        + WIDTH'(s3_row_q2) + WIDTH'({s3_row_q3, 10'b0})
-                                        + ROW_OFFSET;
+  assign unused_fraction_i = product_i[11:0];
+  assign unused_fraction_q = product_q[11:0];
 
   logic        s4_frame_start;
   logic [1:0]  s4_header_mode;
@@ -209,8 +211,8 @@ module gfc_output_stage (
   logic [16:0] s4_q;
 
   always_ff @(posedge clk) begin
-    s4_i           <= rounded_i;
-    s4_q           <= rounded_q;
+    s4_i           <= product_i[WIDTH-1:12];
+    s4_q           <= product_q[WIDTH-1:12];
     s4_frame_start <= s3_frame_start;
     s4_header_mode <= s3_header_mode;
   end
