@@ -1,0 +1,193 @@
+// ============================================================================
+// gfc_monitor.sv : input and residual power, clip count, oscillation mute
+// ============================================================================
+
+module gfc_monitor (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // x(n) in S1 while accept is high, r(n) in S2 the cycle after
+  input  logic        accept,
+  input  logic [11:0] s1_i,
+  input  logic [11:0] s1_q,
+  input  logic [12:0] s2_res_i,
+  input  logic [12:0] s2_res_q,
+
+  // clip(n) in S5
+  input  logic        s5_valid,
+  input  logic        s5_clip,
+
+  input  logic [10:0] osc_limit,
+  input  logic        mute_latched,
+  input  logic        restart,
+  output logic        mute_trip,
+
+  output logic [15:0] power_in,
+  output logic [15:0] power_residual,
+  output logic [10:0] clip_count
+);
+
+  // --------------------------------------------------------------------------
+  // Window of 1,024 accepted samples
+  // --------------------------------------------------------------------------
+
+  // A mute clear starts a new window with the next accepted sample. Samples
+  // still in flight finish the old one, and cannot trip the mute again.
+  logic [9:0] window_count;
+  logic       restart_pending;
+  logic       window_first;
+  logic       window_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_count    <= '0;
+      restart_pending <= 1'b0;
+      window_first    <= 1'b0;
+      window_last     <= 1'b0;
+    end else begin
+      if (accept) begin
+        window_first <= restart_pending | (window_count == '0);
+        window_last  <= ~restart_pending & (window_count == '1);
+        window_count <= restart_pending ? 10'd1 : window_count + 10'd1;
+      end
+      if (restart) begin
+        restart_pending <= 1'b1;
+      end else if (accept) begin
+        restart_pending <= 1'b0;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Square schedule: r_i, r_q, x_i, x_q, one a cycle
+  // --------------------------------------------------------------------------
+
+  // step[j] is high j + 1 cycles after acceptance
+  logic [5:0] step;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step <= '0;
+    end else begin
+      step <= {step[4:0], accept};
+    end
+  end
+
+  logic [23:0] input_hold;
+  logic [12:0] residual_q_hold;
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      input_hold <= {s1_q, s1_i};
+    end
+    if (step[0]) begin
+      residual_q_hold <= s2_res_q;
+    end
+  end
+
+  logic [12:0] operand;
+
+  always_ff @(posedge clk) begin
+    unique case (1'b1)
+      step[0]: operand <= s2_res_i;
+      step[1]: operand <= residual_q_hold;
+      step[2]: operand <= {input_hold[11], input_hold[11:0]};
+      step[3]: operand <= {input_hold[23], input_hold[23:12]};
+      default: operand <= '0;
+    endcase
+  end
+
+  // v^2 = high^2 * 2^14 + high * low * 2^8 + low^2, with v = high * 2^7 + low.
+  // Bit 1 of a square is always zero, so it is not registered.
+  logic signed [5:0]  operand_high;
+  logic        [6:0]  operand_low;
+  logic        [10:0] high_square;
+  logic        [13:0] low_square;
+  logic        [9:0]  high_part;
+  logic        [12:0] low_part;
+  logic signed [12:0] square_cross;
+  logic        [24:0] square_parts;
+  logic        [1:0]  unused_square_bits;
+
+  assign operand_high       = operand[12:7];
+  assign operand_low        = operand[6:0];
+  assign high_square        = 11'(operand_high * operand_high);
+  assign low_square         = 14'(operand_low * operand_low);
+  assign unused_square_bits = {high_square[1], low_square[1]};
+
+  always_ff @(posedge clk) begin
+    high_part    <= {high_square[10:2], high_square[0]};
+    low_part     <= {low_square[13:2], low_square[0]};
+    square_cross <= 13'(operand_high * $signed({1'b0, operand_low}));
+  end
+
+  assign square_parts = {high_part[9:1], 1'b0, high_part[0], low_part[12:1], 1'b0, low_part[0]};
+
+  // --------------------------------------------------------------------------
+  // Power sums, one adder for both
+  // --------------------------------------------------------------------------
+
+  // The square of step j is added in step j + 2
+  logic [35:0] sum_residual;
+  logic [33:0] sum_input;
+  logic        to_residual;
+  logic        to_input;
+  logic        restart_sum;
+  logic [35:0] base;
+  logic [35:0] total;
+
+  assign to_residual = step[2] | step[3];
+  assign to_input    = step[4] | step[5];
+  assign restart_sum = window_first & (step[2] | step[4]);
+  assign base        = restart_sum ? '0 : (to_residual ? sum_residual : 36'(sum_input));
+  assign total       = base + 36'(square_parts) + {{15{square_cross[12]}}, square_cross, 8'b0};
+
+  always_ff @(posedge clk) begin
+    if (to_residual) begin
+      sum_residual <= total;
+    end
+    if (to_input) begin
+      sum_input <= total[33:0];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Clip count and oscillation detector
+  // --------------------------------------------------------------------------
+
+  logic [10:0] clip_total;
+  logic [10:0] clip_next;
+
+  assign clip_next = (window_first ? 11'd0 : clip_total) + 11'(s5_clip);
+  assign mute_trip = s5_valid & s5_clip & (osc_limit != '0) & ~mute_latched & ~restart_pending
+                   & (clip_next >= osc_limit);
+
+  always_ff @(posedge clk) begin
+    if (s5_valid) begin
+      clip_total <= clip_next;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Window results
+  // --------------------------------------------------------------------------
+
+  logic window_done;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_done    <= 1'b0;
+      power_in       <= '0;
+      power_residual <= '0;
+      clip_count     <= '0;
+    end else begin
+      window_done <= step[5] & window_last;
+      if (window_done) begin
+        power_in       <= (sum_input[33:17] > 17'd65535) ? 16'hFFFF : sum_input[32:17];
+        power_residual <= (sum_residual[35:17] > 19'd65535) ? 16'hFFFF : sum_residual[32:17];
+        clip_count     <= clip_total;
+      end
+    end
+  end
+
+endmodule
