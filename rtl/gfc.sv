@@ -123,6 +123,7 @@ module gfc #(
   logic         mute_trip;
   logic         mute_restart;
   logic         spacing_error;
+  logic         filled;
   logic         history_filled;
   logic         load_done;
   logic [15:0]  power_in;
@@ -176,7 +177,7 @@ module gfc #(
     .ev_skipped     (ev_skipped),
     .ev_updated     (ev_updated),
     .busy           (capture_busy),
-    .filled         (history_filled),
+    .filled         (filled),
     .load_done      (load_done),
     .mute_latched   (mute_latched),
     .mute_restart   (mute_restart),
@@ -287,17 +288,18 @@ module gfc #(
   gfc_tx_history #(
     .TAPS (TAPS)
   ) u_tx_history (
-    .clk          (clk_smp),
-    .rst_n        (smp_reset_n),
-    .accept       (s1_accept),
-    .delay        (delay),
-    .delay_write  (delay_write),
-    .s4_valid     (s4_valid),
-    .s5_sample    ({s5_q, s5_i}),
-    .insert_data  (insert_data),
-    .insert_valid (insert_valid),
-    .line_clear   (line_clear),
-    .filled       (history_filled)
+    .clk           (clk_smp),
+    .rst_n         (smp_reset_n),
+    .accept        (s1_accept),
+    .delay         (delay),
+    .delay_write   (delay_write),
+    .s4_valid      (s4_valid),
+    .s5_sample     ({s5_q, s5_i}),
+    .insert_data   (insert_data),
+    .insert_valid  (insert_valid),
+    .line_clear    (line_clear),
+    .filled        (filled),
+    .sample_filled (history_filled)
   );
 
   gfc_tx_line #(

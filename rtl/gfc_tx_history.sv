@@ -19,7 +19,10 @@ module gfc_tx_history #(
   output logic [23:0] insert_data,
   output logic        insert_valid,
   output logic        line_clear,
-  output logic        filled
+
+  // F >= D + T - 1 now, and as it stood when the last sample was accepted
+  output logic        filled,
+  output logic        sample_filled
 );
 
   // --------------------------------------------------------------------------
@@ -52,6 +55,14 @@ module gfc_tx_history #(
   assign insert_valid = fill >= 9'(delay - 8'd2);
   assign line_clear   = fill == '0;
   assign filled       = fill >= 9'(delay) + 9'(TAPS - 1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_filled <= 1'b0;
+    end else if (accept) begin
+      sample_filled <= filled;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Macro requests
