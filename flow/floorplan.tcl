@@ -120,7 +120,7 @@ proc top_above {limit} {
 proc place_at {name x y orient} {
     place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
     set inst [$::block findInst $name]
-    $inst setPlacementStatus FIXED
+    $inst setPlacementStatus FIRM
 }
 
 set captures  [instances_of $capture_master]

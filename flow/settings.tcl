@@ -82,7 +82,7 @@ set scan_chains {
 
 # Register name patterns of synchronizer first stages, on top of those that
 # are found from their inputs.
-set sync_first_patterns {}
+set sync_first_patterns {*_sync.first_stage*}
 
 # --------------------------------------------------------------------------
 # Power grid
