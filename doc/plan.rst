@@ -142,7 +142,8 @@ The oscillation detector counts samples with clip(n) = 1 within the current
 window. When the count reaches ``OSC_LIMIT`` (non-zero), the mute latches and
 applies from sample *n* + 1 on, where *n* is the sample that reached the limit.
 The mute stays latched until the host clears it (:doc:`interface`). A clear
-restarts the window and the count. ``OSC_LIMIT`` = 0 disables the detector.
+restarts the monitor's window, with its sums and clip count, and loads no
+register. ``OSC_LIMIT`` = 0 disables the detector.
 
 4. Echo path
 ============
@@ -179,10 +180,12 @@ history entry written 255 samples earlier, one short of the 256-word SRAM.
 -----------------------------------
 
 The history SRAM has no reset. A saturating count *F* of samples written since
-the latest reset release or write of ``DELAY`` forces the history read data to
-zero until every tap reads a sample written after that event. The echo of
-sample *n* uses samples down to *n* - *D* - *T* + 1, so the history is
-*filled* once *F* >= *D* + *T* - 1, and ``STATUS.FILLED`` reads 1 from then on.
+the latest reset release or write of ``DELAY`` forces each history read to
+zero when the entry that it addresses was written before that event, so the
+transmit line takes in exactly the *s(j)* of section 3.2. The echo of sample
+*n* uses samples down to *n* - *D* - *T* + 1, so every tap reads a sample
+written after the event once *F* >= *D* + *T* - 1. The history is then
+*filled*, and ``STATUS.FILLED`` reads 1.
 The transmit line and the echo register are reset, so the echo never uses
 power-up contents or samples from before the reset.
 
