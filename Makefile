@@ -2,10 +2,12 @@
 # Makefile   Build of the gfc block
 # ==========================================================================
 
+include tools/synth.mk
+
 OUTLINE     ?= full
 LAYOUT_ROOT ?= build/gfc
-NETLIST     ?= build/gfc/synth/gfc.v
-SDC         ?= build/gfc/synth/gfc.sdc
+NETLIST     ?= $(SYNTH_DIR)/gfc.v
+SDC         ?= $(SYNTH_DIR)/gfc.sdc
 LAYOUT_DIR   = $(LAYOUT_ROOT)/$(OUTLINE)
 VIEWS_DIR    = $(LAYOUT_DIR)/views
 
@@ -58,19 +60,18 @@ $(LAYOUT_DIR)/pictures/inputs.key: $(PICTURE_INPUTS) FORCE
 	$(call stage_key,$(PICTURE_INPUTS),$(OUTLINE) $(PICTURE_COMMAND))
 
 # --------------------------------------------------------------------------
-# Tools
+# Layout tools
 # --------------------------------------------------------------------------
 
-include tools/synth.mk
 include tools/pnr.mk
 
 # --------------------------------------------------------------------------
 # Targets
 # --------------------------------------------------------------------------
 
-.PHONY: synth floorplan place pictures check-floorplan check-floorplan-fails check-pins
+# synth, synth-sdc and the equivalence checks come from tools/synth.mk.
+.PHONY: floorplan place pictures check-floorplan check-floorplan-fails check-pins
 
-synth: $(NETLIST)
 floorplan: $(FLOORPLAN_DB)
 place: $(PLACE_DB)
 pictures: $(PICTURES)

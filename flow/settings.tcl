@@ -53,7 +53,7 @@ set pin_layer_south     met2
 
 set pin_groups {
     west    252.0    5.44  {smp_in_valid smp_in_i* smp_in_q* smp_in_frame_start smp_in_header_mode*}
-    east    channel  2.04  {smp_out_valid smp_out_i* smp_out_q* smp_out_frame_start smp_out_header_mode*}
+    east    channel  1.36  {smp_out_valid smp_out_i* smp_out_q* smp_out_frame_start smp_out_header_mode*}
     north   560.0    8.28  {reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata* reg_irq reg_mute}
     south   120.0   30.36  {scan_in[0] scan_out[0] scan_in[1] scan_out[1] scan_in[2] scan_out[2] scan_in[3] scan_out[3]}
     south   445.0    9.66  {test_mode scan_en rst_smp_n clk_smp clk_reg rst_reg_n}
