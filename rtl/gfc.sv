@@ -359,6 +359,7 @@ module gfc #(
     .clk            (clk_smp),
     .rst_n          (smp_reset_n),
     .accept         (s1_accept),
+    .slot_phase     (mac_select),
     .s1_i           (s1_i),
     .s1_q           (s1_q),
     .s2_res_i       (s2_res_i),

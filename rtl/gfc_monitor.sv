@@ -6,8 +6,10 @@ module gfc_monitor (
   input  logic        clk,
   input  logic        rst_n,
 
-  // x(n) in S1 while accept is high, r(n) in S2 the cycle after
+  // x(n) in S1 while accept is high, r(n) in S2 the cycle after. Bit j of
+  // the slot phase is high j + 1 cycles after acceptance.
   input  logic        accept,
+  input  logic [5:0]  slot_phase,
   input  logic [11:0] s1_i,
   input  logic [11:0] s1_q,
   input  logic [12:0] s2_res_i,
@@ -62,17 +64,6 @@ module gfc_monitor (
   // Square schedule: r_i, r_q, x_i, x_q, one a cycle
   // --------------------------------------------------------------------------
 
-  // step[j] is high j + 1 cycles after acceptance
-  logic [5:0] step;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      step <= '0;
-    end else begin
-      step <= {step[4:0], accept};
-    end
-  end
-
   logic [23:0] input_hold;
   logic [12:0] residual_q_hold;
 
@@ -80,7 +71,7 @@ module gfc_monitor (
     if (accept) begin
       input_hold <= {s1_q, s1_i};
     end
-    if (step[0]) begin
+    if (slot_phase[0]) begin
       residual_q_hold <= s2_res_q;
     end
   end
@@ -89,10 +80,10 @@ module gfc_monitor (
 
   always_ff @(posedge clk) begin
     unique case (1'b1)
-      step[0]: operand <= s2_res_i;
-      step[1]: operand <= residual_q_hold;
-      step[2]: operand <= {input_hold[11], input_hold[11:0]};
-      step[3]: operand <= {input_hold[23], input_hold[23:12]};
+      slot_phase[0]: operand <= s2_res_i;
+      slot_phase[1]: operand <= residual_q_hold;
+      slot_phase[2]: operand <= {input_hold[11], input_hold[11:0]};
+      slot_phase[3]: operand <= {input_hold[23], input_hold[23:12]};
       default: operand <= '0;
     endcase
   end
@@ -127,7 +118,7 @@ module gfc_monitor (
   // Power sums, one adder for both
   // --------------------------------------------------------------------------
 
-  // The square of step j is added in step j + 2
+  // The square taken in phase j is added in phase j + 2
   logic [35:0] sum_residual;
   logic [33:0] sum_input;
   logic        to_residual;
@@ -136,9 +127,9 @@ module gfc_monitor (
   logic [35:0] base;
   logic [35:0] total;
 
-  assign to_residual = step[2] | step[3];
-  assign to_input    = step[4] | step[5];
-  assign restart_sum = window_first & (step[2] | step[4]);
+  assign to_residual = slot_phase[2] | slot_phase[3];
+  assign to_input    = slot_phase[4] | slot_phase[5];
+  assign restart_sum = window_first & (slot_phase[2] | slot_phase[4]);
   assign base        = restart_sum ? '0 : (to_residual ? sum_residual : 36'(sum_input));
   assign total       = base + 36'(square_parts) + {{15{square_cross[12]}}, square_cross, 8'b0};
 
@@ -181,7 +172,7 @@ module gfc_monitor (
       power_residual <= '0;
       clip_count     <= '0;
     end else begin
-      window_done <= step[5] & window_last;
+      window_done <= slot_phase[5] & window_last;
       if (window_done) begin
         power_in       <= (sum_input[33:17] > 17'd65535) ? 16'hFFFF : sum_input[32:17];
         power_residual <= (sum_residual[35:17] > 19'd65535) ? 16'hFFFF : sum_residual[32:17];

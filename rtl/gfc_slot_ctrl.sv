@@ -23,22 +23,19 @@ module gfc_slot_ctrl (
 
   // The first product reaches stage C two cycles after stage A, and the
   // lane sums are final three cycles after the last product left stage A.
-  logic first_b;
   logic last_b;
   logic last_c;
+
+  assign mac_first = phase[2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase       <= '0;
-      first_b     <= 1'b0;
-      mac_first   <= 1'b0;
       last_b      <= 1'b0;
       last_c      <= 1'b0;
       mac_combine <= 1'b0;
     end else begin
       phase       <= {phase[4:0], accept};
-      first_b     <= phase[0];
-      mac_first   <= first_b;
       last_b      <= phase[5];
       last_c      <= last_b;
       mac_combine <= last_c;
