@@ -105,8 +105,8 @@ module gfc_canceller #(
 
   // The echo of sample n + 2 is computed in the slot of sample n and lands
   // in entry n mod 2 after sample n has used it. The first two samples after
-  // a reset or a DELAY write take no echo: their entries were computed from
-  // history that the write declared void.
+  // a reset or a DELAY write take no echo, because their entries were
+  // computed from history that the reset or write declared void.
   logic [25:0] echo_entry [2];
   logic        write_pointer;
   logic        read_pointer;

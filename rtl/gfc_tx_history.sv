@@ -68,9 +68,9 @@ module gfc_tx_history #(
   // Macro requests
   // --------------------------------------------------------------------------
 
-  // The read for the next sample's entry s(n + 3 - D) starts when sample n
-  // is accepted; y(n) is written from S5. The two never meet, since samples
-  // are at least six cycles apart.
+  // The read of s(n + 3 - D), which the next sample shifts into the line,
+  // starts when sample n is accepted, and y(n) is written from S5. The two
+  // never meet because accepted samples are at least six cycles apart.
   logic       request;
   logic       request_write;
   logic [7:0] request_address;
