@@ -38,7 +38,15 @@ source $here/crossings.sdc
 # --------------------------------------------------------------------------
 
 # The test pins are static while the clocks run, and sign-off holds them by
-# case analysis. Layout bounds their trees to a sample clock period instead of
-# a budget, and does not repair their hold.
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports {scan_en test_mode}]
-set_false_path -hold -from [get_ports {scan_en test_mode}]
+# case analysis. Layout times scan_en against the sample clock with the scan
+# port budget, so that every scan flop's enable is constrained and its tree is
+# built, and bounds its paths into the register clock. test_mode only selects
+# the reset source, so its paths are bounded like the resets'.
+set scan_enable_clock  [at_mean_arrival clk_smp]
+set scan_enable_budget [expr {0.25 * [get_property [get_clocks clk_smp] period]}]
+set_input_delay {*}$scan_enable_clock -max $scan_enable_budget [get_ports scan_en]
+set_input_delay {*}$scan_enable_clock -min 0.0                 [get_ports scan_en]
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk_reg]
+set_false_path -hold -from [get_ports scan_en] -to [get_clocks clk_reg]
+set_max_delay 10.0 -ignore_clock_latency -from [get_ports test_mode]
+set_false_path -hold -from [get_ports test_mode]
