@@ -111,5 +111,8 @@ set place_density       uniform
 set padded_masters      {sky130_fd_sc_hd__conb_1}
 set place_seed          1
 
-# Soft blockages, as boxes in core coordinates.
-set soft_blockages      {}
+# The mouth of the middle channel crowded global routing at up to 138 % of
+# its easy fill while the placer filled it to the uniform density. A soft
+# blockage over its first 310 um, from the capture array's west halo edge,
+# keeps the placer's cells out and leaves room for repair buffers.
+set channel_blockage    310.0

@@ -33,12 +33,13 @@ foreach master $sram_masters {
 }
 
 # The SRAMs' 0.04 ns slew limit on address and mask pins is met by no cell
-# and would stop repair. The copy drops it; the SDC and sign-off carry it.
+# and would stop repair. The copy holds those pins to the library's default
+# of 0.5 ns instead; sign-off still judges them by the kit's view.
 foreach master $sram_masters {
     set stream [open $sram_dir/lib/${master}_TT_1p8V_25C.lib]
     set text [read $stream]
     close $stream
-    regsub -all {\n\s*max_transition\s*:\s*0\.04\s*;} $text "" text
+    regsub -all {(\n\s*max_transition\s*:\s*)0\.04(\s*;)} $text {\10.5\2} text
     write_view $views_dir/${master}_TT_1p8V_25C.lib $text
 }
 
