@@ -115,9 +115,7 @@ foreach first $macros {
 }
 verdict macro_keepout [expr {$bad eq {}}] [expr {$bad eq {} ? "inside the core, halos clear, top edges on the grid" : [join $bad "; "]}]
 
-# Rows are the keep-out: no row may reach into a halo. Global placement
-# leaves some cells over the halo edges until they are legalized, so those
-# are counted but not judged.
+# Rows are the keep-out: no row and no cell may reach into a halo.
 proc overlaps_halo {x1 y1 x2 y2} {
     foreach halo $::halos {
         lassign $halo hx1 hy1 hx2 hy2
@@ -134,19 +132,14 @@ foreach row [$block getRows] {
         incr bad_rows
     }
 }
-set bad_fixed 0
-set spilled 0
+set bad_cells 0
 foreach inst $cells {
     if {[overlaps_halo {*}[box_um [$inst getBBox]]]} {
-        if {[$inst isFixed]} {
-            incr bad_fixed
-        } else {
-            incr spilled
-        }
+        incr bad_cells
     }
 }
-verdict halo_rows [expr {$bad_rows == 0 && $bad_fixed == 0}] \
-    "$bad_rows rows and $bad_fixed fixed cells in macro halos ($spilled placed cells over halo edges before legalization)"
+verdict halo_keepout [expr {$bad_rows == 0 && $bad_cells == 0}] \
+    "$bad_rows rows and $bad_cells standard cells in macro halos"
 
 # --------------------------------------------------------------------------
 # Outline and utilization

@@ -57,6 +57,11 @@ global_placement -timing_driven -density $place_density -random_seed $place_seed
 set placer_log [utl::teeStringEnd]
 regexp {Final overflow: ([0-9.]+)} $placer_log -> overflow
 
+# Global placement leaves cells over the halo edges, out of reach of the
+# taps, so the placed design is legalized before it is judged.
+detailed_placement
+check_placement
+
 estimate_parasitics -placement
 
 # --------------------------------------------------------------------------
