@@ -379,15 +379,76 @@ module gfc #(
   // Header path: capture and estimator
   // ==========================================================================
 
-  assign capture_busy   = 1'b0;
-  assign shadow_we      = 1'b0;
-  assign shadow_index   = '0;
-  assign shadow_data    = '0;
-  assign active_index   = '0;
-  assign load_request   = 1'b0;
-  assign ev_skipped     = 1'b0;
-  assign ev_discarded   = 1'b0;
-  assign ev_ref_invalid = 1'b0;
-  assign ev_updated     = 1'b0;
+  logic         capture_active;
+  logic         capture_begin;
+  logic         capture_discard;
+  logic         window_done;
+  logic         estimator_idle;
+  logic         read_request;
+  logic [10:0]  read_address;
+  logic [23:0]  read_word;
+
+  gfc_capture u_capture (
+    .clk             (clk_smp),
+    .rst_n           (smp_reset_n),
+    .scan_en         (scan_en),
+    .s2_valid        (s2_valid),
+    .s2_res_i        (s2_res_i[12:1]),
+    .s2_res_q        (s2_res_q[12:1]),
+    .s2_frame_start  (s2_frame_start),
+    .s2_header_mode  (s2_header_mode),
+    .output_muted    (output_muted),
+    .history_filled  (history_filled),
+    .est_enable      (est_enable),
+    .hold            (hold),
+    .estimator_idle  (estimator_idle),
+    .capture_active  (capture_active),
+    .capture_begin   (capture_begin),
+    .capture_discard (capture_discard),
+    .window_done     (window_done),
+    .read_request    (read_request),
+    .read_address    (read_address),
+    .read_word       (read_word)
+  );
+
+  gfc_estimator #(
+    .LANES (LANES)
+  ) u_estimator (
+    .clk             (clk_smp),
+    .rst_n           (smp_reset_n),
+    .scan_en         (scan_en),
+    .s2_valid        (s2_valid),
+    .s2_frame_start  (s2_frame_start),
+    .s2_header_mode  (s2_header_mode),
+    .output_muted    (output_muted),
+    .est_enable      (est_enable),
+    .hold            (hold),
+    .step            (step),
+    .delay           (delay),
+    .gain_i          (gain_i),
+    .gain_q          (gain_q),
+    .pn_next         (pn_next),
+    .pulse_table     (pulse_table),
+    .capture_active  (capture_active),
+    .capture_begin   (capture_begin),
+    .capture_discard (capture_discard),
+    .window_done     (window_done),
+    .estimator_idle  (estimator_idle),
+    .read_request    (read_request),
+    .read_address    (read_address),
+    .read_word       (read_word),
+    .shadow_we       (shadow_we),
+    .shadow_index    (shadow_index),
+    .shadow_data     (shadow_data),
+    .active_index    (active_index),
+    .active_data     (active_data),
+    .load_request    (load_request),
+    .load_done       (load_done),
+    .capture_busy    (capture_busy),
+    .ev_skipped      (ev_skipped),
+    .ev_discarded    (ev_discarded),
+    .ev_ref_invalid  (ev_ref_invalid),
+    .ev_updated      (ev_updated)
+  );
 
 endmodule
