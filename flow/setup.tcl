@@ -11,11 +11,13 @@ set sram_masters        {sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_1kbyte_1r
 
 file mkdir $views_dir
 
+# Each session writes its own copy and renames it, so that sessions of one
+# outline that start together never read a half-written view.
 proc write_view {path text} {
-    set stream [open $path.tmp w]
+    set stream [open $path.[pid] w]
     puts -nonewline $stream $text
     close $stream
-    file rename -force $path.tmp $path
+    file rename -force $path.[pid] $path
 }
 
 # --------------------------------------------------------------------------
