@@ -30,7 +30,7 @@ endif
 
 SETUP_INPUTS     = flow/settings.tcl flow/setup.tcl
 FLOORPLAN_INPUTS = $(SETUP_INPUTS) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(NETLIST)
-PLACE_INPUTS     = $(SETUP_INPUTS) flow/place.tcl flow/scan_stitch.tcl $(SDC) $(FLOORPLAN_DB)
+PLACE_INPUTS     = $(SETUP_INPUTS) flow/place.tcl flow/scan_stitch.tcl flow/place_timing.tcl $(SDC) $(FLOORPLAN_DB)
 PICTURE_INPUTS   = $(SETUP_INPUTS) flow/pictures.tcl $(PLACE_DB)
 
 # --------------------------------------------------------------------------
@@ -54,7 +54,7 @@ $(LAYOUT_DIR)/floorplan/inputs.key: $(FLOORPLAN_INPUTS) FORCE
 	$(call stage_key,$(FLOORPLAN_INPUTS),$(OUTLINE) $(FLOORPLAN_COMMAND))
 
 $(LAYOUT_DIR)/place/inputs.key: $(PLACE_INPUTS) FORCE
-	$(call stage_key,$(PLACE_INPUTS),$(OUTLINE) $(PLACE_COMMAND))
+	$(call stage_key,$(PLACE_INPUTS),$(OUTLINE) $(PLACE_COMMAND) $(TIMING_COMMAND))
 
 $(LAYOUT_DIR)/pictures/inputs.key: $(PICTURE_INPUTS) FORCE
 	$(call stage_key,$(PICTURE_INPUTS),$(OUTLINE) $(PICTURE_COMMAND))

@@ -57,12 +57,13 @@ global_placement -timing_driven -density $place_density -random_seed $place_seed
 set placer_log [utl::teeStringEnd]
 regexp {Final overflow: ([0-9.]+)} $placer_log -> overflow
 
-# Global placement leaves cells over the halo edges, out of reach of the
-# taps, so the placed design is legalized before it is judged.
+# Cells move after the placer's last repair, so slew and load are repaired
+# once more on the final places. Global placement also leaves cells over
+# the halo edges, out of reach of the taps, so the design is legalized.
+estimate_parasitics -placement
+repair_design
 detailed_placement
 check_placement
-
-estimate_parasitics -placement
 
 # --------------------------------------------------------------------------
 # Results
@@ -97,8 +98,6 @@ puts $report [format "%-28s %d"    tap_cells        $taps]
 puts $report [format "%-28s %.0f"  cell_area_um2    $cell_area]
 puts $report [format "%-28s %.1f"  utilization_pct  [expr {100.0 * $cell_area / ($core_area - $keepout)}]]
 puts $report [format "%-28s %s"    overflow         $overflow]
-puts $report [format "%-28s %.3f"  wns_ns           [worst_slack -max]]
-puts $report [format "%-28s %.3f"  tns_ns           [total_negative_slack -max]]
 close $report
 
 write_db  $stage_dir/gfc.odb
