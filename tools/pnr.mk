@@ -14,6 +14,7 @@ PNR_ENV        = OUTLINE=$(OUTLINE) VIEWS_DIR=$(VIEWS_DIR)
 
 FLOORPLAN_COMMAND = $(PNR_RUN) flow/floorplan.tcl
 PLACE_COMMAND     = $(PNR_RUN) flow/place.tcl
+TIMING_COMMAND    = $(PNR_RUN) flow/place_timing.tcl
 PICTURE_COMMAND   = $(PICTURE_RUN) flow/pictures.tcl
 CHECK_COMMAND     = $(PNR_RUN) flow/check_floorplan.tcl
 
@@ -28,6 +29,7 @@ $(FLOORPLAN_DB): $(LAYOUT_DIR)/floorplan/inputs.key
 
 $(PLACE_DB): $(LAYOUT_DIR)/place/inputs.key
 	$(call run_logged,$(PNR_ENV) STAGE_DIR=$(@D) INPUT_DB=$(FLOORPLAN_DB) SDC=$(SDC) $(PLACE_COMMAND),$(@D)/place.log)
+	$(call run_logged,$(PNR_ENV) STAGE_DIR=$(@D) INPUT_DB=$@ SDC=$(SDC) $(TIMING_COMMAND),$(@D)/timing.log)
 	cat $(@D)/place.rpt
 
 $(PICTURES): $(LAYOUT_DIR)/pictures/inputs.key
