@@ -1,0 +1,325 @@
+.. ===========================================================================
+.. floorplan.rst : outline, macros, pins, power grid, clock and scan
+.. ===========================================================================
+
+==============================
+GFC feedback canceller: layout
+==============================
+
+1. Outline
+==========
+
+The block is one flat sky130hd level with seven SRAM macros. Its outline is a
+rectangle 2.2 times as wide as it is tall. The full outline is sized so that
+the standard cells of the synthesized netlist, with every flip-flop counted at
+the area of its scan twin, fill 41% of the core area that the macros and their
+30 um halos leave free. The narrowed outline of the next stepping is the same
+core less a full-width north strip of one seventh of that free area, which
+raises the utilization to 41% x 7/6 = 47.8%. Both outlines share the die
+origin at the south-west corner, and the core sits 4.60 um (10 sites) inside
+the die in x and 5.44 um (2 rows) in y.
+
+The outline follows from the synthesized cell area *A* as below, with width
+rounded up to the 0.46 um site and heights to the 2.72 um row.
+
+=====================  ==========================================  =================
+Quantity               Rule                                        Value
+=====================  ==========================================  =================
+Cell area with scan    *A*                                         0.408 mm2
+Free area              *F* = *A* / 0.41                            0.995 mm2
+Macros with halos      6 x 515.30 x 506.46 + 539.78 x 457.50       1.813 mm2
+Core, full             *C* = *F* + 1.813 mm2                       2.808 mm2
+Core width             sqrt(2.2 *C*)                               2,485.38 um
+Core height, full      *C* / width                                 1,131.52 um
+North strip            *F* / 7 / width, in whole rows              21 rows, 57.12 um
+Core height, narrowed  full height less the strip                  1,074.40 um
+=====================  ==========================================  =================
+
+The utilization in this document is always standard-cell area, taps left
+out, over the core less the macros and their halos. The figures above and in
+section 6 come from the synthesized netlist of 35,287 cells and 6,423
+flip-flops (0.368 mm2 before the scan swap, SHA-256 beginning ff5035b8619a),
+laid out by the flow at commit 18747ca. They give 40.8% for the full outline
+and 47.6% for the narrowed one, whose die is 2,494.58 x 1,085.28 um against
+2,494.58 x 1,142.40 um.
+
+2. Macros and channels
+======================
+
+Only port 0 of each SRAM is used, and it lies on the bottom and left edges of
+the macro as drawn. The macros are placed from the data flow of the plan, by
+master name, and hold the same coordinates in both outlines because all of
+them lie below the narrowed core's top edge. Each top edge lies 0.8 um above a
+multiple of 6.9 um in die coordinates, where SRAM pin rows routed without
+overflow, so the rows are moved by up to 6.9 um from the nominal 30 um
+margins.
+
+The placement of each macro is listed below, with its lower-left corner in
+core coordinates from the run of section 1.
+
+==================  ===========  ======================  ================================
+Macro               Orientation  Lower-left corner (um)  Rule
+==================  ===========  ======================  ================================
+Capture, upper row  R0           x 969.48, 1,484.78 and  three columns 60 um apart against
+                                 2,000.08; y 597.70      the east edge, top edge at least
+                                                         30 um below the narrowed top;
+                                                         port 0 faces south
+Capture, lower row  MX           the same x; y 31.90     at least 30 um above the south
+                                                         edge; port 0 faces north
+Transmit history    MY           x 30.00; y 646.66       30 um from the west edge, top
+                                                         edge level with the upper row;
+                                                         port 0 faces south and east
+==================  ===========  ======================  ================================
+
+The middle channel runs from y 508.36 to 567.70 um, 59.3 um between the halos
+of the two rows. The register block takes x 539.78 to 939.48 um above
+y 616.66 um.
+
+The halos are keep-outs: no placement row reaches into them, so the 60 um
+gaps between capture columns and the margins between the macros and the core
+edge hold no cells. The middle channel between the capture rows holds the
+units that follow the capture array (S6 and S7, the capture write fan-out and
+read-data registers, the monitor) and ends at the east pins. The MAC cluster
+takes the open south-west corner, the register block lies between the
+transmit history and the capture array under the north pins, and the full
+outline adds the north strip, free of macros and halos, above all of them.
+These regions are neighbourhoods for the placer, not fences.
+
+3. Pins
+=======
+
+Pins are placed by group from port-name patterns, bus bits in index order, on
+the layers below. The positions are along the edge in core coordinates.
+
+=======  ======  =========  ========  =============================================
+Edge     Layer   Start      Pitch     Ports
+=======  ======  =========  ========  =============================================
+West     met3    252.00     5.44      ``smp_in_*`` (28)
+East     met3    centred    1.36      ``smp_out_*`` (28), in the middle channel
+North    met2    560.00     8.28      ``reg_*`` (45), over the register block
+South    met2    120.00     30.36     ``scan_in`` and ``scan_out`` 0 to 3
+South    met2    445.00     9.66      ``test_mode``, ``scan_en``, ``rst_smp_n``,
+                                      ``clk_smp``, ``clk_reg``, ``rst_reg_n``
+South    met2    600.00     30.36     ``scan_in`` and ``scan_out`` 4 to 7
+=======  ======  =========  ========  =============================================
+
+The clock pins fall at x 474.03 um (``clk_smp``) and 483.69 um
+(``clk_reg``), below the MAC cluster. The west, east and south pins have
+exactly the same position, shape and layer in both outlines. The north pins keep their x positions and order and move down with
+the edge by the strip height. ``make check-pins`` compares the two floorplans
+pin by pin.
+
+4. Power grid
+=============
+
+The grid has met1 rails on every row, met4 straps across the standard-cell
+area that stop at the SRAM halos, and met5 straps over the whole core that
+land on the met4 ring of each SRAM. Signals use met1 to met4 only. The met5
+straps run from the west to the east die edge and are the block's supply
+pins (``vccd1`` and ``vssd1``). The top level feeds them at both ends, at
+x 0 and x 2,494.58 um of the die. In die coordinates the ``vccd1`` straps lie
+at y 19.04 + 27.2 *k* um and the ``vssd1`` straps at y 32.64 + 27.2 *k* um.
+
+The grid layers are listed below. Pitch is between straps of one net; the
+two nets alternate at half the pitch.
+
+=====  =========  ============  ========  =========  ================================
+Layer  Direction  Width         Pitch     Offset     Use
+=====  =========  ============  ========  =========  ================================
+met1   across     0.48 um       2.72 um   rows       rails on the cell supply pins
+met4   up         1.60 um       55.20 um  13.80 um   straps outside the SRAM halos
+met5   across     1.60 um       27.20 um  13.60 um   straps and pins, die edge to edge
+=====  =========  ============  ========  =========  ================================
+
+4.1 Strap sizing
+----------------
+
+The static drop is set almost wholly by the met5 straps, which carry the
+current of the block from its west and east ends. With a supply current *I*
+per rail drawn evenly over a core of height *H*, straps of width *w* at pitch
+*p*, length *L* and sheet resistance *R*\ :sub:`s`, each strap carries
+*I p / H*, and a strap fed at both ends drops most at its middle:
+
+    *V* = *I R*\ :sub:`s` *L p* / (8 *H w*)
+
+The plan's estimate of 70 mW at 1.8 V gives *I* = 38.9 mA per rail. The
+specification's limit is 3% of 1.8 V, 54 mV per rail, and the top level's
+ring and straps must fit in the same limit. The block keeps the met5 drop
+under 10 mV, which needs *p* / *w* of at most 31 on the narrowed outline
+(*L* = 2.49 mm, *H* = 1,074 um, *R*\ :sub:`s` = 0.0285 ohm per square).
+Straps of the least width, 1.6 um, every 27.2 um (eight met5 tracks) give
+*p* / *w* = 17.
+
+The drop of each part of the grid is estimated below for the narrowed
+outline, which is the worse one. The logic's 42 mW is taken as spread evenly
+over the free area, 2.3e-8 A/um2.
+
+=====================================  =================================  ==========
+Part                                   Case                               Drop
+=====================================  =================================  ==========
+met5 straps                            0.98 mA a strap, 44.4 ohm          5.5 mV
+met4 straps                            34.5 uA over 27.2 um, 0.8 ohm      < 0.01 mV
+met1 rails                             3.5 uA over 55.2 um, 14.4 ohm      < 0.01 mV
+Vias                                   arrays at every crossing           < 0.1 mV
+Total                                                                     5.6 mV
+=====================================  =================================  ==========
+
+That is 0.31% of the supply on each rail, 0.29% on the full outline. It
+leaves nine tenths of the limit to the top level and to power above the
+estimate. Each SRAM draws 2.2 mA at 4 mW through the 14 to 16 straps of each
+net that cross it, both ends of each landing on its ring, so about 70 uA for each
+via array. The largest strap current, 0.5 mA at a feed end, is 0.3 mA per um
+of width against the layer's limit of 10.17 mA per um.
+
+5. Clock and scan structure
+===========================
+
+The clock pins enter near x 480 um on the south edge, below the MAC cluster,
+which holds most of the ``clk_smp`` registers. The ``clk_smp`` tree spreads
+from there over the west region and along the middle channel to the capture
+SRAMs and their read-data registers, whose clock pins face the channel, and to
+the transmit history, whose clock pin faces south. ``clk_reg`` clocks only the
+register bridge in the register block under the north pins. The tree itself is
+built after placement.
+
+Every flip-flop is swapped for its mux-D scan twin after the floorplan, under
+its own name. After a first global placement the chains are stitched by
+location, and the timing-driven placement then runs with them. The eight
+chains are listed below.
+
+=====  =======  =========================================================
+Chain  Domain   Contents
+=====  =======  =========================================================
+0-6    clk_smp  the ``clk_smp`` registers, cut into seven strips of equal
+                count from west to east
+7      clk_reg  the register bridge
+=====  =======  =========================================================
+
+Each ``clk_smp`` chain runs north through the west half of its strip and back
+south through the east half, so both of its ends lie near the south pins, and
+the strips take their port pairs in the same west-to-east order. The
+``clk_smp`` chains differ in length by one flip-flop at most. Falling-edge
+flip-flops, if any, go first in their chain. No chain crosses a domain, so no
+lockup latch is needed. No chain ends on the first stage of a synchronizer,
+which is known by its name or by a D input that is constant or comes straight
+from a register of the other domain. The scan outputs, tied low in the RTL,
+are taken from the last flip-flop of each chain, and ``scan_en`` is buffered
+into a tree by the placement's repair.
+
+6. Placement
+============
+
+Global placement runs twice. The first orders the chains. The second is
+timing-driven, with the chains stitched and the flow constraints of
+``constraints/flow.sdc`` read, at the slow corner (ss_100C_1v60, maximum RC
+from the kit's calibre extraction rules). The settings follow from the plan.
+
+=======================  ==================================================
+Setting                  Value
+=======================  ==================================================
+Target density           uniform: the least that holds the cells, so that
+                         every region takes the same share
+Routability inflation    the placer's own, no global-route adjustments
+conb_1 padding           one site each side, against npc.2
+Soft blockages           over the first 310 um of the middle channel, east
+                         of the capture array's west halo edge
+Repair                   the placer's own, then slew and load once more on
+                         the final places, before legalization
+Signal layers            met1 to met4
+=======================  ==================================================
+
+Placed to the uniform density, the mouth of the middle channel asked global
+routing for up to 138% of what detailed routing fills with ease, on the
+narrowed outline of a trial synthesis of the same RTL. The soft blockage keeps
+the placer's cells out of it, and brought the worst spot to 119% on two
+placement seeds.
+
+The results of the run of section 1 are listed below. Slack is estimated from
+the placement at ss_100C_1v60 with ideal clocks, and rests on the typical-only
+SRAM views, so it is an estimate. Routability is the router's forecast from a
+copy of the placed design.
+
+==============================  ===============  ===============
+Figure                          Full             Narrowed
+==============================  ===============  ===============
+Placed cells (taps left out)    55,148           53,049
+Tap cells                       13,544           11,488
+Cell area                       0.522 mm2        0.509 mm2
+Utilization                     52.2%            59.3%
+Global-placement overflow       0.099            0.100
+Setup WNS                       -1.598 ns        -0.317 ns
+Setup TNS                       -6.688 ns        -0.531 ns
+Tightest routing area           124%             122%
+Die over 100% of easy fill      3%               2%
+==============================  ===============  ===============
+
+Placement adds 11 to 12 points of utilization over the floorplan, so the
+check of section 7 fails on both outlines. Almost all of it is repair
+buffering for the constraints' 0.5 ns transition limit on every net: without
+that limit the same placement added 2 points on the full outline. The worst
+paths end in the output stage (S3) on the full outline and in the
+estimator's reference correlator on the narrowed one.
+
+The pictures below are written by ``make pictures`` from the placed DEF of
+the same run: the layout, the placement density and the RUDY congestion
+estimate of each outline.
+
+.. figure:: images/gfc_full_place.png
+
+   Full outline at placement
+
+.. figure:: images/gfc_full_density.png
+
+   Full outline, placement density
+
+.. figure:: images/gfc_full_rudy.png
+
+   Full outline, RUDY congestion estimate
+
+.. figure:: images/gfc_narrow_place.png
+
+   Narrowed outline at placement
+
+.. figure:: images/gfc_narrow_density.png
+
+   Narrowed outline, placement density
+
+.. figure:: images/gfc_narrow_rudy.png
+
+   Narrowed outline, RUDY congestion estimate
+
+7. Checks and build
+===================
+
+``make floorplan``, ``make place`` and ``make pictures`` build one outline,
+chosen by ``OUTLINE=full`` (the default) or ``OUTLINE=narrow``, under
+``build/gfc/OUTLINE/``. A stage runs again only when the content of one of
+its inputs has changed: its scripts and settings, the netlist or constraints,
+and the database of the stage before.
+
+``make check-floorplan`` holds the placed DEF and the flow settings to the
+targets of this document, and fails if any of these does not hold:
+
+* the seven SRAMs are fixed, inside the core with 30 um halos clear of its
+  edges and 60 um between macros, with top edges on the 6.9 um grid, and no
+  placement row or fixed cell lies in a halo;
+* the utilization is at least the target (41% or 47.8%) and at most six
+  points above it after placement;
+* the full core is 2.2 times as wide as tall and keeps its north strip clear,
+  and the narrowed core ends just above the macro halos;
+* the SRAM orientations put port 0 against the middle channel, and south and
+  east for the transmit history;
+* every pin is on its edge and on a routing layer of that edge's direction,
+  the west pins within y 250 to 400 um, the east pins within the middle
+  channel, and the clock pins within 25 um of x 480 um;
+* the chains run from each ``scan_in`` to its ``scan_out`` through every scan
+  flip-flop once, seven balanced chains on ``clk_smp`` and one on ``clk_reg``,
+  none crossing a domain or ending on a synchronizer's first stage, no plain
+  flip-flop is left, and ``scan_en`` reaches every scan enable through a
+  buffer tree;
+* signals are held to met1 to met4, and the grid to met1, met4 and met5 with
+  its pins on met5 and straps that reach both side edges of the die.
+
+``make check-floorplan-fails`` copies the placed DEF to ``/tmp``, turns the
+first capture SRAM upside down and moves the first west pin out of its span,
+and passes only if the check then fails on both.
