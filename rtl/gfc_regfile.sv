@@ -56,8 +56,6 @@ module gfc_regfile #(
   input  logic [10:0]  clip_count
 );
 
-  localparam int TAPS = 6 * LANES;
-
   // --------------------------------------------------------------------------
   // Addresses
   // --------------------------------------------------------------------------
@@ -143,7 +141,6 @@ module gfc_regfile #(
       pn_next     <= 10'd1;
       tap_index   <= '0;
       tap_staged  <= '0;
-      pulse_table <= PULSE_RESET;
     end else begin
       if (write_ctrl) begin
         control <= write_data[6:0];
@@ -172,15 +169,23 @@ module gfc_regfile #(
       if (write_tap_i) begin
         tap_staged <= write_data;
       end
-      if (write_pulse) begin
-        pulse_table[16*address[3:0] +: 16] <= write_data;
+    end
+  end
+
+  // PULSE entry i at bits 16*i
+  for (genvar i = 0; i < 16; i++) begin : g_pulse
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pulse_table[16*i +: 16] <= PULSE_RESET[16*i +: 16];
+      end else if (write_pulse && address[3:0] == 4'(i)) begin
+        pulse_table[16*i +: 16] <= write_data;
       end
     end
   end
 
   assign delay_write = write_delay;
   assign tap_load    = write_cmd & write_data[0];
-  assign tap_write   = write_tap_q & hold & (tap_index < 5'(TAPS));
+  assign tap_write   = write_tap_q & hold;
   assign tap_data    = {write_data, tap_staged};
 
   // --------------------------------------------------------------------------
@@ -244,8 +249,10 @@ module gfc_regfile #(
       ADDRESS_EST_COUNT:  read_data = est_count;
       ADDRESS_LOAD_COUNT: read_data = load_count;
       default: begin
-        if (address[7:4] == ADDRESS_PULSE) begin
-          read_data = pulse_table[16*address[3:0] +: 16];
+        for (int i = 0; i < 16; i++) begin
+          if (address == {ADDRESS_PULSE, 4'(i)}) begin
+            read_data = pulse_table[16*i +: 16];
+          end
         end
       end
     endcase
