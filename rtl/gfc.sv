@@ -320,7 +320,6 @@ module gfc #(
   ) u_tap_bank (
     .clk          (clk_smp),
     .rst_n        (smp_reset_n),
-    .hold         (hold),
     .accept       (s1_accept),
     .shadow_we    (shadow_we),
     .shadow_index (shadow_index),
@@ -367,7 +366,6 @@ module gfc #(
     .s5_valid       (s5_valid),
     .s5_clip        (s5_clip),
     .osc_limit      (osc_limit),
-    .mute_latched   (mute_latched),
     .restart        (mute_restart),
     .mute_trip      (mute_trip),
     .power_in       (power_in),

@@ -20,7 +20,6 @@ module gfc_monitor (
   input  logic        s5_clip,
 
   input  logic [10:0] osc_limit,
-  input  logic        mute_latched,
   input  logic        restart,
   output logic        mute_trip,
 
@@ -150,7 +149,7 @@ module gfc_monitor (
   logic [10:0] clip_next;
 
   assign clip_next = (window_first ? 11'd0 : clip_total) + 11'(s5_clip);
-  assign mute_trip = s5_valid & s5_clip & (osc_limit != '0) & ~mute_latched & ~restart_pending
+  assign mute_trip = s5_valid & s5_clip & (osc_limit != '0) & ~restart_pending
                    & (clip_next >= osc_limit);
 
   always_ff @(posedge clk) begin

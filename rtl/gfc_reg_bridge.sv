@@ -54,7 +54,7 @@ module gfc_reg_bridge (
     .q     (acknowledge_seen)
   );
 
-  assign start  = reg_req & ~request & ~acknowledge_seen & ~reg_ack;
+  assign start  = reg_req & ~request & ~acknowledge_seen;
   assign finish = request & acknowledge_seen;
 
   always_ff @(posedge clk_reg or negedge rst_reg_n) begin

@@ -7,7 +7,6 @@ module gfc_tap_bank #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
-  input  logic                 hold,
   input  logic                 accept,
 
   // Estimator
@@ -61,13 +60,14 @@ module gfc_tap_bank #(
   // Shadow writes
   // --------------------------------------------------------------------------
 
-  // Host writes arrive only under hold, which also stops the estimator at
-  // once, so the host never has to displace an estimator write.
+  // Host writes arrive only under hold, which stops the estimator's writes
+  // at once, so the two never meet. A host index beyond the last tap selects
+  // no tap and is ignored.
   logic        write_enable;
   logic [4:0]  write_index;
   logic [31:0] write_data;
 
-  assign write_enable = host_write | (shadow_we & ~hold);
+  assign write_enable = host_write | shadow_we;
   assign write_index  = host_write ? host_index : shadow_index;
   assign write_data   = host_write ? host_data : shadow_data;
 
