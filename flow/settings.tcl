@@ -67,7 +67,6 @@ set pin_groups {
 # A flip-flop's scan twin is the library cell of the same name with an
 # "s" in front (dfrtp_1 becomes sdfrtp_1).
 set flop_pattern        {^sky130_fd_sc_hd__(df|edf)[a-z]+_[0-9]+$}
-set scan_prefix         sky130_fd_sc_hd__s
 set scan_enable_port    scan_en
 set scan_in_port        scan_in
 set scan_out_port       scan_out
