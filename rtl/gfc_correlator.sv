@@ -33,6 +33,7 @@ module gfc_correlator (
   // The carry out of the low twelve bits enters the high half one word
   // later, so each half is a short ripple adder. The sum is exact in the
   // cycle after the first cycle that adds zero.
+  logic        clear_local;
   logic [11:0] low_i;
   logic [11:0] low_q;
   logic [11:0] high_i;
@@ -44,11 +45,17 @@ module gfc_correlator (
   logic [11:0] high_sum_i;
   logic [11:0] high_sum_q;
 
-  assign low_sum_i = {1'b0, clear ? 12'd0 : low_i} + {1'b0, term_i[11:0]};
-  assign low_sum_q = {1'b0, clear ? 12'd0 : low_q} + {1'b0, term_q[11:0]};
+  assign low_sum_i = {1'b0, clear_local ? 12'd0 : low_i} + {1'b0, term_i[11:0]};
+  assign low_sum_q = {1'b0, clear_local ? 12'd0 : low_q} + {1'b0, term_q[11:0]};
 
-  assign high_sum_i = (clear ? 12'd0 : high_i) + {{10{term_i[13]}}, term_i[13:12]} + {11'd0, carry_i & ~clear};
-  assign high_sum_q = (clear ? 12'd0 : high_q) + {{10{term_q[13]}}, term_q[13:12]} + {11'd0, carry_q & ~clear};
+  assign high_sum_i = (clear_local ? 12'd0 : high_i) + {{10{term_i[13]}}, term_i[13:12]} + {11'd0, carry_i & ~clear_local};
+  assign high_sum_q = (clear_local ? 12'd0 : high_q) + {{10{term_q[13]}}, term_q[13:12]} + {11'd0, carry_q & ~clear_local};
+
+  // The clear is taken again here, one cycle late, so that the shared clear
+  // drives 25 flip-flops and not the 1,250 bits of the correlators.
+  always_ff @(posedge clk) begin
+    clear_local <= clear;
+  end
 
   always_ff @(posedge clk) begin
     low_i   <= low_sum_i[11:0];

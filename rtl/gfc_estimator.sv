@@ -293,8 +293,8 @@ module gfc_estimator #(
   // until the last shadow write. Registers below change only in those
   // cycles. Those loaded every cycle (prepared terms, products, lead
   // position, delta, active tap) are read only after such a cycle; the
-  // correlators may take stale terms at a capture start, and are cleared in
-  // the first cycle after the window end.
+  // correlators may take stale terms at a capture start, and are cleared
+  // two cycles after the window end, before the first word arrives.
   logic datapath_enable;
   logic datapath_clk;
 
@@ -643,7 +643,6 @@ module gfc_estimator #(
   // Shifter
   // --------------------------------------------------------------------------
 
-  logic [5:0]  shift_norm;
   logic [5:0]  shift_step;
   logic [5:0]  shift_amount;
   logic [40:0] shifted;
@@ -651,8 +650,9 @@ module gfc_estimator #(
   logic [17:0] delta_next;
   logic [17:0] delta;
 
-  assign shift_amount = (state == UPDATE) ? shift_step : shift_norm;
-  assign shifted      = 41'($signed(accumulator) >>> shift_amount);
+  // The amount is lz - 14 for N until the last COMPUTE step, then
+  // lz - 10 + STEP for the tap corrections
+  assign shifted = 41'($signed(accumulator) >>> shift_amount);
 
   // A delta beyond 18 bits saturates the tap whatever its value, so it is
   // clamped there.
@@ -706,14 +706,15 @@ module gfc_estimator #(
           end
         end
         STEP_DECIDE: begin
-          shift_norm <= reference_lead - 6'd14;
-          shift_step <= reference_lead - 6'd10 + {3'd0, step};
+          shift_amount <= reference_lead - 6'd14;
+          shift_step   <= reference_lead - 6'd10 + {3'd0, step};
         end
         STEP_NORM_I: begin
           norm_i <= shifted[15:0];
         end
         STEP_NORM_Q: begin
-          norm_q <= shifted[15:0];
+          norm_q       <= shifted[15:0];
+          shift_amount <= shift_step;
         end
         default: begin
         end
@@ -749,11 +750,13 @@ module gfc_estimator #(
     end
   end
 
-  assign correlation_select = (position[4:0] == SLOT_CORRECT_I) ? tap_select_i : tap_select_q;
+  // Bit 1 of the slot step tells SLOT_CORRECT_Q from SLOT_CORRECT_I, and bit
+  // 4 tells SLOT_TAP_Q from SLOT_TAP_I, which keeps the decode off these paths.
+  assign correlation_select = position[1] ? tap_select_q : tap_select_i;
   assign corrected_next     = {correlation_select[23], correlation_select} - accumulator[39:15];
 
   // h_shadow = sat16(h_active + d)
-  assign active_select = (position[4:0] == SLOT_TAP_I) ? active_tap[15:0] : active_tap[31:16];
+  assign active_select = position[4] ? active_tap[31:16] : active_tap[15:0];
   assign tap_sum       = {{3{active_select[15]}}, active_select} + {delta[17], delta};
   assign tap_fits      = (&tap_sum[18:15]) | ~(|tap_sum[18:15]);
   assign tap_next      = tap_fits ? tap_sum[15:0] : {tap_sum[18], {15{~tap_sum[18]}}};
