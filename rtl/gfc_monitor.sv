@@ -108,7 +108,7 @@ module gfc_monitor (
   always_ff @(posedge clk) begin
     high_part    <= {high_square[10:2], high_square[0]};
     low_part     <= {low_square[13:2], low_square[0]};
-    square_cross <= 13'(operand_high * $signed({1'b0, operand_low}));
+    square_cross <= 13'(operand_high * signed'({1'b0, operand_low}));
   end
 
   assign square_parts = {high_part[9:1], 1'b0, high_part[0], low_part[12:1], 1'b0, low_part[0]};
