@@ -37,7 +37,8 @@ set_timing_derate -late  1.10 -cell_delay $sram_cells
 set_timing_derate -early 1.10 -cell_check $sram_cells
 set_timing_derate -late  1.10 -cell_check $sram_cells
 
-# The macro address and mask pins carry a 0.04 ns limit that no cell meets.
-# They are held to this design limit instead, which is the macro library's
-# own default.
-set_max_transition 0.5 [current_design]
+# The macro address and mask pins carry a 0.04 ns limit that no cell meets,
+# so they are held to this design limit, the cells' own. A design-wide 0.5 ns
+# buffered a third of the nets, so the layout flow instead repairs the macro
+# pins alone to 0.5 ns, the macro library's default.
+set_max_transition 1.5 [current_design]
