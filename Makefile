@@ -64,6 +64,8 @@ $(LAYOUT_DIR)/pictures/inputs.key: $(PICTURE_INPUTS) FORCE
 # --------------------------------------------------------------------------
 
 include tools/pnr.mk
+include tools/sim.mk
+include checks/checks.mk
 
 # --------------------------------------------------------------------------
 # Targets
