@@ -32,3 +32,43 @@ check-reset-x:
 	    > $(XCHECK_DIR)/$(XCHECK_NAME)_no_reset.log 2>&1
 	grep -q 'RESET-X FAIL' $(XCHECK_DIR)/$(XCHECK_NAME)_no_reset.log
 	@echo "check-reset-x ($(XCHECK_NAME)): passes after reset and fails without one"
+
+# --------------------------------------------------------------------------
+# Scan shift through every chain of a netlist
+# --------------------------------------------------------------------------
+
+# The bench finds each chain's length from the ports and shifts random bits
+# through all chains, then through each clock domain alone.
+SCAN_NETLIST ?= build/gfc/full/place/gfc_place.v
+SCAN_DIR     ?= build/scan-check
+SCAN_NAME    ?= $(basename $(notdir $(SCAN_NETLIST)))
+SCAN_THREADS ?= 4
+SCAN_LOG      = $(SCAN_DIR)/$(SCAN_NAME).log
+
+.PHONY: check-scan check-scan-fails
+check-scan:
+	test -f $(SCAN_NETLIST) || { echo "check-scan: $(SCAN_NETLIST) is missing"; exit 1; }
+	mkdir -p $(SCAN_DIR)
+	printf '%s\n' $(SCAN_NETLIST) checks/gfc_scan_shift_tb.sv > $(SCAN_DIR)/$(SCAN_NAME).f
+	$(POPPY) sim -f $(SCAN_DIR)/$(SCAN_NAME).f $(SIM_MODELS) $(SIM_OPTIONS) \
+	    --threads $(SCAN_THREADS) --build-threads $(SCAN_THREADS) --top gfc_scan_shift_tb \
+	    > $(SCAN_LOG) 2>&1 || { grep -E '^scan:|SCAN-SHIFT|rror' $(SCAN_LOG) | head -30; exit 1; }
+	grep -q '^SCAN-SHIFT PASS' $(SCAN_LOG)
+	grep -E '^scan:|^SCAN-SHIFT' $(SCAN_LOG)
+
+# The same bench must fail on a copy of the netlist in which the scan input
+# of one flip-flop (the SCAN_BREAK-th in the file) is tied low.
+SCAN_BREAK  ?= 3000
+SCAN_BROKEN  = $(SCAN_DIR)/gfc_broken.v
+
+check-scan-fails:
+	test -f $(SCAN_NETLIST) || { echo "check-scan-fails: $(SCAN_NETLIST) is missing"; exit 1; }
+	mkdir -p $(SCAN_DIR)
+	awk -v target=$(SCAN_BREAK) '/\.SCD\(/ && ++count == target { sub(/\.SCD\([^)]*\)/, ".SCD(1'"'"'b0)") } { print }' \
+	    $(SCAN_NETLIST) > $(SCAN_BROKEN)
+	test "$$(grep -c "SCD(1'b0)" $(SCAN_BROKEN))" = 1
+	! $(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(SCAN_BROKEN) > $(SCAN_DIR)/gfc_broken.make.log 2>&1 \
+	    || { echo "check-scan passed a netlist with a broken chain"; exit 1; }
+	grep -q 'SCAN-SHIFT FAIL' $(SCAN_DIR)/gfc_broken.log
+	grep -E '^scan:|SCAN-SHIFT FAIL' $(SCAN_DIR)/gfc_broken.log
+	@echo "check-scan failed on the broken netlist, as it must"
