@@ -34,6 +34,8 @@ ci:
 	$(MAKE) --no-print-directory check-reset-x
 	$(MAKE) --no-print-directory place OUTLINE=full
 	$(MAKE) --no-print-directory eq-place OUTLINE=full
+	$(MAKE) --no-print-directory check-scan
+	$(MAKE) --no-print-directory check-scan-fails
 	$(MAKE) --no-print-directory check-early OUTLINE=full
 	$(MAKE) --no-print-directory check-floorplan OUTLINE=full
 	$(MAKE) --no-print-directory check-floorplan-fails OUTLINE=full
