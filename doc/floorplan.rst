@@ -217,22 +217,30 @@ from the kit's calibre extraction rules). The settings follow from the plan.
 =======================  ==================================================
 Setting                  Value
 =======================  ==================================================
-Target density           uniform: the least that holds the cells, so that
-                         every region takes the same share
+Target density           0.55
 Routability inflation    the placer's own, no global-route adjustments
 conb_1 padding           one site each side, against npc.2
-Soft blockages           over the first 310 um of the middle channel, east
-                         of the capture array's west halo edge
 Repair                   the placer's own, then slew and load once more on
                          the final places, before legalization
 Signal layers            met1 to met4
 =======================  ==================================================
 
-Placed to the uniform density, the mouth of the middle channel asked global
-routing for up to 138% of what detailed routing fills with ease, on the
-narrowed outline of a trial synthesis of the same RTL. The soft blockage keeps
-the placer's cells out of it, and brought the worst spot to 119% on two
-placement seeds.
+At the uniform density (the least that holds the cells) the placer spread
+the units over the whole free area, and about a seventh of the cells went
+into the north strip of the full outline. The output stage was pulled apart
+along it, S3 drove 0.1 pF wires into S4, and the placed design missed by
+2.76 ns. At 0.55 each unit stays together and both outlines meet at
+placement. A density of 0.65 met as well, but the clock tree, timing repair
+and hold buffers add 7 to 10 points of local density later, and sky130hd
+cells routed on met1 to met4 stop routing clean at about 70%.
+
+A soft blockage over the first 310 um of the middle channel kept the
+uniform placement out of the channel mouth, where global routing had asked
+for up to 138% of what detailed routing fills with ease. At 0.55 the cells
+no longer spread into the channel, and the blockage crowded its neighbours
+instead: global routing left 922 tracks over the adjusted capacity with it
+on the full outline and 395 without it, and 5,919 against 609 on the
+narrowed one. The blockage was therefore removed.
 
 The results of the run of section 1 are listed below. Slack is estimated from
 the placement at ss_100C_1v60 with ideal clocks, and rests on the typical-only

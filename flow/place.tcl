@@ -20,23 +20,6 @@ set_routing_layers -signal $signal_layers
 # conb_1 next to some cells breaks npc.2, so it keeps a site free each side.
 set_placement_padding -masters $padded_masters -left 1 -right 1
 
-# Middle channel, between the halos of the two capture rows
-set boxes {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $capture_master} {
-        set box [$inst getBBox]
-        lappend boxes [list [$box xMin] [$box yMin] [$box yMax]]
-    }
-}
-set boxes [lsort -integer -index 1 $boxes]
-set channel_west [expr {[lindex [lsort -integer -index 0 $boxes] 0 0] / double($dbu) - $macro_halo}]
-set channel_low  [expr {[lindex $boxes 0 2] / double($dbu) + $macro_halo}]
-set channel_high [expr {[lindex $boxes end 1] / double($dbu) - $macro_halo}]
-if {$channel_blockage > 0} {
-    create_blockage -soft -region [list $channel_west $channel_low \
-        [expr {$channel_west + $channel_blockage}] $channel_high]
-}
-
 # --------------------------------------------------------------------------
 # First placement and scan chains
 # --------------------------------------------------------------------------

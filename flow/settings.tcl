@@ -106,12 +106,13 @@ set tap_distance        14.0
 
 set signal_layers       met1-met4
 set dont_use_cells      {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow*}
-set place_density       uniform
 set padded_masters      {sky130_fd_sc_hd__conb_1}
 set place_seed          1
 
-# The mouth of the middle channel crowded global routing at up to 138 % of
-# its easy fill while the placer filled it to the uniform density. A soft
-# blockage over its first 310 um, from the capture array's west halo edge,
-# keeps the placer's cells out and leaves room for repair buffers.
-set channel_blockage    310.0
+# A uniform density spread the cells over the whole free area, about a
+# seventh of them along the north strip of the full outline, so that S3 to
+# S4 drove 0.1 pF wires and missed by 2.76 ns. At 0.55 the units stay
+# together and met at placement. 0.65 met too, but the tree, repair and
+# hold buffers add 7 to 10 points locally, and the kit's cells on met1 to
+# met4 no longer route clean above about 70%.
+set place_density       0.55
