@@ -17,6 +17,7 @@ PLACE_COMMAND     = $(PNR_RUN) flow/place.tcl
 TIMING_COMMAND    = $(PNR_RUN) flow/place_timing.tcl
 PICTURE_COMMAND   = $(PICTURE_RUN) flow/pictures.tcl
 CHECK_COMMAND     = $(PNR_RUN) flow/check_floorplan.tcl
+DAMAGE_COMMAND    = $(PNR_RUN) flow/damage.tcl
 
 # A failed step shows the end of its log.
 define run_logged
