@@ -30,7 +30,7 @@ endif
 
 SETUP_INPUTS     = flow/settings.tcl flow/setup.tcl
 FLOORPLAN_INPUTS = $(SETUP_INPUTS) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(NETLIST)
-PLACE_INPUTS     = $(SETUP_INPUTS) flow/place.tcl flow/scan_stitch.tcl flow/place_timing.tcl $(SDC) $(FLOORPLAN_DB)
+PLACE_INPUTS     = $(SETUP_INPUTS) flow/gates.tcl flow/place.tcl flow/scan_stitch.tcl flow/place_timing.tcl $(SDC) $(FLOORPLAN_DB)
 PICTURE_INPUTS   = $(SETUP_INPUTS) flow/pictures.tcl $(PLACE_DB)
 
 # --------------------------------------------------------------------------
@@ -72,7 +72,7 @@ include checks/checks.mk
 # --------------------------------------------------------------------------
 
 # synth, synth-sdc and the equivalence checks come from tools/synth.mk.
-.PHONY: floorplan place pictures check-floorplan check-floorplan-fails check-pins
+.PHONY: floorplan place pictures check-floorplan check-floorplan-fails check-place-fails check-pins
 
 floorplan: $(FLOORPLAN_DB)
 place: $(PLACE_DB)
@@ -94,6 +94,48 @@ check-floorplan-fails: $(PLACE_DB)
 	grep -q '^FAIL  orientation' $(DAMAGED_DEF).log
 	grep -q '^FAIL  pins' $(DAMAGED_DEF).log
 	@echo "check-floorplan failed on the damaged DEF, as it must"
+
+# Each gate of the place stage must stop it on a damaged copy of its inputs:
+# constraints that leave the sample outputs untimed or name a missing pin,
+# SRAMs that overlap, turn, leave the grid or reach out of the core, a flop
+# on the wrong supply and a floating ground strap.
+GATE_DIR = /tmp/gfc-$(OUTLINE)-gates
+
+# $(1) is the damage, $(2) the floorplan database, $(3) the constraints and
+# $(4) the start of the gate's message.
+define expect_gate
+	mkdir -p $(GATE_DIR)/$(1)
+	! $(PNR_ENV) STAGE_DIR=$(GATE_DIR)/$(1) INPUT_DB=$(2) SDC=$(3) $(PLACE_COMMAND) \
+	    > $(GATE_DIR)/$(1)/place.log 2>&1 || { echo "the place stage passed the damage $(1)"; exit 1; }
+	grep -q 'gate: $(4)' $(GATE_DIR)/$(1)/place.log || { echo "the damage $(1) stopped no gate"; exit 1; }
+	grep -m1 -o 'gate: $(4).*' $(GATE_DIR)/$(1)/place.log | cut -c1-160
+endef
+
+define damage_floorplan
+	$(PNR_ENV) INPUT_DB=$(FLOORPLAN_DB) DAMAGE=$(1) DAMAGED_DB=$(GATE_DIR)/$(1).odb $(DAMAGE_COMMAND) \
+	    > $(GATE_DIR)/$(1).log 2>&1 || { tail -n 20 $(GATE_DIR)/$(1).log; exit 1; }
+endef
+
+check-place-fails: $(FLOORPLAN_DB) $(SDC)
+	rm -rf $(GATE_DIR)
+	mkdir -p $(GATE_DIR)
+	grep -v '^set_output_delay .*smp_out_' $(SDC) > $(GATE_DIR)/untimed.sdc
+	{ cat $(SDC); echo 'set_false_path -hold -to [get_pins u_no_such_register/D]'; } > $(GATE_DIR)/missing.sdc
+	$(call expect_gate,sdc_untimed,$(FLOORPLAN_DB),$(GATE_DIR)/untimed.sdc,28 unconstrained endpoints)
+	$(call expect_gate,sdc_missing,$(FLOORPLAN_DB),$(GATE_DIR)/missing.sdc,constraint matches nothing)
+	$(call damage_floorplan,macro_overlap)
+	$(call expect_gate,macro_overlap,$(GATE_DIR)/macro_overlap.odb,$(SDC),illegal macro)
+	$(call damage_floorplan,macro_orientation)
+	$(call expect_gate,macro_orientation,$(GATE_DIR)/macro_orientation.odb,$(SDC),illegal macro)
+	$(call damage_floorplan,macro_grid)
+	$(call expect_gate,macro_grid,$(GATE_DIR)/macro_grid.odb,$(SDC),illegal macro)
+	$(call damage_floorplan,macro_outside)
+	$(call expect_gate,macro_outside,$(GATE_DIR)/macro_outside.odb,$(SDC),illegal macro)
+	$(call damage_floorplan,supply_pin)
+	$(call expect_gate,supply_pin,$(GATE_DIR)/supply_pin.odb,$(SDC),[0-9]* supply pins unconnected)
+	$(call damage_floorplan,supply_grid)
+	$(call expect_gate,supply_grid,$(GATE_DIR)/supply_grid.odb,$(SDC),power grid)
+	@echo "every gate of the place stage stopped its damaged input, as it must"
 
 check-pins:
 	$(MAKE) --no-print-directory floorplan OUTLINE=full

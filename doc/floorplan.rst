@@ -331,3 +331,23 @@ targets of this document, and fails if any of these does not hold:
 ``make check-floorplan-fails`` copies the placed DEF to ``/tmp``, turns the
 first capture SRAM upside down and moves the first west pin out of its span,
 and passes only if the check then fails on both.
+
+The place stage itself stops, with a message that starts with ``gate:``, when
+any of the following holds:
+
+* the constraints name an object that does not exist (the timer only warns
+  and drops the constraint), or leave an endpoint unconstrained once they are
+  read on the stitched design;
+* an SRAM is not fixed, reaches outside the core, lies off the manufacturing
+  grid, overlaps another SRAM, or has another orientation than its role
+  (upper capture row R0, lower row MX, transmit history MY), checked on the
+  floorplan and again after legalization, with ``check_placement``;
+* a supply pin of any instance is on another net than ``vccd1`` (power) or
+  ``vssd1`` (ground), or either net fails ``check_power_grid``.
+
+``make check-place-fails`` runs the place stage on eight damaged copies of
+its inputs in ``/tmp`` and passes only if each stops at its gate: constraints
+without the sample output delays, constraints that name a missing pin, an
+SRAM moved onto its neighbour, turned by 180 degrees, moved one database
+unit off the grid or pushed out of the core, a flip-flop powered from
+``vssd1``, and a ground strap whose vias are removed.

@@ -5,6 +5,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 source $flow_dir/setup.tcl
+source $flow_dir/gates.tcl
 
 set stage_dir $::env(STAGE_DIR)
 file mkdir $stage_dir
@@ -14,6 +15,7 @@ read_db $::env(INPUT_DB)
 set db    [ord::get_db]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+check_macros
 
 set_routing_layers -signal $signal_layers
 
@@ -29,7 +31,7 @@ source $flow_dir/scan_stitch.tcl
 
 # The constraints give each scan port the clock of the chain behind it, so
 # they are read once the chains exist.
-read_sdc $::env(SDC)
+read_constraints $::env(SDC)
 
 # --------------------------------------------------------------------------
 # Timing-driven placement
@@ -47,6 +49,8 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement
+check_macros
+check_supplies
 
 # --------------------------------------------------------------------------
 # Results
