@@ -135,9 +135,8 @@ module gfc_capture (
   // Buffer port
   // ==========================================================================
 
-  // One registered port serves the window writes and the estimator's reads,
-  // which never overlap. Bank is address bit 10; each bank holds three byte
-  // lanes of the word {w_q, w_i}.
+  // One registered port for writes and reads, which never overlap. Bank is
+  // address bit 10, with three byte lanes of {w_q, w_i} each.
   logic        port_write;
   logic [9:0]  port_address;
   logic [23:0] port_data;

@@ -8,8 +8,7 @@ module gfc_correlator (
   input  logic        chip_plus,
   input  logic        chip_minus,
 
-  // w_i + w_q and w_q - w_i of the word, and their negatives; zero when
-  // there is no word
+  // Word terms, zero between words
   input  logic [13:0] sum_positive,
   input  logic [13:0] sum_negative,
   input  logic [13:0] difference_positive,
@@ -22,7 +21,7 @@ module gfc_correlator (
   logic [13:0] term_i;
   logic [13:0] term_q;
 
-  // A chip of zero adds zero
+  // Chip of zero adds zero
   assign term_i = ({14{chip_plus}} & sum_positive) | ({14{chip_minus}} & sum_negative);
   assign term_q = ({14{chip_plus}} & difference_positive) | ({14{chip_minus}} & difference_negative);
 
@@ -51,8 +50,8 @@ module gfc_correlator (
   assign high_sum_i = (clear_local ? 12'd0 : high_i) + {{10{term_i[13]}}, term_i[13:12]} + {11'd0, carry_i & ~clear_local};
   assign high_sum_q = (clear_local ? 12'd0 : high_q) + {{10{term_q[13]}}, term_q[13:12]} + {11'd0, carry_q & ~clear_local};
 
-  // The clear is taken again here, one cycle late, so that the shared clear
-  // drives 25 flip-flops and not the 1,250 bits of the correlators.
+  // Clear taken again here, one cycle late, so that the shared clear drives
+  // 25 flip-flops instead of 1,250 adder inputs.
   always_ff @(posedge clk) begin
     clear_local <= clear;
   end

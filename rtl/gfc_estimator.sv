@@ -65,9 +65,8 @@ module gfc_estimator #(
     LOAD
   } state_t;
 
-  // Reference steps, counted from the start of COMPUTE. A product takes two
-  // steps (low and high half of operand b); a result is readable four steps
-  // after its last product started.
+  // Reference steps from the start of COMPUTE. A product takes two steps,
+  // and a sum is readable four steps after its last product started.
   localparam logic [4:0] STEP_LEVEL  = 5'd6;
   localparam logic [4:0] STEP_SIGN_I = 5'd10;
   localparam logic [4:0] STEP_SIGN_Q = 5'd14;
@@ -77,7 +76,7 @@ module gfc_estimator #(
   localparam logic [4:0] STEP_NORM_I = 5'd26;
   localparam logic [4:0] STEP_NORM_Q = 5'd30;
 
-  // Tap steps, counted from the start of each tap's slot
+  // Tap steps within each tap's slot
   localparam logic [4:0] SLOT_CORRECT_I = 5'd4;
   localparam logic [4:0] SLOT_CORRECT_Q = 5'd6;
   localparam logic [4:0] SLOT_TAP_I     = 5'd13;
@@ -289,12 +288,10 @@ module gfc_estimator #(
   // Datapath, on the gated clock
   // ==========================================================================
 
-  // The gate opens at a capture start, at the window end and from then on
-  // until the last shadow write. Registers below change only in those
-  // cycles. Those loaded every cycle (prepared terms, products, lead
-  // position, delta, active tap) are read only after such a cycle; the
-  // correlators may take stale terms at a capture start, and are cleared
-  // two cycles after the window end, before the first word arrives.
+  // The gate is open at a capture start, at the window end and from there
+  // to the last shadow write, the only cycles in which these registers must
+  // change. Those loaded in every open cycle are read only after one. Stale
+  // terms taken at a capture start are cleared before the first word.
   logic datapath_enable;
   logic datapath_clk;
 
@@ -453,11 +450,8 @@ module gfc_estimator #(
   // Multiplier issue
   // --------------------------------------------------------------------------
 
-  // One half product a step: the low half of operand b at an even step, the
-  // high half at the next. Operands are registered in the issue step, the
-  // product one step later and the accumulator one step after that. The
-  // first product of a sum loads the accumulator; magnitudes are formed by
-  // negating with a sign already found.
+  // One half product a step, the low half of operand b at even steps.
+  // Magnitudes are formed by negating with a sign found earlier.
   operand_a_t issue_a;
   operand_b_t issue_b;
   logic       issue_first;
@@ -620,8 +614,7 @@ module gfc_estimator #(
     end
   end
 
-  // The product is aligned and inverted for a negation before its register;
-  // the accumulator adds the carry that completes the negation.
+  // Aligned, inverted product; the accumulator adds the negation's carry
   assign product         = operand_a * operand_b;
   assign product_aligned = operand_high ? {product, 12'd0} : {{12{product[28]}}, product};
 
@@ -650,8 +643,7 @@ module gfc_estimator #(
   logic [17:0] delta_next;
   logic [17:0] delta;
 
-  // The amount is lz - 14 for N until the last COMPUTE step, then
-  // lz - 10 + STEP for the tap corrections
+  // lz - 14 for N, then lz - 10 + STEP for the taps
   assign shifted = 41'($signed(accumulator) >>> shift_amount);
 
   // A delta beyond 18 bits saturates the tap whatever its value, so it is
@@ -750,8 +742,7 @@ module gfc_estimator #(
     end
   end
 
-  // Bit 1 of the slot step tells SLOT_CORRECT_Q from SLOT_CORRECT_I, and bit
-  // 4 tells SLOT_TAP_Q from SLOT_TAP_I, which keeps the decode off these paths.
+  // One bit of the slot step selects I or Q, to keep the decode off the path
   assign correlation_select = position[1] ? tap_select_q : tap_select_i;
   assign corrected_next     = {correlation_select[23], correlation_select} - accumulator[39:15];
 

@@ -29,9 +29,8 @@ module gfc_pn_gen #(
   // Generator polynomials
   // --------------------------------------------------------------------------
 
-  // The three generators share one 10-bit register, with the m-bit state
-  // aligned to its top, so that the chip bit q[m-1] is always bit 9 and the
-  // correlators see it straight from a flip-flop.
+  // The three generators share one register. The m-bit state is aligned to
+  // bit 9, so the chip q[m-1] comes straight from a flip-flop in every mode.
   function automatic logic [9:0] aligned(input logic [9:0] state, input logic [1:0] select);
     case (select)
       2'd1:    aligned = {state[7:0], 2'b00};
@@ -86,7 +85,7 @@ module gfc_pn_gen #(
   // Lag generator, sample n - D
   // --------------------------------------------------------------------------
 
-  // Samples before the header carry no chip, so the generator waits D steps.
+  // No chip for the D samples before the header
   logic [9:0] lag_state;
   logic       lag_phase;
   logic [7:0] lag_wait;
