@@ -78,7 +78,7 @@ module gfc_monitor (
   logic [12:0] operand;
 
   always_ff @(posedge clk) begin
-    unique case (1'b1)
+    case (1'b1)
       slot_phase[0]: operand <= s2_res_i;
       slot_phase[1]: operand <= residual_q_hold;
       slot_phase[2]: operand <= {input_hold[11], input_hold[11:0]};
