@@ -13,7 +13,12 @@ VIEWS_DIR    = $(LAYOUT_DIR)/views
 
 FLOORPLAN_DB = $(LAYOUT_DIR)/floorplan/gfc.odb
 PLACE_DB     = $(LAYOUT_DIR)/place/gfc.odb
+CTS_DB       = $(LAYOUT_DIR)/cts/gfc.odb
+GRT_DB       = $(LAYOUT_DIR)/grt/gfc.odb
+ROUTE_DB     = $(LAYOUT_DIR)/route/gfc.odb
+FINAL_DB     = $(LAYOUT_DIR)/final/gfc.odb
 PICTURES     = $(LAYOUT_DIR)/pictures/pictures.done
+ROUTE_PICTURES = $(LAYOUT_DIR)/route-pictures/pictures.done
 
 EQ_PLACED    = $(LAYOUT_DIR)/place/gfc_place.v
 
@@ -32,6 +37,24 @@ SETUP_INPUTS     = flow/settings.tcl flow/setup.tcl
 FLOORPLAN_INPUTS = $(SETUP_INPUTS) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(NETLIST)
 PLACE_INPUTS     = $(SETUP_INPUTS) flow/gates.tcl flow/place.tcl flow/scan_stitch.tcl flow/place_timing.tcl $(SDC) $(FLOORPLAN_DB)
 PICTURE_INPUTS   = $(SETUP_INPUTS) flow/pictures.tcl $(PLACE_DB)
+REPORT_INPUTS    = flow/clock_report.tcl flow/stage_report.tcl
+CTS_INPUTS       = $(SETUP_INPUTS) flow/gates.tcl flow/cts.tcl $(REPORT_INPUTS) $(SDC) $(PLACE_DB)
+GRT_INPUTS       = $(SETUP_INPUTS) flow/gates.tcl flow/global_route.tcl $(REPORT_INPUTS) $(SDC) $(CTS_DB)
+ROUTE_INPUTS     = $(SETUP_INPUTS) flow/gates.tcl flow/route.tcl $(SDC) $(GRT_DB)
+FINAL_INPUTS     = $(SETUP_INPUTS) flow/gates.tcl flow/final.tcl $(REPORT_INPUTS) flow/gds_merge.py $(SDC) $(ROUTE_DB)
+ROUTE_PICTURE_INPUTS = flow/route_pictures.py $(GRT_DB) $(FINAL_DB)
+
+# --------------------------------------------------------------------------
+# Kit views for the GDS and the pictures
+# --------------------------------------------------------------------------
+
+PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
+SRAM_MASTERS = sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_1kbyte_1rw1r_32x256_8
+TECH_LYT     = $(PLATFORM_DIR)/sky130hd.lyt
+LAYOUT_LEFS  = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+               $(foreach master,$(SRAM_MASTERS),$(VIEWS_DIR)/$(master).lef)
+CELL_GDS     = $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds \
+               $(foreach master,$(SRAM_MASTERS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(master).gds)
 
 # --------------------------------------------------------------------------
 # Stage keys
@@ -59,6 +82,21 @@ $(LAYOUT_DIR)/place/inputs.key: $(PLACE_INPUTS) FORCE
 $(LAYOUT_DIR)/pictures/inputs.key: $(PICTURE_INPUTS) FORCE
 	$(call stage_key,$(PICTURE_INPUTS),$(OUTLINE) $(PICTURE_COMMAND))
 
+$(LAYOUT_DIR)/cts/inputs.key: $(CTS_INPUTS) FORCE
+	$(call stage_key,$(CTS_INPUTS),$(OUTLINE) $(CTS_COMMAND))
+
+$(LAYOUT_DIR)/grt/inputs.key: $(GRT_INPUTS) FORCE
+	$(call stage_key,$(GRT_INPUTS),$(OUTLINE) $(GRT_COMMAND))
+
+$(LAYOUT_DIR)/route/inputs.key: $(ROUTE_INPUTS) FORCE
+	$(call stage_key,$(ROUTE_INPUTS),$(OUTLINE) $(ROUTE_COMMAND))
+
+$(LAYOUT_DIR)/final/inputs.key: $(FINAL_INPUTS) FORCE
+	$(call stage_key,$(FINAL_INPUTS),$(OUTLINE) $(FINAL_COMMAND) $(GDS_COMMAND))
+
+$(LAYOUT_DIR)/route-pictures/inputs.key: $(ROUTE_PICTURE_INPUTS) FORCE
+	$(call stage_key,$(ROUTE_PICTURE_INPUTS),$(OUTLINE) $(ROUTE_PICTURE_COMMAND))
+
 # --------------------------------------------------------------------------
 # Layout tools
 # --------------------------------------------------------------------------
@@ -72,11 +110,17 @@ include checks/checks.mk
 # --------------------------------------------------------------------------
 
 # synth, synth-sdc and the equivalence checks come from tools/synth.mk.
-.PHONY: floorplan place pictures check-floorplan check-floorplan-fails check-place-fails check-pins
+.PHONY: floorplan place cts grt route final pictures route-pictures
+.PHONY: check-floorplan check-floorplan-fails check-place-fails check-pins
 
 floorplan: $(FLOORPLAN_DB)
 place: $(PLACE_DB)
+cts: $(CTS_DB)
+grt: $(GRT_DB)
+route: $(ROUTE_DB)
+final: $(FINAL_DB)
 pictures: $(PICTURES)
+route-pictures: $(ROUTE_PICTURES)
 
 # The check must fail on a copy of the placed DEF whose first capture SRAM
 # is turned upside down and whose first west pin is moved south of its span.

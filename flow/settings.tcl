@@ -116,3 +116,35 @@ set place_seed          1
 # hold buffers add 7 to 10 points locally, and the kit's cells on met1 to
 # met4 no longer route clean above about 70%.
 set place_density       0.55
+
+# --------------------------------------------------------------------------
+# Clock tree and repair
+# --------------------------------------------------------------------------
+
+set clock_layers        met3-met4
+set clock_buffers       {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_root_buffer   sky130_fd_sc_hd__clkbuf_16
+set clock_max_skew      0.200
+set hold_margin         0.150
+
+# --------------------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------------------
+
+# Capacity held back from global routing on each layer. The stock 0.2 on
+# every layer left met1 and met2 too full for detailed routing around the
+# SRAM pin rows; these shares routed a flat sky130hd block with six SRAMs.
+# The placer never sees them.
+set layer_adjustments {
+    met1        0.45
+    met2        0.35
+    met3-met4   0.10
+}
+set diode_master        sky130_fd_sc_hd__diode_2
+set antenna_margin      30
+set antenna_iterations  5
+set filler_masters      {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+
+# Detailed routing starts only from a global route without overflow whose
+# setup slack at the slow corner is within this share of the period.
+set route_slack_share   0.05

@@ -60,12 +60,33 @@ if {[info exists lef_only] && $lef_only} {
 }
 
 # --------------------------------------------------------------------------
-# Liberty, slow corner
+# Liberty
 # --------------------------------------------------------------------------
 
-read_liberty $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
-foreach master $sram_masters {
-    read_liberty $views_dir/${master}_TT_1p8V_25C.lib
+# A stage that repairs hold sets timing_corners to {slow fast} before it
+# sources this file; the others time the slow corner alone. The SRAMs have a
+# typical view only, which serves at both corners.
+set corner_libs {
+    slow    sky130_fd_sc_hd__ss_100C_1v60.lib
+    fast    sky130_fd_sc_hd__ff_n40C_1v95.lib
+}
+if {![info exists timing_corners]} {
+    set timing_corners {slow}
+}
+
+if {[llength $timing_corners] > 1} {
+    define_corners {*}$timing_corners
+    foreach corner $timing_corners {
+        read_liberty -corner $corner $cell_lib_dir/[dict get $corner_libs $corner]
+        foreach master $sram_masters {
+            read_liberty -corner $corner $views_dir/${master}_TT_1p8V_25C.lib
+        }
+    }
+} else {
+    read_liberty $cell_lib_dir/[dict get $corner_libs $timing_corners]
+    foreach master $sram_masters {
+        read_liberty $views_dir/${master}_TT_1p8V_25C.lib
+    }
 }
 foreach pattern $dont_use_cells {
     set_dont_use [get_lib_cells */$pattern]

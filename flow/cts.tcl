@@ -1,0 +1,69 @@
+# ==========================================================================
+# cts.tcl   Clock trees, timing repair at both corners
+# ==========================================================================
+
+set flow_dir [file dirname [file normalize [info script]]]
+set timing_corners {slow fast}
+source $flow_dir/settings.tcl
+source $flow_dir/setup.tcl
+source $flow_dir/gates.tcl
+
+set stage_dir $::env(STAGE_DIR)
+file mkdir $stage_dir
+
+read_db $::env(INPUT_DB)
+read_constraints $::env(SDC)
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -masters $padded_masters -left 1 -right 1
+estimate_parasitics -placement
+
+# --------------------------------------------------------------------------
+# Clock trees
+# --------------------------------------------------------------------------
+
+# Both clocks, the two gated branches behind the capture and estimator
+# gates, and the seven SRAM clock pins get one tree each clock.
+clock_tree_synthesis \
+    -buf_list   $clock_buffers \
+    -root_buf   $clock_root_buffer \
+    -max_skew   $clock_max_skew \
+    -apply_ndr  none
+
+# Port budgets now count from the mean clock arrival, so the constraints
+# are read again on the built tree.
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+utl::redirectFileBegin $stage_dir/tree.rpt
+report_cts
+report_clock_latency
+report_clock_skew
+report_clock_skew -hold
+utl::redirectFileEnd
+
+# --------------------------------------------------------------------------
+# Repair
+# --------------------------------------------------------------------------
+
+repair_design
+repair_timing -setup -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+check_macros
+check_supplies
+estimate_parasitics -placement
+
+# --------------------------------------------------------------------------
+# Results
+# --------------------------------------------------------------------------
+
+source $flow_dir/clock_report.tcl
+source $flow_dir/stage_report.tcl
+write_clock_report $stage_dir/clocks.rpt
+write_stage_report $stage_dir/cts.rpt cts
+
+write_db  $stage_dir/gfc.odb
+write_def $stage_dir/gfc.def

@@ -1,0 +1,72 @@
+# ==========================================================================
+# global_route.tcl   Global routes, timing repair on them, antennas
+# ==========================================================================
+
+set flow_dir [file dirname [file normalize [info script]]]
+set timing_corners {slow fast}
+source $flow_dir/settings.tcl
+source $flow_dir/setup.tcl
+source $flow_dir/gates.tcl
+
+set stage_dir $::env(STAGE_DIR)
+file mkdir $stage_dir
+
+read_db $::env(INPUT_DB)
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layers share} $layer_adjustments {
+    set_global_routing_layer_adjustment $layers $share
+}
+set_placement_padding -masters $padded_masters -left 1 -right 1
+
+# --------------------------------------------------------------------------
+# Routes and repair
+# --------------------------------------------------------------------------
+
+global_route -congestion_report_file $stage_dir/congestion_first.rpt
+estimate_parasitics -global_routing
+
+# Repair moves and adds cells, so their routes are redone in one go.
+global_route -start_incremental
+repair_design
+repair_timing -setup -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair.rpt
+
+# --------------------------------------------------------------------------
+# Antennas
+# --------------------------------------------------------------------------
+
+# The SRAM LEF copies carry gate areas, so nets into the macros count too.
+repair_antennas $diode_master -iterations $antenna_iterations -ratio_margin $antenna_margin
+check_antennas -report_file $stage_dir/antenna.rpt
+check_placement
+check_macros
+check_supplies
+
+# --------------------------------------------------------------------------
+# Results
+# --------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+
+source $flow_dir/clock_report.tcl
+source $flow_dir/stage_report.tcl
+write_clock_report $stage_dir/clocks.rpt
+write_stage_report $stage_dir/grt.rpt grt
+write_congestion_summary $stage_dir/congestion_repair.rpt $stage_dir/grt.rpt
+
+utl::redirectFileBegin $stage_dir/timing.rpt
+report_checks -path_delay max -group_path_count 10 -format end -scene slow
+report_checks -path_delay min -group_path_count 10 -format end -scene fast
+report_checks -path_delay max -fields {slew cap fanout} -digits 3 -scene slow
+report_checks -path_delay min -fields {slew cap fanout} -digits 3 -scene fast
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+utl::redirectFileEnd
+
+write_guides $stage_dir/gfc.guide
+write_db  $stage_dir/gfc.odb
+write_def $stage_dir/gfc.def
