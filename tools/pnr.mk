@@ -2,20 +2,29 @@
 # pnr.mk   Place-and-route and picture tool command lines
 # ==========================================================================
 
-# laypnr runs every layout step; openroad draws the pictures, which laypnr
-# cannot, from the DEF that laypnr writes.
+# laypnr runs every layout step; openroad draws the placement pictures,
+# which laypnr cannot, from the DEF that laypnr writes. KLayout merges the
+# GDS and draws the routed and congestion pictures.
 PNR_THREADS   ?= 8
 PNR           ?= laypnr
 PICTURE_TOOL  ?= openroad
+LAYOUT_TOOL   ?= klayout
 
 PNR_RUN        = $(PNR) -no_init -no_splash -threads $(PNR_THREADS) -exit
 PICTURE_RUN    = QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_init -no_splash -threads $(PNR_THREADS) -exit
+LAYOUT_RUN     = $(LAYOUT_TOOL) -zz
 PNR_ENV        = OUTLINE=$(OUTLINE) VIEWS_DIR=$(VIEWS_DIR)
 
 FLOORPLAN_COMMAND = $(PNR_RUN) flow/floorplan.tcl
 PLACE_COMMAND     = $(PNR_RUN) flow/place.tcl
 TIMING_COMMAND    = $(PNR_RUN) flow/place_timing.tcl
+CTS_COMMAND       = $(PNR_RUN) flow/cts.tcl
+GRT_COMMAND       = $(PNR_RUN) flow/global_route.tcl
+ROUTE_COMMAND     = $(PNR_RUN) flow/route.tcl
+FINAL_COMMAND     = $(PNR_RUN) flow/final.tcl
+GDS_COMMAND       = $(LAYOUT_RUN) -r flow/gds_merge.py
 PICTURE_COMMAND   = $(PICTURE_RUN) flow/pictures.tcl
+ROUTE_PICTURE_COMMAND = $(LAYOUT_RUN) -r flow/route_pictures.py
 CHECK_COMMAND     = $(PNR_RUN) flow/check_floorplan.tcl
 DAMAGE_COMMAND    = $(PNR_RUN) flow/damage.tcl
 
@@ -32,6 +41,31 @@ $(PLACE_DB): $(LAYOUT_DIR)/place/inputs.key
 	$(call run_logged,$(PNR_ENV) STAGE_DIR=$(@D) INPUT_DB=$(FLOORPLAN_DB) SDC=$(SDC) $(PLACE_COMMAND),$(@D)/place.log)
 	$(call run_logged,$(PNR_ENV) STAGE_DIR=$(@D) INPUT_DB=$@ SDC=$(SDC) $(TIMING_COMMAND),$(@D)/timing.log)
 	cat $(@D)/place.rpt
+
+$(CTS_DB): $(LAYOUT_DIR)/cts/inputs.key
+	$(call run_logged,$(PNR_ENV) STAGE_DIR=$(@D) INPUT_DB=$(PLACE_DB) SDC=$(SDC) $(CTS_COMMAND),$(@D)/cts.log)
+	cat $(@D)/cts.rpt $(@D)/clocks.rpt
+
+$(GRT_DB): $(LAYOUT_DIR)/grt/inputs.key
+	$(call run_logged,$(PNR_ENV) STAGE_DIR=$(@D) INPUT_DB=$(CTS_DB) SDC=$(SDC) $(GRT_COMMAND),$(@D)/grt.log)
+	cat $(@D)/grt.rpt
+
+$(ROUTE_DB): $(LAYOUT_DIR)/route/inputs.key
+	$(call run_logged,$(PNR_ENV) STAGE_DIR=$(@D) INPUT_DB=$(GRT_DB) GRT_REPORT=$(LAYOUT_DIR)/grt/grt.rpt SDC=$(SDC) $(ROUTE_COMMAND),$(@D)/route.log)
+	cat $(@D)/route.rpt
+
+$(FINAL_DB): $(LAYOUT_DIR)/final/inputs.key
+	$(call run_logged,$(PNR_ENV) STAGE_DIR=$(@D) INPUT_DB=$(ROUTE_DB) SDC=$(SDC) $(FINAL_COMMAND),$(@D)/final.log)
+	$(call run_logged,$(GDS_COMMAND) -rd def_file=$(@D)/gfc.def -rd gds_file=$(@D)/gfc.gds -rd top=gfc \
+	    -rd tech_file=$(TECH_LYT) -rd lef_files="$(LAYOUT_LEFS)" -rd cell_gds="$(CELL_GDS)",$(@D)/gds.log)
+	cat $(@D)/final.rpt $(@D)/clocks.rpt
+
+$(ROUTE_PICTURES): $(LAYOUT_DIR)/route-pictures/inputs.key
+	$(call run_logged,$(ROUTE_PICTURE_COMMAND) -rd tech_file=$(TECH_LYT) -rd lef_files="$(LAYOUT_LEFS)" \
+	    -rd route_def=$(LAYOUT_DIR)/final/gfc.def -rd grt_def=$(LAYOUT_DIR)/grt/gfc.def \
+	    -rd congestion=$(LAYOUT_DIR)/grt/congestion_repair.rpt -rd picture_dir=$(@D) \
+	    -rd outline=$(OUTLINE) -rd width=1600 -rd small_width=640,$(@D)/pictures.log)
+	touch $@
 
 $(PICTURES): $(LAYOUT_DIR)/pictures/inputs.key
 	$(call run_logged,$(PNR_ENV) PICTURE_DIR=$(@D) INPUT_DEF=$(LAYOUT_DIR)/place/gfc.def $(PICTURE_COMMAND),$(@D)/pictures.log)
