@@ -84,9 +84,10 @@ module gfc_capture (
   // ==========================================================================
 
   // The writer needs an edge only at a start, at a sample or a stop during a
-  // capture, and for the three edges of each buffer access.
+  // capture, and for the four edges of each buffer read.
   logic [1:0] port_select;
   logic       read_issued;
+  logic       read_ready;
   logic       capture_enable;
   logic       capture_clk;
 
@@ -94,7 +95,8 @@ module gfc_capture (
                         | (capture_active & (s2_valid | stop_condition))
                         | read_request
                         | (|port_select)
-                        | read_issued;
+                        | read_issued
+                        | read_ready;
 
   gfc_clock_gate u_capture_gate (
     .clk         (clk),
@@ -152,10 +154,12 @@ module gfc_capture (
       port_select <= '0;
       port_write  <= 1'b0;
       read_issued <= 1'b0;
+      read_ready  <= 1'b0;
     end else begin
       port_select <= {2{write_now | read_request}} & {port_bank, ~port_bank};
       port_write  <= write_now;
       read_issued <= (|port_select) & ~port_write;
+      read_ready  <= read_issued;
     end
   end
 
@@ -174,6 +178,11 @@ module gfc_capture (
     end
   end
 
+  // Loaded at every open edge; valid after the edge that ends read_ready
+  always_ff @(posedge capture_clk) begin
+    read_word <= read_bank ? bank_word[1] : bank_word[0];
+  end
+
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     for (genvar lane = 0; lane < 3; lane++) begin : g_lane
       gfc_sram_1024x8 u_sram (
@@ -186,7 +195,5 @@ module gfc_capture (
       );
     end
   end
-
-  assign read_word = read_bank ? bank_word[1] : bank_word[0];
 
 endmodule

@@ -145,10 +145,10 @@ module gfc_estimator #(
   // Buffer read pipeline
   // --------------------------------------------------------------------------
 
-  // A word requested in cycle c is in read_word in cycle c + 3 and in the
-  // prepared terms in cycle c + 4. These flags run on the free-running clock
+  // A word requested in cycle c is in read_word in cycle c + 4 and in the
+  // prepared terms in cycle c + 5. These flags run on the free-running clock
   // so that a pass cut short leaves none of them set.
-  logic [2:0] read_pending;
+  logic [3:0] read_pending;
   logic       word_valid;
   logic       pipeline_empty;
 
@@ -157,8 +157,8 @@ module gfc_estimator #(
       read_pending <= '0;
       word_valid   <= 1'b0;
     end else begin
-      read_pending <= {read_pending[1:0], read_request};
-      word_valid   <= read_pending[2];
+      read_pending <= {read_pending[2:0], read_request};
+      word_valid   <= read_pending[3];
     end
   end
 
@@ -389,7 +389,7 @@ module gfc_estimator #(
 
   // Terms are zero between words, so the accumulators need no enable
   always_ff @(posedge datapath_clk) begin
-    if (read_pending[2]) begin
+    if (read_pending[3]) begin
       sum_positive        <= extended_q + extended_i;
       sum_negative        <= 14'd0 - extended_q - extended_i;
       difference_positive <= extended_q - extended_i;
@@ -442,8 +442,12 @@ module gfc_estimator #(
     .correlation_q       (reference_q)
   );
 
+  // Cleared one cycle late, as the correlators are
+  logic level_clear;
+
   always_ff @(posedge datapath_clk) begin
-    level_sum <= (accumulator_clear ? 24'd0 : level_sum) + {11'd0, level_term};
+    level_clear <= accumulator_clear;
+    level_sum   <= (level_clear ? 24'd0 : level_sum) + {11'd0, level_term};
   end
 
   // --------------------------------------------------------------------------
@@ -567,19 +571,17 @@ module gfc_estimator #(
   logic [24:0]        corrected_i;
   logic [24:0]        corrected_q;
   logic [15:0]        pulse_entry;
-  logic [15:0]        operand_a_next;
+  logic [15:0]        operand_a_select;
+  logic [16:0]        operand_a_next;
   logic [24:0]        operand_b_full;
   logic [12:0]        operand_b_next;
-  logic signed [15:0] operand_a;
+  logic signed [16:0] operand_a;
   logic signed [12:0] operand_b;
   logic               operand_load;
   logic               operand_high;
-  logic               operand_negate;
-  logic signed [28:0] product;
-  logic [40:0]        product_aligned;
+  logic signed [29:0] product;
   logic [40:0]        product_term;
   logic               product_load;
-  logic               product_negate;
   logic [40:0]        accumulator;
   logic [40:0]        accumulator_base;
 
@@ -587,12 +589,12 @@ module gfc_estimator #(
 
   always_comb begin
     case (issue_a)
-      A_GAIN_I: operand_a_next = gain_hold_i;
-      A_GAIN_Q: operand_a_next = gain_hold_q;
-      A_PULSE:  operand_a_next = pulse_entry;
-      A_NORM_I: operand_a_next = norm_i;
-      A_NORM_Q: operand_a_next = norm_q;
-      default:  operand_a_next = 16'd1;
+      A_GAIN_I: operand_a_select = gain_hold_i;
+      A_GAIN_Q: operand_a_select = gain_hold_q;
+      A_PULSE:  operand_a_select = pulse_entry;
+      A_NORM_I: operand_a_select = norm_i;
+      A_NORM_Q: operand_a_select = norm_q;
+      default:  operand_a_select = 16'd1;
     endcase
     case (issue_b)
       B_REFERENCE_Q: operand_b_full = {reference_q[23], reference_q};
@@ -602,7 +604,10 @@ module gfc_estimator #(
     endcase
   end
 
-  // Signed high half, and the low half as a positive 13-bit value
+  // A negated product is formed by negating operand a, which takes 17 bits
+  // for -(-32768). Operand b is split into its signed high half and its low
+  // half as a positive 13-bit value.
+  assign operand_a_next = issue_negate ? 17'd0 - {operand_a_select[15], operand_a_select} : {operand_a_select[15], operand_a_select};
   assign operand_b_next = issue_high ? operand_b_full[24:12] : {1'b0, operand_b_full[11:0]};
 
   // The gain is held from the end of the pass, so that the three passes over
@@ -614,22 +619,17 @@ module gfc_estimator #(
     end
   end
 
-  // Aligned, inverted product; the accumulator adds the negation's carry
-  assign product         = operand_a * operand_b;
-  assign product_aligned = operand_high ? {product, 12'd0} : {{12{product[28]}}, product};
-
+  assign product          = operand_a * operand_b;
   assign accumulator_base = product_load ? 41'd0 : accumulator;
 
   always_ff @(posedge datapath_clk) begin
-    operand_a      <= operand_a_next;
-    operand_b      <= operand_b_next;
-    operand_load   <= issue_first & ~issue_high;
-    operand_high   <= issue_high;
-    operand_negate <= issue_negate;
-    product_term   <= product_aligned ^ {41{operand_negate}};
-    product_load   <= operand_load;
-    product_negate <= operand_negate;
-    accumulator    <= accumulator_base + product_term + {40'd0, product_negate};
+    operand_a    <= operand_a_next;
+    operand_b    <= operand_b_next;
+    operand_load <= issue_first & ~issue_high;
+    operand_high <= issue_high;
+    product_term <= operand_high ? {product[28:0], 12'd0} : {{11{product[29]}}, product};
+    product_load <= operand_load;
+    accumulator  <= accumulator_base + product_term;
   end
 
   // --------------------------------------------------------------------------
