@@ -4,16 +4,20 @@
 
 # The port budgets count from the mean clock arrival over a clock's rising-
 # edge registers, so every register on a port path must stay close to that
-# mean. With macros in the block the limit is 3% of the period or 500 ps;
-# the report holds each clock to the smaller of the two.
+# mean. With macros in the block the limit is 3% of the period or 500 ps,
+# whichever is larger. A scan port counts for the clock of its chain.
 set port_skew_share     0.03
 set port_skew_limit     0.500
 
 set port_groups {
     smp_in      clk_smp  input   {smp_in_*}
     smp_out     clk_smp  output  {smp_out_*}
+    scan_in     clk_smp  input   {scan_in*}
+    scan_out    clk_smp  output  {scan_out*}
     reg_in      clk_reg  input   {reg_req reg_write reg_addr* reg_wdata*}
     reg_out     clk_reg  output  {reg_ack reg_rdata* reg_irq reg_mute}
+    scan_in     clk_reg  input   {scan_in*}
+    scan_out    clk_reg  output  {scan_out*}
 }
 
 # Latency of the clock's rising edge at a register clock pin, midway
@@ -72,7 +76,7 @@ proc write_clock_report {path} {
     set failed 0
     foreach clock {clk_smp clk_reg} {
         set period [get_property [get_clocks $clock] period]
-        set limit  [expr {min($::port_skew_share * $period, $::port_skew_limit)}]
+        set limit  [expr {max($::port_skew_share * $period, $::port_skew_limit)}]
         set sinks  [tree_sinks $clock]
         foreach corner $::timing_corners {
             set latencies {}

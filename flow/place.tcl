@@ -33,6 +33,10 @@ source $flow_dir/scan_stitch.tcl
 # they are read once the chains exist.
 read_constraints $::env(SDC)
 
+# Each port that switches gets a buffer of its own, so that no port meets
+# logic directly. The scan outputs exist only now that the chains do.
+buffer_ports
+
 # --------------------------------------------------------------------------
 # Timing-driven placement
 # --------------------------------------------------------------------------
