@@ -193,8 +193,14 @@ Mute clear and sample flow                    the mute ends at a sample boundary
 Write of ``GAIN``, ``CTRL`` or ``PULSE``      takes effect at one ``clk_smp`` edge; samples in flight
 while samples flow                            may see either value, sample by sample
 Frame start while the estimator is busy       not captured; ``STATUS.SKIPPED`` is set
-Frame start inside a capture window           the capture is discarded (``STATUS.DISCARDED``), and the
-                                              new header is not captured
+Frame start inside a capture window           the capture is discarded and the new header is not
+                                              captured; ``STATUS.DISCARDED`` and ``STATUS.SKIPPED`` are
+                                              both set (a mode-0 frame start sets only ``DISCARDED``)
+Mute, ``HOLD`` or ``EST_EN`` cleared before   the capture is discarded (``STATUS.DISCARDED``)
+the update starts
+Mute, ``HOLD`` or ``EST_EN`` cleared after    the update and the automatic load are cancelled with no
+the update starts                             status event; taps already written stay
+``PULSE`` write while ``BUSY`` is 1           the tap being corrected may use the old or the new value
 ============================================  =========================================================
 
 5. Resets

@@ -350,10 +350,16 @@ and 12 in *G* the correction is
 by 2^31 sets the effective step between 1/8 and 1 times 2^-k, so the loop
 never overshoots for any ``STEP``.
 
-The update reads the active bank and writes the shadow bank. One complex
-multiplier serves *P*, the pulse terms and the *T* corrections in turn. A valid
-update sets ``STATUS.UPDATED``, increments ``EST_COUNT`` and arms the
+The update reads the active bank and writes the shadow bank. One 17 x 13-bit
+multiplier serves *P*, the pulse terms and the *T* corrections in turn, with
+the wide operand taken in two halves. A valid update sets ``STATUS.UPDATED``
+after the last tap is written, increments ``EST_COUNT`` and arms the
 automatic load.
+
+The estimator takes ``DELAY`` at the window's end, ``GAIN`` at the end of
+the pass (all three products of *P* use that value), and ``STEP`` at the
+validity decision. ``PULSE`` is read while each tap is corrected, so the host
+writes it only while ``STATUS.BUSY`` is 0.
 
 6.4 Tap banks and loads
 -----------------------
@@ -395,12 +401,14 @@ Step                                       Cycles, worst
 =========================================  ==============
 PN generator advance to the first lag      868
 Window pass (PN595)                        1,190
-Pulse terms and normalisation              40
-Updates, *T* = 30, two cycles each         60
-Total                                      2,158
+Reference, validity and normalisation      about 40
+Updates, *T* = 30, 19 cycles each          570
+Total, measured (PN945, ``LANES`` = 5)     2,497
 =========================================  ==============
 
-which ends well inside the 4,096 cycles before the automatic load.
+which ends well inside the 4,096 cycles before the automatic load. The
+update takes 19 cycles a tap because the one multiplier forms the pulse term
+and the four real products of the correction in halves.
 
 6.6 Donor pulse table
 ---------------------
