@@ -36,15 +36,16 @@ write_sdc     $stage_dir/gfc.sdc
 # Extraction and timing
 # --------------------------------------------------------------------------
 
-# The kit's calibre rules at maximum RC for the slow corner and minimum RC
-# for the fast one.
+# The kit's calibre rules at maximum RC for the slow corner, nominal for the
+# typical one and minimum for the fast one. Only the slow and fast corners
+# are timed here.
 set corner_rules {
-    slow    max
-    fast    min
+    slow        max
+    typical     nom
+    fast        min
 }
-foreach corner $timing_corners {
-    set rules [string map [list .max. .[dict get $corner_rules $corner].] $rc_rules]
-    extract_parasitics -ext_model_file $rules
+dict for {corner model} $corner_rules {
+    extract_parasitics -ext_model_file [string map [list .max. .$model.] $rc_rules]
     write_spef $stage_dir/gfc_$corner.spef
 }
 foreach corner $timing_corners {

@@ -10,18 +10,23 @@ source $flow_dir/setup.tcl
 read_def $::env(INPUT_DEF)
 set picture_dir $::env(PICTURE_DIR)
 file mkdir $picture_dir
-set width 2400
+set width 800
 
-# The straps cover the cells at this scale, so the grid is left out.
-gui::set_display_controls {Nets/Power} visible false
-gui::set_display_controls {Nets/Ground} visible false
-save_image -width $width $picture_dir/gfc_${outline}_place.png
+# The straps cover the cells at this scale, so the grid is left out. The
+# display controls go with each picture, since a session without a window
+# keeps none of its own.
+proc save_picture {path controls} {
+    set options {}
+    foreach control [concat {{{Nets/Power} false} {{Nets/Ground} false}} $controls] {
+        lappend options -display_option $control
+    }
+    save_image -width $::width {*}$options $path
+}
 
-# Heat maps over the core, with standard cells hidden.
-gui::set_display_controls {Instances/StdCells} visible false
+save_picture $picture_dir/gfc_${outline}_place.png {}
+
+# Heat maps over the core
 gui::set_heatmap Placement ShowLegend 1
-save_image -width $width -display_option {{Heat Maps/Placement Density} true} \
-    $picture_dir/gfc_${outline}_density.png
+save_picture $picture_dir/gfc_${outline}_density.png {{{Heat Maps/Placement Density} true}}
 gui::set_heatmap RUDY ShowLegend 1
-save_image -width $width -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} \
-    $picture_dir/gfc_${outline}_rudy.png
+save_picture $picture_dir/gfc_${outline}_rudy.png {{{Heat Maps/Estimated Congestion (RUDY)} true}}
