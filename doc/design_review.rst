@@ -59,8 +59,8 @@ an entry marked *open* has no test or run yet.
      - serious
      - Fill count forces history data to zero until filled; transmit line
        and echo register are reset.
-     - ``reset_smp``; four-state reset check; gate simulation from random
-       starts (open)
+     - ``reset_smp``; four-state reset check (``make check-reset-x``);
+       gate simulation from random starts in sign-off
    * - DR-4
      - A reset of one domain alone tears a register transfer or returns data
        from logic in reset.
@@ -85,13 +85,15 @@ an entry marked *open* has no test or run yet.
      - Four full products in S3 take 11.29 ns against 11.02 ns.
      - serious
      - S3 ends in carry-save registers; S4 combines and adds.
-     - placed timing at ss_100C_1v60 with the S3/S4 path report (open)
+     - placed and routed timing at ss_100C_1v60 with the S3/S4 path
+       report (runs R02 and R03)
    * - DR-8
      - Fenced regions reach 71% while the channel stays empty.
      - serious
      - Regions are neighbourhoods; uniform density; channel takes the
        monitor, capture writer, read registers, S6 and S7.
-     - density and congestion maps at placement, both outlines (open)
+     - density and congestion maps at placement, both outlines
+       (``doc/images``)
    * - DR-9
      - A chip-spaced correlator window leaves half the taps without update.
      - minor
@@ -106,7 +108,7 @@ an entry marked *open* has no test or run yet.
      - 200 um of read-data wire exceeds the 27.6 fF that ``dout0`` allows.
      - minor
      - Read-data registers within 100 um of the pins.
-     - electrical check of sign-off (open)
+     - electrical check of sign-off (run R04)
    * - DR-12
      - A bulk delay below 4 reads 256-sample-old history.
      - minor
@@ -116,7 +118,7 @@ an entry marked *open* has no test or run yet.
      - The half-cycle read budget was stated as 5.2 ns.
      - minor
      - The budget is 4.5 ns; registers sit beside the macro.
-     - slack of the read-data registers at ss_100C_1v60 (open)
+     - slack of the read-data registers at ss_100C_1v60 (run R04)
    * - R2-1
      - A missed ``PN_NEXT`` write, a donor fade or a zero gain gives a
        lag-0 reference near the noise floor, and the ratio moves every tap
@@ -164,3 +166,21 @@ an entry marked *open* has no test or run yet.
 Clock-tree insertion and skew, hold, the 70 mW power figure, per-unit cell
 counts and the test enable of inferred clock gates were not checked in the
 review. They are judged by the layout runs and sign-off.
+
+The following limits of the design were found by the bench and by
+reasoning. They are not met by any fix and stay listed.
+
+- Each chip is held for two samples, so the correlation of a tap error that
+  alternates in sign from tap to tap is zero. Such an error (a component at
+  half the sample rate, outside the signal band) is never corrected. The
+  bench compares the taps with the channel through (1/2, 1, 1/2) for this
+  reason, and the raw tap errors of the ``workload`` run reach about
+  1,400 LSB.
+- PN595 has no cyclic extension, so its aperiodic autocorrelation stays in
+  every tap correlation. After convergence one PN595 update raised the next
+  header's residual echo power by about 12 dB in the ``workload`` run (from
+  about 1,950 to 9,540, against about 600 after cyclic headers).
+- The ``PULSE`` table covers lags 4 to 19. Beyond lag 19 a raised-cosine
+  donor with 5% roll-off still correlates with held chips, enough to move a
+  tap by up to 465 LSB (lag 20, 0.014 of full scale) in the ``bandlimited``
+  run, where the estimator learns it as loop echo.
