@@ -2,7 +2,7 @@
 # gfc.toml        Sign-off configuration, full outline
 # ==========================================================================
 
-include = "signoff/gfc.limits.toml"
+include = ["signoff/gfc.limits.toml", "signoff/gfc_power.toml"]
 design  = "design.json"
 name    = "gfc"
 
@@ -15,11 +15,15 @@ gds   = "build/gfc/full/final/gfc.gds"
 # Macros
 # --------------------------------------------------------------------------
 
+# The layout reads run-time copies of the SRAM LEFs with antenna gate areas
+# on every input pin, so that the router protects the nets into them.
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+lef  = "build/gfc/full/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef  = "build/gfc/full/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 # --------------------------------------------------------------------------
 # Modes
