@@ -110,7 +110,7 @@ include checks/checks.mk
 # --------------------------------------------------------------------------
 
 # synth, synth-sdc and the equivalence checks come from tools/synth.mk.
-.PHONY: floorplan place cts grt route final pictures route-pictures
+.PHONY: floorplan place cts grt route final pictures route-pictures doc-images
 .PHONY: check-floorplan check-floorplan-fails check-place-fails check-pins
 
 floorplan: $(FLOORPLAN_DB)
@@ -121,6 +121,11 @@ route: $(ROUTE_DB)
 final: $(FINAL_DB)
 pictures: $(PICTURES)
 route-pictures: $(ROUTE_PICTURES)
+
+# The layout document shows the pictures of both outlines.
+doc-images: $(PICTURES) $(ROUTE_PICTURES)
+	mkdir -p doc/images
+	cp $(LAYOUT_DIR)/pictures/*.png $(LAYOUT_DIR)/route-pictures/*.png doc/images/
 
 # The check must fail on a copy of the placed DEF whose first capture SRAM
 # is turned upside down and whose first west pin is moved south of its span.

@@ -25,23 +25,23 @@ rounded up to the 0.46 um site and heights to the 2.72 um row.
 =====================  ==========================================  =================
 Quantity               Rule                                        Value
 =====================  ==========================================  =================
-Cell area with scan    *A*                                         0.408 mm2
-Free area              *F* = *A* / 0.41                            0.995 mm2
+Cell area with scan    *A*                                         0.402 mm2
+Free area              *F* = *A* / 0.41                            0.980 mm2
 Macros with halos      6 x 515.30 x 506.46 + 539.78 x 457.50       1.813 mm2
-Core, full             *C* = *F* + 1.813 mm2                       2.808 mm2
-Core width             sqrt(2.2 *C*)                               2,485.38 um
-Core height, full      *C* / width                                 1,131.52 um
+Core, full             *C* = *F* + 1.813 mm2                       2.792 mm2
+Core width             sqrt(2.2 *C*)                               2,478.94 um
+Core height, full      *C* / width                                 1,128.80 um
 North strip            *F* / 7 / width, in whole rows              21 rows, 57.12 um
-Core height, narrowed  full height less the strip                  1,074.40 um
+Core height, narrowed  full height less the strip                  1,071.68 um
 =====================  ==========================================  =================
 
 The utilization in this document is always standard-cell area, taps left
 out, over the core less the macros and their halos. The figures above and in
-section 6 come from the synthesized netlist of 35,287 cells and 6,423
-flip-flops (0.368 mm2 before the scan swap, SHA-256 beginning ff5035b8619a),
-laid out by the flow at commit 18747ca. They give 40.8% for the full outline
-and 47.6% for the narrowed one, whose die is 2,494.58 x 1,085.28 um against
-2,494.58 x 1,142.40 um.
+sections 2 and 6 to 8 come from the synthesized netlist of 33,520 cells and
+6,474 flip-flops (0.361 mm2 before the scan swap, SHA-256 beginning
+be940a4181a4). They give 40.8% for the full outline and 47.6% for the
+narrowed one, whose die is 2,488.14 x 1,082.56 um against 2,488.14 x
+1,139.68 um.
 
 2. Macros and channels
 ======================
@@ -60,20 +60,20 @@ core coordinates from the run of section 1.
 ==================  ===========  ======================  ================================
 Macro               Orientation  Lower-left corner (um)  Rule
 ==================  ===========  ======================  ================================
-Capture, upper row  R0           x 969.48, 1,484.78 and  three columns 60 um apart against
-                                 2,000.08; y 597.70      the east edge, top edge at least
+Capture, upper row  R0           x 963.04, 1,478.34 and  three columns 60 um apart against
+                                 1,993.64; y 590.80      the east edge, top edge at least
                                                          30 um below the narrowed top;
                                                          port 0 faces south
 Capture, lower row  MX           the same x; y 31.90     at least 30 um above the south
                                                          edge; port 0 faces north
-Transmit history    MY           x 30.00; y 646.66       30 um from the west edge, top
+Transmit history    MY           x 30.00; y 639.76       30 um from the west edge, top
                                                          edge level with the upper row;
                                                          port 0 faces south and east
 ==================  ===========  ======================  ================================
 
-The middle channel runs from y 508.36 to 567.70 um, 59.3 um between the halos
-of the two rows. The register block takes x 539.78 to 939.48 um above
-y 616.66 um.
+The middle channel runs from y 508.36 to 560.80 um, 52.4 um between the halos
+of the two rows. The register block takes x 539.78 to 933.04 um above
+y 609.76 um.
 
 The halos are keep-outs: no placement row reaches into them, so the 60 um
 gaps between capture columns and the margins between the macros and the core
@@ -179,8 +179,8 @@ which holds most of the ``clk_smp`` registers. The ``clk_smp`` tree spreads
 from there over the west region and along the middle channel to the capture
 SRAMs and their read-data registers, whose clock pins face the channel, and to
 the transmit history, whose clock pin faces south. ``clk_reg`` clocks only the
-register bridge in the register block under the north pins. The tree itself is
-built after placement.
+register bridge in the register block under the north pins. The trees are
+built after placement, as section 7 describes.
 
 Every flip-flop is swapped for its mux-D scan twin after the floorplan, under
 its own name. After a first global placement the chains are stitched by
@@ -244,33 +244,28 @@ narrowed one. The blockage was therefore removed.
 
 The results of the run of section 1 are listed below. Slack is estimated from
 the placement at ss_100C_1v60 with ideal clocks, and rests on the typical-only
-SRAM views, so it is an estimate. Routability is the router's forecast from a
-copy of the placed design.
+SRAM views, so it is an estimate.
 
 ==============================  ===============  ===============
 Figure                          Full             Narrowed
 ==============================  ===============  ===============
-Placed cells (taps left out)    55,148           53,049
-Tap cells                       13,544           11,488
-Cell area                       0.522 mm2        0.509 mm2
-Utilization                     52.2%            59.3%
-Global-placement overflow       0.099            0.100
-Setup WNS                       -1.598 ns        -0.317 ns
-Setup TNS                       -6.688 ns        -0.531 ns
-Tightest routing area           124%             122%
-Die over 100% of easy fill      3%               2%
+Placed cells (taps left out)    37,288           37,076
+Tap cells                       13,329           11,209
+Cell area                       0.423 mm2        0.421 mm2
+Utilization                     42.9%            49.9%
+Global-placement overflow       0.099            0.098
+Setup WNS                       -0.063 ns        +0.341 ns
+Setup TNS                       -0.138 ns        0
 ==============================  ===============  ===============
 
-Placement adds 11 to 12 points of utilization over the floorplan, so the
-check of section 7 fails on both outlines. Almost all of it is repair
-buffering for the constraints' 0.5 ns transition limit on every net: without
-that limit the same placement added 2 points on the full outline. The worst
-paths end in the output stage (S3) on the full outline and in the
-estimator's reference correlator on the narrowed one.
+Placement adds about 2 points of utilization over the floorplan, mostly the
+port buffers and the repair of slew and load. The full outline's small miss
+at placement lies in the estimator's correlators and is repaired behind the
+clock tree.
 
 The pictures below are written by ``make pictures`` from the placed DEF of
-the same run: the layout, the placement density and the RUDY congestion
-estimate of each outline.
+the same run, and copied here by ``make doc-images``: the layout, the
+placement density and the RUDY congestion estimate of each outline.
 
 .. figure:: images/gfc_full_place.png
 
@@ -296,14 +291,163 @@ estimate of each outline.
 
    Narrowed outline, RUDY congestion estimate
 
-7. Checks and build
+7. Clock trees and timing repair
+================================
+
+Each clock gets one tree, built on the placed design from its port. The
+``clk_smp`` tree runs through both clock gates (``u_capture_gate`` for the
+capture writer and ``u_datapath_gate`` for the estimator) and reaches the
+clock pins of all seven SRAMs, and the tree builder balances the gated
+branches and the SRAMs against the free registers. The settings are listed
+below.
+
+=======================  ==================================================
+Setting                  Value
+=======================  ==================================================
+Tree cells               clkbuf_2, clkbuf_4, clkbuf_8, clkbuf_16
+Root cell                clkbuf_16
+Skew limit               0.2 ns
+Clock layers             met3 and met4, no non-default rule
+Corners                  ss_100C_1v60 and ff_n40C_1v95, the SRAMs' typical
+                         view at both
+Hold margin              0.15 ns
+=======================  ==================================================
+
+Once the trees stand, the constraints are read again with the tree marked
+as built, so that every port budget counts from the mean clock arrival at
+the registers. Slew and load are then repaired, setup and hold are repaired
+at both corners together, and the design is legalized. The gates of the
+place stage run again on the result. Placement estimates use the maximum RC
+rules at both corners, which leaves hold at the fast corner a little
+optimistic on long wires; the hold margin covers it.
+
+The trees of the run of section 1 are listed below, as the tree builder
+reports them at the slow corner on placement estimates.
+
+==========  =====  =======  ======  ===============  ======  ==============
+Clock       Sinks  Buffers  Levels  Latency          Skew    Slew at sinks
+==========  =====  =======  ======  ===============  ======  ==============
+clk_smp     6,430  473      9       3.57 to 3.94 ns  365 ps  217 ps at most
+clk_reg     51     13       5       1.76 ns          9 ps    135 ps at most
+==========  =====  =======  ======  ===============  ======  ==============
+
+The 6,430 ``clk_smp`` sinks are 6,423 flip-flops and the seven SRAM clock
+pins. ``flow/clock_report.tcl`` writes ``clocks.rpt`` in the folders of the
+clock tree, global route and final stages. It gives, for each clock and
+corner, the mean latency over the clock's rising-edge flip-flops and the
+worst distance from that mean of the registers that the sample, register
+and scan ports reach, against 3% of the period or 500 ps, whichever is
+larger. On the extracted final layout of the full outline the worst such
+register lies 0.154 ns from the mean of 3.756 ns at the slow corner and
+0.061 ns from the mean of 1.368 ns at the fast one for ``clk_smp``, and
+within 0.011 ns for ``clk_reg``.
+
+8. Routing and final views
+==========================
+
+Global routing runs on met1 to met4 with part of each layer's capacity held
+back, so that detailed routing finds room around the SRAM pin rows. The
+shares are set for global routing alone, and the placer never sees them.
+Routing that ends with overflow stops the stage. Setup and hold are then
+repaired on the global routes, and the routes of the changed nets are
+redone. The settings are listed below.
+
+=========================  ================================================
+Setting                    Value
+=========================  ================================================
+Capacity held back         met1 45%, met2 35%, met3 and met4 10%
+Antenna repair             diode_2 cells and bridges, 30% margin below the
+                           allowed ratios, on the global routes
+SRAM input pins            0.06 um2 of gate area each, in the run-time LEF
+                           copies, so that their nets count
+Detailed routing           met1 to met4, only from a global route whose
+                           slow-corner WNS is above -5% of the period
+Fillers                    fill_1, fill_2, fill_4 and fill_8, no decap
+Extraction                 the kit's calibre rules: maximum RC for the slow
+                           corner, nominal for typical, minimum for fast
+GDS                        the cell and SRAM layouts merged into the DEF,
+                           and the block pins copied from datatype 16 to 20
+=========================  ================================================
+
+The results of the run of section 1 are listed below. Slack at the clock
+tree and global route is estimated at each corner, and in the final stage it
+is timed on the extracted parasitics. Every figure that rests on the SRAMs'
+typical views is an estimate.
+
+==================================  ===============  ===============
+Figure                              Full             Narrowed
+==================================  ===============  ===============
+Cells after the clock tree          37,904           37,134
+Setup WNS at the clock tree, slow   +0.517 ns        +0.435 ns
+Hold WNS at the clock tree, fast    +0.150 ns        +0.150 ns
+Cells at global route               38,064           37,200
+Setup WNS at global route, slow     +0.679 ns        +0.466 ns
+Hold WNS at global route, fast      +0.152 ns        +0.150 ns
+Gcell edges over adjusted capacity  8                78
+Gcell edges over routing capacity   0                0
+Router violations                   0                0
+Antenna violations                  0                0
+Cells, final                        38,106           37,266
+Cell area, final                    0.442 mm2        0.431 mm2
+Utilization, final                  44.8%            51.1%
+Setup WNS, final, slow              +0.753 ns        +0.380 ns
+Hold WNS, final, fast               +0.133 ns        +0.118 ns
+==================================  ===============  ===============
+
+Setup TNS and hold TNS are zero at every stage and corner. On the final full
+outline, sign-off's slack, electrical and clocks checks passed with setup
+slack +0.816 ns (ss_100C_1v60), hold slack +0.122 ns (ff_n40C_1v95), port
+register skew 0.210 ns and a clock slew of 117 ps at typical, and its
+placement, macros, grid, antenna and routing checks passed as well.
+
+The final stage writes the views below to ``build/gfc/OUTLINE/final/``.
+
+===============================  ==========================================
+File                             Contents
+===============================  ==========================================
+``gfc.odb``, ``gfc.def``         routed database and DEF, with fillers
+``gfc.gds``                      merged GDS
+``gfc.v``                        netlist without taps and fillers
+``gfc.sdc``                      constraints as the flow read them
+``gfc_slow.spef``,               parasitics of each corner
+``gfc_typical.spef``,
+``gfc_fast.spef``
+===============================  ==========================================
+
+The pictures below are written by ``make route-pictures`` from the final
+DEF and the global-route congestion report. In the congestion maps each
+gcell edge above the adjusted capacity is drawn in yellow for one track,
+orange for two or three and red for more; none exceeds the routing capacity
+itself.
+
+.. figure:: images/gfc_full_route.png
+
+   Full outline, routed (met1 blue, met2 red, met3 green, met4 yellow)
+
+.. figure:: images/gfc_full_congestion.png
+
+   Full outline, global-route congestion
+
+.. figure:: images/gfc_narrow_route.png
+
+   Narrowed outline, routed
+
+.. figure:: images/gfc_narrow_congestion.png
+
+   Narrowed outline, global-route congestion
+
+9. Checks and build
 ===================
 
-``make floorplan``, ``make place`` and ``make pictures`` build one outline,
-chosen by ``OUTLINE=full`` (the default) or ``OUTLINE=narrow``, under
-``build/gfc/OUTLINE/``. A stage runs again only when the content of one of
-its inputs has changed: its scripts and settings, the netlist or constraints,
-and the database of the stage before.
+Each stage is a make target that builds one outline, chosen by
+``OUTLINE=full`` (the default) or ``OUTLINE=narrow``, in its own folder
+under ``build/gfc/OUTLINE/``: ``floorplan``, ``place``, ``cts``, ``grt``,
+``route`` and ``final``, and the pictures ``pictures`` and
+``route-pictures``. ``make doc-images`` copies an outline's pictures here.
+A stage runs again only when the content of one of its inputs has changed:
+its scripts and settings, the netlist or constraints, and the database of
+the stage before. Each stage saves its database and DEF, and runs the same
+on the same inputs.
 
 ``make check-floorplan`` holds the placed DEF and the flow settings to the
 targets of this document, and fails if any of these does not hold:
