@@ -33,6 +33,7 @@ ci:
 	$(MAKE) --no-print-directory check-function
 	$(MAKE) --no-print-directory check-reset-x
 	$(MAKE) --no-print-directory place OUTLINE=full
+	$(MAKE) --no-print-directory check-place-fails OUTLINE=full
 	$(MAKE) --no-print-directory eq-place OUTLINE=full
 	$(MAKE) --no-print-directory check-scan
 	$(MAKE) --no-print-directory check-scan-fails
