@@ -44,10 +44,16 @@ module gfc_reset_x_tb;
   always #5.511 clk_smp = ~clk_smp;
   always #10.0 clk_reg = ~clk_reg;
 
+  // In a stitched netlist scan_out carries the last flip-flop of each chain,
+  // which may be data without a reset, so +netlist leaves it out.
+  bit          check_scan_out;
+
+  initial check_scan_out = !$test$plusargs("netlist");
+
   // Control outputs after the synchronized releases
   always @(posedge clk_smp) begin
     if (rst_smp_n && rst_reg_n && checked_cycles >= 0) begin
-      if ($isunknown({smp_out_valid, reg_ack, reg_irq, reg_mute, scan_out})) begin
+      if ($isunknown({smp_out_valid, reg_ack, reg_irq, reg_mute}) || (check_scan_out && $isunknown(scan_out))) begin
         unknown_cycles++;
         $display("unknown control output at %0t: valid=%b ack=%b irq=%b mute=%b scan_out=%b",
                  $time, smp_out_valid, reg_ack, reg_irq, reg_mute, scan_out);
