@@ -19,16 +19,17 @@ XCHECK_DIR   := build/xcheck
 # with a reset and fail without one.
 XCHECK_SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 XCHECK_NAME    ?= rtl
+XCHECK_ARGS    ?=
 
 .PHONY: check-reset-x
 check-reset-x:
 	mkdir -p $(XCHECK_DIR)
 	printf '%s\n' $(XCHECK_SOURCES) checks/gfc_reset_x_tb.sv > $(XCHECK_DIR)/$(XCHECK_NAME).f
-	$(POPPY) sim -f $(XCHECK_DIR)/$(XCHECK_NAME).f $(SIM_MODELS) $(SIM_OPTIONS) --top gfc_reset_x_tb \
+	$(POPPY) sim -f $(XCHECK_DIR)/$(XCHECK_NAME).f $(SIM_MODELS) $(SIM_OPTIONS) --top gfc_reset_x_tb $(XCHECK_ARGS) \
 	    > $(XCHECK_DIR)/$(XCHECK_NAME).log 2>&1 || { grep -E 'RESET-X|unknown|rror' $(XCHECK_DIR)/$(XCHECK_NAME).log | head -20; exit 1; }
 	grep -q '^RESET-X PASS' $(XCHECK_DIR)/$(XCHECK_NAME).log
 	grep '^RESET-X' $(XCHECK_DIR)/$(XCHECK_NAME).log
-	! $(POPPY) sim -f $(XCHECK_DIR)/$(XCHECK_NAME).f $(SIM_MODELS) $(SIM_OPTIONS) --top gfc_reset_x_tb +skip_reset \
+	! $(POPPY) sim -f $(XCHECK_DIR)/$(XCHECK_NAME).f $(SIM_MODELS) $(SIM_OPTIONS) --top gfc_reset_x_tb $(XCHECK_ARGS) +skip_reset \
 	    > $(XCHECK_DIR)/$(XCHECK_NAME)_no_reset.log 2>&1
 	grep -q 'RESET-X FAIL' $(XCHECK_DIR)/$(XCHECK_NAME)_no_reset.log
 	@echo "check-reset-x ($(XCHECK_NAME)): passes after reset and fails without one"
