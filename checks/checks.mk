@@ -41,3 +41,30 @@ ci:
 	$(MAKE) --no-print-directory check-floorplan OUTLINE=full
 	$(MAKE) --no-print-directory check-floorplan-fails OUTLINE=full
 	@echo "ci: all landing checks passed"
+
+# --------------------------------------------------------------------------
+# Sign-off of the full outline
+# --------------------------------------------------------------------------
+
+FINAL_DIR = build/gfc/full/final
+
+# The feed points are committed; a layout whose straps moved stops here
+# until signoff/gfc_power.toml is written again from its DEF.
+.PHONY: check-power-sources
+check-power-sources:
+	mkdir -p $(SIGNOFF_OUT)
+	python3 checks/power_sources.py $(FINAL_DIR)/gfc.def $(SIGNOFF_OUT)/gfc_power.toml
+	cmp $(SIGNOFF_OUT)/gfc_power.toml signoff/gfc_power.toml
+
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory final OUTLINE=full
+	$(MAKE) --no-print-directory check-power-sources
+	$(SIGNOFF) run signoff/gfc.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory eq-place OUTLINE=full EQ_PLACED=$(FINAL_DIR)/gfc.v
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(FINAL_DIR)/gfc.v
+	$(MAKE) --no-print-directory check-scan-fails SCAN_NETLIST=$(FINAL_DIR)/gfc.v
+	$(MAKE) --no-print-directory check-reset-x XCHECK_SOURCES=$(FINAL_DIR)/gfc.v XCHECK_NAME=final XCHECK_ARGS=+netlist
+	$(MAKE) --no-print-directory check-floorplan OUTLINE=full
+	$(MAKE) --no-print-directory check-pins
+	@echo "signoff: the sign-off command and the project's own checks have run"
