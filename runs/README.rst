@@ -11,11 +11,13 @@ setup and ff_n40C_1v95 for hold; placement figures are with ideal clocks.
 Area is the standard-cell area without taps. A dash is a figure that the
 stage does not give.
 
-=====  ========================  =========  ========  ========  =====  ========  ====  =========  ====================
-Run    Commit / netlist          Stage      WNS (ns)  TNS (ns)  Hold   Overflow  DRC   Area um2   Record
-=====  ========================  =========  ========  ========  =====  ========  ====  =========  ====================
-R00    90eeaa4 / 3 netlists      synth      +0.02     -         -      -         -     361,674    r00_trial_synthesis
-R01    18747ca / ff5035b8619a    place      -1.598    -6.688    -      0.0994    -     522,183    r01_first_placement
-R02a   f229c6e / 7f817e6b3bb4    place      -2.763    -39.58    -      0.0993    -     427,566    r02_density
-R02b   f229c6e / 7f817e6b3bb4    place      +0.198    0.000     -      0.0990    -     422,318    r02_density
-=====  ========================  =========  ========  ========  =====  ========  ====  =========  ====================
+====  ======================  =====  ========  ========  =========  ========  ===  ==========  ===================
+Run   Commit / netlist        Stage  WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area (um2)  Record
+====  ======================  =====  ========  ========  =========  ========  ===  ==========  ===================
+R00   90eeaa4 / 3 netlists    synth  +0.02     -         -          -         -    361,674     r00_trial_synthesis
+R01   18747ca / ff5035b8619a  place  -1.598    -6.688    -          0.0994    -    522,183     r01_first_placement
+R02a  f229c6e / 7f817e6b3bb4  place  -2.763    -39.58    -          0.0993    -    427,566     r02_density
+R02b  f229c6e / 7f817e6b3bb4  place  +0.198    0.000     -          0.0990    -    422,318     r02_density
+R03a  1f64106 / be940a4181a4  place  -0.063    -0.138    -          0.099     -    423,000     r03_first_route
+R03b  1f64106 / be940a4181a4  final  +0.753    0.000     +0.133     0         0    441,649     r03_first_route
+====  ======================  =====  ========  ========  =========  ========  ===  ==========  ===================
