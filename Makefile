@@ -102,6 +102,7 @@ $(LAYOUT_DIR)/route-pictures/inputs.key: $(ROUTE_PICTURE_INPUTS) FORCE
 # --------------------------------------------------------------------------
 
 include tools/pnr.mk
+include tools/views.mk
 include tools/sim.mk
 include checks/checks.mk
 
