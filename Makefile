@@ -22,6 +22,9 @@ ROUTE_PICTURES = $(LAYOUT_DIR)/route-pictures/pictures.done
 
 EQ_PLACED    = $(LAYOUT_DIR)/place/gfc_place.v
 
+# The narrowed revision starts from the full outline's final database.
+FROZEN_DB   ?= $(LAYOUT_ROOT)/full/final/gfc.odb
+
 ifeq ($(filter $(OUTLINE),full narrow),)
 $(error OUTLINE must be full or narrow)
 endif
@@ -34,7 +37,13 @@ endif
 # --------------------------------------------------------------------------
 
 SETUP_INPUTS     = flow/settings.tcl flow/setup.tcl
+ifeq ($(OUTLINE),full)
+FLOORPLAN_SCRIPT = flow/floorplan.tcl
 FLOORPLAN_INPUTS = $(SETUP_INPUTS) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(NETLIST)
+else
+FLOORPLAN_SCRIPT = flow/narrow_floorplan.tcl
+FLOORPLAN_INPUTS = $(SETUP_INPUTS) flow/narrow_floorplan.tcl flow/pdn.tcl $(FROZEN_DB)
+endif
 PLACE_INPUTS     = $(SETUP_INPUTS) flow/gates.tcl flow/place.tcl flow/scan_stitch.tcl flow/place_timing.tcl $(SDC) $(FLOORPLAN_DB)
 PICTURE_INPUTS   = $(SETUP_INPUTS) flow/pictures.tcl $(PLACE_DB)
 REPORT_INPUTS    = flow/clock_report.tcl flow/stage_report.tcl
@@ -75,6 +84,14 @@ FORCE:
 
 $(LAYOUT_DIR)/floorplan/inputs.key: $(FLOORPLAN_INPUTS) FORCE
 	$(call stage_key,$(FLOORPLAN_INPUTS),$(OUTLINE) $(FLOORPLAN_COMMAND))
+
+# The frozen database is never rebuilt from here, since the full outline's
+# runs may be reading it.
+ifeq ($(OUTLINE),narrow)
+$(FROZEN_DB):
+	@echo "the narrowed revision starts from $@, which is missing: run make final OUTLINE=full"
+	@exit 1
+endif
 
 $(LAYOUT_DIR)/place/inputs.key: $(PLACE_INPUTS) FORCE
 	$(call stage_key,$(PLACE_INPUTS),$(OUTLINE) $(PLACE_COMMAND) $(TIMING_COMMAND))

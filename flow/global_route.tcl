@@ -32,7 +32,7 @@ estimate_parasitics -global_routing
 # Repair moves and adds cells, so their routes are redone in one go.
 global_route -start_incremental
 repair_design
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing -setup -hold -hold_margin $hold_margin {*}$repair_timing_options
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair.rpt
 

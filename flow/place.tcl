@@ -26,8 +26,12 @@ set_placement_padding -masters $padded_masters -left 1 -right 1
 # First placement and scan chains
 # --------------------------------------------------------------------------
 
-global_placement -density $place_density -random_seed $place_seed
-source $flow_dir/scan_stitch.tcl
+# The frozen netlist of the narrowed revision has its chains and port
+# buffers already.
+if {$start_netlist eq "synthesized"} {
+    global_placement -density $place_density -random_seed $place_seed
+    source $flow_dir/scan_stitch.tcl
+}
 
 # The constraints give each scan port the clock of the chain behind it, so
 # they are read once the chains exist.
@@ -35,14 +39,16 @@ read_constraints $::env(SDC)
 
 # Each port that switches gets a buffer of its own, so that no port meets
 # logic directly. The scan outputs exist only now that the chains do.
-buffer_ports
+if {$start_netlist eq "synthesized"} {
+    buffer_ports
+}
 
 # --------------------------------------------------------------------------
 # Timing-driven placement
 # --------------------------------------------------------------------------
 
 utl::teeStringBegin
-global_placement -timing_driven -density $place_density -random_seed $place_seed
+global_placement -timing_driven -density $place_density -random_seed $place_seed {*}$timing_placement_options
 set placer_log [utl::teeStringEnd]
 regexp {Final overflow: ([0-9.]+)} $placer_log -> overflow
 

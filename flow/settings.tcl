@@ -23,6 +23,11 @@ set core_margin_y       5.44
 set site_name           unithd
 set min_channel         40.0
 
+# The full outline starts from the synthesized netlist. The narrowed
+# revision starts from the full outline's final database and keeps its
+# logic, so that its repair only sizes and buffers.
+set start_netlist       [dict get {full synthesized narrow frozen} $outline]
+
 # --------------------------------------------------------------------------
 # Macros
 # --------------------------------------------------------------------------
@@ -117,6 +122,15 @@ set place_seed          1
 # met4 no longer route clean above about 70%.
 set place_density       0.55
 
+# The placer's own repair first drops the repeaters between cells, and with
+# them the inverter pairs and some port buffers of a frozen netlist. In the
+# narrowed revision it leaves the netlist alone, and repair_design buffers
+# the placed wires instead.
+set timing_placement_options [dict get {
+    full        {}
+    narrow      {-keep_resize_below_overflow 0}
+} $outline]
+
 # --------------------------------------------------------------------------
 # Clock tree and repair
 # --------------------------------------------------------------------------
@@ -126,6 +140,19 @@ set clock_buffers       {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky
 set clock_root_buffer   sky130_fd_sc_hd__clkbuf_16
 set clock_max_skew      0.200
 set hold_margin         0.150
+
+# Repair of the narrowed revision swaps no pins, copies no gates, rebuilds
+# no logic and takes out no buffers.
+set repair_timing_options [dict get {
+    full        {}
+    narrow      {-skip_pin_swap -skip_gate_cloning -skip_remap -skip_buffer_removal}
+} $outline]
+
+# The narrowed revision builds its trees again and buffers its own wires,
+# so the frozen database loses the buffers that the full layout added: all
+# but those on ports and those named by synthesis.
+set clock_ports         {clk_smp clk_reg}
+set buffer_pattern      {^sky130_fd_sc_hd__(buf|clkbuf|dlygate4sd[0-9]|dlymetal6s[0-9]s|clkdlybuf4s[0-9]+)_[0-9]+$}
 
 # --------------------------------------------------------------------------
 # Routing
