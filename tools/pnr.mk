@@ -15,7 +15,7 @@ PICTURE_RUN    = QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_init -no_splash -
 LAYOUT_RUN     = $(LAYOUT_TOOL) -zz
 PNR_ENV        = OUTLINE=$(OUTLINE) VIEWS_DIR=$(VIEWS_DIR)
 
-FLOORPLAN_COMMAND = $(PNR_RUN) flow/floorplan.tcl
+FLOORPLAN_COMMAND = $(PNR_RUN) $(FLOORPLAN_SCRIPT)
 PLACE_COMMAND     = $(PNR_RUN) flow/place.tcl
 TIMING_COMMAND    = $(PNR_RUN) flow/place_timing.tcl
 CTS_COMMAND       = $(PNR_RUN) flow/cts.tcl
@@ -34,7 +34,7 @@ define run_logged
 endef
 
 $(FLOORPLAN_DB): $(LAYOUT_DIR)/floorplan/inputs.key
-	$(call run_logged,$(PNR_ENV) STAGE_DIR=$(@D) NETLIST=$(NETLIST) $(FLOORPLAN_COMMAND),$(@D)/floorplan.log)
+	$(call run_logged,$(PNR_ENV) STAGE_DIR=$(@D) NETLIST=$(NETLIST) FROZEN_DB=$(FROZEN_DB) $(FLOORPLAN_COMMAND),$(@D)/floorplan.log)
 	cat $(@D)/floorplan.rpt
 
 $(PLACE_DB): $(LAYOUT_DIR)/place/inputs.key
