@@ -129,7 +129,7 @@ include checks/checks.mk
 
 # synth, synth-sdc and the equivalence checks come from tools/synth.mk.
 .PHONY: floorplan place cts grt route final pictures route-pictures doc-images
-.PHONY: check-floorplan check-floorplan-fails check-place-fails check-pins
+.PHONY: check-floorplan check-floorplan-fails check-place-fails check-pins check-pins-fails
 
 floorplan: $(FLOORPLAN_DB)
 place: $(PLACE_DB)
@@ -204,7 +204,27 @@ check-place-fails: $(FLOORPLAN_DB) $(SDC)
 	$(call expect_gate,supply_grid,$(GATE_DIR)/supply_grid.odb,$(SDC),power grid)
 	@echo "every gate of the place stage stopped its damaged input, as it must"
 
+# The pins of the two final layouts, as handed over. Neither is built from
+# here, since sign-off may be reading the full outline's.
+PINS_FULL_DEF    ?= $(LAYOUT_ROOT)/full/final/gfc.def
+PINS_NARROW_DEF  ?= $(LAYOUT_ROOT)/narrow/final/gfc.def
+PINS_DAMAGED_DEF  = /tmp/gfc-pins-damaged.def
+
 check-pins:
-	$(MAKE) --no-print-directory floorplan OUTLINE=full
-	$(MAKE) --no-print-directory floorplan OUTLINE=narrow
-	tclsh flow/check_pins.tcl $(LAYOUT_ROOT)/full/floorplan/gfc.def $(LAYOUT_ROOT)/narrow/floorplan/gfc.def
+	tclsh flow/check_pins.tcl $(PINS_FULL_DEF) $(PINS_NARROW_DEF)
+
+# The check must fail on a copy of the narrowed DEF whose first west pin is
+# moved and whose reg_req and reg_ack pins trade places.
+check-pins-fails:
+	awk '/^ *- smp_in_valid / { moving = 1 } \
+	     moving && /\+ FIXED/ { sub(/ [0-9]+ \) /, " 300000 ) "); moving = 0 } \
+	     { print }' $(PINS_NARROW_DEF) \
+	    | sed -e 's/^\( *\)- reg_req + NET reg_req /\1- swapped + NET swapped /' \
+	          -e 's/^\( *\)- reg_ack + NET reg_ack /\1- reg_req + NET reg_req /' \
+	          -e 's/^\( *\)- swapped + NET swapped /\1- reg_ack + NET reg_ack /' > $(PINS_DAMAGED_DEF)
+	! tclsh flow/check_pins.tcl $(PINS_FULL_DEF) $(PINS_DAMAGED_DEF) > $(PINS_DAMAGED_DEF).log 2>&1 \
+	    || { echo "check-pins passed a damaged DEF"; exit 1; }
+	cat $(PINS_DAMAGED_DEF).log
+	grep -q '^FAIL  smp_in_valid' $(PINS_DAMAGED_DEF).log
+	grep -q '^FAIL  north pins changed order' $(PINS_DAMAGED_DEF).log
+	@echo "check-pins failed on the damaged DEF, as it must"
