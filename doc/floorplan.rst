@@ -105,9 +105,10 @@ South    met2    600.00     30.36     ``scan_in`` and ``scan_out`` 4 to 7
 
 The clock pins fall at x 474.03 um (``clk_smp``) and 483.69 um
 (``clk_reg``), below the MAC cluster. The west, east and south pins have
-exactly the same position, shape and layer in both outlines. The north pins keep their x positions and order and move down with
-the edge by the strip height. ``make check-pins`` compares the two floorplans
-pin by pin.
+exactly the same position, shape and layer in both outlines. The north pins
+keep their x positions and order and move down with the edge by the strip
+height. ``make check-pins`` compares the two final layouts pin by pin
+(section 9).
 
 4. Power grid
 =============
@@ -242,21 +243,23 @@ instead: global routing left 922 tracks over the adjusted capacity with it
 on the full outline and 395 without it, and 5,919 against 609 on the
 narrowed one. The blockage was therefore removed.
 
-The results of the run of section 1 are listed below. Slack is estimated from
-the placement at ss_100C_1v60 with ideal clocks, and rests on the typical-only
-SRAM views, so it is an estimate.
+The results of the full outline in the run of section 1 are listed below.
+The narrowed revision is placed from the frozen netlist instead, as
+section 9 describes. Slack is estimated from the placement at ss_100C_1v60
+with ideal clocks, and rests on the typical-only SRAM views, so it is an
+estimate.
 
-==============================  ===============  ===============
-Figure                          Full             Narrowed
-==============================  ===============  ===============
-Placed cells (taps left out)    37,288           37,076
-Tap cells                       13,329           11,209
-Cell area                       0.423 mm2        0.421 mm2
-Utilization                     42.9%            49.9%
-Global-placement overflow       0.099            0.098
-Setup WNS                       -0.063 ns        +0.341 ns
-Setup TNS                       -0.138 ns        0
-==============================  ===============  ===============
+==============================  ===============
+Figure                          Full
+==============================  ===============
+Placed cells (taps left out)    37,288
+Tap cells                       13,329
+Cell area                       0.423 mm2
+Utilization                     42.9%
+Global-placement overflow       0.099
+Setup WNS                       -0.063 ns
+Setup TNS                       -0.138 ns
+==============================  ===============
 
 Placement adds about 2 points of utilization over the floorplan, mostly the
 port buffers and the repair of slew and load. The full outline's small miss
@@ -265,7 +268,7 @@ clock tree.
 
 The pictures below are written by ``make pictures`` from the placed DEF of
 the same run, and copied here by ``make doc-images``: the layout, the
-placement density and the RUDY congestion estimate of each outline.
+placement density and the RUDY congestion estimate.
 
 .. figure:: images/gfc_full_place.png
 
@@ -278,18 +281,6 @@ placement density and the RUDY congestion estimate of each outline.
 .. figure:: images/gfc_full_rudy.png
 
    Full outline, RUDY congestion estimate
-
-.. figure:: images/gfc_narrow_place.png
-
-   Narrowed outline at placement
-
-.. figure:: images/gfc_narrow_density.png
-
-   Narrowed outline, placement density
-
-.. figure:: images/gfc_narrow_rudy.png
-
-   Narrowed outline, RUDY congestion estimate
 
 7. Clock trees and timing repair
 ================================
@@ -369,30 +360,31 @@ GDS                        the cell and SRAM layouts merged into the DEF,
                            and the block pins copied from datatype 16 to 20
 =========================  ================================================
 
-The results of the run of section 1 are listed below. Slack at the clock
-tree and global route is estimated at each corner, and in the final stage it
-is timed on the extracted parasitics. Every figure that rests on the SRAMs'
-typical views is an estimate.
+The results of the full outline in the run of section 1 are listed below,
+and those of the narrowed revision in section 9. Slack at the clock tree and
+global route is estimated at each corner, and in the final stage it is timed
+on the extracted parasitics. Every figure that rests on the SRAMs' typical
+views is an estimate.
 
-==================================  ===============  ===============
-Figure                              Full             Narrowed
-==================================  ===============  ===============
-Cells after the clock tree          37,904           37,134
-Setup WNS at the clock tree, slow   +0.517 ns        +0.435 ns
-Hold WNS at the clock tree, fast    +0.150 ns        +0.150 ns
-Cells at global route               38,064           37,200
-Setup WNS at global route, slow     +0.679 ns        +0.466 ns
-Hold WNS at global route, fast      +0.152 ns        +0.150 ns
-Gcell edges over adjusted capacity  8                78
-Gcell edges over routing capacity   0                0
-Router violations                   0                0
-Antenna violations                  0                0
-Cells, final                        38,106           37,266
-Cell area, final                    0.442 mm2        0.431 mm2
-Utilization, final                  44.8%            51.1%
-Setup WNS, final, slow              +0.753 ns        +0.380 ns
-Hold WNS, final, fast               +0.133 ns        +0.118 ns
-==================================  ===============  ===============
+==================================  ===============
+Figure                              Full
+==================================  ===============
+Cells after the clock tree          37,904
+Setup WNS at the clock tree, slow   +0.517 ns
+Hold WNS at the clock tree, fast    +0.150 ns
+Cells at global route               38,064
+Setup WNS at global route, slow     +0.679 ns
+Hold WNS at global route, fast      +0.152 ns
+Gcell edges over adjusted capacity  8
+Gcell edges over routing capacity   0
+Router violations                   0
+Antenna violations                  0
+Cells, final                        38,106
+Cell area, final                    0.442 mm2
+Utilization, final                  44.8%
+Setup WNS, final, slow              +0.753 ns
+Hold WNS, final, fast               +0.133 ns
+==================================  ===============
 
 Setup TNS and hold TNS are zero at every stage and corner. On the final full
 outline, sign-off's slack, electrical and clocks checks passed with setup
@@ -428,16 +420,184 @@ itself.
 
    Full outline, global-route congestion
 
+9. Narrowed revision
+====================
+
+The narrowed revision starts from the full outline's final database, whose
+netlist is frozen, and keeps its logic. Its cells are placed again in the
+narrowed core, its clock trees are built again, and repair only sizes cells
+and adds buffers. ``make final OUTLINE=narrow`` builds it through the stages
+of section 10 from ``build/gfc/full/final/gfc.odb``. Only the floorplan
+stage has a script of its own (``flow/narrow_floorplan.tcl``), and make never
+rebuilds the frozen database from there: the stage stops if it is missing.
+
+9.1 Outline, macros and pins
+----------------------------
+
+The floorplan stage reads the die, the core and the macros from the frozen
+layout. The strip is one seventh of that layout's free area of 985,405 um2,
+in whole rows, so the core loses 21 rows (57.12 um) at its north edge. What
+the revision keeps and what it builds again is listed below.
+
+=========================  ==================================================
+Item                       Narrowed revision
+=========================  ==================================================
+Netlist                    the frozen one, with the changes of section 9.2
+Die                        2,488.14 x 1,082.56 um, the same origin and width
+Core                       2,478.94 x 1,071.68 um from (4.60, 5.44) um
+Macros                     the same places and orientations, halos 4.4 um
+                           below the core's north edge
+West, east and south pins  the same shape, layer and place
+North pins                 the same x, shape, layer and order, 57.12 um lower
+Scan chains                as stitched in the full outline
+Taps and power grid        built again with the settings of section 4
+Clock trees                built again with the settings of section 7
+=========================  ==================================================
+
+9.2 Changes to the frozen netlist
+---------------------------------
+
+The full layout added clock trees, repair buffers and antenna cells for its
+own placement and wires. All of these move when the cells are placed again,
+so the floorplan stage takes out the buffers among them, and the later
+stages buffer the new layout. A buffer goes if it is reached from a clock
+port through buffers and clock gates, or if it is on no port and synthesis
+did not name it (synthesis names its cells ``_N_``). No buffer of the
+synthesized netlist is left in the frozen one, since the full outline's
+placement removed all eight. Inverters stay, since the full layout's repair
+merged some of them with inversions of the logic. The cells of the frozen
+netlist are treated as listed below.
+
+=================================  ======  ===================================
+Cells of the frozen netlist        Count   Treatment
+=================================  ======  ===================================
+Logic cells and registers          31,287  kept
+Tie cells                          102     kept
+Inverters                          4,010   kept
+Buffers on ports                   92      kept
+Clock-tree buffers                 486     removed
+Repair and hold buffers            2,071   removed
+Antenna diodes and load gates      58      removed, since they drive nothing
+=================================  ======  ===================================
+
+The floorplan stage also sets ``set_opt_config -keep_logic 1``, which the
+database keeps for every later stage, so that no step swaps pins, rebuilds
+logic, drops inverters or copies gates. The placer leaves the netlist alone
+(``-keep_resize_below_overflow 0``), and ``repair_design`` buffers the
+placed wires. In a trial with the placer's own repair, the placer first
+dropped 410 inverters of the full layout's pairs and four port buffers, and
+``reg_wdata[14]`` then met logic with no buffer, which sign-off's electrical
+check failed. Timing repair runs with ``-skip_pin_swap``,
+``-skip_gate_cloning``, ``-skip_remap`` and ``-skip_buffer_removal``.
+
+The changes that repair made, counted against the frozen netlist on the
+final layout, are listed below. Repair swapped no pin, cloned no gate and
+rebuilt no logic.
+
+=========================================  ======
+Change                                     Cells
+=========================================  ======
+Clock-tree buffers added                   620
+Slew, load and setup buffers added         969
+Hold buffers added                         78
+Antenna diodes added                       89
+Antenna buffers and load gates added       48
+Cells of the frozen netlist resized        3,872
+=========================================  ======
+
+The clock trees were built as listed below, at the slow corner on placement
+estimates.
+
+==========  =====  =======  ======  ===============  ======  ==============
+Clock       Sinks  Buffers  Levels  Latency          Skew    Slew at sinks
+==========  =====  =======  ======  ===============  ======  ==============
+clk_smp     6,430  603      13      3.46 to 3.54 ns  83 ps   173 ps at most
+clk_reg     51     17       5       1.87 to 1.88 ns  6 ps    108 ps at most
+==========  =====  =======  ======  ===============  ======  ==============
+
+9.3 Results
+-----------
+
+The results of each stage are listed below. Utilization is standard-cell
+area, taps left out, over the narrowed core less the macros and their
+halos, 843,808 um2. Setup is first repaired behind the clock tree, so the
+placed design misses by 4.62 ns on estimated wires with ideal clocks.
+
+==================================  ===============
+Figure                              Narrowed
+==================================  ===============
+Cells of the frozen netlist         38,106
+Cells after the floorplan stage     35,491
+Utilization after the floorplan     49.8%
+Cells at placement                  35,809
+Utilization at placement            50.0%
+Global-placement overflow           0.099
+Cells after the clock tree          37,083
+Setup WNS at the clock tree, slow   +0.293 ns
+Hold WNS at the clock tree, fast    +0.150 ns
+Cells at global route               37,199
+Setup WNS at global route, slow     +0.136 ns
+Hold WNS at global route, fast      +0.150 ns
+Gcell edges over adjusted capacity  455
+Router violations                   0
+Antenna violations                  0
+Cells, final                        37,295
+Cell area, final                    0.436 mm2
+Utilization, final                  51.6%
+Setup WNS, final, slow              +0.352 ns
+Hold WNS, final, fast               +0.143 ns
+==================================  ===============
+
+Setup TNS and hold TNS are zero at every stage and corner. The gcell edges
+over the adjusted capacity lie at the west end of the middle channel,
+against 8 on the full outline, and detailed routing cleared them.
+
+Sign-off ran its slack, electrical, clocks, frozen, routing, antenna,
+placement, macros and grid checks on the final layout, and all passed. Its
+slack in the functional mode, on extracted parasitics with 5% OCV, is
+listed below. No corner has negative slack, so TNS is zero.
+
+=============  ===========  ==========
+Corner         Setup        Hold
+=============  ===========  ==========
+ss_100C_1v60   +0.443 ns    +0.530 ns
+tt_025C_1v80   +3.754 ns    +0.234 ns
+ff_n40C_1v95   +4.295 ns    +0.131 ns
+=============  ===========  ==========
+
+The worst port register lies 0.110 ns from the mean clock arrival at the
+slow corner, and the clock slew is 111 ps at typical. The frozen check
+found the logic, the ports, the pin order and the west, east and south pin
+shapes unchanged. ``make check-pins`` finds the 28 west, 28 east and 22
+south pins identical and the 45 north pins moved by 57.12 um in order, and
+the final netlist is proved equal to the RTL by ``make eq-place
+EQ_PLACED=build/gfc/narrow/final/gfc.v``.
+
+The pictures below are written by ``make pictures`` and ``make
+route-pictures`` with ``OUTLINE=narrow``.
+
+.. figure:: images/gfc_narrow_place.png
+
+   Narrowed revision at placement
+
+.. figure:: images/gfc_narrow_density.png
+
+   Narrowed revision, placement density
+
+.. figure:: images/gfc_narrow_rudy.png
+
+   Narrowed revision, RUDY congestion estimate
+
 .. figure:: images/gfc_narrow_route.png
 
-   Narrowed outline, routed
+   Narrowed revision, routed
 
 .. figure:: images/gfc_narrow_congestion.png
 
-   Narrowed outline, global-route congestion
+   Narrowed revision, global-route congestion
 
-9. Checks and build
-===================
+10. Checks and build
+====================
 
 Each stage is a make target that builds one outline, chosen by
 ``OUTLINE=full`` (the default) or ``OUTLINE=narrow``, in its own folder
@@ -495,3 +655,12 @@ without the sample output delays, constraints that name a missing pin, an
 SRAM moved onto its neighbour, turned by 180 degrees, moved one database
 unit off the grid or pushed out of the core, a flip-flop powered from
 ``vssd1``, and a ground strap whose vias are removed.
+
+``make check-pins`` compares the pins of the two final layouts
+(``build/gfc/full/final/gfc.def`` and ``build/gfc/narrow/final/gfc.def``),
+and fails unless every west, east and south pin has the same layer, shape
+and place in both, and the north pins keep their layer, shape, x and order
+while moving down with the edge. It builds neither layout, since sign-off
+may be reading the full one. ``make check-pins-fails`` moves the first west
+pin in a copy of the narrowed DEF and swaps ``reg_req`` with ``reg_ack``,
+and passes only if the check then fails on both.
