@@ -26,6 +26,20 @@ except = ["reg_*"]
 reason = "the register port's pins sit on the north edge, which comes down by the strip"
 
 # --------------------------------------------------------------------------
+# Outline
+# --------------------------------------------------------------------------
+
+# The top level takes 21 rows off the north edge and keeps the width.
+[[goal]]
+figure = "die_width_um"
+min    = 2488.14
+max    = 2488.14
+
+[[goal]]
+figure = "die_height_um"
+max    = 1082.56
+
+# --------------------------------------------------------------------------
 # Macros
 # --------------------------------------------------------------------------
 
