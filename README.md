@@ -1,0 +1,94 @@
+# GFC feedback canceller
+
+The GFC block cancels the transmit signal of a DTMB on-channel repeater that
+leaks back into its receive antenna. Each input sample (2 x 12 bits at
+15.12 Msps) has an echo estimate subtracted from it: the repeater's own
+output, delayed by a programmable bulk delay of 4 to 255 samples and
+convolved with a 24-tap complex loop estimate computed by four time-shared
+MAC lanes. The residual is scaled by a complex gain, clipped and sent on
+after a constant 7 cycles. During each PN420, PN595 or PN945 frame header
+the residual is captured into six SRAMs and correlated with the local PN
+sequence, and the tap estimate is updated and loaded at a sample boundary.
+The block is one flat sky130hd level at 90.72 MHz with seven SRAM macros,
+laid out in a full outline and in the narrowed outline of the next stepping.
+
+![Routed block, full outline: MAC cluster and estimator in the west, capture SRAMs in the east, transmit history in the north-west](doc/images/gfc_full_route_small.png)
+
+## Targets and results
+
+The figures below are for the full outline, from the whole sign-off run R04
+(`signoff run signoff/gfc.toml`, commit 2dbd71c; RTL frozen at 1f64106) and
+from the workload bench run inside it. Figures that rest on the SRAMs'
+typical-only views (their paths, power and IR drop) are estimates.
+
+| Target (specification) | Limit | Measured | Source |
+|---|---|---|---|
+| clk_smp setup, ss_100C_1v60, 5% OCV, 330 ps uncertainty | slack >= 0 | +0.816 ns (11.022 ns period) | R04 slack |
+| clk_reg setup, 600 ps uncertainty | slack >= 0 | met (included above) | R04 slack |
+| Hold, ff_n40C_1v95, 50 ps uncertainty | slack >= 0 | +0.122 ns | R04 slack |
+| Scan shift mode, 25 MHz | slack >= 0 | setup +1.668 ns, hold +0.122 ns | R04 slack |
+| Throughput | 1 sample per 6 cycles | 6.0 cycles per sample | bench `workload` |
+| Latency, constant | <= 7 cycles | 7 cycles in every run | bench |
+| Tap load after the header's end | <= 8,192 cycles | 4,165 cycles at most | bench |
+| Placed cells | about 36,000 | 38,106 (33,503 synthesized, LANES = 4) | R04 placement |
+| Utilization, cells over core less macros and halos | 41% | 40.8% at floorplan, 44.8% final | R03, R04 |
+| Outline, width to height | about 2.2 : 1 | core 2,485.38 x 1,131.52 um (2.20 : 1) | doc/floorplan.rst |
+| Static IR drop per rail, SRAMs at 4 mW | <= 3% | 0.29% (5.2 mV) | R04 ir |
+| Signal layers | met1 to met4 | met1 to met4, none on met5 | R04 routing |
+| DRC, LVS, antennas | clean | 0, clean, 0 | R04 drc, lvs, antenna |
+| Port-register skew | 3% of the period or 500 ps | 0.21 ns | R04 clocks |
+| Power at the workload | (no limit) | 80.1 mW, of which 32.3 mW in the SRAMs | R04 power |
+| Coverage, lines and branches | 90% | 100%, 99.5% | R04 coverage |
+| Mutants, all and control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | R04 mutants |
+
+## Status
+
+Closed:
+- Specification, interface, design review (`doc/`), bit-exact reference model
+  and self-checking bench with twelve runs, RTL of every unit at full size.
+- RTL freeze at commit 1f64106, with 441,649 um2 of final cell area. The
+  outline is derived from it in `doc/floorplan.rst` (41% gives a core of
+  2,485.38 x 1,131.52 um; the narrowed outline is 1,074.40 um tall at 47.6%).
+- Constraints by mode, synthesis, scan (8 chains), floorplan, power grid,
+  placement, clock trees, routing, GDS and hand-off views for the full
+  outline, and a whole sign-off run of it (R04).
+- The project's own checks: scan shift through every chain, four-state
+  reset check, floorplan and scan targets, pin identity between the
+  outlines, place-stage gates, hand-off views. Each is seen to fail on a
+  damaged input.
+
+Open:
+- The narrowed revision is placed and routed, but has no sign-off run yet.
+  The full outline gave SIGNOFF PASS in R04.
+- The limits of the design listed in `doc/design_review.rst` section 3
+  (held-chip coupling, PN595 leakage, pulse table range).
+
+## Use
+
+The landing checks run with `make ci` (this is the test command; `.ci/run`
+calls it). They need the installed sign-off command `signoff`, which is the
+project's sign-off and is not part of this repository, the sky130A kit in
+`$PDK_ROOT`, and the synthesis, layout, simulation and equivalence tools
+listed with their versions in [tools/README.rst](tools/README.rst).
+
+| Command | Result |
+|---|---|
+| `make ci` | bench, coverage and mutants; reset and scan checks; synthesis and placement; equivalence; early sign-off; floorplan check |
+| `make synth` | netlist in `build/gfc/synth/` |
+| `make place OUTLINE=full` or `narrow` | placed layout in `build/gfc/<outline>/place/` |
+| `make check-floorplan`, `make check-pins` | floorplan and scan targets; pin identity between the outlines |
+| `make check-reset-x`, `make check-scan` | four-state reset check; scan shift through every chain |
+
+## Contents
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file |
+| `tb/` | self-checking testbench and bit-exact reference model |
+| `constraints/` | SDC by mode (`func`, `shift`) and for the layout flow |
+| `flow/` | floorplan, power grid, scan, placement, clock tree and routing scripts |
+| `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
+| `checks/` | the project's own checks (reset, scan shift) and the landing targets |
+| `signoff/` | sign-off configurations and limits; `pending` lists what is not met |
+| `doc/` | specification (`plan.rst`), interface, layout, design review, integration |
+| `runs/` | table and records of the runs that decided something |
