@@ -74,7 +74,7 @@ allowed and do not change the latency.
 ----------------
 
 Each output sample is the input less the echo estimate, times the gain,
-rounded and clipped to 12 bits, as specified in section 3 of :doc:`plan`.
+rounded and clipped to 12 bits, as specified in section 3 of ``plan.rst``.
 While muted, valid output samples carry zero data.
 
 3. Register port
@@ -160,7 +160,7 @@ sees half a tap. ``TAP_Q`` writes are carried out only while ``CTRL.HOLD`` is
 ``TAP_INDEX`` at *T* or above return 0.
 
 ``CMD.LOAD`` loads the whole active bank from the shadow bank at the next
-accepted sample (section 6.4 of :doc:`plan`). The usual host sequence is:
+accepted sample (section 6.4 of ``plan.rst``). The usual host sequence is:
 set ``HOLD``, write the taps, write ``CMD.LOAD``, clear ``HOLD``.
 
 4. Requests that meet

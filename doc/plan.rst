@@ -2,9 +2,9 @@
 .. plan.rst : GFC block specification and implementation plan
 .. ===========================================================================
 
-==========================================
+===========================================
 GFC feedback canceller: block specification
-==========================================
+===========================================
 
 1. Design
 =========
@@ -23,8 +23,8 @@ The block is one flat level in sky130hd. It runs at 90.72 MHz on ``clk_smp``
 (twelve times the 7.56 MHz symbol rate), so a sample at 15.12 Msps arrives at
 most once every six cycles. The register port runs on its own 50 MHz clock,
 ``clk_reg``. Ports, registers and the behaviour seen at them are specified in
-:doc:`interface`. The floorplan, power grid and clock tree are specified in
-:doc:`floorplan`.
+``interface.rst``. The floorplan, power grid and clock tree are specified in
+``floorplan.rst``.
 
 The main sizes are given below.
 
@@ -141,7 +141,7 @@ ratio is the cancellation seen at the input.
 The oscillation detector counts samples with clip(n) = 1 within the current
 window. When the count reaches ``OSC_LIMIT`` (non-zero), the mute latches and
 applies from sample *n* + 1 on, where *n* is the sample that reached the limit.
-The mute stays latched until the host clears it (:doc:`interface`). A clear
+The mute stays latched until the host clears it (``interface.rst``). A clear
 restarts the monitor's window, with its sums and clip count, and loads no
 register. ``OSC_LIMIT`` = 0 disables the detector.
 
@@ -202,14 +202,14 @@ frame-start sample. Each PN chip is held for two samples.
 
 The three header modes are listed below.
 
-=====  =======  ==============  ===============  =================  =============
-Mode   Header   Header samples  PN generator     Correlation        Window words
-                                                 window *W*
-=====  =======  ==============  ===============  =================  =============
-1      PN420    840             8-bit, 255 chips *k* = 330 to 839   510
-2      PN595    1,190           10-bit, 1,023    *k* = 0 to 1,189   1,190
-3      PN945    1,890           9-bit, 511       *k* = 868 to 1,889 1,022
-=====  =======  ==============  ===============  =================  =============
+=====  =======  ==============  ================  ==================  =============
+Mode   Header   Header samples  PN generator      Correlation         Window words
+                                                  window *W*
+=====  =======  ==============  ================  ==================  =============
+1      PN420    840             8-bit, 255 chips  *k* = 330 to 839    510
+2      PN595    1,190           10-bit, 1,023     *k* = 0 to 1,189    1,190
+3      PN945    1,890           9-bit, 511        *k* = 868 to 1,889  1,022
+=====  =======  ==============  ================  ==================  =============
 
 For PN420 and PN945 the window is the header's last 510 or 1,022 samples,
 which is exactly one period of the PN sequence. The header is a cyclic
@@ -417,7 +417,7 @@ The reset values of ``PULSE[0..15]`` are those of a raised-cosine donor pulse
 with 5% roll-off at two samples a symbol, correlated with held chips and
 normalised to lag 0. For a pulse *g(t)* (*t* in symbols) the entry for lag *L*
 is *(g(L/2) + g((L+1)/2)) / (g(0) + g(1/2))* in 15 fractional bits. The values
-are listed with the register in :doc:`interface`. The host can replace them
+are listed with the register in ``interface.rst``. The host can replace them
 with the response of its receive filter.
 
 7. Memories
@@ -456,7 +456,7 @@ and the estimator between headers. ``scan_en`` forces every gate open.
 Each domain has its own reset synchronizer, with asynchronous assertion and a
 two-stage synchronous release. In ``test_mode`` both synchronizers are
 bypassed so that the tester drives the resets from the pins. What a reset of
-one domain alone does is specified in :doc:`interface`.
+one domain alone does is specified in ``interface.rst``.
 
 The modes are ``func`` (``test_mode`` and ``scan_en`` held at 0) and
 ``shift`` (both at 1, both clocks at 40 ns). Full mux-D scan puts every
