@@ -482,3 +482,34 @@ MAC select, multiply and accumulate   three stages, each under one period
 Crossings between the two clocks are bounded by ``set_max_delay
 -ignore_clock_latency`` with ``set_false_path -hold``. There is no multicycle
 path.
+
+10. Size and outline
+====================
+
+The outline is derived from the synthesized netlist of the frozen RTL
+(commit 1f64106: 33,520 cells, 6,474 flip-flops, 0.361 mm2 of cell area,
+0.402 mm2 with every flip-flop at the area of its scan twin). Utilization is
+standard-cell area over the core less the macros and their 30 um halos, the
+only definition under which the full and narrowed outlines agree.
+
+The derivation is listed below. Width is rounded to the 0.46 um site and
+heights to the 2.72 um row.
+
+=====================  ==========================================  =================
+Quantity               Rule                                        Value
+=====================  ==========================================  =================
+Cell area with scan    *A*                                         0.402 mm2
+Free area              *F* = *A* / 0.41                            0.980 mm2
+Macros with halos      6 x 515.30 x 506.46 + 539.78 x 457.50       1.813 mm2
+Core, full             *C* = *F* + 1.813 mm2                       2.792 mm2
+Core width             sqrt(2.2 *C*)                               2,478.94 um
+Core height, full      *C* / width                                 1,128.80 um
+North strip            *F* / 7 / width, in whole rows              21 rows, 57.12 um
+Core height, narrowed  full height less the strip                  1,071.68 um
+Utilization, narrowed  41% x 7/6                                   47.8% (47.6% by rows)
+=====================  ==========================================  =================
+
+The macro placement, channels, pins, power grid with its strap sizing and IR
+estimate, the clock trees and the scan chains are specified in
+``floorplan.rst``, which is part of this specification.
+

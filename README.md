@@ -32,7 +32,7 @@ typical-only views (their paths, power and IR drop) are estimates.
 | Tap load after the header's end | <= 8,192 cycles | 4,165 cycles at most | bench |
 | Placed cells | about 36,000 | 38,106 (33,503 synthesized, LANES = 4) | R04 placement |
 | Utilization, cells over core less macros and halos | 41% | 40.8% at floorplan, 44.8% final | R03, R04 |
-| Outline, width to height | about 2.2 : 1 | core 2,485.38 x 1,131.52 um (2.20 : 1) | doc/floorplan.rst |
+| Outline, width to height | about 2.2 : 1 | core 2,478.94 x 1,128.80 um (2.20 : 1) | doc/plan.rst |
 | Static IR drop per rail, SRAMs at 4 mW | <= 3% | 0.29% (5.2 mV) | R04 ir |
 | Signal layers | met1 to met4 | met1 to met4, none on met5 | R04 routing |
 | DRC, LVS, antennas | clean | 0, clean, 0 | R04 drc, lvs, antenna |
@@ -46,9 +46,12 @@ typical-only views (their paths, power and IR drop) are estimates.
 Closed:
 - Specification, interface, design review (`doc/`), bit-exact reference model
   and self-checking bench with twelve runs, RTL of every unit at full size.
-- RTL freeze at commit 1f64106, with 441,649 um2 of final cell area. The
-  outline is derived from it in `doc/floorplan.rst` (41% gives a core of
-  2,485.38 x 1,131.52 um; the narrowed outline is 1,074.40 um tall at 47.6%).
+- RTL freeze at commit 1f64106. Its synthesized cell area is 0.361 mm2
+  (0.402 mm2 with scan flip-flops), from which the outline is derived in
+  `doc/plan.rst` section 10: 41% at 2.2 : 1 gives a core of
+  2,478.94 x 1,128.80 um, and the narrowed core is 1,071.68 um tall at 47.6%.
+  A later RTL change needs a reason from a report, a review or a failing
+  test.
 - Constraints by mode, synthesis, scan (8 chains), floorplan, power grid,
   placement, clock trees, routing, GDS and hand-off views for the full
   outline, and a whole sign-off run of it (R04).
