@@ -21,4 +21,5 @@ R02b  f229c6e / 7f817e6b3bb4  place  +0.198    0.000     -          0.0990    - 
 R03a  1f64106 / be940a4181a4  place  -0.063    -0.138    -          0.099     -    423,000     r03_first_route
 R03b  1f64106 / be940a4181a4  final  +0.753    0.000     +0.133     0         0    441,649     r03_first_route
 R04   2dbd71c / be940a4181a4  final  +0.816    0.000     +0.122     0         0    441,649     r04_signoff
+R05   f669ff9 / frozen R04    final  +0.443    0.000     +0.131     0         0    435,613     r05_narrow
 ====  ======================  =====  ========  ========  =========  ========  ===  ==========  ===================

@@ -16,30 +16,35 @@ laid out in a full outline and in the narrowed outline of the next stepping.
 
 ## Targets and results
 
-The figures below are for the full outline, from the whole sign-off run R04
-(`signoff run signoff/gfc.toml`, commit 2dbd71c; RTL frozen at 1f64106) and
-from the workload bench run inside it. Figures that rest on the SRAMs'
-typical-only views (their paths, power and IR drop) are estimates.
+Both revisions are signed off: `signoff run signoff/gfc.toml` (full
+outline, run R04 at commit 2dbd71c) and `signoff run signoff/gfc_narrow.toml`
+(narrowed outline, run R05 at commit fdeb74f) each end in SIGNOFF PASS. The
+RTL is frozen at 1f64106. Figures are given full / narrowed where they
+differ; bench figures come from the workload run inside R04. Figures that
+rest on the SRAMs' typical-only views (their paths, power and IR drop) are
+estimates.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| clk_smp setup, ss_100C_1v60, 5% OCV, 330 ps uncertainty | slack >= 0 | +0.816 ns (11.022 ns period) | R04 slack |
-| clk_reg setup, 600 ps uncertainty | slack >= 0 | met (included above) | R04 slack |
-| Hold, ff_n40C_1v95, 50 ps uncertainty | slack >= 0 | +0.122 ns | R04 slack |
-| Scan shift mode, 25 MHz | slack >= 0 | setup +1.668 ns, hold +0.122 ns | R04 slack |
+| clk_smp setup, ss_100C_1v60, 5% OCV, 330 ps uncertainty | slack >= 0 | +0.816 / +0.443 ns (11.022 ns period) | R04, R05 slack |
+| clk_reg setup, 600 ps uncertainty | slack >= 0 | met (included above) | R04, R05 slack |
+| Hold, ff_n40C_1v95, 50 ps uncertainty | slack >= 0 | +0.122 / +0.131 ns | R04, R05 slack |
+| Scan shift mode, 25 MHz | slack >= 0 | setup +1.668 / +1.457 ns | R04, R05 slack |
 | Throughput | 1 sample per 6 cycles | 6.0 cycles per sample | bench `workload` |
 | Latency, constant | <= 7 cycles | 7 cycles in every run | bench |
 | Tap load after the header's end | <= 8,192 cycles | 4,165 cycles at most | bench |
-| Placed cells | about 36,000 | 38,106 (33,503 synthesized, LANES = 4) | R04 placement |
-| Utilization, cells over core less macros and halos | 41% | 40.8% at floorplan, 44.8% final | R03, R04 |
+| Placed cells | about 36,000 | 38,106 / 37,295 (33,503 synthesized, LANES = 4) | R04, R05 placement |
+| Utilization, cells over core less macros and halos | 41% / 48% | 40.8% / 47.6% at floorplan, 44.8% / 51.6% final | R03, R05 |
 | Outline, width to height | about 2.2 : 1 | core 2,478.94 x 1,128.80 um (2.20 : 1) | doc/plan.rst |
-| Static IR drop per rail, SRAMs at 4 mW | <= 3% | 0.29% (5.2 mV) | R04 ir |
-| Signal layers | met1 to met4 | met1 to met4, none on met5 | R04 routing |
-| DRC, LVS, antennas | clean | 0, clean, 0 | R04 drc, lvs, antenna |
-| Port-register skew | 3% of the period or 500 ps | 0.21 ns | R04 clocks |
-| Power at the workload | (no limit) | 80.1 mW, of which 32.3 mW in the SRAMs | R04 power |
+| Static IR drop per rail, SRAMs at 4 mW | <= 3% | 0.29% / 0.31% (5.2 / 5.6 mV) | R04, R05 ir |
+| Signal layers | met1 to met4 | met1 to met4, none on met5 | R04, R05 routing |
+| DRC, LVS, antennas | clean | 0, clean, 0 in both | R04, R05 drc, lvs, antenna |
+| Port-register skew | 3% of the period or 500 ps | 0.21 / 0.11 ns | R04, R05 clocks |
+| Power at the workload | (no limit) | 80.1 / 81.4 mW, of which 32.3 mW in the SRAMs | R04, R05 power |
 | Coverage, lines and branches | 90% | 100%, 99.5% | R04 coverage |
 | Mutants, all and control | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | R04 mutants |
+| West, east and south pins identical between revisions | identical | 78 of 78; 45 north pins moved 57.12 um in order | `make check-pins` |
+| Narrowed revision from the frozen netlist | sizing and buffering only | 31,287 logic cells unchanged; proved equal to the RTL | R05 frozen, equiv |
 
 ## Status
 
@@ -53,18 +58,23 @@ Closed:
   A later RTL change needs a reason from a report, a review or a failing
   test.
 - Constraints by mode, synthesis, scan (8 chains), floorplan, power grid,
-  placement, clock trees, routing, GDS and hand-off views for the full
-  outline, and a whole sign-off run of it (R04).
+  placement, clock trees, routing, GDS and hand-off views (`make views`) for
+  both outlines, and a whole sign-off run of each (R04 and R05, SIGNOFF
+  PASS). `make signoff` rebuilds the full outline and runs the command and
+  the project's own checks.
 - The project's own checks: scan shift through every chain, four-state
   reset check, floorplan and scan targets, pin identity between the
   outlines, place-stage gates, hand-off views. Each is seen to fail on a
   damaged input.
 
 Open:
-- The narrowed revision is placed and routed, but has no sign-off run yet.
-  The full outline gave SIGNOFF PASS in R04.
 - The limits of the design listed in `doc/design_review.rst` section 3
   (held-chip coupling, PN595 leakage, pulse table range).
+- `make signoff` covers the full outline; the narrowed revision's sign-off
+  run is started by hand (`signoff run signoff/gfc_narrow.toml`).
+- The timing views carry the block's own OCV, and the fast view's hold at
+  the west pins assumes the specification's input driver
+  (`doc/integration.rst`).
 
 ## Use
 
