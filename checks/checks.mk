@@ -43,28 +43,41 @@ ci:
 	@echo "ci: all landing checks passed"
 
 # --------------------------------------------------------------------------
-# Sign-off of the full outline
+# Sign-off of both revisions
 # --------------------------------------------------------------------------
 
-FINAL_DIR = build/gfc/full/final
-
 # The feed points are committed; a layout whose straps moved stops here
-# until signoff/gfc_power.toml is written again from its DEF.
+# until the sources file is written again from its DEF.
 .PHONY: check-power-sources
 check-power-sources:
 	mkdir -p $(SIGNOFF_OUT)
-	python3 checks/power_sources.py $(FINAL_DIR)/gfc.def $(SIGNOFF_OUT)/gfc_power.toml
+	python3 checks/power_sources.py build/gfc/full/final/gfc.def $(SIGNOFF_OUT)/gfc_power.toml
 	cmp $(SIGNOFF_OUT)/gfc_power.toml signoff/gfc_power.toml
+	python3 checks/power_sources.py build/gfc/narrow/final/gfc.def $(SIGNOFF_OUT)/gfc_narrow_power.toml
+	cmp $(SIGNOFF_OUT)/gfc_narrow_power.toml signoff/gfc_narrow_power.toml
 
+# The narrowed revision starts from the full outline's final database, so
+# the full outline is built first.
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory final OUTLINE=full
+	$(MAKE) --no-print-directory final OUTLINE=narrow
 	$(MAKE) --no-print-directory check-power-sources
 	$(SIGNOFF) run signoff/gfc.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) --no-print-directory eq-place OUTLINE=full EQ_PLACED=$(FINAL_DIR)/gfc.v
-	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(FINAL_DIR)/gfc.v
-	$(MAKE) --no-print-directory check-scan-fails SCAN_NETLIST=$(FINAL_DIR)/gfc.v
-	$(MAKE) --no-print-directory check-reset-x XCHECK_SOURCES=$(FINAL_DIR)/gfc.v XCHECK_NAME=final XCHECK_ARGS=+netlist
+	$(SIGNOFF) run signoff/gfc_narrow.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory eq-place OUTLINE=full EQ_PLACED=build/gfc/full/final/gfc.v
+	$(MAKE) --no-print-directory eq-place OUTLINE=narrow EQ_PLACED=build/gfc/narrow/final/gfc.v
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=build/gfc/full/final/gfc.v
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=build/gfc/narrow/final/gfc.v
+	$(MAKE) --no-print-directory check-scan-fails SCAN_NETLIST=build/gfc/full/final/gfc.v
+	$(MAKE) --no-print-directory check-reset-x XCHECK_SOURCES=build/gfc/full/final/gfc.v XCHECK_NAME=final XCHECK_ARGS=+netlist
+	$(MAKE) --no-print-directory check-reset-x XCHECK_SOURCES=build/gfc/narrow/final/gfc.v XCHECK_NAME=narrow XCHECK_ARGS=+netlist
 	$(MAKE) --no-print-directory check-floorplan OUTLINE=full
+	$(MAKE) --no-print-directory check-floorplan OUTLINE=narrow
 	$(MAKE) --no-print-directory check-pins
-	@echo "signoff: the sign-off command and the project's own checks have run"
+	$(MAKE) --no-print-directory check-pins-fails
+	$(MAKE) --no-print-directory views OUTLINE=full
+	$(MAKE) --no-print-directory views OUTLINE=narrow
+	$(MAKE) --no-print-directory check-views OUTLINE=full
+	$(MAKE) --no-print-directory check-views OUTLINE=narrow
+	@echo "signoff: the sign-off command and the project's own checks have run on both revisions"

@@ -60,8 +60,8 @@ Closed:
 - Constraints by mode, synthesis, scan (8 chains), floorplan, power grid,
   placement, clock trees, routing, GDS and hand-off views (`make views`) for
   both outlines, and a whole sign-off run of each (R04 and R05, SIGNOFF
-  PASS). `make signoff` rebuilds the full outline and runs the command and
-  the project's own checks.
+  PASS). `make signoff` rebuilds both revisions to GDS and runs the command
+  and the project's own checks on each.
 - The project's own checks: scan shift through every chain, four-state
   reset check, floorplan and scan targets, pin identity between the
   outlines, place-stage gates, hand-off views. Each is seen to fail on a
@@ -70,8 +70,6 @@ Closed:
 Open:
 - The limits of the design listed in `doc/design_review.rst` section 3
   (held-chip coupling, PN595 leakage, pulse table range).
-- `make signoff` covers the full outline; the narrowed revision's sign-off
-  run is started by hand (`signoff run signoff/gfc_narrow.toml`).
 - The timing views carry the block's own OCV, and the fast view's hold at
   the west pins assumes the specification's input driver
   (`doc/integration.rst`).
@@ -89,6 +87,9 @@ listed with their versions in [tools/README.rst](tools/README.rst).
 | `make ci` | bench, coverage and mutants; reset and scan checks; synthesis and placement; equivalence; early sign-off; floorplan check |
 | `make synth` | netlist in `build/gfc/synth/` |
 | `make place OUTLINE=full` or `narrow` | placed layout in `build/gfc/<outline>/place/` |
+| `make final OUTLINE=full` or `narrow` | routed layout, netlist, SPEF and GDS in `build/gfc/<outline>/final/` |
+| `make views OUTLINE=full` or `narrow` | hand-off views in `build/gfc/<outline>/views/handoff/` |
+| `make signoff` | both revisions to GDS, the sign-off command and the project's own checks |
 | `make check-floorplan`, `make check-pins` | floorplan and scan targets; pin identity between the outlines |
 | `make check-reset-x`, `make check-scan` | four-state reset check; scan shift through every chain |
 
