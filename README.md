@@ -103,6 +103,6 @@ listed with their versions in [tools/README.rst](tools/README.rst).
 | `flow/` | floorplan, power grid, scan, placement, clock tree and routing scripts |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
 | `checks/` | the project's own checks (reset, scan shift) and the landing targets |
-| `signoff/` | sign-off configurations and limits; `pending` lists what is not met |
+| `signoff/` | sign-off configurations and limits; a `pending` file would list what is not met, and there is none, since R04 and R05 pass every check |
 | `doc/` | specification (`plan.rst`), interface, layout, design review, integration |
 | `runs/` | table and records of the runs that decided something |
