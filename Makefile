@@ -47,8 +47,8 @@ endif
 PLACE_INPUTS     = $(SETUP_INPUTS) flow/gates.tcl flow/place.tcl flow/scan_stitch.tcl flow/place_timing.tcl $(SDC) $(FLOORPLAN_DB)
 PICTURE_INPUTS   = $(SETUP_INPUTS) flow/pictures.tcl $(PLACE_DB)
 REPORT_INPUTS    = flow/clock_report.tcl flow/stage_report.tcl
-CTS_INPUTS       = $(SETUP_INPUTS) flow/gates.tcl flow/cts.tcl $(REPORT_INPUTS) $(SDC) $(PLACE_DB)
-GRT_INPUTS       = $(SETUP_INPUTS) flow/gates.tcl flow/global_route.tcl $(REPORT_INPUTS) $(SDC) $(CTS_DB)
+CTS_INPUTS       = $(SETUP_INPUTS) flow/gates.tcl flow/cts.tcl flow/input_hold.tcl $(REPORT_INPUTS) $(SDC) $(PLACE_DB)
+GRT_INPUTS       = $(SETUP_INPUTS) flow/gates.tcl flow/global_route.tcl flow/input_hold.tcl $(REPORT_INPUTS) $(SDC) $(CTS_DB)
 ROUTE_INPUTS     = $(SETUP_INPUTS) flow/gates.tcl flow/route.tcl $(SDC) $(GRT_DB)
 FINAL_INPUTS     = $(SETUP_INPUTS) flow/gates.tcl flow/final.tcl $(REPORT_INPUTS) flow/gds_merge.py $(SDC) $(ROUTE_DB)
 ROUTE_PICTURE_INPUTS = flow/route_pictures.py $(GRT_DB) $(FINAL_DB)

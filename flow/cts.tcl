@@ -34,6 +34,7 @@ clock_tree_synthesis \
 # are read again on the built tree.
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
+source $flow_dir/input_hold.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -14,6 +14,7 @@ file mkdir $stage_dir
 read_db $::env(INPUT_DB)
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
+source $flow_dir/input_hold.tcl
 set_propagated_clock [all_clocks]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
