@@ -1,15 +1,23 @@
 # ==========================================================================
-# check_views.tcl   Timing view against the abstract and the DEF
+# check_views.tcl   Hand-off views against the abstract and the DEF
 # ==========================================================================
 
-# Prints one PASS or FAIL line for each check and exits with 1 if any
-# fails. A view that cannot be read fails too.
+# Holds the abstract VIEW_LEF to a DEF (VIEW_DEF) or to a timing view
+# (VIEW_LIBERTY). With VIEW_PINS_FROM, VIEW_DEF is the pin view, which must
+# hold only the die area and the pins of that final DEF. Prints one PASS or
+# FAIL line for each check and exits with 1 if any fails. A view that cannot
+# be read fails too.
 
 set lef_path     $::env(VIEW_LEF)
-set def_path     $::env(VIEW_DEF)
-set liberty_path $::env(VIEW_LIBERTY)
-set view_name    [file tail $liberty_path]
+set def_path     [expr {[info exists ::env(VIEW_DEF)] ? $::env(VIEW_DEF) : ""}]
+set liberty_path [expr {[info exists ::env(VIEW_LIBERTY)] ? $::env(VIEW_LIBERTY) : ""}]
+set pins_from    [expr {[info exists ::env(VIEW_PINS_FROM)] ? $::env(VIEW_PINS_FROM) : ""}]
+set view_name    [file tail [expr {$liberty_path ne "" ? $liberty_path : $def_path}]]
 set failures     0
+
+if {($def_path eq "") == ($liberty_path eq "")} {
+    error "give one of VIEW_DEF and VIEW_LIBERTY"
+}
 
 proc report {name problems summary} {
     global view_name failures
@@ -72,76 +80,160 @@ foreach line [split [read_text $lef_path] "\n"] {
 # DEF die and pins
 # --------------------------------------------------------------------------
 
-set def_units 0
-set def_die   {}
-set def_pins  [dict create]
-set in_pins   0
-set pin       ""
-set stream [open $def_path]
-while {[gets $stream line] >= 0} {
-    if {[regexp {^UNITS DISTANCE MICRONS ([0-9]+)} $line -> def_units]} {
-        continue
-    }
-    if {[regexp {^DIEAREA \( (-?[0-9]+) (-?[0-9]+) \) \( (-?[0-9]+) (-?[0-9]+) \)} $line -> x1 y1 x2 y2]} {
-        set def_die [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
-        continue
-    }
-    if {[regexp {^PINS } $line]} {
-        set in_pins 1
-        continue
-    }
-    if {!$in_pins} {
-        continue
-    }
-    if {[regexp {^END PINS} $line]} {
-        break
-    }
-    if {[regexp {^\s+- (\S+) \+ NET} $line -> pin]} {
-        dict set def_pins $pin {}
-    }
-    if {$pin ne "" && [regexp {\+ LAYER (\S+)} $line -> layer]} {
-        dict set def_pins $pin [lsort -unique [concat [dict get $def_pins $pin] $layer]]
-    }
-}
-close $stream
-
-# --------------------------------------------------------------------------
-# Size
-# --------------------------------------------------------------------------
-
-set problems {}
-if {$def_units == 0 || $def_die eq {}} {
-    lappend problems "$def_path has no units or die area"
-} elseif {[llength $lef_size] != 2} {
-    lappend problems "$lef_path has no SIZE"
-} else {
-    set die_um [lmap value $def_die { expr {double($value) / $def_units} }]
-    foreach axis {x y} lef_value $lef_size die_value $die_um {
-        if {abs($lef_value - $die_value) > 0.5 / $def_units} {
-            lappend problems "LEF $axis $lef_value um, DEF die $die_value um"
+# Returns {units die sections pins}. The die is {width height} in DEF units,
+# sections lists the DEF's sections in order, and pins maps each pin to
+# {layers shapes}, with every shape as {layer x1 y1 x2 y2} in die
+# coordinates.
+proc read_def {path} {
+    set units    0
+    set die      {}
+    set sections {}
+    set pins     [dict create]
+    set in_pins  0
+    set pin      ""
+    set pending  {}
+    set stream [open $path]
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^UNITS DISTANCE MICRONS ([0-9]+)} $line -> units]} {
+            continue
+        }
+        if {[regexp {^DIEAREA \( (-?[0-9]+) (-?[0-9]+) \) \( (-?[0-9]+) (-?[0-9]+) \)} $line -> x1 y1 x2 y2]} {
+            set die [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+            lappend sections DIEAREA
+            continue
+        }
+        if {[regexp {^(VERSION|DIVIDERCHAR|BUSBITCHARS|DESIGN|UNITS|END DESIGN)} $line]} {
+            continue
+        }
+        if {[regexp {^([A-Z]+)} $line -> section] && $section ne "END"} {
+            lappend sections $section
+        }
+        if {[regexp {^PINS } $line]} {
+            set in_pins 1
+            continue
+        }
+        if {!$in_pins} {
+            continue
+        }
+        if {[regexp {^END PINS} $line]} {
+            set in_pins 0
+            continue
+        }
+        if {[regexp {^\s+- (\S+) \+ NET} $line -> pin]} {
+            dict set pins $pin {{} {}}
+        }
+        if {$pin eq ""} {
+            continue
+        }
+        if {[regexp {\+ LAYER (\S+) \( (-?[0-9]+) (-?[0-9]+) \) \( (-?[0-9]+) (-?[0-9]+) \)} $line -> layer x1 y1 x2 y2]} {
+            lappend pending [list $layer $x1 $y1 $x2 $y2]
+        }
+        if {[regexp {\+ (?:FIXED|PLACED|COVER) \( (-?[0-9]+) (-?[0-9]+) \) (\S+)} $line -> x y orient]} {
+            lassign [dict get $pins $pin] layers shapes
+            foreach shape $pending {
+                lassign $shape layer x1 y1 x2 y2
+                lappend layers $layer
+                if {$orient ne "N"} {
+                    lappend shapes [list $layer orientation $orient]
+                } else {
+                    lappend shapes [list $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+                }
+            }
+            dict set pins $pin [list [lsort -unique $layers] [lsort $shapes]]
+            set pending {}
         }
     }
+    close $stream
+    return [list $units $die $sections $pins]
 }
-report size $problems "LEF $lef_macro is [join $lef_size { by }] um, as the DEF die"
+
+if {$def_path ne ""} {
+    lassign [read_def $def_path] def_units def_die def_sections def_shapes
+    set def_pins [dict map {name entry} $def_shapes { lindex $entry 0 }]
+
+    # ----------------------------------------------------------------------
+    # Size
+    # ----------------------------------------------------------------------
+
+    set problems {}
+    if {$def_units == 0 || $def_die eq {}} {
+        lappend problems "$def_path has no units or die area"
+    } elseif {[llength $lef_size] != 2} {
+        lappend problems "$lef_path has no SIZE"
+    } else {
+        set die_um [lmap value $def_die { expr {double($value) / $def_units} }]
+        foreach axis {x y} lef_value $lef_size die_value $die_um {
+            if {abs($lef_value - $die_value) > 0.5 / $def_units} {
+                lappend problems "LEF $axis $lef_value um, DEF die $die_value um"
+            }
+        }
+    }
+    report size $problems "LEF $lef_macro is [join $lef_size { by }] um, as the DEF die"
+
+    # ----------------------------------------------------------------------
+    # Pin layers
+    # ----------------------------------------------------------------------
+
+    set problems {}
+    dict for {name layers} $def_pins {
+        if {![dict exists $lef_pins $name]} {
+            lappend problems "$name is missing from the LEF"
+        } elseif {[lindex [dict get $lef_pins $name] 2] ne $layers} {
+            lappend problems "$name on [lindex [dict get $lef_pins $name] 2] in the LEF, on $layers in the DEF"
+        }
+    }
+    foreach name [dict keys $lef_pins] {
+        if {![dict exists $def_pins $name]} {
+            lappend problems "$name is not a pin of the DEF"
+        }
+    }
+    if {![dict size $def_pins]} {
+        lappend problems "$def_path has no pins"
+    }
+    report layers $problems "[dict size $lef_pins] LEF pins on the DEF's layers"
+}
 
 # --------------------------------------------------------------------------
-# Pin layers
+# Pin view against the final DEF
 # --------------------------------------------------------------------------
 
-set problems {}
-dict for {name layers} $def_pins {
-    if {![dict exists $lef_pins $name]} {
-        lappend problems "$name is missing from the LEF"
-    } elseif {[lindex [dict get $lef_pins $name] 2] ne $layers} {
-        lappend problems "$name on [lindex [dict get $lef_pins $name] 2] in the LEF, on $layers in the DEF"
+# The pin view carries the die area and the pins alone, and every pin keeps
+# the layers, shapes and place that it has in the final DEF.
+if {$pins_from ne ""} {
+    set problems {}
+    set extra [lsearch -all -inline -not -regexp $def_sections {^(DIEAREA|PINS)$}]
+    if {[llength $extra]} {
+        lappend problems "sections [join [lsort -unique $extra] {, }] beside the die area and pins"
     }
-}
-foreach name [dict keys $lef_pins] {
-    if {![dict exists $def_pins $name]} {
-        lappend problems "$name is not a pin of the DEF"
+    report contents $problems "die area and [dict size $def_pins] pins only"
+
+    lassign [read_def $pins_from] final_units final_die -> final_pins
+    set problems {}
+    if {$final_units != $def_units || $final_die ne $def_die} {
+        lappend problems "die $def_die at $def_units a micron, the final DEF's $final_die at $final_units"
     }
+    dict for {name entry} $final_pins {
+        if {![dict exists $def_shapes $name]} {
+            lappend problems "$name is missing"
+        } elseif {[lindex [dict get $def_shapes $name] 1] ne [lindex $entry 1]} {
+            lappend problems "$name has other shapes than in the final DEF"
+        }
+    }
+    foreach name [dict keys $def_shapes] {
+        if {![dict exists $final_pins $name]} {
+            lappend problems "$name is not a pin of the final DEF"
+        }
+    }
+    set shapes 0
+    dict for {name entry} $final_pins {
+        incr shapes [llength [lindex $entry 1]]
+    }
+    report places $problems "[dict size $final_pins] pins with their $shapes shapes as in [file tail $pins_from]"
 }
-report layers $problems "[dict size $lef_pins] LEF pins on the DEF's layers"
+
+if {$liberty_path eq ""} {
+    exit [expr {$failures > 0}]
+}
 
 # --------------------------------------------------------------------------
 # Liberty read back
