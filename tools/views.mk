@@ -2,8 +2,9 @@
 # views.mk   Hand-off views of a final layout and their check
 # ==========================================================================
 
-# laypnr writes the abstract and one timing view a session; sta reads the
-# views back for the check. KLayout's Python module copies the GDS.
+# laypnr writes the abstract, the pin definitions, the netlist with supplies
+# and one timing view a session; sta reads the views back for the check.
+# KLayout's Python module copies the GDS.
 VIEWS_THREADS ?= 8
 VIEWS_PNR     ?= laypnr
 VIEWS_STA     ?= sta
@@ -27,14 +28,24 @@ VIEWS_SDC_INPUTS      = $(VIEWS_SIGNOFF_CONFIG) $(wildcard constraints/*.sdc) fl
 
 HANDOFF_LIBERTY = $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/gfc_$(corner).lib)
 HANDOFF_SPEF    = $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/gfc_$(corner).spef)
-HANDOFF_VIEWS   = $(HANDOFF_DIR)/gfc.lef $(HANDOFF_LIBERTY) $(HANDOFF_DIR)/gfc.v $(HANDOFF_SPEF) \
-                  $(HANDOFF_DIR)/gfc.gds $(HANDOFF_DIR)/gfc_func.sdc $(HANDOFF_DIR)/gfc_shift.sdc
+HANDOFF_SDC     = $(HANDOFF_DIR)/gfc_func.sdc $(HANDOFF_DIR)/gfc_shift.sdc
+HANDOFF_VIEWS   = $(HANDOFF_DIR)/gfc.lef $(HANDOFF_DIR)/gfc_pins.def $(HANDOFF_LIBERTY) \
+                  $(HANDOFF_DIR)/gfc.v $(HANDOFF_DIR)/gfc_pwr.v $(HANDOFF_SPEF) \
+                  $(HANDOFF_DIR)/gfc.gds $(HANDOFF_SDC)
 MODEL_SDC       = $(HANDOFF_WORK)/gfc_func_model.sdc
 
 define view_logged
 	@mkdir -p $(HANDOFF_WORK)
 	$(1) > $(2) 2>&1 || { tail -n 30 $(2); exit 1; }
 endef
+
+# --------------------------------------------------------------------------
+# Kit views for the netlist check
+# --------------------------------------------------------------------------
+
+SRAM_KIT_DIR   = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+NETLIST_LEFS   = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+                 $(foreach master,$(SRAM_MASTERS),$(SRAM_KIT_DIR)/lef/$(master).lef)
 
 # --------------------------------------------------------------------------
 # Constraints
@@ -67,7 +78,7 @@ $(HANDOFF_DIR)/gfc.gds: $(FINAL_SOURCE)/gfc.gds flow/gds_pins.py
 	cat $(HANDOFF_WORK)/gds.log
 
 # --------------------------------------------------------------------------
-# Abstract and timing views
+# Abstract, pins, netlist with supplies and timing views
 # --------------------------------------------------------------------------
 
 VIEW_SCRIPTS = flow/views.tcl
@@ -75,17 +86,24 @@ VIEW_SCRIPTS = flow/views.tcl
 $(HANDOFF_DIR)/gfc.lef: $(FINAL_SOURCE)/gfc.odb $(VIEW_SCRIPTS)
 	$(call view_logged,VIEW=abstract INPUT_DB=$< OUTPUT=$@ $(VIEWS_RUN) flow/views.tcl,$(HANDOFF_WORK)/abstract.log)
 
+$(HANDOFF_DIR)/gfc_pins.def: $(FINAL_SOURCE)/gfc.odb $(VIEW_SCRIPTS)
+	$(call view_logged,VIEW=pins INPUT_DB=$< OUTPUT=$@ $(VIEWS_RUN) flow/views.tcl,$(HANDOFF_WORK)/pins.log)
+
+$(HANDOFF_DIR)/gfc_pwr.v: $(FINAL_SOURCE)/gfc.odb $(VIEW_SCRIPTS)
+	$(call view_logged,VIEW=supplies INPUT_DB=$< OUTPUT=$@ $(VIEWS_RUN) flow/views.tcl,$(HANDOFF_WORK)/supplies.log)
+	tail -n 1 $(HANDOFF_WORK)/supplies.log
+
 # Each corner's view is written from its own copy of the parasitics.
 $(HANDOFF_DIR)/gfc_%.lib: $(HANDOFF_DIR)/gfc_%.spef $(MODEL_SDC) $(FINAL_SOURCE)/gfc.odb $(VIEW_SCRIPTS)
 	$(call view_logged,VIEW=$* INPUT_DB=$(FINAL_SOURCE)/gfc.odb SPEF=$< SDC=$(MODEL_SDC) \
 	    OUTPUT=$@ $(VIEWS_RUN) flow/views.tcl,$(HANDOFF_WORK)/gfc_$*.log)
-	grep '^worst slack' $(HANDOFF_WORK)/gfc_$*.log | sed 's/^/$*: /'
+	grep '^worst' $(HANDOFF_WORK)/gfc_$*.log | sed 's/^/$*: /'
 
 # --------------------------------------------------------------------------
 # Targets
 # --------------------------------------------------------------------------
 
-.PHONY: views check-views check-views-fails
+.PHONY: views check-views check-views-abstract check-views-netlist check-views-fails
 
 # Sessions run one after the other, so that none takes more than its threads.
 .NOTPARALLEL: views
@@ -93,23 +111,41 @@ $(HANDOFF_DIR)/gfc_%.lib: $(HANDOFF_DIR)/gfc_%.spef $(MODEL_SDC) $(FINAL_SOURCE)
 views: $(HANDOFF_VIEWS)
 	cd $(HANDOFF_DIR) && ls -l $(notdir $(HANDOFF_VIEWS))
 
-# Every timing view must read back in a session of its own and carry each
-# pin of the abstract with its direction, and the abstract must match the
-# DEF's die and pin layers.
-CHECK_VIEWS_LEF     ?= $(HANDOFF_DIR)/gfc.lef
-CHECK_VIEWS_DEF     ?= $(FINAL_SOURCE)/gfc.def
-CHECK_VIEWS_LIBERTY ?= $(HANDOFF_LIBERTY)
-
+# Every check runs, and the target fails if any of them fails.
 check-views: views
+	$(MAKE) --no-print-directory -k check-views-abstract check-views-netlist
+
+# The abstract must match the final DEF's die and pin layers, the pin view
+# must hold that DEF's die and pins alone, and every timing view must read
+# back in a session of its own and carry each pin of the abstract with its
+# direction.
+CHECK_VIEWS_LEF      ?= $(HANDOFF_DIR)/gfc.lef
+CHECK_VIEWS_DEF      ?= $(FINAL_SOURCE)/gfc.def
+CHECK_VIEWS_PINS     ?= $(HANDOFF_DIR)/gfc_pins.def
+CHECK_VIEWS_LIBERTY  ?= $(HANDOFF_LIBERTY)
+
+check-views-abstract: $(HANDOFF_DIR)/gfc.lef $(HANDOFF_DIR)/gfc_pins.def $(HANDOFF_LIBERTY)
 	@status=0; \
+	VIEW_LEF=$(CHECK_VIEWS_LEF) VIEW_DEF=$(CHECK_VIEWS_DEF) $(CHECK_VIEWS_RUN) flow/check_views.tcl || status=1; \
+	VIEW_LEF=$(CHECK_VIEWS_LEF) VIEW_DEF=$(CHECK_VIEWS_PINS) VIEW_PINS_FROM=$(CHECK_VIEWS_DEF) \
+	    $(CHECK_VIEWS_RUN) flow/check_views.tcl || status=1; \
 	for liberty in $(CHECK_VIEWS_LIBERTY); do \
-	    VIEW_LEF=$(CHECK_VIEWS_LEF) VIEW_DEF=$(CHECK_VIEWS_DEF) VIEW_LIBERTY=$$liberty \
-	        $(CHECK_VIEWS_RUN) flow/check_views.tcl || status=1; \
+	    VIEW_LEF=$(CHECK_VIEWS_LEF) VIEW_LIBERTY=$$liberty $(CHECK_VIEWS_RUN) flow/check_views.tcl || status=1; \
 	done; \
 	exit $$status
 
-# The check must fail on an abstract without reg_irq and 0.14 um narrower
-# than the die, and on a slow view whose reg_ack is an input.
+# The netlist with supplies must hold the logic netlist's instances and
+# connections, and tie every supply pin to the block's supplies.
+CHECK_VIEWS_NETLIST  ?= $(HANDOFF_DIR)/gfc.v
+CHECK_VIEWS_SUPPLIES ?= $(HANDOFF_DIR)/gfc_pwr.v
+
+check-views-netlist: $(HANDOFF_DIR)/gfc.v $(HANDOFF_DIR)/gfc_pwr.v $(HANDOFF_DIR)/gfc.lef
+	python3 flow/handoff_netlist.py $(CHECK_VIEWS_NETLIST) $(CHECK_VIEWS_SUPPLIES) $(CHECK_VIEWS_LEF) $(NETLIST_LEFS)
+
+# The checks must fail on an abstract without reg_irq and 0.14 um narrower
+# than the die, on a slow view whose reg_ack is an input, on a pin view
+# 0.14 um narrower with smp_in_valid on met4 and a COMPONENTS section, and
+# on a netlist with one bulk pin unconnected.
 DAMAGED_VIEWS = $(HANDOFF_WORK)/damaged
 
 check-views-fails: views
@@ -123,14 +159,32 @@ check-views-fails: views
 	awk '/pin\("reg_ack"\)/ { found = 1 } \
 	     found && /direction : output/ { sub(/output/, "input"); found = 0 } \
 	     { print }' $(HANDOFF_DIR)/gfc_ss_100C_1v60.lib > $(DAMAGED_VIEWS)/gfc_ss_100C_1v60.lib
-	! $(MAKE) --no-print-directory check-views CHECK_VIEWS_LEF=$(DAMAGED_VIEWS)/gfc.lef \
+	! $(MAKE) --no-print-directory check-views-abstract CHECK_VIEWS_LEF=$(DAMAGED_VIEWS)/gfc.lef \
 	    > $(DAMAGED_VIEWS)/lef.log 2>&1 || { echo "check-views passed the damaged LEF"; exit 1; }
 	grep '^FAIL' $(DAMAGED_VIEWS)/lef.log
 	grep -q '^FAIL  size .*LEF x' $(DAMAGED_VIEWS)/lef.log
 	grep -q '^FAIL  layers .*reg_irq is missing from the LEF' $(DAMAGED_VIEWS)/lef.log
 	grep -q '^FAIL  ports .*reg_irq is not a pin of the LEF' $(DAMAGED_VIEWS)/lef.log
-	! $(MAKE) --no-print-directory check-views CHECK_VIEWS_LIBERTY=$(DAMAGED_VIEWS)/gfc_ss_100C_1v60.lib \
+	! $(MAKE) --no-print-directory check-views-abstract CHECK_VIEWS_LIBERTY=$(DAMAGED_VIEWS)/gfc_ss_100C_1v60.lib \
 	    > $(DAMAGED_VIEWS)/liberty.log 2>&1 || { echo "check-views passed the damaged Liberty"; exit 1; }
 	grep '^FAIL' $(DAMAGED_VIEWS)/liberty.log
 	grep -q '^FAIL  ports .*reg_ack is input, the LEF says output' $(DAMAGED_VIEWS)/liberty.log
-	@echo "check-views failed on the damaged LEF and Liberty, as it must"
+	awk '/^DIEAREA/ { $$7 = $$7 - 140 } \
+	     /^ *- smp_in_valid / { moving = 1 } \
+	     moving && /\+ LAYER met3/ { sub(/met3/, "met4"); moving = 0 } \
+	     /^END PINS/ { print; print ""; print "COMPONENTS 0 ;"; print "END COMPONENTS"; next } \
+	     { print }' $(HANDOFF_DIR)/gfc_pins.def > $(DAMAGED_VIEWS)/gfc_pins.def
+	! $(MAKE) --no-print-directory check-views-abstract CHECK_VIEWS_PINS=$(DAMAGED_VIEWS)/gfc_pins.def \
+	    CHECK_VIEWS_LIBERTY= > $(DAMAGED_VIEWS)/pins.log 2>&1 || { echo "check-views passed the damaged pin view"; exit 1; }
+	grep '^FAIL' $(DAMAGED_VIEWS)/pins.log
+	grep -q '^FAIL  size .*gfc_pins.def: LEF x' $(DAMAGED_VIEWS)/pins.log
+	grep -q '^FAIL  layers .*smp_in_valid on met3 in the LEF, on met4 in the DEF' $(DAMAGED_VIEWS)/pins.log
+	grep -q '^FAIL  contents .*sections COMPONENTS' $(DAMAGED_VIEWS)/pins.log
+	grep -q '^FAIL  places .*smp_in_valid has other shapes' $(DAMAGED_VIEWS)/pins.log
+	awk '!done && /\.VNB\(vssd1\)/ { sub(/\.VNB\(vssd1\),?/, ""); done = 1 } { print }' \
+	    $(HANDOFF_DIR)/gfc_pwr.v > $(DAMAGED_VIEWS)/gfc_pwr.v
+	! $(MAKE) --no-print-directory check-views-netlist CHECK_VIEWS_SUPPLIES=$(DAMAGED_VIEWS)/gfc_pwr.v \
+	    > $(DAMAGED_VIEWS)/netlist.log 2>&1 || { echo "check-views passed the damaged netlist"; exit 1; }
+	grep '^FAIL' $(DAMAGED_VIEWS)/netlist.log
+	grep -q '^FAIL  supplies .*/VNB is not connected' $(DAMAGED_VIEWS)/netlist.log
+	@echo "check-views failed on the damaged LEF, Liberty, pin view and netlist, as it must"
