@@ -3,7 +3,8 @@
 # ==========================================================================
 
 # laypnr writes the abstract, the pin definitions, the netlist with supplies
-# and one timing view a session; sta reads the views back for the check.
+# and one timing view a session. sta times the delivered netlist to resolve
+# the hand-off constraints, and reads every view back for the check.
 # KLayout's Python module copies the GDS.
 VIEWS_THREADS ?= 8
 VIEWS_PNR     ?= laypnr
@@ -11,6 +12,7 @@ VIEWS_STA     ?= sta
 VIEWS_PYTHON  ?= $(PYTHON_EXE)
 
 VIEWS_RUN       = $(VIEWS_PNR) -no_init -no_splash -threads $(VIEWS_THREADS) -exit
+TIMER_RUN       = $(VIEWS_STA) -no_init -no_splash -threads $(VIEWS_THREADS) -exit
 CHECK_VIEWS_RUN = $(VIEWS_STA) -no_init -no_splash -threads 1 -exit
 
 HANDOFF_DIR   = $(VIEWS_DIR)/handoff
@@ -26,9 +28,15 @@ FINAL_SOURCE  = $(abspath $(LAYOUT_DIR)/final)
 VIEWS_SIGNOFF_CONFIG ?= $(firstword $(wildcard signoff/gfc_$(OUTLINE).toml) signoff/gfc.toml)
 VIEWS_SDC_INPUTS      = $(VIEWS_SIGNOFF_CONFIG) $(wildcard constraints/*.sdc) flow/sdc_copy.py
 
+# Hand-off constraints carry setup at the slow corner and hold at the fast
+# one.
+SDC_MODES     = func shift
+SETUP_CORNER  = ss_100C_1v60
+HOLD_CORNER   = ff_n40C_1v95
+
 HANDOFF_LIBERTY = $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/gfc_$(corner).lib)
 HANDOFF_SPEF    = $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/gfc_$(corner).spef)
-HANDOFF_SDC     = $(HANDOFF_DIR)/gfc_func.sdc $(HANDOFF_DIR)/gfc_shift.sdc
+HANDOFF_SDC     = $(foreach mode,$(SDC_MODES),$(HANDOFF_DIR)/gfc_$(mode).sdc)
 HANDOFF_VIEWS   = $(HANDOFF_DIR)/gfc.lef $(HANDOFF_DIR)/gfc_pins.def $(HANDOFF_LIBERTY) \
                   $(HANDOFF_DIR)/gfc.v $(HANDOFF_DIR)/gfc_pwr.v $(HANDOFF_SPEF) \
                   $(HANDOFF_DIR)/gfc.gds $(HANDOFF_SDC)
@@ -40,12 +48,18 @@ define view_logged
 endef
 
 # --------------------------------------------------------------------------
-# Kit views for the netlist check
+# Kit views for timing the delivered netlist
 # --------------------------------------------------------------------------
 
+KIT_LIB_DIR    = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SRAM_KIT_DIR   = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_LIBERTY   = $(foreach master,$(SRAM_MASTERS),$(SRAM_KIT_DIR)/lib/$(master)_TT_1p8V_25C.lib)
 NETLIST_LEFS   = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
                  $(foreach master,$(SRAM_MASTERS),$(SRAM_KIT_DIR)/lef/$(master).lef)
+
+# $(1) is the corner, which may be a shell variable.
+timer_env = DESIGN=gfc NETLIST=$(HANDOFF_DIR)/gfc.v SPEF=$(HANDOFF_DIR)/gfc_$(1).spef \
+            LIBERTY="$(KIT_LIB_DIR)/sky130_fd_sc_hd__$(1).lib $(SRAM_LIBERTY)"
 
 # --------------------------------------------------------------------------
 # Constraints
@@ -56,9 +70,29 @@ $(MODEL_SDC): $(VIEWS_SDC_INPUTS)
 	@mkdir -p $(@D)
 	python3 flow/sdc_copy.py $(VIEWS_SIGNOFF_CONFIG) func $@ --drop set_driving_cell
 
-$(HANDOFF_DIR)/gfc_%.sdc: $(VIEWS_SDC_INPUTS)
+$(HANDOFF_WORK)/gfc_%_project.sdc: $(VIEWS_SDC_INPUTS)
 	@mkdir -p $(@D)
 	python3 flow/sdc_copy.py $(VIEWS_SIGNOFF_CONFIG) $* $@
+
+# Each mode is timed at the setup and the hold corner with the project's
+# constraints, which writes them back with object names and records the
+# clock arrival at their reference registers. $(1) is the mode and $(2) the
+# corner.
+define timed_copy
+$(HANDOFF_WORK)/gfc_$(1)_$(2).timed.sdc: $(HANDOFF_WORK)/gfc_$(1)_project.sdc $(HANDOFF_DIR)/gfc.v \
+        $(HANDOFF_DIR)/gfc_$(2).spef flow/handoff_timing.tcl
+	$$(call view_logged,CONSTRAINTS=project SDC=$$< $$(call timer_env,$(2)) WRITTEN_SDC=$$@ \
+	    ARRIVALS=$$(@:.timed.sdc=.arrivals) FIGURES=$$(@:.timed.sdc=.figures) \
+	    $$(TIMER_RUN) flow/handoff_timing.tcl,$$(@:.timed.sdc=.log))
+endef
+$(foreach mode,$(SDC_MODES),$(foreach corner,$(SETUP_CORNER) $(HOLD_CORNER),\
+    $(eval $(call timed_copy,$(mode),$(corner)))))
+
+$(HANDOFF_DIR)/gfc_%.sdc: $(HANDOFF_WORK)/gfc_%_$(SETUP_CORNER).timed.sdc \
+        $(HANDOFF_WORK)/gfc_%_$(HOLD_CORNER).timed.sdc flow/handoff_sdc.py
+	python3 flow/handoff_sdc.py --mode $* --config $(VIEWS_SIGNOFF_CONFIG) --outline $(OUTLINE) \
+	    --slow $(SETUP_CORNER) $(word 1,$^) $(patsubst %.timed.sdc,%.arrivals,$(word 1,$^)) \
+	    --fast $(HOLD_CORNER) $(word 2,$^) $(patsubst %.timed.sdc,%.arrivals,$(word 2,$^)) $@
 
 # --------------------------------------------------------------------------
 # Copies of the final netlist, parasitics and GDS
@@ -103,7 +137,7 @@ $(HANDOFF_DIR)/gfc_%.lib: $(HANDOFF_DIR)/gfc_%.spef $(MODEL_SDC) $(FINAL_SOURCE)
 # Targets
 # --------------------------------------------------------------------------
 
-.PHONY: views check-views check-views-abstract check-views-netlist check-views-fails
+.PHONY: views check-views check-views-abstract check-views-netlist check-views-sdc check-views-fails
 
 # Sessions run one after the other, so that none takes more than its threads.
 .NOTPARALLEL: views
@@ -113,7 +147,7 @@ views: $(HANDOFF_VIEWS)
 
 # Every check runs, and the target fails if any of them fails.
 check-views: views
-	$(MAKE) --no-print-directory -k check-views-abstract check-views-netlist
+	$(MAKE) --no-print-directory -k check-views-abstract check-views-netlist check-views-sdc
 
 # The abstract must match the final DEF's die and pin layers, the pin view
 # must hold that DEF's die and pins alone, and every timing view must read
@@ -142,10 +176,44 @@ CHECK_VIEWS_SUPPLIES ?= $(HANDOFF_DIR)/gfc_pwr.v
 check-views-netlist: $(HANDOFF_DIR)/gfc.v $(HANDOFF_DIR)/gfc_pwr.v $(HANDOFF_DIR)/gfc.lef
 	python3 flow/handoff_netlist.py $(CHECK_VIEWS_NETLIST) $(CHECK_VIEWS_SUPPLIES) $(CHECK_VIEWS_LEF) $(NETLIST_LEFS)
 
+# Each hand-off SDC is read alone into a fresh session at the setup and the
+# hold corner, and the project's constraints are timed beside it on the same
+# netlist and parasitics. Worst setup at the slow corner, worst hold at the
+# fast one and every port's slack must agree within 1 ps. The four sessions
+# of a mode run side by side on one thread each.
+CHECK_VIEWS_SDC      ?= $(HANDOFF_SDC)
+CHECK_TIMING_DIR     ?= $(HANDOFF_WORK)/timing
+
+# $(1) is handoff or project, $(2) the constraints and $(3) the corner.
+timing_session = CONSTRAINTS=$(1) SDC=$(2) $(call timer_env,$(3)) FIGURES=$$stem.$(3).$(1) \
+                 $(CHECK_VIEWS_RUN) flow/handoff_timing.tcl > $$stem.$(3).$(1).log 2>&1
+
+check-views-sdc: $(HANDOFF_SDC) $(HANDOFF_DIR)/gfc.v $(HANDOFF_SPEF) \
+        $(foreach mode,$(SDC_MODES),$(HANDOFF_WORK)/gfc_$(mode)_project.sdc)
+	@mkdir -p $(CHECK_TIMING_DIR)
+	@status=0; \
+	for sdc in $(CHECK_VIEWS_SDC); do \
+	    mode=$${sdc##*/gfc_}; mode=$${mode%.sdc}; \
+	    project=$(HANDOFF_WORK)/gfc_$${mode}_project.sdc; \
+	    stem=$(CHECK_TIMING_DIR)/gfc_$$mode; \
+	    rm -f $$stem.*; \
+	    for corner in $(SETUP_CORNER) $(HOLD_CORNER); do \
+	        $(call timing_session,handoff,$$sdc,$$corner) & \
+	        $(call timing_session,project,$$project,$$corner) & \
+	    done; \
+	    wait; \
+	    python3 flow/handoff_compare.py $$(basename $$sdc) \
+	        --setup $(SETUP_CORNER) $$stem.$(SETUP_CORNER).project $$stem.$(SETUP_CORNER).handoff \
+	        --hold $(HOLD_CORNER) $$stem.$(HOLD_CORNER).project $$stem.$(HOLD_CORNER).handoff || status=1; \
+	done; \
+	exit $$status
+
 # The checks must fail on an abstract without reg_irq and 0.14 um narrower
 # than the die, on a slow view whose reg_ack is an input, on a pin view
-# 0.14 um narrower with smp_in_valid on met4 and a COMPONENTS section, and
-# on a netlist with one bulk pin unconnected.
+# 0.14 um narrower with smp_in_valid on met4 and a COMPONENTS section, on a
+# netlist with one bulk pin unconnected, on functional constraints whose
+# register port inputs are held 50 ps longer, and on shift constraints that
+# source the sign-off helper.
 DAMAGED_VIEWS = $(HANDOFF_WORK)/damaged
 
 check-views-fails: views
@@ -187,4 +255,13 @@ check-views-fails: views
 	    > $(DAMAGED_VIEWS)/netlist.log 2>&1 || { echo "check-views passed the damaged netlist"; exit 1; }
 	grep '^FAIL' $(DAMAGED_VIEWS)/netlist.log
 	grep -q '^FAIL  supplies .*/VNB is not connected' $(DAMAGED_VIEWS)/netlist.log
-	@echo "check-views failed on the damaged LEF, Liberty, pin view and netlist, as it must"
+	awk '/^set_input_delay +-clock clk_reg -min/ { $$5 = sprintf("%.4f", $$5 + 0.05) } { print }' \
+	    $(HANDOFF_DIR)/gfc_func.sdc > $(DAMAGED_VIEWS)/gfc_func.sdc
+	{ cat $(HANDOFF_DIR)/gfc_shift.sdc; echo 'source /opt/signoff/sdc.tcl'; } > $(DAMAGED_VIEWS)/gfc_shift.sdc
+	! $(MAKE) --no-print-directory check-views-sdc CHECK_TIMING_DIR=$(DAMAGED_VIEWS)/timing \
+	    CHECK_VIEWS_SDC="$(DAMAGED_VIEWS)/gfc_func.sdc $(DAMAGED_VIEWS)/gfc_shift.sdc" \
+	    > $(DAMAGED_VIEWS)/sdc.log 2>&1 || { echo "check-views passed the damaged SDC"; exit 1; }
+	grep -v '^make' $(DAMAGED_VIEWS)/sdc.log
+	grep -q '^FAIL  timing .*gfc_func.sdc: worst hold at $(HOLD_CORNER)' $(DAMAGED_VIEWS)/sdc.log
+	grep -q '^FAIL  timing .*gfc_shift.sdc: .*source is no plain SDC command' $(DAMAGED_VIEWS)/sdc.log
+	@echo "check-views failed on the damaged LEF, Liberty, pin view, netlist and SDC, as it must"
