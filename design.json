@@ -45,7 +45,7 @@
       "+test=single_tap",
       "+test=registers",
       "+test=spacing",
-      "+test=clip_mute",
+      "+test=clip_mute,mute_pulse",
       "+test=fade",
       "+test=bandlimited"
     ]
