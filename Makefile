@@ -42,7 +42,7 @@ FLOORPLAN_SCRIPT = flow/floorplan.tcl
 FLOORPLAN_INPUTS = $(SETUP_INPUTS) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(NETLIST)
 else
 FLOORPLAN_SCRIPT = flow/narrow_floorplan.tcl
-FLOORPLAN_INPUTS = $(SETUP_INPUTS) flow/narrow_floorplan.tcl flow/pdn.tcl $(FROZEN_DB)
+FLOORPLAN_INPUTS = $(SETUP_INPUTS) flow/narrow_floorplan.tcl flow/pdn.tcl flow/channel_density.tcl $(FROZEN_DB)
 endif
 PLACE_INPUTS     = $(SETUP_INPUTS) flow/gates.tcl flow/place.tcl flow/scan_stitch.tcl flow/place_timing.tcl $(SDC) $(FLOORPLAN_DB)
 PICTURE_INPUTS   = $(SETUP_INPUTS) flow/pictures.tcl $(PLACE_DB)

@@ -252,6 +252,7 @@ tapcell \
     -halo_width_y   $macro_halo
 
 source $flow_dir/pdn.tcl
+source $flow_dir/channel_density.tcl
 
 # --------------------------------------------------------------------------
 # Results

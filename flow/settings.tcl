@@ -120,15 +120,22 @@ set place_seed          1
 # together and met at placement. 0.65 met too, but the tree, repair and
 # hold buffers add 7 to 10 points locally, and the kit's cells on met1 to
 # met4 no longer route clean above about 70%.
-set place_density       0.55
+#
+# The narrowed outline's cells fill 51% of its free area at placement, so
+# at 0.55 the placer spread them evenly, over the middle channel too, and
+# global routing ran over at the channel's west end. At 0.60 the west units
+# stay compact, and the channel's density is capped (channel_density.tcl).
+set place_density       [dict get {full 0.55 narrow 0.60} $outline]
+set channel_max_density 40
 
 # The placer's own repair first drops the repeaters between cells, and with
 # them the inverter pairs and some port buffers of a frozen netlist. In the
 # narrowed revision it leaves the netlist alone, and repair_design buffers
-# the placed wires instead.
+# the placed wires instead. The narrowed placement also swells cells where
+# its global routes crowd, which the full outline has room to do without.
 set timing_placement_options [dict get {
     full        {}
-    narrow      {-keep_resize_below_overflow 0}
+    narrow      {-keep_resize_below_overflow 0 -routability_driven}
 } $outline]
 
 # --------------------------------------------------------------------------
