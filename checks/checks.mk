@@ -5,6 +5,7 @@
 SIGNOFF        ?= signoff
 SIGNOFF_JOBS   ?= 8
 SIGNOFF_OUT    ?= build/so
+SIGNOFF_FLAGS  ?=
 
 # --------------------------------------------------------------------------
 # Function: bench, coverage and mutants on the RTL
@@ -57,14 +58,14 @@ check-power-sources:
 	cmp $(SIGNOFF_OUT)/gfc_narrow_power.toml signoff/gfc_narrow_power.toml
 
 # The narrowed revision starts from the full outline's final database, so
-# the full outline is built first.
+# the full outline is built first. A release adds SIGNOFF_FLAGS=--release.
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory final OUTLINE=full
 	$(MAKE) --no-print-directory final OUTLINE=narrow
 	$(MAKE) --no-print-directory check-power-sources
-	$(SIGNOFF) run signoff/gfc.toml -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/gfc_narrow.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/gfc.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/gfc_narrow.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
 	$(MAKE) --no-print-directory eq-place OUTLINE=full EQ_PLACED=build/gfc/full/final/gfc.v
 	$(MAKE) --no-print-directory eq-place OUTLINE=narrow EQ_PLACED=build/gfc/narrow/final/gfc.v
 	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=build/gfc/full/final/gfc.v
@@ -80,4 +81,5 @@ signoff:
 	$(MAKE) --no-print-directory views OUTLINE=narrow
 	$(MAKE) --no-print-directory check-views OUTLINE=full
 	$(MAKE) --no-print-directory check-views OUTLINE=narrow
+	$(MAKE) --no-print-directory check-views-fails OUTLINE=full
 	@echo "signoff: the sign-off command and the project's own checks have run on both revisions"
