@@ -52,6 +52,14 @@ global_placement -timing_driven -density $place_density -random_seed $place_seed
 set placer_log [utl::teeStringEnd]
 regexp {Final overflow: ([0-9.]+)} $placer_log -> overflow
 
+# A density cap steers global placement alone, and DEF cannot carry a
+# blockage that is both soft and partial, so the caps end here.
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
 # Cells move after the placer's last repair, so slew and load are repaired
 # once more on the final places. Global placement also leaves cells over
 # the halo edges, out of reach of the taps, so the design is legalized.
