@@ -8,8 +8,10 @@ Runs
 
 Each row is one run that decided something. Figures are at ss_100C_1v60 for
 setup and ff_n40C_1v95 for hold; placement figures are with ideal clocks.
-Area is the standard-cell area without taps. A dash is a figure that the
-stage does not give.
+Overflow is the placer's density overflow at placement, and at the final
+stage the number of gcell edges that global routing left over its adjusted
+capacity. Area is the standard-cell area without taps. A dash is a figure
+that the stage does not give.
 
 ====  ======================  =====  ========  ========  =========  ========  ===  ==========  ===================
 Run   Commit / netlist        Stage  WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area (um2)  Record
@@ -19,7 +21,9 @@ R01   18747ca / ff5035b8619a  place  -1.598    -6.688    -          0.0994    - 
 R02a  f229c6e / 7f817e6b3bb4  place  -2.763    -39.58    -          0.0993    -    427,566     r02_density
 R02b  f229c6e / 7f817e6b3bb4  place  +0.198    0.000     -          0.0990    -    422,318     r02_density
 R03a  1f64106 / be940a4181a4  place  -0.063    -0.138    -          0.099     -    423,000     r03_first_route
-R03b  1f64106 / be940a4181a4  final  +0.753    0.000     +0.133     0         0    441,649     r03_first_route
-R04   2dbd71c / be940a4181a4  final  +0.816    0.000     +0.122     0         0    441,649     r04_signoff
-R05   f669ff9 / frozen R04    final  +0.443    0.000     +0.131     0         0    435,613     r05_narrow
+R03b  1f64106 / be940a4181a4  final  +0.753    0.000     +0.133     8         0    441,649     r03_first_route
+R04   2dbd71c / be940a4181a4  final  +0.816    0.000     +0.122     8         0    441,649     r04_signoff
+R05   f669ff9 / frozen R04    final  +0.443    0.000     +0.131     455       0    435,613     r05_narrow
+R06a  39d97d2 / be940a4181a4  final  +0.666    0.000     +0.119     4         0    436,061     r06_closure
+R06b  8c506d6 / frozen R06a   final  +0.929    0.000     +0.133     2         0    437,719     r06_closure
 ====  ======================  =====  ========  ========  =========  ========  ===  ==========  ===================

@@ -2,32 +2,32 @@ name,figure,value
 gfc,bench_cycles_per_sample,6
 gfc,bench_latency_cycles,7
 gfc,bench_swap_cycles,4117
-gfc,cell_area_um2,441649
+gfc,cell_area_um2,436061
 gfc,core_area_um2,2.79823e+06
 gfc,die_area_um2,2.83568e+06
 gfc,excepted_endpoints,12034
 gfc,exceptions,14
-gfc,hold_slack_ns,0.121825
+gfc,hold_slack_ns,0.119261
 gfc,max_delays_ns,10
 gfc,period_ns,11.022
-gfc,power_mw,80.1405
-gfc,setup_slack_ns,0.816243
+gfc,power_mw,79.9502
+gfc,setup_slack_ns,0.666382
 gfc,synth_cells,33513
 gfc,timed_endpoints,30566
-gfc,wire_length_um,2.18917e+06
+gfc,wire_length_um,2.19161e+06
 gfc_narrow,bench_cycles_per_sample,6
 gfc_narrow,bench_latency_cycles,7
 gfc_narrow,bench_swap_cycles,4117
-gfc_narrow,cell_area_um2,435613
+gfc_narrow,cell_area_um2,437719
 gfc_narrow,core_area_um2,2.65663e+06
 gfc_narrow,die_area_um2,2.69356e+06
 gfc_narrow,excepted_endpoints,12034
 gfc_narrow,exceptions,14
-gfc_narrow,hold_slack_ns,0.131211
+gfc_narrow,hold_slack_ns,0.133254
 gfc_narrow,max_delays_ns,10
 gfc_narrow,period_ns,11.022
-gfc_narrow,power_mw,81.3613
-gfc_narrow,setup_slack_ns,0.443026
+gfc_narrow,power_mw,81.0914
+gfc_narrow,setup_slack_ns,0.928814
 gfc_narrow,synth_cells,33513
 gfc_narrow,timed_endpoints,30566
-gfc_narrow,wire_length_um,2.1608e+06
+gfc_narrow,wire_length_um,1.94241e+06
