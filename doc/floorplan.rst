@@ -301,7 +301,7 @@ Skew limit               0.2 ns
 Clock layers             met3 and met4, no non-default rule
 Corners                  ss_100C_1v60 and ff_n40C_1v95, the SRAMs' typical
                          view at both
-Hold margin              0.15 ns
+Hold margin              0.15 ns, and 0.15 ns more at the sample inputs
 =======================  ==================================================
 
 Once the trees stand, the constraints are read again with the tree marked
@@ -310,7 +310,11 @@ the registers. Slew and load are then repaired, setup and hold are repaired
 at both corners together, and the design is legalized. The gates of the
 place stage run again on the result. Placement estimates use the maximum RC
 rules at both corners, which leaves hold at the fast corner a little
-optimistic on long wires; the hold margin covers it.
+optimistic on long wires; the hold margin covers it. Repair sees the sample
+inputs' minimum delay 150 ps lower (``flow/input_hold.tcl``), so that their
+hold does not rest on the driver outside the block, which the timing views
+leave out. It meets that margin by sizing the port buffers into delay
+cells, and the input paths keep over 3.4 ns of setup slack.
 
 The trees of the run of section 1 are listed below, as the tree builder
 reports them at the slow corner on placement estimates.
@@ -329,9 +333,9 @@ corner, the mean latency over the clock's rising-edge flip-flops and the
 worst distance from that mean of the registers that the sample, register
 and scan ports reach, against 3% of the period or 500 ps, whichever is
 larger. On the extracted final layout of the full outline the worst such
-register lies 0.154 ns from the mean of 3.756 ns at the slow corner and
-0.061 ns from the mean of 1.368 ns at the fast one for ``clk_smp``, and
-within 0.011 ns for ``clk_reg``.
+register lies 0.154 ns from the mean of 3.757 ns at the slow corner and
+0.066 ns from the mean of 1.369 ns at the fast one for ``clk_smp``, and
+within 0.012 ns for ``clk_reg``.
 
 8. Routing and final views
 ==========================
@@ -369,27 +373,27 @@ views is an estimate.
 ==================================  ===============
 Figure                              Full
 ==================================  ===============
-Cells after the clock tree          37,904
+Cells after the clock tree          37,889
 Setup WNS at the clock tree, slow   +0.517 ns
 Hold WNS at the clock tree, fast    +0.150 ns
-Cells at global route               38,064
-Setup WNS at global route, slow     +0.679 ns
-Hold WNS at global route, fast      +0.152 ns
-Gcell edges over adjusted capacity  8
+Cells at global route               38,048
+Setup WNS at global route, slow     +0.487 ns
+Hold WNS at global route, fast      +0.151 ns
+Gcell edges over adjusted capacity  4
 Gcell edges over routing capacity   0
 Router violations                   0
 Antenna violations                  0
-Cells, final                        38,106
-Cell area, final                    0.442 mm2
-Utilization, final                  44.8%
-Setup WNS, final, slow              +0.753 ns
-Hold WNS, final, fast               +0.133 ns
+Cells, final                        38,113
+Cell area, final                    0.436 mm2
+Utilization, final                  44.3%
+Setup WNS, final, slow              +0.550 ns
+Hold WNS, final, fast               +0.135 ns
 ==================================  ===============
 
 Setup TNS and hold TNS are zero at every stage and corner. On the final full
-outline, sign-off's slack, electrical and clocks checks passed with setup
-slack +0.816 ns (ss_100C_1v60), hold slack +0.122 ns (ff_n40C_1v95), port
-register skew 0.210 ns and a clock slew of 117 ps at typical, and its
+outline, sign-off's slack, electrical and clocks checks passed in R06 with
+setup slack +0.666 ns (ss_100C_1v60), hold slack +0.119 ns (ff_n40C_1v95),
+port register skew 0.205 ns and a clock slew of 117 ps at typical, and its
 placement, macros, grid, antenna and routing checks passed as well.
 
 The final stage writes the views below to ``build/gfc/OUTLINE/final/``.
@@ -476,8 +480,8 @@ Tie cells                          102     kept
 Inverters                          4,010   kept
 Buffers on ports                   92      kept
 Clock-tree buffers                 486     removed
-Repair and hold buffers            2,071   removed
-Antenna diodes and load gates      58      removed, since they drive nothing
+Repair and hold buffers            2,053   removed
+Antenna diodes and load gates      83      removed, since they drive nothing
 =================================  ======  ===================================
 
 The floorplan stage also sets ``set_opt_config -keep_logic 1``, which the
@@ -490,20 +494,22 @@ dropped 410 inverters of the full layout's pairs and four port buffers, and
 check failed. Timing repair runs with ``-skip_pin_swap``,
 ``-skip_gate_cloning``, ``-skip_remap`` and ``-skip_buffer_removal``.
 
-The changes that repair made, counted against the frozen netlist on the
-final layout, are listed below. Repair swapped no pin, cloned no gate and
-rebuilt no logic.
+The narrowed cells fill 51% of the free area at placement, so at the full
+outline's target density of 0.55 the placer had almost no room to cluster
+and spread every unit evenly, over the middle channel too. The estimator's
+wires then crowded the channel's west end, and global routing left 455
+gcell edges over the adjusted capacity in R05 and 1,568 in a later build.
+The narrowed floorplan therefore caps the channel's density at 40% with a
+soft blockage over the capture array's span (``flow/channel_density.tcl``),
+the target density is 0.60, and the placer swells cells where its global
+routes crowd (``-routability_driven``). On the full outline the same cap
+pushed cells into the north strip and overflowed there, so the full outline
+keeps 0.55 and no cap. The record R06 in ``runs/`` gives the figures.
 
-=========================================  ======
-Change                                     Cells
-=========================================  ======
-Clock-tree buffers added                   620
-Slew, load and setup buffers added         969
-Hold buffers added                         78
-Antenna diodes added                       89
-Antenna buffers and load gates added       48
-Cells of the frozen netlist resized        3,872
-=========================================  ======
+Repair swapped no pin, cloned no gate and rebuilt no logic. Against the
+frozen netlist, sign-off's frozen check of R06 counts 1,219 cells added,
+2,117 removed and 3,525 resized on the final layout. It counts by instance
+name, and new cells reuse the names of removed ones.
 
 The clock trees were built as listed below, at the slow corner on placement
 estimates.
@@ -511,8 +517,8 @@ estimates.
 ==========  =====  =======  ======  ===============  ======  ==============
 Clock       Sinks  Buffers  Levels  Latency          Skew    Slew at sinks
 ==========  =====  =======  ======  ===============  ======  ==============
-clk_smp     6,430  603      13      3.46 to 3.54 ns  83 ps   173 ps at most
-clk_reg     51     17       5       1.87 to 1.88 ns  6 ps    108 ps at most
+clk_smp     6,430  624      11      3.07 to 3.11 ns  43 ps   183 ps at most
+clk_reg     51     13       3       1.47 to 1.48 ns  8 ps    82 ps at most
 ==========  =====  =======  ======  ===============  ======  ==============
 
 9.3 Results
@@ -521,52 +527,52 @@ clk_reg     51     17       5       1.87 to 1.88 ns  6 ps    108 ps at most
 The results of each stage are listed below. Utilization is standard-cell
 area, taps left out, over the narrowed core less the macros and their
 halos, 843,808 um2. Setup is first repaired behind the clock tree, so the
-placed design misses by 4.62 ns on estimated wires with ideal clocks.
+placed design misses on estimated wires with ideal clocks.
 
 ==================================  ===============
 Figure                              Narrowed
 ==================================  ===============
-Cells of the frozen netlist         38,106
+Cells of the frozen netlist         38,113
 Cells after the floorplan stage     35,491
-Utilization after the floorplan     49.8%
-Cells at placement                  35,809
-Utilization at placement            50.0%
+Utilization after the floorplan     49.2%
+Cells at placement                  36,221
+Utilization at placement            49.8%
 Global-placement overflow           0.099
-Cells after the clock tree          37,083
-Setup WNS at the clock tree, slow   +0.293 ns
-Hold WNS at the clock tree, fast    +0.150 ns
-Cells at global route               37,199
-Setup WNS at global route, slow     +0.136 ns
-Hold WNS at global route, fast      +0.150 ns
-Gcell edges over adjusted capacity  455
+Cells after the clock tree          37,100
+Setup WNS at the clock tree, slow   +0.244 ns
+Hold WNS at the clock tree, fast    +0.151 ns
+Cells at global route               37,137
+Setup WNS at global route, slow     +0.761 ns
+Hold WNS at global route, fast      +0.151 ns
+Gcell edges over adjusted capacity  2
 Router violations                   0
 Antenna violations                  0
-Cells, final                        37,295
-Cell area, final                    0.436 mm2
-Utilization, final                  51.6%
-Setup WNS, final, slow              +0.352 ns
-Hold WNS, final, fast               +0.143 ns
+Cells, final                        37,247
+Cell area, final                    0.438 mm2
+Utilization, final                  51.9%
+Setup WNS, final, slow              +0.831 ns
+Hold WNS, final, fast               +0.139 ns
 ==================================  ===============
 
-Setup TNS and hold TNS are zero at every stage and corner. The gcell edges
-over the adjusted capacity lie at the west end of the middle channel,
-against 8 on the full outline, and detailed routing cleared them.
+Setup TNS and hold TNS are zero at every stage and corner. The two gcell
+edges over the adjusted capacity are one track over each, one at the
+south-west corner of the upper-left capture SRAM and one in the MAC
+cluster, against 4 on the full outline, and detailed routing cleared them.
 
-Sign-off ran its slack, electrical, clocks, frozen, routing, antenna,
-placement, macros and grid checks on the final layout, and all passed. Its
+The whole sign-off run R06 passed every check on the final layout. Its
 slack in the functional mode, on extracted parasitics with 5% OCV, is
 listed below. No corner has negative slack, so TNS is zero.
 
 =============  ===========  ==========
 Corner         Setup        Hold
 =============  ===========  ==========
-ss_100C_1v60   +0.443 ns    +0.530 ns
-tt_025C_1v80   +3.754 ns    +0.234 ns
-ff_n40C_1v95   +4.295 ns    +0.131 ns
+ss_100C_1v60   +0.929 ns    +0.604 ns
+tt_025C_1v80   +3.776 ns    +0.264 ns
+ff_n40C_1v95   +4.125 ns    +0.133 ns
 =============  ===========  ==========
 
-The worst port register lies 0.110 ns from the mean clock arrival at the
-slow corner, and the clock slew is 111 ps at typical. The frozen check
+The worst port register lies 0.071 ns from the mean clock arrival at the
+slow corner, and the clock slew is 106 ps at typical. The frozen check
 found the logic, the ports, the pin order and the west, east and south pin
 shapes unchanged. ``make check-pins`` finds the 28 west, 28 east and 22
 south pins identical and the 45 north pins moved by 57.12 um in order, and
