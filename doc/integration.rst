@@ -11,34 +11,45 @@ GFC integration notes
 
 The block is delivered in two revisions that share one netlist: the full
 outline of the current stepping and the narrowed outline of the next one.
-``make`` builds every view from the repository and the installed kit. The
-views of each revision are listed below.
+Each revision's views are written from its final database by ``make views
+OUTLINE=full`` or ``OUTLINE=narrow`` into
+``build/gfc/<outline>/views/handoff/``, and ``make signoff`` builds and
+checks both. The views of a revision are listed below.
 
-===================  ==================================================  =====================
-View                 File in ``build/gfc/<outline>/views/handoff/``      Make target
-===================  ==================================================  =====================
-GDS                  ``gfc.gds``                                         ``make views``
-Netlist              ``gfc.v``                                           ``make views``
-Parasitics           ``gfc_<corner>.spef``                               ``make views``
-Abstract             ``gfc.lef``                                         ``make views``
-Timing views         ``gfc_<corner>.lib``                                ``make views``
-Constraints          ``gfc_func.sdc``, ``gfc_shift.sdc``                 ``make views``
-Pin definitions      ``gfc.lef`` and the final DEF's pins                ``make final``
-===================  ==================================================  =====================
+======================  ===================================  ===================================================
+View                    File                                 Contents
+======================  ===================================  ===================================================
+GDS                     ``gfc.gds``                          merged layout, block pins on datatypes 16 and 20
+Abstract                ``gfc.lef``                          die, pins on their layers, supply pins, obstructions
+Pin definitions         ``gfc_pins.def``                     die area and every pin with its layer, shape and
+                                                             place, nothing else
+Netlist                 ``gfc.v``                            logic netlist without taps and fillers
+Netlist with supplies   ``gfc_pwr.v``                        the same cells with their supply pins on ``vccd1``
+                                                             and ``vssd1``, plus the tap cells, for LVS at the
+                                                             top level; fillers are left out
+Parasitics              ``gfc_<corner>.spef``                extracted from the final layout
+Timing views            ``gfc_<corner>.lib``                 one model per corner, written with only that
+                                                             corner loaded
+Constraints             ``gfc_func.sdc``, ``gfc_shift.sdc``  plain SDC of each mode (section 3.2)
+======================  ===================================  ===================================================
 
 ``<outline>`` is ``full`` or ``narrow`` and ``<corner>`` is one of
-ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95. ``make views`` reads the final
-stage of the outline, and ``make check-views`` holds the LEF to the DEF's die
-and pin layers and every Liberty view to the LEF's ports. Each timing view is
-written in a tool session of its own, with only its corner loaded, so that
-the fast view never carries the slow corner's delays. The views are written
-from the functional constraints without their input drivers, and they carry
-the block's own 5% OCV and the 10% derate of the SRAMs' typical view, so a
-top level that applies its own OCV to the block's arcs counts it twice.
+ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95. ``make check-views`` runs the
+checks below on a revision's views, and ``make check-views-fails`` shows that
+each of them fails on a damaged copy.
 
-The constraint copies ``source /opt/signoff/sdc.tcl`` for ``at_mean_arrival``,
-the helper of the installed sign-off command, which the top level needs too
-or replaces by the clock arrival that it computes.
+* The abstract has the final DEF's die size and each pin on the DEF's
+  layers. The pin definitions hold only the die and the pins, each with the
+  shapes of the final DEF, and agree with the abstract.
+* Every timing view reads back and has the abstract's signal and supply pins
+  with their directions.
+* The netlist with supplies has every instance of the logic netlist with the
+  same cell and signal connections, and every supply pin on ``vccd1`` or
+  ``vssd1``.
+* Each hand-off SDC is read alone into a new timer session with the
+  delivered netlist and parasitics. Its worst setup at ss_100C_1v60, its
+  worst hold at ff_n40C_1v95 and the slack at every port agree within 1 ps
+  with those of the project's own constraints in the same timer.
 
 2. Pins
 =======
@@ -49,41 +60,102 @@ register port, the interrupt and the mute status lie on the north edge, and
 the clocks, resets and scan pins on the south edge. All signal pins are on
 met2 (north and south edges) or met3 (west and east edges).
 
-``make check-pins`` compares the two revisions' DEF files and passes only
-when every west, east and south pin has the same layer, shape and position
-in both, and the north pins keep their order. The north pins of the narrowed
-revision move down with the edge by the height of the strip.
+``make check-pins`` compares the two revisions' final DEF files and passes
+only when every west, east and south pin has the same layer, shape and
+position in both, and the north pins keep their order. On the release
+layouts it reports the 28 west, 28 east and 22 south pins identical and the
+45 north pins moved 57.12 um down in their order.
 
-3. Clocks and resets
-====================
+3. Clocks, resets and constraints
+=================================
+
+3.1 Clocks and resets
+---------------------
 
 ``clk_smp`` (90.72 MHz) and ``clk_reg`` (50 MHz) are asynchronous to each
 other. The block has its own reset synchronizers, so both resets may be
 asserted and released at any time relative to their clocks. In
 ``test_mode`` the synchronizers are bypassed and the resets act directly.
-Port budgets count from the mean clock arrival at the block's port
-registers, so the top level balances its clock to that arrival, which the
-timing views carry as the clock pin's latency. The inputs' hold arcs assume
-a driver at least as slow as ``sky130_fd_sc_hd__buf_2``: without it, the
-fast view's worst hold at the west pins is -0.009 ns on the narrowed
-revision and +0.005 ns on the full one (``smp_in_q[10]``).
+
+Port budgets count from the clock's arrival at the block's registers. The
+top level balances its clock to that arrival, which the timing views carry
+inside their arcs, counted from the clock pin. The arrivals of the release
+layouts, in ns from the clock pin, are listed below. Early and late are
+those of the reference register nearest the mean, with the block's 5% OCV.
+The hand-off SDC counts every ``-max`` delay from the late arrival at
+ss_100C_1v60 and every ``-min`` delay from the early arrival at
+ff_n40C_1v95.
+
+========  =============  ============  ===========  ==========  ===========  ==========
+Clock     Corner         Full, early   Full, late   Full, mean  Narrowed,    Narrowed,
+                                                                early/late   mean
+========  =============  ============  ===========  ==========  ===========  ==========
+clk_smp   ss_100C_1v60   3.568         3.944        3.756       3.004/3.320  3.162
+clk_smp   ff_n40C_1v95   1.303         1.440        1.368       1.101/1.216  1.158
+clk_reg   ss_100C_1v60   1.664         1.840        1.752       1.315/1.453  1.384
+clk_reg   ff_n40C_1v95   0.619         0.684        0.652       0.479/0.529  0.505
+========  =============  ============  ===========  ==========  ===========  ==========
+
+3.2 Hand-off constraints
+------------------------
+
+``gfc_func.sdc`` and ``gfc_shift.sdc`` are plain SDC: clocks, uncertainty,
+case analysis, drivers and loads, port delays with the arrivals above
+written in as numbers, the scan ports by name under their chain's clock,
+and the crossing bounds and exceptions with the objects named. They source
+nothing. Their header lists the arrivals of both corners. Because the
+``-min`` delays carry the fast corner's arrival and the ``-max`` delays the
+slow corner's, a file times setup at ss_100C_1v60 and hold at ff_n40C_1v95
+as signed off. Hold at the slow corner and setup at the fast or typical
+corner are to be timed with the project's own constraints.
+
+3.3 Input hold
+--------------
+
+The inputs' hold arcs are met with the specification's driver
+(``sky130_fd_sc_hd__buf_2``) at every corner. Timing repair gives the sample
+inputs 150 ps of hold margin beyond the flow's own, so that their hold does
+not rest on that driver. Without any driver, as the fast timing view is
+written, the worst hold at the west pins is +0.198 ns on the full outline
+and +0.139 ns on the narrowed one. The worst hold of the whole fast view
+without drivers is at ``scan_in[6]``, +0.107 ns on the full outline and
++0.006 ns on the narrowed one, so the scan inputs want a driver no faster
+than ``buf_2`` in test.
 
 4. Power
 ========
 
-The block's supplies are ``VPWR`` and ``VGND``, on horizontal met5 straps
-over the whole core, to be fed at their west and east ends by the top-level
-ring. The SRAMs are powered from the same nets through their own met4
-rings. The static drop inside the block is within 3% of 1.8 V per rail with
-each SRAM at 4 mW. The top level's drop adds to the block's, so the chip's
-budget must leave room for both.
+The block's supply pins are ``vccd1`` (power) and ``vssd1`` (ground), as in
+the abstract. They are the horizontal met5 straps over the whole core, which
+the top-level ring feeds at their west and east ends, at x 0 and
+x 2,494.58 um of the die. The cells' ``VPWR`` and ``VGND`` pins and the
+SRAMs' ``vccd1`` and ``vssd1`` pins are on these two nets, the SRAMs through
+their own met4 rings. The static drop inside the block is within 3% of
+1.8 V per rail with each SRAM at 4 mW. The top level's drop adds to the
+block's, so the chip's budget must leave room for both.
 
 5. Timing notes
 ===============
 
-The SRAM macros have typical Liberty only. Their timing carries a 10%
-derate at every corner, and every figure that rests on it is an estimate.
-Crossings between the two clocks inside the block are bounded by
-``set_max_delay -ignore_clock_latency`` and need no exception at the top
-level. The register port's inputs and outputs have 10 ns of the 20 ns
-period outside the block.
+The timing views are written from the functional constraints without their
+input drivers. Their arcs carry the block's own on-chip variation, 5% early
+and late on every cell and net, and the extra derate of the SRAMs' typical
+view, 10% on their delays and checks. The top level therefore applies the
+following.
+
+==========================================  ========================================================
+Item                                        At the top level
+==========================================  ========================================================
+OCV derate on the block's arcs              must not be applied; the arcs carry it already
+OCV derate on top-level cells and nets      applied as usual, up to the block's pins
+Clock uncertainty                           applied as usual; the arcs carry none (checked on the
+                                            setup arc of ``smp_in_valid`` at ss_100C_1v60)
+Input drivers and output loads              the top level's own cells and wires
+Clock latency inside the block              must not be added; the arcs count from the clock pin
+==========================================  ========================================================
+
+The SRAM macros have typical Liberty only, and every figure that rests on
+it is an estimate. Crossings between the two clocks inside the block are
+bounded by ``set_max_delay -ignore_clock_latency`` and need no exception at
+the top level. The register port's inputs and outputs have 10 ns of the
+20 ns period outside the block.
