@@ -6,13 +6,13 @@ R06: closure of both revisions
 ==============================
 
 Both revisions were rebuilt from an empty build folder with the locked die
-area goal, the sample-input hold margin (RV-3), the narrowed channel cap
-(RV-1) and the mute_pulse test (RV-2), and judged by the whole sign-off run
-of each, ``signoff run signoff/gfc.toml --record`` and ``signoff run
-signoff/gfc_narrow.toml --record``.
+area goal, the sample-input hold margin, the narrowed channel cap and the
+mute_pulse test, and judged by the whole sign-off run of each,
+``signoff run signoff/gfc.toml --record`` and
+``signoff run signoff/gfc_narrow.toml --record``.
 
-RV-1: narrowed global route
----------------------------
+Narrowed global route
+---------------------
 
 R05 went to detailed routing with 455 gcell edges over the adjusted
 capacity at the west end of the middle channel. Rebuilt from this
@@ -58,11 +58,11 @@ to 3 such edges, and without the routability spreading, caps of 35%, 40%
 and 45% left 2 to 10. Three times the router's passes left them in place,
 an annealing pass after legalization left more, and padding the cells
 around each edge for three rounds only moved them.
-RV-1 therefore stays open with 2 edges of one track, against 455 at R05.
+The residue therefore stays open with 2 edges of one track, against 455 at R05.
 Detailed routing cleared them with no violation.
 
-RV-2: surviving mutant
-----------------------
+Surviving mutant
+----------------
 
 The one mutant that survived the general draw at R04 was number 19:
 
@@ -88,8 +88,8 @@ its twelve runs, so ``mute_pulse`` runs after ``clip_mute`` in one run. The
 mutant check of this run caught 30 of 30 in the general draw and 20 of 20
 in control logic.
 
-RV-3: west-pin hold
--------------------
+West-pin hold
+-------------
 
 The fast timing view, written without input drivers, had its worst hold at
 the west pins: +0.005 ns on the full outline (``smp_in_i[10]``) and
