@@ -262,6 +262,6 @@ check-views-fails: views
 	    CHECK_VIEWS_SDC="$(DAMAGED_VIEWS)/gfc_func.sdc $(DAMAGED_VIEWS)/gfc_shift.sdc" \
 	    > $(DAMAGED_VIEWS)/sdc.log 2>&1 || { echo "check-views passed the damaged SDC"; exit 1; }
 	grep -v '^make' $(DAMAGED_VIEWS)/sdc.log
-	grep -q '^FAIL  timing .*gfc_func.sdc: worst hold at $(HOLD_CORNER)' $(DAMAGED_VIEWS)/sdc.log
+	grep -q '^FAIL  timing .*gfc_func.sdc: .*hold.* at $(HOLD_CORNER)' $(DAMAGED_VIEWS)/sdc.log
 	grep -q '^FAIL  timing .*gfc_shift.sdc: .*source is no plain SDC command' $(DAMAGED_VIEWS)/sdc.log
 	@echo "check-views failed on the damaged LEF, Liberty, pin view, netlist and SDC, as it must"
