@@ -90,10 +90,10 @@ ff_n40C_1v95.
 Clock     Corner         Full, early   Full, late   Full, mean  Narrowed,    Narrowed,
                                                                 early/late   mean
 ========  =============  ============  ===========  ==========  ===========  ==========
-clk_smp   ss_100C_1v60   3.568         3.944        3.756       3.004/3.320  3.162
-clk_smp   ff_n40C_1v95   1.303         1.440        1.368       1.101/1.216  1.158
-clk_reg   ss_100C_1v60   1.664         1.840        1.752       1.315/1.453  1.384
-clk_reg   ff_n40C_1v95   0.619         0.684        0.652       0.479/0.529  0.505
+clk_smp   ss_100C_1v60   3.568         3.944        3.756       2.898/3.203  3.050
+clk_smp   ff_n40C_1v95   1.303         1.440        1.368       1.069/1.181  1.125
+clk_reg   ss_100C_1v60   1.664         1.840        1.752       1.348/1.489  1.418
+clk_reg   ff_n40C_1v95   0.619         0.684        0.652       0.488/0.539  0.514
 ========  =============  ============  ===========  ==========  ===========  ==========
 
 3.2 Hand-off constraints
@@ -117,9 +117,9 @@ The inputs' hold arcs are met with the specification's driver
 inputs 150 ps of hold margin beyond the flow's own, so that their hold does
 not rest on that driver. Without any driver, as the fast timing view is
 written, the worst hold at the west pins is +0.198 ns on the full outline
-and +0.139 ns on the narrowed one. The worst hold of the whole fast view
+and +0.214 ns on the narrowed one. The worst hold of the whole fast view
 without drivers is at ``scan_in[6]``, +0.107 ns on the full outline and
-+0.006 ns on the narrowed one, so the scan inputs want a driver no faster
++0.022 ns on the narrowed one, so the scan inputs want a driver no faster
 than ``buf_2`` in test.
 
 4. Power

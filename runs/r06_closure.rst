@@ -108,13 +108,13 @@ West pins                                 Before         R06
 Hold with buf_2, full, ff_n40C_1v95       +0.133 ns      +0.303 ns
 Input setup, full, ss_100C_1v60           +3.701 ns      +3.410 ns
 Hold without driver, full, fast view      +0.005 ns      +0.198 ns
-Hold without driver, narrowed, fast view  -0.009 ns      +0.139 ns
+Hold without driver, narrowed, fast view  -0.009 ns      +0.214 ns
 ========================================  =============  =============
 
 The hold figures with ``buf_2`` are from the flow constraints on the final
 layout, the others from the timing view sessions. The worst hold of the
 fast view without drivers is now at ``scan_in[6]``: +0.107 ns on the full
-outline and +0.006 ns on the narrowed one. The scan inputs got no extra
+outline and +0.022 ns on the narrowed one. The scan inputs got no extra
 margin, and the integration notes ask for a driver no faster than
 ``buf_2`` in test.
 
