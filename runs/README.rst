@@ -26,4 +26,6 @@ R04   2dbd71c / be940a4181a4  final  +0.816    0.000     +0.122     8         0 
 R05   f669ff9 / frozen R04    final  +0.443    0.000     +0.131     455       0    435,613     r05_narrow
 R06a  39d97d2 / be940a4181a4  final  +0.666    0.000     +0.119     4         0    436,061     r06_closure
 R06b  8c506d6 / frozen R06a   final  +0.929    0.000     +0.133     2         0    437,719     r06_closure
+R07a  7d6f931 / be940a4181a4  final  +0.666    0.000     +0.119     4         0    436,061     r07_release
+R07b  7d6f931 / frozen R07a   final  +0.929    0.000     +0.133     2         0    437,719     r07_release
 ====  ======================  =====  ========  ========  =========  ========  ===  ==========  ===================

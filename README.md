@@ -14,15 +14,38 @@ laid out in a full outline and in the narrowed outline of the next stepping.
 
 ![Routed block, full outline: MAC cluster and estimator in the west, capture SRAMs in the east, transmit history in the north-west](doc/images/gfc_full_route_small.png)
 
+## Release 1.0
+
+Release 1.0 of both revisions is commit 7d6f931. A clean checkout of that
+commit with an empty build folder gave SIGNOFF PASS for both revisions with
+`make signoff SIGNOFF_FLAGS=--release` (run R07, `runs/r07_release.rst`),
+with the same layouts and figures as R06. The hand-off views of each
+revision are built by `make views OUTLINE=full` or `OUTLINE=narrow` into
+`build/gfc/<outline>/views/handoff/` and checked by `make check-views`:
+
+| View | File |
+|---|---|
+| GDS | `gfc.gds` |
+| Abstract and pin definitions | `gfc.lef`, `gfc_pins.def` |
+| Netlist, and netlist with supplies | `gfc.v`, `gfc_pwr.v` |
+| Parasitics and timing views per corner | `gfc_<corner>.spef`, `gfc_<corner>.lib` |
+| Constraints per mode, plain SDC | `gfc_func.sdc`, `gfc_shift.sdc` |
+
+`doc/integration.rst` gives their use. Open at the release: the design
+limits of `doc/design_review.rst` section 3, and the few gcell edges that
+global routing leaves one track over (see Status).
+
 ## Targets and results
 
 Both revisions are signed off: `signoff run signoff/gfc.toml` (full
-outline, run R06a at commit 39d97d2) and `signoff run signoff/gfc_narrow.toml`
-(narrowed outline, run R06b at commit 8c506d6) each end in SIGNOFF PASS,
-with the locked die-area goal judged. The RTL is frozen at 1f64106. Figures
-are given full / narrowed where they differ; bench figures come from the
-workload run inside R06a. Figures that rest on the SRAMs' typical-only views
-(their paths, power and IR drop) are estimates.
+outline) and `signoff run signoff/gfc_narrow.toml` (narrowed outline) each
+end in SIGNOFF PASS with the locked die-area goal judged, in run R06a at
+commit 39d97d2 and R06b at commit 8c506d6, and again under the release bars
+in R07 at commit 7d6f931 with the same layouts and figures. The RTL is
+frozen at 1f64106. Figures are given full / narrowed where they differ;
+bench figures come from the workload run inside R06a. Figures that rest on
+the SRAMs' typical-only views (their paths, power and IR drop) are
+estimates.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
@@ -61,7 +84,8 @@ Closed:
   change needs a reason from a report, a review or a failing test.
 - Constraints by mode, synthesis, scan (8 chains), floorplan, power grid,
   placement, clock trees, routing, GDS and hand-off views for both
-  outlines, and a whole sign-off run of each (R06, SIGNOFF PASS).
+  outlines, and a whole sign-off run of each (R06, and R07 under the
+  release bars, SIGNOFF PASS).
   `make signoff` rebuilds both revisions to GDS and runs the command and
   the project's own checks on each.
 - Hand-off views of both revisions (`doc/integration.rst`): GDS, abstract,
