@@ -19,7 +19,9 @@ laid out in a full outline and in the narrowed outline of the next stepping.
 Release 1.0 of both revisions is commit 7d6f931. A clean checkout of that
 commit with an empty build folder gave SIGNOFF PASS for both revisions with
 `make signoff SIGNOFF_FLAGS=--release` (run R07, `runs/r07_release.rst`),
-with the same layouts and figures as R06. The hand-off views of each
+with the same layouts and figures as R06. The commits after it change only
+`doc/`, `runs/` and this README, and the integration notes of the release
+are those of the newest commit. The hand-off views of each
 revision are built by `make views OUTLINE=full` or `OUTLINE=narrow` into
 `build/gfc/<outline>/views/handoff/` and checked by `make check-views`:
 
