@@ -88,6 +88,14 @@ its twelve runs, so ``mute_pulse`` runs after ``clip_mute`` in one run. The
 mutant check of this run caught 30 of 30 in the general draw and 20 of 20
 in control logic.
 
+The random generator of the bench is the same in every simulator, as its
+comment says, but a call with two draws as arguments
+(``push_sample(random_range(), random_range())``) takes them in a different
+order in the two simulators, so their stimulus differs. Every run passes
+in sign-off's simulator, ``clip_mute`` and ``mute_pulse`` passed in both,
+and the other runs were not repeated in the second simulator for this
+record.
+
 West-pin hold
 -------------
 
