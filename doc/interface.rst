@@ -114,8 +114,10 @@ Address   Name            Access  Reset      Fields
 0x03      ``STATUS``      mixed   0x0000     0 ``MUTE`` (W1C), 1 ``REF_INVALID`` (W1C),
                                              2 ``DISCARDED`` (W1C), 3 ``SPACING`` (W1C),
                                              4 ``SKIPPED`` (W1C), 5 ``UPDATED`` (W1C),
+                                             6 ``RES_HIGH`` (W1C, release 1.1),
                                              8 ``BUSY`` (RO), 9 ``FILLED`` (RO)
-0x04      ``IRQ_EN``      RW      0x0000     5:0 enables of ``STATUS`` bits 5:0
+0x04      ``IRQ_EN``      RW      0x0000     6:0 enables of ``STATUS`` bits 6:0
+                                             (bit 6 from release 1.1)
 0x05      ``DELAY``       RW      0x0004     7:0 bulk delay *D*; a write below 4 stores 4
 0x06      ``GAIN_I``      RW      0x1000     15:0 gain, in-phase, 12 fractional bits
 0x07      ``GAIN_Q``      RW      0x0000     15:0 gain, quadrature
@@ -132,13 +134,22 @@ Address   Name            Access  Reset      Fields
 0x12      ``CLIP_COUNT``  RO      0x0000     clipped samples in the last window
 0x13      ``EST_COUNT``   RO      0x0000     valid updates, wrapping
 0x14      ``LOAD_COUNT``  RO      0x0000     active-bank loads, wrapping
+0x15      ``RES_LIMIT``   RW      0xFFFF     15:0 residual alarm threshold on ``PWR_RES``
+                                             (release 1.1)
 0x20-2F   ``PULSE[i]``    RW      table      donor pulse correlation at lag 4 + *i*
 ========  ==============  ======  =========  =================================================
 
 The ``ID`` reset value is for ``LANES`` = 4. Both tap banks reset to zero.
 ``STEP`` *k* sets the step size to 2^-k. ``reg_irq`` is high while any
-``STATUS`` bit 5:0 is 1 with its ``IRQ_EN`` bit set. ``BUSY`` is 1 from the
+``STATUS`` bit 6:0 is 1 with its ``IRQ_EN`` bit set. ``BUSY`` is 1 from the
 start of a capture until its automatic load, cancellation or discard.
+
+``STATUS.RES_HIGH`` is the residual alarm (``plan.rst`` section 3.4): it is
+set one ``clk_smp`` cycle after the end of a monitor window whose new
+``PWR_RES`` is above ``RES_LIMIT``, strictly, and stays set until the host
+clears it. At the reset value 0xFFFF it can never be set, so a host written
+for release 1.0 sees no change: bit 6 of ``STATUS`` and of ``IRQ_EN`` read 0
+unless the host writes them or lowers ``RES_LIMIT``.
 
 The reset values of ``PULSE`` are listed below (15 fractional bits).
 
@@ -190,6 +201,14 @@ oscillation in the same cycle
 Mute clear and sample flow                    the mute ends at a sample boundary; the detector's
                                               window and count restart
 ``STATUS`` W1C and a new event on that bit    the event wins: the bit stays 1
+``STATUS.RES_HIGH`` W1C and the end of a       the alarm wins: the bit stays 1 (the same rule as every
+window over ``RES_LIMIT`` in the same cycle   ``STATUS`` bit)
+``RES_LIMIT`` write and the end of a window   a write landing at the ``clk_smp`` edge that loads the
+                                              window's ``PWR_RES``, or earlier, is used for that window;
+                                              a later one from the next window on
+Mute clear and a window over ``RES_LIMIT``    the clear restarts the window, loads no register and so
+                                              sets no ``RES_HIGH``; a window that had already ended
+                                              before the clear keeps its result and its alarm
 Write of ``GAIN``, ``CTRL`` or ``PULSE``      takes effect at one ``clk_smp`` edge; samples in flight
 while samples flow                            may see either value, sample by sample
 Frame start while the estimator is busy       not captured; ``STATUS.SKIPPED`` is set
