@@ -160,7 +160,118 @@ an entry marked *open* has no test or run yet.
        bank, so nothing half-applied remains.
      - ``taps``
 
-3. Left open
+3. Release 1.1 change
+=====================
+
+The residual alarm of release 1.1 (``RES_LIMIT``, ``STATUS.RES_HIGH`` and
+``IRQ_EN`` bit 6, ``plan.rst`` section 3.4) and its ECO plan were reviewed
+before the RTL was written, against the requirements, the specification and
+the release 1.0 RTL and netlist. The findings and their cover are listed
+below. ``res_alarm`` is the bench test of the alarm, run together with
+``reset_reg``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E-1
+     - With the 1.1 RTL in ``rtl/``, make no longer rebuilds the release 1.0
+       database from its own RTL and scripts.
+     - serious
+     - ``rtl/`` and ``tb/`` stay at release 1.0. The change is a patch in
+       ``eco/`` that make applies to copies, and each revision has its own
+       sign-off configuration (``gfc_eco``, ``gfc_narrow_eco``).
+     - ``make check-release-1.0``, ``make signoff``
+   * - E-2
+     - Nineteen new flip-flops in one segment leave one ``clk_smp`` chain 19
+       longer than the others, against the balanced chains of the plan.
+     - serious
+     - The new flip-flops are shared over the seven ``clk_smp`` chains, two
+       or three each, so that the chains keep 920 or 921 flip-flops.
+     - ``make check-floorplan`` (``scan_chains``), ``make check-scan``
+   * - E-3
+     - Stitch points chosen by distance differ between the revisions, so the
+       two netlists would differ in scan order.
+     - serious
+     - The narrowed revision's ECO takes the full outline's links and
+       segment order by name. Only places, buffers and the clock, reset and
+       scan-enable leaf nets may differ.
+     - ECO reports of both revisions, ``make check-scan``
+   * - E-4
+     - A host of release 1.0 would see a read of 0x15 return 0xFFFF and
+       ``IRQ_EN`` bit 6 read back, so the claim of no change was false, and
+       the ``registers`` test checks both.
+     - moderate
+     - ``interface.rst`` section 3.2 names the two differences. The model and
+       the ``registers`` test of the 1.1 bench follow them.
+     - ``registers``
+   * - E-5
+     - The specification timed the alarm from the window's end, which no
+       port shows.
+     - moderate
+     - ``plan.rst`` section 3.4 gives the load at 8 cycles and the alarm at
+       9 cycles after the edge that takes in the window's last sample, and
+       the requests that meet are stated against that edge.
+     - ``res_alarm`` (edge search of the ``PWR_RES`` and ``STATUS`` reads)
+   * - E-6
+     - A clear that wins against the alarm in the same cycle looks like a
+       clear one cycle later, so a mutant of the priority could survive.
+     - moderate
+     - The bench lands timed transfers across the alarm edge and searches
+       for the edge at which the clear stops winning.
+     - ``res_alarm``; no assertion was added to the RTL
+   * - E-7
+     - The edit slows paths of release 1.0 too (the read data passes one
+       more gate), and a new flip-flop fed straight from ``window_done`` on
+       another clock leaf risks hold.
+     - moderate
+     - ``power_loaded`` takes the clock leaf of ``window_done``. Repair runs
+       at the slow and fast corners with scan enable free, on the new and
+       touched nets, and sign-off times every path of both revisions.
+     - sign-off ``slack`` and ``electrical`` of both revisions
+   * - E-8
+     - Removing fill could fail the ``[frozen]`` placement check, and
+       dropping ``clock_tree`` would hide a rebuilt tree.
+     - moderate
+     - ``clock_tree`` is kept with the 19 new flip-flops excepted. Fill is
+       put back with the names that its places give.
+     - sign-off ``frozen``
+   * - E-9
+     - Patch cells and nets synthesized alone carry names that release 1.0
+       uses too, and hand-made register names would not pair in the
+       equivalence checks.
+     - moderate
+     - The flip-flops and their Q nets take the names that synthesis of the
+       1.1 RTL gives. Patch cells and nets are prefixed, and the ECO stops on
+       a name that the layout holds already.
+     - sign-off ``equiv`` and ``rtl``
+   * - E-10
+     - ``RES_LIMIT`` across a reset of either domain, and a write cut by a
+       reset, are not tested.
+     - moderate
+     - None in the bench yet: ``res_alarm`` reads the reset values only.
+     - *open*; the four-state reset check runs on both 1.1 netlists
+   * - E-11
+     - The cases that tell the design from a near miss: equal and one above
+       the limit, a saturated ``PWR_RES`` at the reset limit, a limit lowered
+       below a stale ``PWR_RES``, a mute clear inside and after a window,
+       and the interrupt on and off.
+     - moderate
+     - Each is a step of ``res_alarm``.
+     - ``res_alarm``, coverage, mutants
+   * - E-12
+     - The alarm during the oscillation mute was not specified.
+     - minor
+     - ``plan.rst`` section 3.4 states that it is evaluated whether or not
+       the output is muted.
+     - ``res_alarm`` (a window that ends in an alarm, then a mute)
+
+4. Left open
 ============
 
 Clock-tree insertion and skew, hold, the 70 mW power figure, per-unit cell

@@ -144,12 +144,13 @@ The ``ID`` reset value is for ``LANES`` = 4. Both tap banks reset to zero.
 ``STATUS`` bit 6:0 is 1 with its ``IRQ_EN`` bit set. ``BUSY`` is 1 from the
 start of a capture until its automatic load, cancellation or discard.
 
-``STATUS.RES_HIGH`` is the residual alarm (``plan.rst`` section 3.4): it is
-set one ``clk_smp`` cycle after the end of a monitor window whose new
-``PWR_RES`` is above ``RES_LIMIT``, strictly, and stays set until the host
-clears it. At the reset value 0xFFFF it can never be set, so a host written
-for release 1.0 sees no change: bit 6 of ``STATUS`` and of ``IRQ_EN`` read 0
-unless the host writes them or lowers ``RES_LIMIT``.
+``STATUS.RES_HIGH`` is the residual alarm (``plan.rst`` section 3.4). It is
+set 9 ``clk_smp`` cycles after the edge that takes in a window's 1,024th
+sample if the window's new ``PWR_RES`` is above ``RES_LIMIT``, strictly, and
+stays set until the host clears it. At the reset value 0xFFFF it can never
+be set. A host written for release 1.0 therefore sees two differences only:
+a read of 0x15 returns 0xFFFF where release 1.0 returned 0, and bit 6 of
+``IRQ_EN`` reads back as written.
 
 The reset values of ``PULSE`` are listed below (15 fractional bits).
 
@@ -203,12 +204,13 @@ Mute clear and sample flow                    the mute ends at a sample boundary
 ``STATUS`` W1C and a new event on that bit    the event wins: the bit stays 1
 ``STATUS.RES_HIGH`` W1C and the end of a       the alarm wins: the bit stays 1 (the same rule as every
 window over ``RES_LIMIT`` in the same cycle   ``STATUS`` bit)
-``RES_LIMIT`` write and the end of a window   a write landing at the ``clk_smp`` edge that loads the
-                                              window's ``PWR_RES``, or earlier, is used for that window;
-                                              a later one from the next window on
-Mute clear and a window over ``RES_LIMIT``    the clear restarts the window, loads no register and so
-                                              sets no ``RES_HIGH``; a window that had already ended
-                                              before the clear keeps its result and its alarm
+``RES_LIMIT`` write and the end of a window   a write landing 8 cycles after the window's last sample
+                                              is taken in, when ``PWR_RES`` loads, or earlier, is used
+                                              for that window; a later one from the next window on
+Mute clear and a window over ``RES_LIMIT``    a clear landing at the edge that takes in the window's
+                                              last sample, or earlier, restarts the window, which loads
+                                              no register and sets no ``RES_HIGH``; a clear landing one
+                                              cycle later or after leaves the window its result and alarm
 Write of ``GAIN``, ``CTRL`` or ``PULSE``      takes effect at one ``clk_smp`` edge; samples in flight
 while samples flow                            may see either value, sample by sample
 Frame start while the estimator is busy       not captured; ``STATUS.SKIPPED`` is set

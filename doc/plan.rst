@@ -145,15 +145,18 @@ The mute stays latched until the host clears it (``interface.rst``). A clear
 restarts the monitor's window, with its sums and clip count, and loads no
 register. ``OSC_LIMIT`` = 0 disables the detector.
 
-The residual alarm (release 1.1) compares each newly loaded ``PWR_RES`` with
-``RES_LIMIT``. If it is above, strictly, ``STATUS.RES_HIGH`` is set at the
-``clk_smp`` edge after the one that loaded ``PWR_RES``; equal does not set
-it. The comparison uses ``RES_LIMIT`` as it stands after the loading edge.
-A mute clear, which restarts the window and loads no register, sets nothing.
-``RES_LIMIT`` resets to 0xFFFF, which no ``PWR_RES`` exceeds, so the alarm
-is off until the host lowers it. The alarm is meant for the rise of the
-residual after a tap update that ``design_review.rst`` section 3 lists for
-PN595 headers.
+The window's results load 8 ``clk_smp`` cycles after the edge that takes in
+its 1,024th sample. The residual alarm (release 1.1) compares each newly
+loaded ``PWR_RES`` with ``RES_LIMIT``. If it is above, strictly,
+``STATUS.RES_HIGH`` is set at the next edge, 9 cycles after the last sample
+was taken in, and the interrupt request follows one cycle later. Equal does
+not set it. The comparison uses ``RES_LIMIT`` as it stands after the loading
+edge. A mute clear, which restarts the window and loads no register, sets
+nothing. The alarm is evaluated whether or not the output is muted, so a
+long mute with a lowered ``RES_LIMIT`` sets it as well. ``RES_LIMIT`` resets
+to 0xFFFF, which no ``PWR_RES`` exceeds, so the alarm is off until the host
+lowers it. The alarm is meant for the rise of the residual after a tap
+update that ``design_review.rst`` section 3 lists for PN595 headers.
 
 4. Echo path
 ============
