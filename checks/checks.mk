@@ -11,10 +11,16 @@ SIGNOFF_FLAGS  ?=
 # Function: bench, coverage and mutants on the RTL
 # --------------------------------------------------------------------------
 
-.PHONY: check-function
+.PHONY: check-function check-function-eco
 check-function:
 	$(SIGNOFF) run signoff/gfc.toml --only lock,design,bench,coverage,mutants \
 	    -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function
+
+# Release 1.1: its bench on its RTL, and its new test on the RTL of 1.0
+check-function-eco: eco-sources
+	$(SIGNOFF) run signoff/gfc_eco.toml --only lock,design,bench \
+	    -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function-eco
+	$(MAKE) --no-print-directory check-eco-bench-fails
 
 # --------------------------------------------------------------------------
 # Constraints and taps on the placed layout
@@ -32,7 +38,9 @@ check-early: place
 .PHONY: ci
 ci:
 	$(MAKE) --no-print-directory check-function
+	$(MAKE) --no-print-directory check-function-eco
 	$(MAKE) --no-print-directory check-reset-x
+	$(MAKE) --no-print-directory check-reset-x XCHECK_SOURCES="$(ECO_RTL_FILES)" XCHECK_NAME=rtl-eco
 	$(MAKE) --no-print-directory place OUTLINE=full
 	$(MAKE) --no-print-directory check-place-fails OUTLINE=full
 	$(MAKE) --no-print-directory eq-place OUTLINE=full
@@ -52,15 +60,64 @@ ci:
 .PHONY: check-power-sources
 check-power-sources:
 	mkdir -p $(SIGNOFF_OUT)
-	python3 checks/power_sources.py build/gfc/full/final/gfc.def $(SIGNOFF_OUT)/gfc_power.toml
+	python3 checks/power_sources.py $(LAYOUT_ROOT)/full/final/gfc.def $(SIGNOFF_OUT)/gfc_power.toml
 	cmp $(SIGNOFF_OUT)/gfc_power.toml signoff/gfc_power.toml
-	python3 checks/power_sources.py build/gfc/narrow/final/gfc.def $(SIGNOFF_OUT)/gfc_narrow_power.toml
+	python3 checks/power_sources.py $(LAYOUT_ROOT)/narrow/final/gfc.def $(SIGNOFF_OUT)/gfc_narrow_power.toml
 	cmp $(SIGNOFF_OUT)/gfc_narrow_power.toml signoff/gfc_narrow_power.toml
 
-# The narrowed revision starts from the full outline's final database, so
-# the full outline is built first. A release adds SIGNOFF_FLAGS=--release.
+# Release 1.0 rebuilds to the DEFs that its release run signed off.
+.PHONY: check-release-1.0 check-release-1.0-fails
+check-release-1.0:
+	sha256sum -c eco/release-1.0.sha256
+
+check-release-1.0-fails:
+	mkdir -p $(SIGNOFF_OUT)/release-1.0
+	sed '1s/$$/ /' build/gfc/narrow/final/gfc.def > $(SIGNOFF_OUT)/release-1.0/gfc.def
+	sed 's# build/gfc/narrow/final/# $(SIGNOFF_OUT)/release-1.0/#' eco/release-1.0.sha256 > $(SIGNOFF_OUT)/release-1.0/sums
+	! sha256sum -c $(SIGNOFF_OUT)/release-1.0/sums > $(SIGNOFF_OUT)/release-1.0/sums.log 2>&1 \
+	    || { echo "check-release-1.0 passed a changed DEF"; exit 1; }
+	grep 'FAILED' $(SIGNOFF_OUT)/release-1.0/sums.log
+	@echo "check-release-1.0 failed on a changed DEF, as it must"
+
+# Release 1.1: both outlines of release 1.0 are rebuilt and held to their
+# release DEFs, each gets the ECO, and the sign-off command and the
+# project's own checks run on the result. A release adds
+# SIGNOFF_FLAGS=--release.
+ECO_FULL   = $(ECO_ROOT)/full/final
+ECO_NARROW = $(ECO_ROOT)/narrow/final
+
 .PHONY: signoff
 signoff:
+	$(MAKE) --no-print-directory final RELEASE=1.1 OUTLINE=full
+	$(MAKE) --no-print-directory final RELEASE=1.1 OUTLINE=narrow
+	$(MAKE) --no-print-directory check-release-1.0
+	$(MAKE) --no-print-directory check-release-1.0-fails
+	$(MAKE) --no-print-directory check-power-sources RELEASE=1.1
+	$(MAKE) --no-print-directory eco-sources
+	$(SIGNOFF) run signoff/gfc_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/gfc_narrow_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory eq-place RELEASE=1.1 OUTLINE=full EQ_PLACED=$(ECO_FULL)/gfc.v
+	$(MAKE) --no-print-directory eq-place RELEASE=1.1 OUTLINE=narrow EQ_PLACED=$(ECO_NARROW)/gfc.v
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(ECO_FULL)/gfc.v SCAN_NAME=eco_full
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(ECO_NARROW)/gfc.v SCAN_NAME=eco_narrow
+	$(MAKE) --no-print-directory check-scan-fails SCAN_NETLIST=$(ECO_FULL)/gfc.v SCAN_NAME=eco_full
+	$(MAKE) --no-print-directory check-reset-x XCHECK_SOURCES=$(ECO_FULL)/gfc.v XCHECK_NAME=eco_full XCHECK_ARGS=+netlist
+	$(MAKE) --no-print-directory check-reset-x XCHECK_SOURCES=$(ECO_NARROW)/gfc.v XCHECK_NAME=eco_narrow XCHECK_ARGS=+netlist
+	$(MAKE) --no-print-directory check-floorplan RELEASE=1.1 OUTLINE=full
+	$(MAKE) --no-print-directory check-floorplan RELEASE=1.1 OUTLINE=narrow
+	$(MAKE) --no-print-directory check-pins RELEASE=1.1
+	$(MAKE) --no-print-directory check-pins-fails RELEASE=1.1
+	$(MAKE) --no-print-directory check-eco-bench-fails
+	$(MAKE) --no-print-directory views RELEASE=1.1 OUTLINE=full
+	$(MAKE) --no-print-directory views RELEASE=1.1 OUTLINE=narrow
+	$(MAKE) --no-print-directory check-views RELEASE=1.1 OUTLINE=full
+	$(MAKE) --no-print-directory check-views RELEASE=1.1 OUTLINE=narrow
+	$(MAKE) --no-print-directory check-views-fails RELEASE=1.1 OUTLINE=full
+	@echo "signoff: the sign-off command and the project's own checks have run on both revisions of release 1.1"
+
+# Release 1.0 from the same checkout: its RTL and scripts are unchanged.
+.PHONY: signoff-1.0
+signoff-1.0:
 	$(MAKE) --no-print-directory final OUTLINE=full
 	$(MAKE) --no-print-directory final OUTLINE=narrow
 	$(MAKE) --no-print-directory check-power-sources

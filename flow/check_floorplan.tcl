@@ -508,6 +508,7 @@ set bad {}
 if {$signal_layers ne "met1-met4"} {
     lappend bad "signal layers $signal_layers"
 }
+set top_level [[[$block getTech] findLayer met4] getRoutingLevel]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
         continue
@@ -520,7 +521,7 @@ foreach net [$block getNets] {
     $decoder begin $wire
     while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
         set layer [$decoder getLayer]
-        if {$layer ne "NULL" && [$layer getRoutingLevel] > 4} {
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
             lappend bad "[$net getName] routed on [$layer getName]"
             break
         }
