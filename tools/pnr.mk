@@ -55,7 +55,7 @@ $(ROUTE_DB): $(LAYOUT_DIR)/route/inputs.key
 	cat $(@D)/route.rpt
 
 $(FINAL_DB): $(LAYOUT_DIR)/final/inputs.key
-	$(call run_logged,$(PNR_ENV) STAGE_DIR=$(@D) INPUT_DB=$(ROUTE_DB) SDC=$(SDC) $(FINAL_COMMAND),$(@D)/final.log)
+	$(call run_logged,$(PNR_ENV) STAGE_DIR=$(@D) INPUT_DB=$(FINAL_SOURCE_DB) SDC=$(SDC) $(FINAL_COMMAND),$(@D)/final.log)
 	$(call run_logged,$(GDS_COMMAND) -rd def_file=$(@D)/gfc.def -rd gds_file=$(@D)/gfc.gds -rd top=gfc \
 	    -rd tech_file=$(TECH_LYT) -rd lef_files="$(LAYOUT_LEFS)" -rd cell_gds="$(CELL_GDS)",$(@D)/gds.log)
 	cat $(@D)/final.rpt $(@D)/clocks.rpt
@@ -71,9 +71,16 @@ $(PICTURES): $(LAYOUT_DIR)/pictures/inputs.key
 	$(call run_logged,$(PNR_ENV) PICTURE_DIR=$(@D) INPUT_DEF=$(LAYOUT_DIR)/place/gfc.def $(PICTURE_COMMAND),$(@D)/pictures.log)
 	touch $@
 
+# Release 1.1 has no place stage of its own: its final layout is checked.
+ifeq ($(RELEASE),1.1)
+CHECK_DEF ?= $(LAYOUT_DIR)/final/gfc.def
+CHECK_DB   = $(FINAL_DB)
+else
 CHECK_DEF ?= $(LAYOUT_DIR)/place/gfc.def
+CHECK_DB   = $(PLACE_DB)
+endif
 CHECK_LOG  = $(CHECK_DEF).check.log
 
-check-floorplan: $(PLACE_DB)
+check-floorplan: $(CHECK_DB)
 	$(PNR_ENV) CHECK_DEF=$(CHECK_DEF) $(CHECK_COMMAND) > $(CHECK_LOG) 2>&1; \
 	    status=$$?; grep -E '^(PASS|FAIL|check_floorplan|Error)' $(CHECK_LOG); exit $$status

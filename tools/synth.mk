@@ -25,7 +25,7 @@ SYNTH_TECH_LEF   := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 # The top, its sources and its resets come from design.json.
 SYNTH_JSON   = python3 -c 'import json, sys; d = json.load(open("design.json")); print(eval(sys.argv[1]))'
 SYNTH_TOP    = $(shell $(SYNTH_JSON) 'd["top"]' 2>/dev/null)
-SYNTH_RTL    = $(shell $(SYNTH_JSON) '" ".join(d["files"])' 2>/dev/null)
+SYNTH_RTL    = $(patsubst rtl/%,$(SYNTH_SOURCE_DIR)/%,$(shell $(SYNTH_JSON) '" ".join(d["files"])' 2>/dev/null))
 SYNTH_INC    = $(shell $(SYNTH_JSON) '" ".join(d.get("inc") or [])' 2>/dev/null)
 SYNTH_RESETS = $(shell $(SYNTH_JSON) '" ".join(r["port"] for k in ("reset", "more_resets") for r in (d.get(k) if isinstance(d.get(k), list) else [d.get(k)]) if r)' 2>/dev/null)
 
@@ -36,7 +36,8 @@ LANES        ?= 4
 # Synthesis
 # --------------------------------------------------------------------------
 
-SYNTH_DIR     ?= build/gfc/synth
+SYNTH_DIR        ?= build/gfc/synth
+SYNTH_SOURCE_DIR ?= rtl
 SYNTH_NETLIST  = $(SYNTH_DIR)/$(SYNTH_TOP).v
 SYNTH_SDC      = $(SYNTH_DIR)/$(SYNTH_TOP).sdc
 
