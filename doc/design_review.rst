@@ -254,8 +254,11 @@ below. ``res_alarm`` is the bench test of the alarm, run together with
      - ``RES_LIMIT`` across a reset of either domain, and a write cut by a
        reset, are not tested.
      - moderate
-     - None in the bench yet: ``res_alarm`` reads the reset values only.
-     - *open*; the four-state reset check runs on both 1.1 netlists
+     - ``res_alarm`` cuts ``RES_LIMIT`` writes with ``rst_reg_n`` alone,
+       which must land whole or not at all and leave ``RES_HIGH`` and the
+       interrupt as they were, and then resets the ``clk_smp`` domain alone,
+       which must return the limit to 0xFFFF.
+     - ``res_alarm``; the four-state reset check runs on both 1.1 netlists
    * - E-11
      - The cases that tell the design from a near miss: equal and one above
        the limit, a saturated ``PWR_RES`` at the reset limit, a limit lowered
@@ -269,7 +272,7 @@ below. ``res_alarm`` is the bench test of the alarm, run together with
      - minor
      - ``plan.rst`` section 3.4 states that it is evaluated whether or not
        the output is muted.
-     - ``res_alarm`` (a window that ends in an alarm, then a mute)
+     - ``res_alarm`` (a window that ends muted, then mute clears)
 
 4. Left open
 ============
