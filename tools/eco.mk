@@ -31,6 +31,7 @@ ECO_PICTURE_COMMAND = $(LAYOUT_RUN) -r flow/eco_pictures.py
 ECO_PICTURES        = $(LAYOUT_DIR)/eco-pictures/pictures.done
 
 $(ECO_PICTURES): $(FINAL_DB) flow/eco_pictures.py
+	mkdir -p $(@D)
 	$(call run_logged,$(ECO_PICTURE_COMMAND) -rd tech_file=$(TECH_LYT) -rd lef_files="$(LAYOUT_LEFS)" \
 	    -rd def_file=$(LAYOUT_DIR)/final/gfc.def -rd cells=$(LAYOUT_DIR)/eco/eco_cells.tsv \
 	    -rd links=$(LAYOUT_DIR)/eco/scan_links.tcl -rd picture_dir=$(@D) -rd outline=$(OUTLINE) \
