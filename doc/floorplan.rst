@@ -670,3 +670,98 @@ while moving down with the edge. It builds neither layout, since sign-off
 may be reading the full one. ``make check-pins-fails`` moves the first west
 pin in a copy of the narrowed DEF and swaps ``reg_req`` with ``reg_ack``,
 and passes only if the check then fails on both.
+
+11. Release 1.1 ECO
+===================
+
+Release 1.1 adds the residual alarm (``plan.rst`` section 3.4) to the routed
+release 1.0 layout of each revision, with every release 1.0 cell left in its
+place and size. ``rtl/`` and ``tb/`` stay at release 1.0, so make rebuilds
+both 1.0 layouts through the stages above, and ``make check-release-1.0``
+holds their DEFs to the SHA-256 sums of the release run
+(``eco/release-1.0.sha256``). The RTL and the bench of release 1.1 are the
+patches ``eco/rtl.patch`` and ``eco/tb.patch``, which make applies to copies
+under ``build/gfc-eco/``, and ``eco/design.json`` names those copies.
+``make final RELEASE=1.1 OUTLINE=full`` (or ``narrow``) builds a revision of
+release 1.1 in ``build/gfc-eco/OUTLINE/``.
+
+11.1 Patch
+----------
+
+The change needs 19 flip-flops and some logic between existing nets. The
+logic is ``eco/gfc_eco_alarm.sv``, written against the 1.0 netlist and
+synthesized alone into 92 gates. Release 1.0 reads 0 at 0x15 and in bit 6
+of ``STATUS`` and ``IRQ_EN``, so the new read data is ORed into the D inputs
+of the 16 ``u_bridge.read_hold`` flip-flops, gated by the transfer strobe so
+that they still hold between transfers. The new interrupt term is ORed into
+the D input of ``u_regfile.irq_level``, which keeps that flip-flop straight
+before its synchronizer. The parts of the ECO are listed below.
+
+=============================  ====================================================
+Part                           Cells and connections
+=============================  ====================================================
+``u_regfile.res_limit[15:0]``  ``sdfstp_1``, set by the ``clk_smp`` reset
+``u_regfile.status[6]``        ``sdfrtp_1``, ``RES_HIGH``
+``u_regfile.irq_enable[6]``    ``sdfrtp_1``
+``u_monitor.power_loaded``     ``sdfrtp_1``, D from ``u_monitor.window_done``
+Patch gates                    92 cells named ``eco_alarm_*``, nets likewise
+Spliced D pins                 ``u_bridge.read_hold[15:0]``, ``u_regfile.irq_level``
+=============================  ====================================================
+
+The flip-flops take the instance and net names that synthesis of the 1.1
+RTL gives them, so that the equivalence checks pair them by name, and the
+stage stops if a name is in the layout already. ``flow/eco_import.py``
+turns the patch netlist into a list of cells for the stage.
+
+11.2 Stage
+----------
+
+``flow/eco.tcl`` runs the same on both revisions, each from its own 1.0
+final database.
+
+1. The fillers are taken out and an incremental global route is opened.
+2. The flip-flops and gates are made and connected, and the D pins spliced.
+3. Each new cell starts at the mean place of the cells that it connects to,
+   found by relaxation. Every 1.0 cell is locked, detailed placement puts
+   the new cells on free sites, and the 1.0 cells get their status back.
+4. Each new flip-flop takes the clock leaf, reset and scan-enable nets of
+   the nearest register-file or monitor flip-flop with the same reset, and
+   ``power_loaded`` those of ``window_done``, which feeds it.
+5. The new flip-flops are shared over the seven ``clk_smp`` chains, two or
+   three each, so that the chains keep 920 or 921 flip-flops. A chain's
+   share goes in as one segment before the link nearest to the new cells.
+   The narrowed revision takes the full outline's links and order from
+   ``scan_links.tcl``, so both revisions have the same chains.
+6. The wires of every net whose pins changed are removed, and the
+   incremental global route closes. Repair of slew, capacitance, setup and
+   hold (hold margin 0.03 ns) may size and buffer only the new cells and
+   those nets, since every other cell and net is marked dont-touch, and its
+   buffers are legalized with the 1.0 cells locked.
+7. Detailed routing completes the removed wires, and the stage checks
+   antennas and stops if any 1.0 cell has moved.
+
+The final stage of section 8 then puts the fillers back, with the names that
+their places give, and writes the views, parasitics and GDS. The stage
+writes ``eco.rpt`` (counts), ``eco_cells.tsv`` (every new cell with its
+place) and ``scan_links.tcl``. ``make doc-eco RELEASE=1.1`` copies the cell
+list and the links to ``doc/eco/`` and the pictures of the new cells
+(``flow/eco_pictures.py``) to ``doc/images/``.
+
+.. figure:: images/gfc_full_eco_zoom.png
+   :width: 100%
+
+   New cells of the full outline (red), repair buffers (orange) and the scan
+   links before which the new flip-flops sit (yellow).
+
+11.3 Sign-off
+-------------
+
+``signoff/gfc_eco.toml`` and ``signoff/gfc_narrow_eco.toml`` include the
+locked limits. Their ``[frozen]`` table starts from the revision's 1.0 final
+DEF and keeps the ports, pins, pin order, outline, placement and clock tree,
+with the 19 new flip-flops excepted from the tree as new sinks. The logic is
+not kept, since the change adds gates. ``files.synth`` is the netlist of the
+1.1 RTL, so that ``equiv`` and ``rtl`` prove the ECO's netlist against the
+changed RTL. ``make signoff`` builds both revisions of both releases, holds
+release 1.0 to its DEFs, and runs the command and the project's checks on
+release 1.1. ``make signoff-1.0`` does the same for release 1.0.

@@ -159,3 +159,38 @@ it is an estimate. Crossings between the two clocks inside the block are
 bounded by ``set_max_delay -ignore_clock_latency`` and need no exception at
 the top level. The register port's inputs and outputs have 10 ns of the
 20 ns period outside the block.
+
+6. Release 1.1
+==============
+
+Release 1.1 adds the residual alarm (``RES_LIMIT`` at 0x15,
+``STATUS.RES_HIGH`` and ``IRQ_EN`` bit 6, ``interface.rst`` section 3.2) to
+both revisions by an ECO on their release 1.0 layouts. Its views are built
+by ``make views RELEASE=1.1 OUTLINE=full`` or ``OUTLINE=narrow`` into
+``build/gfc-eco/<outline>/views/handoff/``, with the same files and checks
+as in section 1. What the top level takes anew is listed below.
+
+======================  =========================================================
+View or item            Release 1.1 against release 1.0
+======================  =========================================================
+Abstract, pin DEF       byte-identical: the die, pins, supply pins and routing
+                        obstructions are unchanged
+GDS                     new: 120 cells added in the full outline and 116 in
+                        the narrowed one, the wires of 102 and 98 nets routed
+                        again, no cell moved or resized
+Netlists                new: 19 scan flip-flops, 92 gates and the repair
+                        buffers added
+Parasitics              new
+Timing views            new, written from the 1.1 layouts
+Constraints (SDC)       same commands; the port delays, which follow the
+                        clock arrivals, differ by up to 10 ps
+Scan chains             the seven ``clk_smp`` chains hold 920 or 921
+                        flip-flops (1.0: 917 or 918); test patterns must be
+                        generated again
+Register map            ``RES_LIMIT`` and bit 6 of ``STATUS`` and ``IRQ_EN``;
+                        a 1.0 host reads 0xFFFF at 0x15 and bit 6 of ``IRQ_EN``
+                        as written, and sees no other change
+======================  =========================================================
+
+Pins, clocks, resets, power feed and the timing notes of sections 2 to 5
+hold unchanged.
