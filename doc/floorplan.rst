@@ -724,9 +724,13 @@ final database.
 3. Each new cell starts at the mean place of the cells that it connects to,
    found by relaxation. Every 1.0 cell is locked, detailed placement puts
    the new cells on free sites, and the 1.0 cells get their status back.
-4. Each new flip-flop takes the clock leaf, reset and scan-enable nets of
-   the nearest register-file or monitor flip-flop with the same reset, and
-   ``power_loaded`` those of ``window_done``, which feeds it.
+4. Each new flip-flop takes the ``clk_smp`` leaf whose buffer is nearest,
+   at most two new sinks a leaf, and the reset and scan-enable nets of the
+   nearest register-file or monitor flip-flop with the same reset.
+   ``power_loaded`` takes all three from ``window_done``, which feeds it.
+   Leaves taken from neighbouring flip-flops instead broke the clock slew
+   limit of 150 ps at tt_025C_1v80 (up to 174 ps), since their wires grew
+   towards the new cells.
 5. The new flip-flops are shared over the seven ``clk_smp`` chains, two or
    three each, so that the chains keep 920 or 921 flip-flops. A chain's
    share goes in as one segment before the link nearest to the new cells.

@@ -316,43 +316,80 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Each new flip-flop takes the clk_smp leaf whose buffer is nearest, so that
+# the leaf's wire grows least, and a leaf takes at most two new sinks. Its
+# reset and scan enable come from the nearest register file or monitor
+# flip-flop with the same reset. power_loaded takes all three from
+# window_done, which feeds it, so that the hold check sees no skew there.
+set max_leaf_sinks_added 2
+set leaf_drivers {}
+foreach net [$block getNets] {
+    if {[string match clknet_leaf_*_clk_smp [$net getName]]} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend leaf_drivers [list $net [$iterm getInst]]
+            }
+        }
+    }
+}
+
 set flop_pins {reset RESET_B set SET_B}
+set leaf_sinks_added [dict create]
 foreach flop $new_flops {
     lassign $flop inst kind d_source
     lassign [center $inst] x y
-    set best {}
-    set best_distance {}
-    set candidates [dict get $neighbours $kind]
+    set reset_pin [dict get $flop_pins $kind]
 
-    # A flip-flop fed straight from another takes that one's clock leaf, so
-    # that the hold check sees no skew between them.
+    set source {}
     if {[string match net:* $d_source]} {
         set source_net [register_net [string range $d_source 4 end]]
         foreach iterm [$source_net getITerms] {
             if {[$iterm isOutputSignal]} {
-                set candidates [list [$iterm getInst]]
+                set source [$iterm getInst]
             }
         }
     }
-    foreach other $candidates {
-        lassign [center $other] other_x other_y
-        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-        if {$best_distance eq {} || $distance < $best_distance} {
-            set best $other
-            set best_distance $distance
+
+    if {$source ne {}} {
+        set neighbour $source
+        set clock_net [[$source findITerm CLK] getNet]
+    } else {
+        set neighbour {}
+        set best_distance {}
+        foreach other [dict get $neighbours $kind] {
+            lassign [center $other] other_x other_y
+            set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+            if {$best_distance eq {} || $distance < $best_distance} {
+                set neighbour $other
+                set best_distance $distance
+            }
+        }
+        set clock_net {}
+        set best_distance {}
+        foreach entry $leaf_drivers {
+            lassign $entry net driver
+            set name [$net getName]
+            if {[dict exists $leaf_sinks_added $name] && [dict get $leaf_sinks_added $name] >= $max_leaf_sinks_added} {
+                continue
+            }
+            lassign [center $driver] other_x other_y
+            set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+            if {$best_distance eq {} || $distance < $best_distance} {
+                set clock_net $net
+                set best_distance $distance
+            }
         }
     }
-    set clock_net [[$best findITerm CLK] getNet]
     if {![string match clknet_leaf_*_clk_smp [$clock_net getName]]} {
-        error "eco: [$best getName] is clocked by [$clock_net getName], not a clk_smp leaf"
+        error "eco: [$inst getName] would be clocked by [$clock_net getName], not a clk_smp leaf"
     }
-    set reset_pin [dict get $flop_pins $kind]
-    foreach {pin net} [list CLK $clock_net $reset_pin [[$best findITerm $reset_pin] getNet] \
-                            SCE [[$best findITerm SCE] getNet]] {
+    dict incr leaf_sinks_added [$clock_net getName]
+    foreach {pin net} [list CLK $clock_net $reset_pin [[$neighbour findITerm $reset_pin] getNet] \
+                            SCE [[$neighbour findITerm SCE] getNet]] {
         [$inst findITerm $pin] connect $net
         lappend touched_nets $net
     }
-    puts "eco: [$inst getName] takes the clock, reset and scan enable of [$best getName]"
+    puts "eco: [$inst getName] takes [$clock_net getName], and the reset and scan enable of [$neighbour getName]"
 }
 
 # --------------------------------------------------------------------------
