@@ -175,9 +175,9 @@ View or item            Release 1.1 against release 1.0
 ======================  =========================================================
 Abstract, pin DEF       byte-identical: the die, pins, supply pins and routing
                         obstructions are unchanged
-GDS                     new: 120 cells added in the full outline and 116 in
-                        the narrowed one, the wires of 102 and 98 nets routed
-                        again, no cell moved or resized
+GDS                     new: 120 cells added in each revision, the wires of
+                        106 (full) and 108 (narrowed) nets routed again, no
+                        cell moved or resized
 Netlists                new: 19 scan flip-flops, 92 gates and the repair
                         buffers added
 Parasitics              new
