@@ -15,6 +15,22 @@ gfc,setup_slack_ns,0.666382
 gfc,synth_cells,33513
 gfc,timed_endpoints,30566
 gfc,wire_length_um,2.19161e+06
+gfc_eco,bench_cycles_per_sample,6
+gfc_eco,bench_latency_cycles,7
+gfc_eco,bench_swap_cycles,4117
+gfc_eco,cell_area_um2,437342
+gfc_eco,core_area_um2,2.79823e+06
+gfc_eco,die_area_um2,2.83568e+06
+gfc_eco,excepted_endpoints,12144
+gfc_eco,exceptions,14
+gfc_eco,hold_slack_ns,0.119291
+gfc_eco,max_delays_ns,10
+gfc_eco,period_ns,11.022
+gfc_eco,power_mw,80.0795
+gfc_eco,setup_slack_ns,0.504146
+gfc_eco,synth_cells,33960
+gfc_eco,timed_endpoints,30680
+gfc_eco,wire_length_um,2.20995e+06
 gfc_narrow,bench_cycles_per_sample,6
 gfc_narrow,bench_latency_cycles,7
 gfc_narrow,bench_swap_cycles,4117
@@ -31,3 +47,19 @@ gfc_narrow,setup_slack_ns,0.928814
 gfc_narrow,synth_cells,33513
 gfc_narrow,timed_endpoints,30566
 gfc_narrow,wire_length_um,1.94241e+06
+gfc_narrow_eco,bench_cycles_per_sample,6
+gfc_narrow_eco,bench_latency_cycles,7
+gfc_narrow_eco,bench_swap_cycles,4117
+gfc_narrow_eco,cell_area_um2,439047
+gfc_narrow_eco,core_area_um2,2.65663e+06
+gfc_narrow_eco,die_area_um2,2.69356e+06
+gfc_narrow_eco,excepted_endpoints,12144
+gfc_narrow_eco,exceptions,14
+gfc_narrow_eco,hold_slack_ns,0.1216
+gfc_narrow_eco,max_delays_ns,10
+gfc_narrow_eco,period_ns,11.022
+gfc_narrow_eco,power_mw,81.218
+gfc_narrow_eco,setup_slack_ns,0.92865
+gfc_narrow_eco,synth_cells,33960
+gfc_narrow_eco,timed_endpoints,30680
+gfc_narrow_eco,wire_length_um,1.95958e+06
