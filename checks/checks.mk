@@ -94,6 +94,7 @@ signoff:
 	$(MAKE) --no-print-directory check-release-1.0-fails
 	$(MAKE) --no-print-directory check-power-sources RELEASE=1.1
 	$(MAKE) --no-print-directory eco-sources
+	$(MAKE) --no-print-directory synth RELEASE=1.1
 	$(SIGNOFF) run signoff/gfc_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/gfc_narrow_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
 	$(MAKE) --no-print-directory eq-place RELEASE=1.1 OUTLINE=full EQ_PLACED=$(ECO_FULL)/gfc.v
