@@ -68,7 +68,7 @@ check-scan-fails:
 	awk -v target=$(SCAN_BREAK) '/\.SCD\(/ && ++count == target { sub(/\.SCD\([^)]*\)/, ".SCD(1'"'"'b0)") } { print }' \
 	    $(SCAN_NETLIST) > $(SCAN_BROKEN)
 	test "$$(grep -c "SCD(1'b0)" $(SCAN_BROKEN))" = 1
-	! $(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(SCAN_BROKEN) > $(SCAN_DIR)/gfc_broken.make.log 2>&1 \
+	! $(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(SCAN_BROKEN) SCAN_NAME=gfc_broken > $(SCAN_DIR)/gfc_broken.make.log 2>&1 \
 	    || { echo "check-scan passed a netlist with a broken chain"; exit 1; }
 	grep -q 'SCAN-SHIFT FAIL' $(SCAN_DIR)/gfc_broken.log
 	grep -E '^scan:|SCAN-SHIFT FAIL' $(SCAN_DIR)/gfc_broken.log
