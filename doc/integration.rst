@@ -11,10 +11,11 @@ GFC integration notes
 
 The block is delivered in two revisions that share one netlist: the full
 outline of the current stepping and the narrowed outline of the next one.
-Each revision's views are written from its final database by ``make views
-OUTLINE=full`` or ``OUTLINE=narrow`` into
-``build/gfc/<outline>/views/handoff/``, and ``make signoff`` builds and
-checks both. The views of a revision are listed below.
+In release 1.0 each revision's views are written from its final database
+by ``make views OUTLINE=full`` or ``OUTLINE=narrow`` into
+``build/gfc/<outline>/views/handoff/``, and ``make signoff-1.0`` builds and
+checks both. Release 1.1 has the same views (section 6). The views of a
+revision are listed below.
 
 ======================  ===================================  ===================================================
 View                    File                                 Contents

@@ -30,4 +30,6 @@ R07a  7d6f931 / be940a4181a4  final  +0.666    0.000     +0.119     4         0 
 R07b  7d6f931 / frozen R07a   final  +0.929    0.000     +0.133     2         0    437,719     r07_release
 R08a  227c8e6 / ECO on R07a   eco    +0.504    0.000     +0.119     -         0    437,342     r08_eco
 R08b  227c8e6 / ECO on R07b   eco    +0.929    0.000     +0.122     -         0    439,047     r08_eco
+R09a  e6b26eb / ECO on R07a   eco    +0.504    0.000     +0.119     -         0    437,342     r09_release
+R09b  e6b26eb / ECO on R07b   eco    +0.929    0.000     +0.122     -         0    439,047     r09_release
 ====  ======================  =====  ========  ========  =========  ========  ===  ==========  ===================

@@ -37,8 +37,14 @@ configurations, `signoff/gfc_eco.toml` and `signoff/gfc_narrow_eco.toml`
 gfc_narrow_eco: 30 passed`, with `[frozen]` from each revision's 1.0 DEF
 keeping ports, pins, pin order, outline, placement and the clock tree (the
 19 new sinks excepted), and `equiv` and `rtl` proving the ECO netlist
-against the patched RTL. The release run from a clean checkout is R09
-(see Status).
+against the patched RTL.
+
+Release 1.1 of both revisions is commit e6b26eb. A clean checkout of that
+commit with an empty build folder gave SIGNOFF PASS for both revisions with
+`make signoff SIGNOFF_FLAGS=--release` (run R09, `runs/r09_release.rst`),
+record check included, with the same layouts and figures as R08, and every
+project check passed. The commits after it change only `doc/`, `runs/` and
+this README.
 
 `make final RELEASE=1.1 OUTLINE=full` (or `narrow`) builds a revision of
 release 1.1 in `build/gfc-eco/<outline>/`, `make views RELEASE=1.1` its
@@ -123,15 +129,15 @@ Closed:
   `doc/design_review.rst` section 3), specified, modelled and tested
   (`res_alarm`, which fails on the 1.0 RTL: `make check-eco-bench-fails`),
   and put into both revisions by the ECO stage; SIGNOFF PASS for both in
-  R08, and the project's checks on both (scan shift, four-state reset,
-  equivalence, floorplan and scan targets, pin identity, hand-off views).
+  R08, and under the release bars from a clean checkout in R09, with the
+  project's checks on both (scan shift, four-state reset, equivalence,
+  floorplan and scan targets, pin identity, hand-off views).
 - The project's own checks are each seen to fail on a damaged input,
   release 1.0's DEF sums included.
 
 Open:
-- The release run of 1.1 (R09), `make signoff SIGNOFF_FLAGS=--release`
-  from a clean checkout of the release commit, is recorded in
-  `runs/r09_release.rst` once it has ended.
+- `make signoff-1.0` was not run after release 1.0's own commit; this
+  checkout only rebuilds release 1.0 and compares its DEFs with R07.
 - The limits of the design listed in `doc/design_review.rst` section 4
   (held-chip coupling, PN595 leakage, pulse table range).
 - Global routing of release 1.0 left a few gcell edges one track over its
