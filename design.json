@@ -39,7 +39,7 @@
       "+test=workload",
       "+test=pn_phase",
       "+test=reset_smp",
-      "+test=reset_reg",
+      "+test=reset_reg,res_alarm",
       "+test=taps",
       "+test=long_delay",
       "+test=single_tap",

@@ -128,6 +128,7 @@ module gfc #(
   logic         load_done;
   logic [15:0]  power_in;
   logic [15:0]  power_residual;
+  logic         power_loaded;
   logic [10:0]  clip_count;
 
   // Header path
@@ -184,6 +185,7 @@ module gfc #(
     .irq_level      (irq_level),
     .power_in       (power_in),
     .power_residual (power_residual),
+    .power_loaded   (power_loaded),
     .clip_count     (clip_count)
   );
 
@@ -370,6 +372,7 @@ module gfc #(
     .mute_trip      (mute_trip),
     .power_in       (power_in),
     .power_residual (power_residual),
+    .power_loaded   (power_loaded),
     .clip_count     (clip_count)
   );
 

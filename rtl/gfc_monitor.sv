@@ -25,6 +25,7 @@ module gfc_monitor (
 
   output logic [15:0] power_in,
   output logic [15:0] power_residual,
+  output logic        power_loaded,
   output logic [10:0] clip_count
 );
 
@@ -167,11 +168,13 @@ module gfc_monitor (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_done    <= 1'b0;
+      power_loaded   <= 1'b0;
       power_in       <= '0;
       power_residual <= '0;
       clip_count     <= '0;
     end else begin
-      window_done <= slot_phase[5] & window_last;
+      window_done  <= slot_phase[5] & window_last;
+      power_loaded <= window_done;
       if (window_done) begin
         power_in       <= (sum_input[33:17] > 17'd65535) ? 16'hFFFF : sum_input[32:17];
         power_residual <= (sum_residual[35:17] > 19'd65535) ? 16'hFFFF : sum_residual[32:17];
