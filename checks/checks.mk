@@ -32,6 +32,44 @@ check-early: place
 	    -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early-$(OUTLINE)
 
 # --------------------------------------------------------------------------
+# Workload power by unit and cell class
+# --------------------------------------------------------------------------
+
+# From a sign-off run's instance table and the netlist of the same layout.
+POWER_RUN      ?= build/signoff/gfc_lp
+POWER_NETLIST  ?= $(LAYOUT_ROOT)/$(OUTLINE)/final/gfc.v
+POWER_TABLE    ?= $(SIGNOFF_OUT)/power_$(OUTLINE).rst
+POWER_RUN_NAME ?= $(notdir $(POWER_RUN))
+
+.PHONY: power-table check-power-table-fails
+power-table:
+	mkdir -p $(dir $(POWER_TABLE))
+	python3 checks/power_table.py $(POWER_RUN)/power/instances.tsv $(POWER_NETLIST) \
+	    --report $(POWER_RUN)/report.json --run "$(POWER_RUN_NAME)" > $(POWER_TABLE)
+	cat $(POWER_TABLE)
+
+# The table must refuse an instance file that is missing, empty or has
+# other columns, and a netlist without kit cells.
+POWER_BAD = $(SIGNOFF_OUT)/power-bad
+
+check-power-table-fails:
+	rm -rf $(POWER_BAD)
+	mkdir -p $(POWER_BAD)
+	: > $(POWER_BAD)/empty.tsv
+	printf 'instance\tcell\tpower_w\n' > $(POWER_BAD)/columns.tsv
+	printf 'module gfc ();\nendmodule\n' > $(POWER_BAD)/empty.v
+	for input in missing.tsv empty.tsv columns.tsv; do \
+	    ! python3 checks/power_table.py $(POWER_BAD)/$$input $(POWER_BAD)/empty.v > $(POWER_BAD)/$$input.log 2>&1 \
+	        || { echo "power_table passed $$input"; exit 1; }; \
+	    cat $(POWER_BAD)/$$input.log; \
+	done
+	head -n 3 $(POWER_RUN)/power/instances.tsv > $(POWER_BAD)/short.tsv
+	! python3 checks/power_table.py $(POWER_BAD)/short.tsv $(POWER_BAD)/empty.v > $(POWER_BAD)/netlist.log 2>&1 \
+	    || { echo "power_table passed a netlist without kit cells"; exit 1; }
+	cat $(POWER_BAD)/netlist.log
+	@echo "power_table failed on every bad input, as it must"
+
+# --------------------------------------------------------------------------
 # Landing checks
 # --------------------------------------------------------------------------
 
