@@ -452,6 +452,16 @@ path has about 4.5 ns (5.51 ns less 0.33 ns uncertainty, 0.56 ns of derated
 read delay and setup). The macros have typical Liberty only, so their timing
 carries a 10% derate, and every figure that rests on it is an estimate.
 
+From release 1.2 each macro's ``clk0`` comes from a clock gate in its wrapper,
+enabled by the port select of the same cycle, so that a macro sees an edge
+only in a cycle in which it reads or writes. The macro Liberty charges every
+edge at ``clk0`` the same energy, selected or not. The wrapper's read-data
+register stays on the wrapper's clock, so a read issued at edge *k* is still
+taken at edge *k* + 1 after the macro's falling edge in between, and the
+half-cycle path is unchanged. The transmit history's macro then sees two
+edges a slot, and each capture macro only the writes and reads of its own
+bank.
+
 8. Clocks, resets and modes
 ===========================
 
@@ -463,8 +473,9 @@ clk_smp    11.022 ns    40 ns         330 / 50 ps          all but the register 
 clk_reg    20 ns        40 ns         600 / 50 ps          register bridge
 =========  ===========  ============  ===================  ===============================
 
-Two clock gates with a test enable (``gfc_clock_gate``) stop the capture writer
-and the estimator between headers. ``scan_en`` forces every gate open.
+Clock gates with a test enable (``gfc_clock_gate``) stop every register bank
+in the cycles in which it does not load, and ``scan_en`` forces every gate
+open. Section 8.1 lists them.
 
 Each domain has its own reset synchronizer, with asynchronous assertion and a
 two-stage synchronous release. In ``test_mode`` both synchronizers are
@@ -476,6 +487,59 @@ The modes are ``func`` (``test_mode`` and ``scan_en`` held at 0) and
 flip-flop on one of eight chains: seven balanced chains in ``clk_smp`` and one
 in ``clk_reg``. No chain crosses a domain, and no chain ends on a
 synchronizer's first stage.
+
+8.1 Clock gating
+----------------
+
+Release 1.2 gates the clock of each register bank that loads on a condition,
+and of the output stage's data registers, which carry a sample only when its
+valid bit is set. The gates are placed in the RTL, since synthesis infers
+none under the kept register names. A gate drives at most 32 flip-flops, one
+word or one entry, so that it is placed next to its registers and the clock
+tree reaches it as a sink of its own. The load condition stays in the data
+path as well wherever a crossing or a reset value depends on it.
+
+The gated banks are listed below. Every enable is decoded from registers of
+``clk_smp`` in the cycle before the edge that it opens.
+
+==============  ==========================================  =====  ==================================  =====
+Unit            Registers                                   Bits   Gate enable                         Gates
+==============  ==========================================  =====  ==================================  =====
+tap bank        shadow tap *t*                              24x32  shadow or host write of tap *t*     24
+tap bank        active tap *t*                              24x32  load at a sample boundary           24
+transmit line   entry *t* and its valid bit                 24x25  shift, once a sample                24
+register file   each control register, each PULSE entry     386    write of that address               25
+monitor         held input and residual, sums, clip count,  209    accept, slot phase, window end      7
+                window results
+canceller       echo entries                                52     echo ready, by write pointer        2
+transmit        request and read-data registers             about  request, read pending               2
+history                                                     40
+output stage    data of S3 to S7, by stage                  315    valid bit of the stage before       11
+SRAM wrappers   ``clk0`` of each macro                      7      port select                         7
+==============  ==========================================  =====  ==================================  =====
+
+The gate (``sky130_fd_sc_hd__sdlclkp``) holds its enable in a latch that is
+open while the clock is low, so the enable must settle before the rising
+edge at the gate's clock pin. That pin is earlier than the flip-flops behind
+the gate by the gate's delay, which the clock-gating setup check at
+ss_100C_1v60 with OCV covers. Hold on the gated branches is timed at
+ff_n40C_1v95 like any other register.
+
+A reset does not need the gate. Every gated register that has a reset takes
+it asynchronously, so a reset while a gate is closed clears it at once. The
+registers without a reset hold their value until their first load, as
+before. After a reset each gate opens at the first cycle in which its enable
+is decoded.
+
+In scan shift ``scan_en`` opens every gate, so each chain shifts through
+gated registers as through free ones. In capture (``scan_en`` low,
+``test_mode`` high) the gates follow their enables as in function.
+
+The register file's control registers take ``u_bridge.transfer_data`` only
+when the synchronized write strobe is set. The strobe opens the gate and
+still selects the data, so the qualified crossing keeps its qualifier in the
+data path. The tap swap keeps its place: the active bank's gates open on the
+same condition that loads it, at an accepted sample.
 
 9. Timing budgets
 =================
