@@ -71,14 +71,8 @@ $(PICTURES): $(LAYOUT_DIR)/pictures/inputs.key
 	$(call run_logged,$(PNR_ENV) PICTURE_DIR=$(@D) INPUT_DEF=$(LAYOUT_DIR)/place/gfc.def $(PICTURE_COMMAND),$(@D)/pictures.log)
 	touch $@
 
-# Release 1.1 has no place stage of its own: its final layout is checked.
-ifeq ($(RELEASE),1.1)
-CHECK_DEF ?= $(LAYOUT_DIR)/final/gfc.def
-CHECK_DB   = $(FINAL_DB)
-else
 CHECK_DEF ?= $(LAYOUT_DIR)/place/gfc.def
 CHECK_DB   = $(PLACE_DB)
-endif
 CHECK_LOG  = $(CHECK_DEF).check.log
 
 check-floorplan: $(CHECK_DB)

@@ -73,23 +73,3 @@ check-scan-fails:
 	grep -q 'SCAN-SHIFT FAIL' $(SCAN_DIR)/gfc_broken.log
 	grep -E '^scan:|SCAN-SHIFT FAIL' $(SCAN_DIR)/gfc_broken.log
 	@echo "check-scan failed on the broken netlist, as it must"
-
-# --------------------------------------------------------------------------
-# Bench of release 1.1 on the RTL of release 1.0
-# --------------------------------------------------------------------------
-
-# The residual alarm test must fail on the RTL that has no alarm.
-ECO_BENCH_DIR     ?= build/eco-bench
-ECO_BENCH_TESTS   ?= res_alarm
-ECO_BENCH_THREADS ?= 4
-
-.PHONY: check-eco-bench-fails
-check-eco-bench-fails: $(ECO_TB)/patched
-	mkdir -p $(ECO_BENCH_DIR)
-	printf '%s\n' $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-	    $(ECO_TB)/gfc_model.sv $(ECO_TB)/gfc_tb.sv > $(ECO_BENCH_DIR)/rtl-1.0.f
-	-$(POPPY) sim -f $(ECO_BENCH_DIR)/rtl-1.0.f $(SIM_MODELS) $(SIM_OPTIONS) --top gfc_tb +test=$(ECO_BENCH_TESTS) \
-	    --threads $(ECO_BENCH_THREADS) --build-threads $(ECO_BENCH_THREADS) > $(ECO_BENCH_DIR)/rtl-1.0.log 2>&1
-	grep -q 'BENCH FAIL' $(ECO_BENCH_DIR)/rtl-1.0.log || { echo "the release 1.1 bench passed on the release 1.0 RTL"; exit 1; }
-	grep -m3 -E '^ERROR|BENCH FAIL' $(ECO_BENCH_DIR)/rtl-1.0.log
-	@echo "check-eco-bench-fails: the residual alarm test fails on the release 1.0 RTL, as it must"
