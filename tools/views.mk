@@ -24,8 +24,8 @@ VIEW_CORNERS  = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 # run reads it.
 FINAL_SOURCE  = $(abspath $(LAYOUT_DIR)/final)
 
-# The narrowed outline's own sign-off configuration, once it has one.
-VIEWS_SIGNOFF_CONFIG ?= $(firstword $(wildcard signoff/gfc_$(OUTLINE).toml) signoff/gfc.toml)
+# Each outline's own sign-off configuration
+VIEWS_SIGNOFF_CONFIG ?= $(if $(filter narrow,$(OUTLINE)),signoff/gfc_narrow_lp.toml,signoff/gfc_lp.toml)
 VIEWS_SDC_INPUTS      = $(VIEWS_SIGNOFF_CONFIG) $(wildcard constraints/*.sdc) flow/sdc_copy.py
 
 # Hand-off constraints carry setup at the slow corner and hold at the fast
