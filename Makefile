@@ -2,26 +2,6 @@
 # Makefile   Build of the gfc block
 # ==========================================================================
 
-# Release 1.1 is release 1.0's routed layout with an ECO. Its RTL and bench
-# are copies of rtl/ and tb/ with the patches in eco/ applied, and all that
-# it builds goes below build/gfc-eco.
-RELEASE ?= 1.0
-ifeq ($(filter $(RELEASE),1.0 1.1),)
-$(error RELEASE must be 1.0 or 1.1)
-endif
-
-ECO_ROOT          = build/gfc-eco
-ECO_RTL           = $(ECO_ROOT)/rtl
-ECO_TB            = $(ECO_ROOT)/tb
-ECO_PATCH_DIR     = $(ECO_ROOT)/patch
-ECO_PATCH_NETLIST = $(ECO_PATCH_DIR)/eco_alarm.v
-ECO_PATCH_TCL     = $(ECO_PATCH_DIR)/eco_alarm.tcl
-ifeq ($(RELEASE),1.1)
-SYNTH_DIR        = $(ECO_ROOT)/synth
-SYNTH_SOURCE_DIR = $(ECO_RTL)
-LAYOUT_ROOT      = $(ECO_ROOT)
-endif
-
 include tools/synth.mk
 
 OUTLINE     ?= full
@@ -45,52 +25,12 @@ EQ_PLACED    = $(LAYOUT_DIR)/place/gfc_place.v
 # The narrowed revision starts from the full outline's final database.
 FROZEN_DB   ?= $(LAYOUT_ROOT)/full/final/gfc.odb
 
-# Release 1.1 of each outline starts from release 1.0's final database, and
-# its final stage reads the ECO's result in place of the routed design.
-ECO_DB       = $(LAYOUT_DIR)/eco/gfc.odb
-ECO_START_DB = build/gfc/$(OUTLINE)/final/gfc.odb
-ifeq ($(OUTLINE),narrow)
-ECO_SCAN_LINKS = $(ECO_ROOT)/full/eco/scan_links.tcl
-endif
-ifeq ($(RELEASE),1.1)
-FINAL_SOURCE_DB = $(ECO_DB)
-else
-FINAL_SOURCE_DB = $(ROUTE_DB)
-endif
-
 ifeq ($(filter $(OUTLINE),full narrow),)
 $(error OUTLINE must be full or narrow)
 endif
 
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
-
-# --------------------------------------------------------------------------
-# RTL and bench of release 1.1
-# --------------------------------------------------------------------------
-
-$(ECO_RTL)/%.sv: $(ECO_RTL)/patched ;
-$(ECO_TB)/%.sv: $(ECO_TB)/patched ;
-
-$(ECO_RTL)/patched: eco/rtl.patch $(wildcard rtl/*.sv)
-	rm -rf $(@D)
-	mkdir -p $(@D)
-	cp rtl/*.sv $(@D)/
-	patch -s -p2 -d $(@D) < eco/rtl.patch
-	touch $@
-
-$(ECO_TB)/patched: eco/tb.patch $(wildcard tb/*.sv)
-	rm -rf $(@D)
-	mkdir -p $(@D)
-	cp tb/*.sv $(@D)/
-	patch -s -p2 -d $(@D) < eco/tb.patch
-	touch $@
-
-# The sources that eco/design.json names
-ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
-
-.PHONY: eco-sources
-eco-sources: $(ECO_RTL)/patched $(ECO_TB)/patched
 
 # --------------------------------------------------------------------------
 # Inputs of each stage
@@ -110,8 +50,7 @@ REPORT_INPUTS    = flow/clock_report.tcl flow/stage_report.tcl
 CTS_INPUTS       = $(SETUP_INPUTS) flow/gates.tcl flow/cts.tcl flow/input_hold.tcl $(REPORT_INPUTS) $(SDC) $(PLACE_DB)
 GRT_INPUTS       = $(SETUP_INPUTS) flow/gates.tcl flow/global_route.tcl flow/input_hold.tcl $(REPORT_INPUTS) $(SDC) $(CTS_DB)
 ROUTE_INPUTS     = $(SETUP_INPUTS) flow/gates.tcl flow/route.tcl $(SDC) $(GRT_DB)
-FINAL_INPUTS     = $(SETUP_INPUTS) flow/gates.tcl flow/final.tcl $(REPORT_INPUTS) flow/gds_merge.py $(SDC) $(FINAL_SOURCE_DB)
-ECO_INPUTS       = $(SETUP_INPUTS) flow/gates.tcl flow/eco.tcl $(ECO_PATCH_TCL) $(SDC) $(ECO_START_DB) $(ECO_SCAN_LINKS)
+FINAL_INPUTS     = $(SETUP_INPUTS) flow/gates.tcl flow/final.tcl $(REPORT_INPUTS) flow/gds_merge.py $(SDC) $(ROUTE_DB)
 ROUTE_PICTURE_INPUTS = flow/route_pictures.py $(GRT_DB) $(FINAL_DB)
 
 # --------------------------------------------------------------------------
@@ -169,21 +108,6 @@ $(LAYOUT_DIR)/grt/inputs.key: $(GRT_INPUTS) FORCE
 $(LAYOUT_DIR)/route/inputs.key: $(ROUTE_INPUTS) FORCE
 	$(call stage_key,$(ROUTE_INPUTS),$(OUTLINE) $(ROUTE_COMMAND))
 
-$(LAYOUT_DIR)/eco/inputs.key: $(ECO_INPUTS) FORCE
-	$(call stage_key,$(ECO_INPUTS),$(OUTLINE) $(ECO_COMMAND))
-
-# Release 1.0 is brought up to date first; its stage keys leave it as it is
-# unless its inputs changed. The narrowed outline needs the full one's, and
-# its ECO takes the scan links that the full outline's ECO chose.
-ifeq ($(RELEASE),1.1)
-$(ECO_START_DB): FORCE
-	$(MAKE) --no-print-directory final RELEASE=1.0 OUTLINE=full
-	$(if $(filter narrow,$(OUTLINE)),$(MAKE) --no-print-directory final RELEASE=1.0 OUTLINE=narrow)
-
-$(ECO_SCAN_LINKS): FORCE
-	$(MAKE) --no-print-directory eco RELEASE=1.1 OUTLINE=full
-endif
-
 $(LAYOUT_DIR)/final/inputs.key: $(FINAL_INPUTS) FORCE
 	$(call stage_key,$(FINAL_INPUTS),$(OUTLINE) $(FINAL_COMMAND) $(GDS_COMMAND))
 
@@ -195,7 +119,6 @@ $(LAYOUT_DIR)/route-pictures/inputs.key: $(ROUTE_PICTURE_INPUTS) FORCE
 # --------------------------------------------------------------------------
 
 include tools/pnr.mk
-include tools/eco.mk
 include tools/views.mk
 include tools/sim.mk
 include checks/checks.mk
@@ -205,7 +128,7 @@ include checks/checks.mk
 # --------------------------------------------------------------------------
 
 # synth, synth-sdc and the equivalence checks come from tools/synth.mk.
-.PHONY: floorplan place cts grt route eco final pictures route-pictures doc-images
+.PHONY: floorplan place cts grt route final pictures route-pictures doc-images
 .PHONY: check-floorplan check-floorplan-fails check-place-fails check-pins check-pins-fails
 
 floorplan: $(FLOORPLAN_DB)
@@ -213,7 +136,6 @@ place: $(PLACE_DB)
 cts: $(CTS_DB)
 grt: $(GRT_DB)
 route: $(ROUTE_DB)
-eco: $(ECO_DB)
 final: $(FINAL_DB)
 pictures: $(PICTURES)
 route-pictures: $(ROUTE_PICTURES)
@@ -222,16 +144,6 @@ route-pictures: $(ROUTE_PICTURES)
 doc-images: $(PICTURES) $(ROUTE_PICTURES)
 	mkdir -p doc/images
 	cp $(LAYOUT_DIR)/pictures/*.png $(LAYOUT_DIR)/route-pictures/*.png doc/images/
-
-# The ECO's pictures and cell list of an outline, for the documents
-.PHONY: eco-pictures doc-eco
-eco-pictures: $(ECO_PICTURES)
-
-doc-eco: $(ECO_PICTURES)
-	mkdir -p doc/images doc/eco
-	cp $(LAYOUT_DIR)/eco-pictures/*.png doc/images/
-	cp $(LAYOUT_DIR)/eco/eco_cells.tsv doc/eco/cells_$(OUTLINE).tsv
-	cp $(LAYOUT_DIR)/eco/scan_links.tcl doc/eco/scan_links_$(OUTLINE).tcl
 
 # The check must fail on a copy of the placed DEF whose first capture SRAM
 # is turned upside down and whose first west pin is moved south of its span.

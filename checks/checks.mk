@@ -11,16 +11,10 @@ SIGNOFF_FLAGS  ?=
 # Function: bench, coverage and mutants on the RTL
 # --------------------------------------------------------------------------
 
-.PHONY: check-function check-function-eco
+.PHONY: check-function
 check-function:
-	$(SIGNOFF) run signoff/gfc.toml --only lock,design,bench,coverage,mutants \
+	$(SIGNOFF) run signoff/gfc_lp.toml --only lock,design,bench,coverage,mutants \
 	    -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function
-
-# Release 1.1: its bench on its RTL, and its new test on the RTL of 1.0
-check-function-eco: eco-sources
-	$(SIGNOFF) run signoff/gfc_eco.toml --only lock,design,bench \
-	    -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function-eco
-	$(MAKE) --no-print-directory check-eco-bench-fails
 
 # --------------------------------------------------------------------------
 # Constraints and taps on the placed layout
@@ -28,7 +22,7 @@ check-function-eco: eco-sources
 
 .PHONY: check-early
 check-early: place
-	$(SIGNOFF) run signoff/gfc.toml --early $(LAYOUT_DIR)/place/gfc.def \
+	$(SIGNOFF) run signoff/gfc_lp.toml --early $(LAYOUT_DIR)/place/gfc.def \
 	    -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early-$(OUTLINE)
 
 # --------------------------------------------------------------------------
@@ -63,7 +57,8 @@ check-power-table-fails:
 	        || { echo "power_table passed $$input"; exit 1; }; \
 	    cat $(POWER_BAD)/$$input.log; \
 	done
-	head -n 3 $(POWER_RUN)/power/instances.tsv > $(POWER_BAD)/short.tsv
+	printf 'instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\nu_a\tsky130_fd_sc_hd__inv_1\t0\t0\t0\t0\n' \
+	    > $(POWER_BAD)/short.tsv
 	! python3 checks/power_table.py $(POWER_BAD)/short.tsv $(POWER_BAD)/empty.v > $(POWER_BAD)/netlist.log 2>&1 \
 	    || { echo "power_table passed a netlist without kit cells"; exit 1; }
 	cat $(POWER_BAD)/netlist.log
@@ -76,9 +71,8 @@ check-power-table-fails:
 .PHONY: ci
 ci:
 	$(MAKE) --no-print-directory check-function
-	$(MAKE) --no-print-directory check-function-eco
 	$(MAKE) --no-print-directory check-reset-x
-	$(MAKE) --no-print-directory check-reset-x XCHECK_SOURCES="$(ECO_RTL_FILES)" XCHECK_NAME=rtl-eco
+	$(MAKE) --no-print-directory check-power-table-fails
 	$(MAKE) --no-print-directory place OUTLINE=full
 	$(MAKE) --no-print-directory check-place-fails OUTLINE=full
 	$(MAKE) --no-print-directory eq-place OUTLINE=full
@@ -103,72 +97,53 @@ check-power-sources:
 	python3 checks/power_sources.py $(LAYOUT_ROOT)/narrow/final/gfc.def $(SIGNOFF_OUT)/gfc_narrow_power.toml
 	cmp $(SIGNOFF_OUT)/gfc_narrow_power.toml signoff/gfc_narrow_power.toml
 
-# Release 1.0 rebuilds to the DEFs that its release run signed off.
-.PHONY: check-release-1.0 check-release-1.0-fails
-check-release-1.0:
-	sha256sum -c eco/release-1.0.sha256
+# Each abstract keeps the pins of release 1.0's abstract of the same
+# outline, listed in checks/abstract_pins_OUTLINE.txt.
+.PHONY: check-abstract-pins check-abstract-pins-fails
+check-abstract-pins:
+	python3 checks/abstract_pins.py compare $(LAYOUT_ROOT)/full/views/handoff/gfc.lef checks/abstract_pins_full.txt
+	python3 checks/abstract_pins.py compare $(LAYOUT_ROOT)/narrow/views/handoff/gfc.lef checks/abstract_pins_narrow.txt
 
-check-release-1.0-fails:
-	mkdir -p $(SIGNOFF_OUT)/release-1.0
-	sed '1s/$$/ /' build/gfc/narrow/final/gfc.def > $(SIGNOFF_OUT)/release-1.0/gfc.def
-	sed 's# build/gfc/narrow/final/# $(SIGNOFF_OUT)/release-1.0/#' eco/release-1.0.sha256 > $(SIGNOFF_OUT)/release-1.0/sums
-	! sha256sum -c $(SIGNOFF_OUT)/release-1.0/sums > $(SIGNOFF_OUT)/release-1.0/sums.log 2>&1 \
-	    || { echo "check-release-1.0 passed a changed DEF"; exit 1; }
-	grep 'FAILED' $(SIGNOFF_OUT)/release-1.0/sums.log
-	@echo "check-release-1.0 failed on a changed DEF, as it must"
+# The check must fail on the narrowed abstract held to the full outline's
+# pins, and on a copy of the full abstract with one pin moved.
+ABSTRACT_BAD = $(SIGNOFF_OUT)/abstract-bad
 
-# Release 1.1: both outlines of release 1.0 are rebuilt and held to their
-# release DEFs, each gets the ECO, and the sign-off command and the
-# project's own checks run on the result. A release adds
+check-abstract-pins-fails:
+	mkdir -p $(ABSTRACT_BAD)
+	! python3 checks/abstract_pins.py compare $(LAYOUT_ROOT)/narrow/views/handoff/gfc.lef checks/abstract_pins_full.txt \
+	    > $(ABSTRACT_BAD)/narrow.log 2>&1 || { echo "abstract_pins passed the wrong outline"; exit 1; }
+	grep -m2 FAIL $(ABSTRACT_BAD)/narrow.log
+	awk '/PIN smp_in_valid/ { moving = 1 } moving && /RECT/ { sub(/RECT  0 /, "RECT  0.2 "); moving = 0 } { print }' \
+	    $(LAYOUT_ROOT)/full/views/handoff/gfc.lef > $(ABSTRACT_BAD)/gfc.lef
+	! python3 checks/abstract_pins.py compare $(ABSTRACT_BAD)/gfc.lef checks/abstract_pins_full.txt \
+	    > $(ABSTRACT_BAD)/moved.log 2>&1 || { echo "abstract_pins passed a moved pin"; exit 1; }
+	grep -q 'FAIL  smp_in_valid' $(ABSTRACT_BAD)/moved.log
+	grep -m2 FAIL $(ABSTRACT_BAD)/moved.log
+	@echo "check-abstract-pins failed on both damaged abstracts, as it must"
+
+# Release 1.2: both outlines are built from rtl/, and the sign-off command
+# and the project's own checks run on them. A release adds
 # SIGNOFF_FLAGS=--release.
-ECO_FULL   = $(ECO_ROOT)/full/final
-ECO_NARROW = $(ECO_ROOT)/narrow/final
+FINAL_FULL   = $(LAYOUT_ROOT)/full/final
+FINAL_NARROW = $(LAYOUT_ROOT)/narrow/final
 
 .PHONY: signoff
 signoff:
-	$(MAKE) --no-print-directory final RELEASE=1.1 OUTLINE=full
-	$(MAKE) --no-print-directory final RELEASE=1.1 OUTLINE=narrow
-	$(MAKE) --no-print-directory check-release-1.0
-	$(MAKE) --no-print-directory check-release-1.0-fails
-	$(MAKE) --no-print-directory check-power-sources RELEASE=1.1
-	$(MAKE) --no-print-directory eco-sources
-	$(MAKE) --no-print-directory synth RELEASE=1.1
-	$(SIGNOFF) run signoff/gfc_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/gfc_narrow_eco.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
-	$(MAKE) --no-print-directory eq-place RELEASE=1.1 OUTLINE=full EQ_PLACED=$(ECO_FULL)/gfc.v
-	$(MAKE) --no-print-directory eq-place RELEASE=1.1 OUTLINE=narrow EQ_PLACED=$(ECO_NARROW)/gfc.v
-	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(ECO_FULL)/gfc.v SCAN_NAME=eco_full
-	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(ECO_NARROW)/gfc.v SCAN_NAME=eco_narrow
-	$(MAKE) --no-print-directory check-scan-fails SCAN_NETLIST=$(ECO_FULL)/gfc.v SCAN_NAME=eco_full
-	$(MAKE) --no-print-directory check-reset-x XCHECK_SOURCES=$(ECO_FULL)/gfc.v XCHECK_NAME=eco_full XCHECK_ARGS=+netlist
-	$(MAKE) --no-print-directory check-reset-x XCHECK_SOURCES=$(ECO_NARROW)/gfc.v XCHECK_NAME=eco_narrow XCHECK_ARGS=+netlist
-	$(MAKE) --no-print-directory check-floorplan RELEASE=1.1 OUTLINE=full
-	$(MAKE) --no-print-directory check-floorplan RELEASE=1.1 OUTLINE=narrow
-	$(MAKE) --no-print-directory check-pins RELEASE=1.1
-	$(MAKE) --no-print-directory check-pins-fails RELEASE=1.1
-	$(MAKE) --no-print-directory check-eco-bench-fails
-	$(MAKE) --no-print-directory views RELEASE=1.1 OUTLINE=full
-	$(MAKE) --no-print-directory views RELEASE=1.1 OUTLINE=narrow
-	$(MAKE) --no-print-directory check-views RELEASE=1.1 OUTLINE=full
-	$(MAKE) --no-print-directory check-views RELEASE=1.1 OUTLINE=narrow
-	$(MAKE) --no-print-directory check-views-fails RELEASE=1.1 OUTLINE=full
-	@echo "signoff: the sign-off command and the project's own checks have run on both revisions of release 1.1"
-
-# Release 1.0 from the same checkout: its RTL and scripts are unchanged.
-.PHONY: signoff-1.0
-signoff-1.0:
 	$(MAKE) --no-print-directory final OUTLINE=full
 	$(MAKE) --no-print-directory final OUTLINE=narrow
 	$(MAKE) --no-print-directory check-power-sources
-	$(SIGNOFF) run signoff/gfc.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/gfc_narrow.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
-	$(MAKE) --no-print-directory eq-place OUTLINE=full EQ_PLACED=build/gfc/full/final/gfc.v
-	$(MAKE) --no-print-directory eq-place OUTLINE=narrow EQ_PLACED=build/gfc/narrow/final/gfc.v
-	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=build/gfc/full/final/gfc.v
-	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=build/gfc/narrow/final/gfc.v
-	$(MAKE) --no-print-directory check-scan-fails SCAN_NETLIST=build/gfc/full/final/gfc.v
-	$(MAKE) --no-print-directory check-reset-x XCHECK_SOURCES=build/gfc/full/final/gfc.v XCHECK_NAME=final XCHECK_ARGS=+netlist
-	$(MAKE) --no-print-directory check-reset-x XCHECK_SOURCES=build/gfc/narrow/final/gfc.v XCHECK_NAME=narrow XCHECK_ARGS=+netlist
+	$(SIGNOFF) run signoff/gfc_lp.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/gfc_narrow_lp.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory power-table OUTLINE=full POWER_RUN=build/signoff/gfc_lp
+	$(MAKE) --no-print-directory power-table OUTLINE=narrow POWER_RUN=build/signoff/gfc_narrow_lp
+	$(MAKE) --no-print-directory check-power-table-fails
+	$(MAKE) --no-print-directory eq-place OUTLINE=full EQ_PLACED=$(FINAL_FULL)/gfc.v
+	$(MAKE) --no-print-directory eq-place OUTLINE=narrow EQ_PLACED=$(FINAL_NARROW)/gfc.v
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(FINAL_FULL)/gfc.v SCAN_NAME=final_full
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(FINAL_NARROW)/gfc.v SCAN_NAME=final_narrow
+	$(MAKE) --no-print-directory check-scan-fails SCAN_NETLIST=$(FINAL_FULL)/gfc.v SCAN_NAME=final_full
+	$(MAKE) --no-print-directory check-reset-x XCHECK_SOURCES=$(FINAL_FULL)/gfc.v XCHECK_NAME=final_full XCHECK_ARGS=+netlist
+	$(MAKE) --no-print-directory check-reset-x XCHECK_SOURCES=$(FINAL_NARROW)/gfc.v XCHECK_NAME=final_narrow XCHECK_ARGS=+netlist
 	$(MAKE) --no-print-directory check-floorplan OUTLINE=full
 	$(MAKE) --no-print-directory check-floorplan OUTLINE=narrow
 	$(MAKE) --no-print-directory check-pins
@@ -178,4 +153,6 @@ signoff-1.0:
 	$(MAKE) --no-print-directory check-views OUTLINE=full
 	$(MAKE) --no-print-directory check-views OUTLINE=narrow
 	$(MAKE) --no-print-directory check-views-fails OUTLINE=full
-	@echo "signoff: the sign-off command and the project's own checks have run on both revisions"
+	$(MAKE) --no-print-directory check-abstract-pins
+	$(MAKE) --no-print-directory check-abstract-pins-fails
+	@echo "signoff: the sign-off command and the project's own checks have run on both revisions of release 1.2"

@@ -1,10 +1,10 @@
 # ==========================================================================
-# gfc.toml        Sign-off configuration, full outline
+# gfc_lp.toml       Sign-off configuration, full outline
 # ==========================================================================
 
-include = ["signoff/gfc.limits.toml", "signoff/gfc_power.toml"]
+include = ["signoff/gfc.limits.toml", "signoff/gfc_lp.limits.toml", "signoff/gfc_power.toml"]
 design  = "design.json"
-name    = "gfc"
+name    = "gfc_lp"
 
 [files]
 synth = "build/gfc/synth/gfc.v"

@@ -1,10 +1,10 @@
 # ==========================================================================
-# gfc_narrow.toml   Sign-off configuration, narrowed revision
+# gfc_narrow_lp.toml    Sign-off configuration, narrowed revision
 # ==========================================================================
 
-include = ["signoff/gfc.limits.toml", "signoff/gfc_narrow_power.toml"]
+include = ["signoff/gfc.limits.toml", "signoff/gfc_narrow_lp.limits.toml", "signoff/gfc_narrow_power.toml"]
 design  = "design.json"
-name    = "gfc_narrow"
+name    = "gfc_narrow_lp"
 
 [files]
 synth = "build/gfc/synth/gfc.v"
