@@ -168,7 +168,8 @@ The residual alarm of release 1.1 (``RES_LIMIT``, ``STATUS.RES_HIGH`` and
 before the RTL was written, against the requirements, the specification and
 the release 1.0 RTL and netlist. The findings and their cover are listed
 below. ``res_alarm`` is the bench test of the alarm, run together with
-``reset_reg``.
+``reset_reg``. The checks named in this section ran at commit e6b26eb, where
+the ECO and its configurations stand.
 
 .. list-table::
    :header-rows: 1
@@ -274,7 +275,102 @@ below. ``res_alarm`` is the bench test of the alarm, run together with
        the output is muted.
      - ``res_alarm`` (a window that ends muted, then mute clears)
 
-4. Left open
+4. Release 1.2 clock gating
+===========================
+
+The clock gates of release 1.2 and the gated SRAM clocks (``plan.rst``
+sections 7 and 8.1) were reviewed before the RTL was changed, against the
+requirements, the specification and the release 1.1 RTL and constraints. The
+review worked the cases by hand; nothing was simulated or timed for it. The
+findings and their cover are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G-1
+     - A valid flag behind its stage's gate is never loaded back to 0, so
+       ``smp_out_valid`` sticks at 1 four cycles after the first sample,
+       the history is rewritten in every cycle and the clip count runs. The
+       same holds for ``window_done`` and ``power_loaded``, after which
+       ``RES_HIGH`` would be compared in every cycle.
+     - serious
+     - A register that must load in every cycle to fall again stays on the
+       free clock: the valid flags, ``window_done``, ``power_loaded``,
+       ``load_done``, ``request``, ``request_write`` and ``read_pending``.
+       The output stage's gated data are 283 bits of S3 to S6.
+     - every bench run, which checks each output sample and the alarm
+   * - G-2
+     - With ``request`` behind a gate enabled by itself, the transmit
+       history never reads or writes. Enabled by the acceptance instead, it
+       sticks at 1 and the macro is clocked in every cycle.
+     - serious
+     - ``request``, ``request_write`` and ``read_pending`` stay free. Only
+       ``request_address`` (by acceptance or S4 valid) and the read
+       register (by ``read_pending``) are gated.
+     - bench echo runs (``single_tap``, ``long_delay``, ``workload``)
+   * - G-3
+     - A gate of drive 1 driving 32 flip-flops directly has a slew of about
+       0.76 ns at the typical corner, against the 150 ps clock slew limit.
+     - moderate
+     - The gates are nodes of the clock tree. The tree builder buffers the
+       branch behind each gate and balances the gated branches against the
+       free ones, and repair may size the gate.
+     - sign-off ``clocks`` and ``electrical``; the clock-tree report of each
+       revision
+   * - G-4
+     - The output register behind a gate would reach its clock one gate
+       delay after the other port registers, beyond the 300 ps port skew,
+       and lose that delay from the 5.69 ns output budget.
+     - moderate
+     - The output register (``smp_out_*``, 27 flip-flops) stays on the free
+       clock, as do the S1 input registers.
+     - sign-off ``clocks`` (port skew) at both corners
+   * - G-5
+     - The plan's counts did not match the RTL (register file 368 bits
+       behind 26 gates, monitor 161 bits).
+     - minor
+     - ``plan.rst`` section 8.1 was recounted from the RTL, with each
+       group's enable.
+     - gate and flip-flop counts of the synthesized netlist
+       (``runs/r10_gating.rst``)
+   * - G-6
+     - The enables of the register file's and the tap banks' host gates
+       are decoded from ``u_bridge.transfer_*``, registers of ``clk_reg``,
+       not of ``clk_smp``. They are safe only because the synchronized
+       strobe qualifies them.
+     - minor
+     - ``plan.rst`` section 8.1 says so. The crossing bound of 10 ns from
+       the transfer fields to ``clk_smp`` reaches the gates' enable pins.
+     - sign-off ``constrained`` and ``crossings``
+   * - G-7
+     - A register-file gate whose enable sticks at 1 behaves as the design,
+       because the write still selects the data, so such a mutant cannot be
+       killed by any bench.
+     - moderate (test gap)
+     - The data-path condition stays for the qualified crossing. A
+       surviving mutant of a gate enable that only power can see is listed
+       in ``tb/pending`` with that reason. The banks whose data path lost
+       the condition (tap banks, transmit line, output stage, monitor,
+       canceller) show a stuck gate in the bench.
+     - sign-off ``mutants``; workload ``power_mw``
+
+The review also worked these cases and found them sound: scan shift and
+capture through gated registers, the SRAMs in shift, a reset of either
+domain while a gate is closed, four-state enables after reset, the transfer
+fields and ``read_hold`` across the crossing, the capture buffers'
+half-cycle read (4.62 ns of budget, 4.2 ns with 0.39 ns of uncompensated
+gate delay), the transmit history's read and write, the capture bank gates
+in series behind the capture gate, the tap swap with host, pending and
+estimator loads in one cycle, the readers of S5, the monitor's operand
+registers, and the 7-cycle latency.
+
+5. Left open
 ============
 
 Clock-tree insertion and skew, hold, the 70 mW power figure, per-unit cell

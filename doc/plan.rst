@@ -494,52 +494,63 @@ synchronizer's first stage.
 Release 1.2 gates the clock of each register bank that loads on a condition,
 and of the output stage's data registers, which carry a sample only when its
 valid bit is set. The gates are placed in the RTL, since synthesis infers
-none under the kept register names. A gate drives at most 32 flip-flops, one
-word or one entry, so that it is placed next to its registers and the clock
-tree reaches it as a sink of its own. The load condition stays in the data
-path as well wherever a crossing or a reset value depends on it.
+none under the kept register names. A gate serves one word, one entry or one
+pipeline stage, and the tree builder buffers the branch behind it. Where the
+condition is not needed in the data path it is dropped, so a gate that
+opened too often would load wrong data and the bench would see it.
 
-The gated banks are listed below. Every enable is decoded from registers of
-``clk_smp`` in the cycle before the edge that it opens.
+The gated banks are listed below, 3,061 flip-flops behind 121 gates, with
+the two gates of release 1.0 (capture writer and estimator) beside them.
 
-==============  ==========================================  =====  ==================================  =====
-Unit            Registers                                   Bits   Gate enable                         Gates
-==============  ==========================================  =====  ==================================  =====
-tap bank        shadow tap *t*                              24x32  shadow or host write of tap *t*     24
-tap bank        active tap *t*                              24x32  load at a sample boundary           24
-transmit line   entry *t* and its valid bit                 24x25  shift, once a sample                24
-register file   each control register, each PULSE entry     386    write of that address               25
-monitor         held input and residual, sums, clip count,  209    accept, slot phase, window end      7
-                window results
-canceller       echo entries                                52     echo ready, by write pointer        2
-transmit        request and read-data registers             about  request, read pending               2
-history                                                     40
-output stage    data of S3 to S7, by stage                  315    valid bit of the stage before       11
-SRAM wrappers   ``clk0`` of each macro                      7      port select                         7
-==============  ==========================================  =====  ==================================  =====
+==============  ========================================  =====  =====================================  =====
+Unit            Registers                                 Bits   Gate enable                            Gates
+==============  ========================================  =====  =====================================  =====
+tap bank        shadow tap *t*                            768    shadow or host write of tap *t*        24
+tap bank        active tap *t*                            768    load at an accepted sample             24
+transmit line   entry *t* and its valid bit               600    acceptance                             24
+register file   10 control registers, 16 PULSE entries    368    write of that address                  26
+monitor         held input and residual, two sums, clip   161    acceptance, slot phase, S5 valid,      6
+                count, window results                            window end
+canceller       two echo entries, S2 residual             81     echo ready by pointer, acceptance      3
+transmit        request address, read register            32     acceptance or S4 valid, read pending   2
+history
+output stage    data of S3 to S6                          283    valid bit of the stage before          5
+SRAM wrappers   ``clk0`` of each macro                    7      port select                            7
+==============  ========================================  =====  =====================================  =====
+
+A register that must load in every cycle to fall again stays on the free
+clock: the stage valid bits, ``window_done``, ``power_loaded``,
+``load_done``, and the transmit history's ``request``, ``request_write``
+and ``read_pending``. So do the port registers (S1 and the output register),
+whose clock must arrive with the other port registers'. The register file
+keeps each write condition in its data path as well, so that the transfer
+fields of the register crossing stay qualified by the synchronized strobe.
 
 The gate (``sky130_fd_sc_hd__sdlclkp``) holds its enable in a latch that is
 open while the clock is low, so the enable must settle before the rising
-edge at the gate's clock pin. That pin is earlier than the flip-flops behind
-the gate by the gate's delay, which the clock-gating setup check at
-ss_100C_1v60 with OCV covers. Hold on the gated branches is timed at
+edge at the gate's clock pin, which is earlier than the flip-flops behind
+it. The clock-gating setup check at ss_100C_1v60 with OCV covers this. Most
+enables are decoded from ``clk_smp`` registers in the cycle before. The
+enables of the register file's gates and of the tap banks' host writes are
+decoded from the bridge's transfer fields, which are ``clk_reg`` registers
+held steady while the synchronized strobe lasts, so they fall under the
+crossing bound of 10 ns. Hold on the gated branches is timed at
 ff_n40C_1v95 like any other register.
 
 A reset does not need the gate. Every gated register that has a reset takes
 it asynchronously, so a reset while a gate is closed clears it at once. The
 registers without a reset hold their value until their first load, as
-before. After a reset each gate opens at the first cycle in which its enable
-is decoded.
+before. After a reset each gate opens at the first cycle in which its
+enable is decoded.
 
 In scan shift ``scan_en`` opens every gate, so each chain shifts through
 gated registers as through free ones. In capture (``scan_en`` low,
-``test_mode`` high) the gates follow their enables as in function.
+``test_mode`` high) the gates follow their enables as in function. The
+SRAMs take random accesses in shift, as before, and their contents are
+never observed.
 
-The register file's control registers take ``u_bridge.transfer_data`` only
-when the synchronized write strobe is set. The strobe opens the gate and
-still selects the data, so the qualified crossing keeps its qualifier in the
-data path. The tap swap keeps its place: the active bank's gates open on the
-same condition that loads it, at an accepted sample.
+The tap swap keeps its place: the active bank's gates open on the same
+condition that loads it, at an accepted sample.
 
 9. Timing budgets
 =================

@@ -149,6 +149,7 @@ module gfc #(
   ) u_regfile (
     .clk            (clk_smp),
     .rst_n          (smp_reset_n),
+    .scan_en        (scan_en),
     .write_strobe   (write_strobe),
     .address        (register_address),
     .write_data     (register_write_data),
@@ -221,6 +222,7 @@ module gfc #(
   ) u_canceller (
     .clk                (clk_smp),
     .rst_n              (smp_reset_n),
+    .scan_en            (scan_en),
     .smp_in_valid       (smp_in_valid),
     .smp_in_i           (smp_in_i),
     .smp_in_q           (smp_in_q),
@@ -256,6 +258,7 @@ module gfc #(
   gfc_output_stage u_output_stage (
     .clk                 (clk_smp),
     .rst_n               (smp_reset_n),
+    .scan_en             (scan_en),
     .gain_i              (gain_i),
     .gain_q              (gain_q),
     .mute                (output_muted),
@@ -292,6 +295,7 @@ module gfc #(
   ) u_tx_history (
     .clk           (clk_smp),
     .rst_n         (smp_reset_n),
+    .scan_en       (scan_en),
     .accept        (s1_accept),
     .delay         (delay),
     .delay_write   (delay_write),
@@ -309,6 +313,7 @@ module gfc #(
   ) u_tx_line (
     .clk          (clk_smp),
     .rst_n        (smp_reset_n),
+    .scan_en      (scan_en),
     .shift        (s1_accept),
     .clear        (line_clear),
     .insert_data  (insert_data),
@@ -322,6 +327,7 @@ module gfc #(
   ) u_tap_bank (
     .clk          (clk_smp),
     .rst_n        (smp_reset_n),
+    .scan_en      (scan_en),
     .accept       (s1_accept),
     .shadow_we    (shadow_we),
     .shadow_index (shadow_index),
@@ -359,6 +365,7 @@ module gfc #(
   gfc_monitor u_monitor (
     .clk            (clk_smp),
     .rst_n          (smp_reset_n),
+    .scan_en        (scan_en),
     .accept         (s1_accept),
     .slot_phase     (mac_select),
     .s1_i           (s1_i),

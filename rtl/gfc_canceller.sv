@@ -7,6 +7,7 @@ module gfc_canceller #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   // West pins
   input  logic               smp_in_valid,
@@ -112,9 +113,18 @@ module gfc_canceller #(
   logic        read_pointer;
   logic [1:0]  echo_void;
 
-  always_ff @(posedge clk) begin
-    if (echo_ready) begin
-      echo_entry[write_pointer] <= {echo_limit(echo_sum_q), echo_limit(echo_sum_i)};
+  for (genvar entry = 0; entry < 2; entry++) begin : g_echo_entry
+    logic entry_clk;
+
+    gfc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (echo_ready && write_pointer == 1'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      echo_entry[entry] <= {echo_limit(echo_sum_q), echo_limit(echo_sum_i)};
     end
   end
 
@@ -160,7 +170,18 @@ module gfc_canceller #(
     return {value[13], {12{~value[13]}}};
   endfunction
 
-  always_ff @(posedge clk) begin
+  // S2 loads only for an accepted sample, whose residual every reader takes
+  // while s2_valid is set or in the cycle after.
+  logic s2_clk;
+
+  gfc_clock_gate u_s2_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (s2_clk)
+  );
+
+  always_ff @(posedge s2_clk) begin
     s2_res_i       <= residual_limit(difference_i);
     s2_res_q       <= residual_limit(difference_q);
     s2_frame_start <= s1_frame_start;

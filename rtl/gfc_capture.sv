@@ -186,12 +186,13 @@ module gfc_capture (
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     for (genvar lane = 0; lane < 3; lane++) begin : g_lane
       gfc_sram_1024x8 u_sram (
-        .clk   (capture_clk),
-        .cs    (port_select[bank]),
-        .we    (port_write),
-        .addr  (port_address),
-        .wdata (port_data[8*lane +: 8]),
-        .rdata (bank_word[bank][8*lane +: 8])
+        .clk         (capture_clk),
+        .test_enable (scan_en),
+        .cs          (port_select[bank]),
+        .we          (port_write),
+        .addr        (port_address),
+        .wdata       (port_data[8*lane +: 8]),
+        .rdata       (bank_word[bank][8*lane +: 8])
       );
     end
   end

@@ -5,6 +5,7 @@
 module gfc_monitor (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // x(n) in S1 while accept is high, r(n) in S2 the cycle after. Bit j of
   // the slot phase is high j + 1 cycles after acceptance.
@@ -67,13 +68,29 @@ module gfc_monitor (
   logic [23:0] input_hold;
   logic [12:0] residual_q_hold;
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      input_hold <= {s1_q, s1_i};
-    end
-    if (slot_phase[0]) begin
-      residual_q_hold <= s2_res_q;
-    end
+  logic input_clk;
+  logic residual_clk;
+
+  gfc_clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  gfc_clock_gate u_residual_gate (
+    .clk         (clk),
+    .enable      (slot_phase[0]),
+    .test_enable (scan_en),
+    .gated_clk   (residual_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    input_hold <= {s1_q, s1_i};
+  end
+
+  always_ff @(posedge residual_clk) begin
+    residual_q_hold <= s2_res_q;
   end
 
   logic [12:0] operand;
@@ -133,13 +150,29 @@ module gfc_monitor (
   assign base        = restart_sum ? '0 : (to_residual ? sum_residual : 36'(sum_input));
   assign total       = base + 36'(square_parts) + {{15{square_cross[12]}}, square_cross, 8'b0};
 
-  always_ff @(posedge clk) begin
-    if (to_residual) begin
-      sum_residual <= total;
-    end
-    if (to_input) begin
-      sum_input <= total[33:0];
-    end
+  logic sum_residual_clk;
+  logic sum_input_clk;
+
+  gfc_clock_gate u_sum_residual_gate (
+    .clk         (clk),
+    .enable      (to_residual),
+    .test_enable (scan_en),
+    .gated_clk   (sum_residual_clk)
+  );
+
+  gfc_clock_gate u_sum_input_gate (
+    .clk         (clk),
+    .enable      (to_input),
+    .test_enable (scan_en),
+    .gated_clk   (sum_input_clk)
+  );
+
+  always_ff @(posedge sum_residual_clk) begin
+    sum_residual <= total;
+  end
+
+  always_ff @(posedge sum_input_clk) begin
+    sum_input <= total[33:0];
   end
 
   // --------------------------------------------------------------------------
@@ -153,10 +186,17 @@ module gfc_monitor (
   assign mute_trip = s5_valid & s5_clip & (osc_limit != '0) & ~restart_pending
                    & (clip_next >= osc_limit);
 
-  always_ff @(posedge clk) begin
-    if (s5_valid) begin
-      clip_total <= clip_next;
-    end
+  logic clip_clk;
+
+  gfc_clock_gate u_clip_gate (
+    .clk         (clk),
+    .enable      (s5_valid),
+    .test_enable (scan_en),
+    .gated_clk   (clip_clk)
+  );
+
+  always_ff @(posedge clip_clk) begin
+    clip_total <= clip_next;
   end
 
   // --------------------------------------------------------------------------
@@ -165,21 +205,34 @@ module gfc_monitor (
 
   logic window_done;
 
+  logic result_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      window_done    <= 1'b0;
-      power_loaded   <= 1'b0;
+      window_done  <= 1'b0;
+      power_loaded <= 1'b0;
+    end else begin
+      window_done  <= slot_phase[5] & window_last;
+      power_loaded <= window_done;
+    end
+  end
+
+  gfc_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (window_done),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
       power_in       <= '0;
       power_residual <= '0;
       clip_count     <= '0;
     end else begin
-      window_done  <= slot_phase[5] & window_last;
-      power_loaded <= window_done;
-      if (window_done) begin
-        power_in       <= (sum_input[33:17] > 17'd65535) ? 16'hFFFF : sum_input[32:17];
-        power_residual <= (sum_residual[35:17] > 19'd65535) ? 16'hFFFF : sum_residual[32:17];
-        clip_count     <= clip_total;
-      end
+      power_in       <= (sum_input[33:17] > 17'd65535) ? 16'hFFFF : sum_input[32:17];
+      power_residual <= (sum_residual[35:17] > 19'd65535) ? 16'hFFFF : sum_residual[32:17];
+      clip_count     <= clip_total;
     end
   end
 

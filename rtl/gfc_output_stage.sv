@@ -5,6 +5,7 @@
 module gfc_output_stage (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [15:0] gain_i,
   input  logic [15:0] gain_q,
   input  logic        mute,
@@ -174,17 +175,37 @@ module gfc_output_stage (
   logic [27:0]       s3_row_q2;
   logic [18:0]       s3_row_q3;
 
-  always_ff @(posedge clk) begin
+  // The data of S3 to S6 load only behind a valid bit, through gates of
+  // their own. The valid bits stay on the free clock, since each must load
+  // every cycle to fall again.
+  logic [1:0] s3_clk;
+  logic       s4_clk;
+  logic       s5_clk;
+  logic       s6_clk;
+
+  for (genvar half = 0; half < 2; half++) begin : g_s3_gate
+    gfc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (s2_valid),
+      .test_enable (scan_en),
+      .gated_clk   (s3_clk[half])
+    );
+  end
+
+  always_ff @(posedge s3_clk[0]) begin
     s3_row_i0      <= reduced_i[0][27:0];
     s3_row_i1      <= reduced_i[1][22:4];
     s3_row_i2      <= reduced_i[2][27:0];
     s3_row_i3      <= reduced_i[3][28:10];
-    s3_row_q0      <= reduced_q[0][27:0];
-    s3_row_q1      <= reduced_q[1][22:4];
-    s3_row_q2      <= reduced_q[2][27:0];
-    s3_row_q3      <= reduced_q[3][28:10];
     s3_frame_start <= s2_frame_start;
     s3_header_mode <= s2_header_mode;
+  end
+
+  always_ff @(posedge s3_clk[1]) begin
+    s3_row_q0 <= reduced_q[0][27:0];
+    s3_row_q1 <= reduced_q[1][22:4];
+    s3_row_q2 <= reduced_q[2][27:0];
+    s3_row_q3 <= reduced_q[3][28:10];
   end
 
   // --------------------------------------------------------------------------
@@ -210,7 +231,14 @@ module gfc_output_stage (
   logic [16:0] s4_i;
   logic [16:0] s4_q;
 
-  always_ff @(posedge clk) begin
+  gfc_clock_gate u_s4_gate (
+    .clk         (clk),
+    .enable      (s3_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s4_clk)
+  );
+
+  always_ff @(posedge s4_clk) begin
     s4_i           <= product_i[WIDTH-1:12];
     s4_q           <= product_q[WIDTH-1:12];
     s4_frame_start <= s3_frame_start;
@@ -235,7 +263,14 @@ module gfc_output_stage (
   logic        s5_frame_start;
   logic [1:0]  s5_header_mode;
 
-  always_ff @(posedge clk) begin
+  gfc_clock_gate u_s5_gate (
+    .clk         (clk),
+    .enable      (s4_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s5_clk)
+  );
+
+  always_ff @(posedge s5_clk) begin
     s5_i           <= mute ? '0 : clipped_i;
     s5_q           <= mute ? '0 : clipped_q;
     s5_clip        <= over_i | over_q;
@@ -253,11 +288,23 @@ module gfc_output_stage (
   logic        s6_frame_start;
   logic [1:0]  s6_header_mode;
 
+  gfc_clock_gate u_s6_gate (
+    .clk         (clk),
+    .enable      (s5_valid),
+    .test_enable (scan_en),
+    .gated_clk   (s6_clk)
+  );
+
+  always_ff @(posedge s6_clk) begin
+    s6_i           <= s5_i;
+    s6_q           <= s5_q;
+    s6_frame_start <= s5_frame_start;
+    s6_header_mode <= s5_header_mode;
+  end
+
+  // The output register stays on the free clock, so that its clock arrives
+  // with the other port registers'.
   always_ff @(posedge clk) begin
-    s6_i                <= s5_i;
-    s6_q                <= s5_q;
-    s6_frame_start      <= s5_frame_start;
-    s6_header_mode      <= s5_header_mode;
     smp_out_i           <= s6_i;
     smp_out_q           <= s6_q;
     smp_out_frame_start <= s6_frame_start;

@@ -7,6 +7,7 @@ module gfc_regfile #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // Bridge
   input  logic         write_strobe,
@@ -135,58 +136,124 @@ module gfc_regfile #(
   assign host_mute     = control[3];
   assign step          = control[6:4];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Each register has a gate that opens only for a write of its address.
+  // The write still selects the data, which the bridge holds only while the
+  // synchronized strobe lasts.
+  localparam int CONTROL_REGISTERS = 10;
+
+  logic [CONTROL_REGISTERS-1:0] register_write;
+  logic [CONTROL_REGISTERS-1:0] register_clk;
+
+  assign register_write = {write_res_limit, write_tap_i, write_tap_index, write_pn_next, write_osc_limit,
+                           write_gain_q, write_gain_i, write_delay, write_irq_enable, write_ctrl};
+
+  for (genvar r = 0; r < CONTROL_REGISTERS; r++) begin : g_register_gate
+    gfc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (register_write[r]),
+      .test_enable (scan_en),
+      .gated_clk   (register_clk[r])
+    );
+  end
+
+  always_ff @(posedge register_clk[0] or negedge rst_n) begin
     if (!rst_n) begin
-      control     <= 7'h23;
-      irq_enable  <= '0;
-      delay       <= 8'd4;
-      gain_i      <= 16'h1000;
-      gain_q      <= '0;
-      osc_limit   <= 11'h040;
-      pn_next     <= 10'd1;
-      tap_index   <= '0;
-      tap_staged  <= '0;
-      res_limit   <= 16'hFFFF;
-    end else begin
-      if (write_ctrl) begin
-        control <= write_data[6:0];
-      end
-      if (write_irq_enable) begin
-        irq_enable <= write_data[6:0];
-      end
-      if (write_delay) begin
-        delay <= (write_data[7:0] < 8'd4) ? 8'd4 : write_data[7:0];
-      end
-      if (write_gain_i) begin
-        gain_i <= write_data;
-      end
-      if (write_gain_q) begin
-        gain_q <= write_data;
-      end
-      if (write_osc_limit) begin
-        osc_limit <= write_data[10:0];
-      end
-      if (write_pn_next) begin
-        pn_next <= write_data[9:0];
-      end
-      if (write_tap_index) begin
-        tap_index <= write_data[4:0];
-      end
-      if (write_tap_i) begin
-        tap_staged <= write_data;
-      end
-      if (write_res_limit) begin
-        res_limit <= write_data;
-      end
+      control <= 7'h23;
+    end else if (write_ctrl) begin
+      control <= write_data[6:0];
+    end
+  end
+
+  always_ff @(posedge register_clk[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      irq_enable <= '0;
+    end else if (write_irq_enable) begin
+      irq_enable <= write_data[6:0];
+    end
+  end
+
+  always_ff @(posedge register_clk[2] or negedge rst_n) begin
+    if (!rst_n) begin
+      delay <= 8'd4;
+    end else if (write_delay) begin
+      delay <= (write_data[7:0] < 8'd4) ? 8'd4 : write_data[7:0];
+    end
+  end
+
+  always_ff @(posedge register_clk[3] or negedge rst_n) begin
+    if (!rst_n) begin
+      gain_i <= 16'h1000;
+    end else if (write_gain_i) begin
+      gain_i <= write_data;
+    end
+  end
+
+  always_ff @(posedge register_clk[4] or negedge rst_n) begin
+    if (!rst_n) begin
+      gain_q <= '0;
+    end else if (write_gain_q) begin
+      gain_q <= write_data;
+    end
+  end
+
+  always_ff @(posedge register_clk[5] or negedge rst_n) begin
+    if (!rst_n) begin
+      osc_limit <= 11'h040;
+    end else if (write_osc_limit) begin
+      osc_limit <= write_data[10:0];
+    end
+  end
+
+  always_ff @(posedge register_clk[6] or negedge rst_n) begin
+    if (!rst_n) begin
+      pn_next <= 10'd1;
+    end else if (write_pn_next) begin
+      pn_next <= write_data[9:0];
+    end
+  end
+
+  always_ff @(posedge register_clk[7] or negedge rst_n) begin
+    if (!rst_n) begin
+      tap_index <= '0;
+    end else if (write_tap_index) begin
+      tap_index <= write_data[4:0];
+    end
+  end
+
+  always_ff @(posedge register_clk[8] or negedge rst_n) begin
+    if (!rst_n) begin
+      tap_staged <= '0;
+    end else if (write_tap_i) begin
+      tap_staged <= write_data;
+    end
+  end
+
+  always_ff @(posedge register_clk[9] or negedge rst_n) begin
+    if (!rst_n) begin
+      res_limit <= 16'hFFFF;
+    end else if (write_res_limit) begin
+      res_limit <= write_data;
     end
   end
 
   // PULSE entry i at bits 16*i
   for (genvar i = 0; i < 16; i++) begin : g_pulse
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic entry_write;
+    logic entry_clk;
+
+    assign entry_write = write_pulse && address[3:0] == 4'(i);
+
+    gfc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_write),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
       if (!rst_n) begin
         pulse_table[16*i +: 16] <= PULSE_RESET[16*i +: 16];
-      end else if (write_pulse && address[3:0] == 4'(i)) begin
+      end else if (entry_write) begin
         pulse_table[16*i +: 16] <= write_data;
       end
     end

@@ -4,6 +4,7 @@
 
 module gfc_sram_256x32 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        cs,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -16,9 +17,20 @@ module gfc_sram_256x32 (
   logic [31:0] unused_port;
   logic        read_pending;
 
+  // The macro's clock runs only in the cycles of its requests
+  logic macro_clk;
+  logic read_clk;
+
+  gfc_clock_gate u_macro_gate (
+    .clk         (clk),
+    .enable      (cs),
+    .test_enable (test_enable),
+    .gated_clk   (macro_clk)
+  );
+
   // Port 1 is unused and held deselected. Byte 3 is masked off.
   sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
-    .clk0   (clk),
+    .clk0   (macro_clk),
     .csb0   (~cs),
     .web0   (~we),
     .wmask0 (4'b0111),
@@ -35,9 +47,17 @@ module gfc_sram_256x32 (
   // edge, and only after a read: the macro's outputs are undefined otherwise.
   always_ff @(posedge clk) begin
     read_pending <= cs & ~we;
-    if (read_pending) begin
-      rdata <= dout;
-    end
+  end
+
+  gfc_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_pending),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    rdata <= dout;
   end
 
 endmodule

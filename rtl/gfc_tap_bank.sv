@@ -7,6 +7,7 @@ module gfc_tap_bank #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 accept,
 
   // Estimator
@@ -71,19 +72,37 @@ module gfc_tap_bank #(
   assign write_index  = host_write ? host_index : shadow_index;
   assign write_data   = host_write ? host_data : shadow_data;
 
+  // Each word has its own gate, which opens only for its load
   for (genvar t = 0; t < TAPS; t++) begin : g_tap
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic shadow_clk;
+    logic active_clk;
+
+    gfc_clock_gate u_shadow_gate (
+      .clk         (clk),
+      .enable      (write_enable && write_index == 5'(t)),
+      .test_enable (scan_en),
+      .gated_clk   (shadow_clk)
+    );
+
+    gfc_clock_gate u_active_gate (
+      .clk         (clk),
+      .enable      (load_now),
+      .test_enable (scan_en),
+      .gated_clk   (active_clk)
+    );
+
+    always_ff @(posedge shadow_clk or negedge rst_n) begin
       if (!rst_n) begin
         shadow[t] <= '0;
-      end else if (write_enable && write_index == 5'(t)) begin
+      end else begin
         shadow[t] <= write_data;
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge active_clk or negedge rst_n) begin
       if (!rst_n) begin
         active[t] <= '0;
-      end else if (load_now) begin
+      end else begin
         active[t] <= shadow[t];
       end
     end

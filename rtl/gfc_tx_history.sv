@@ -7,6 +7,7 @@ module gfc_tx_history #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        accept,
   input  logic [7:0]  delay,
   input  logic        delay_write,
@@ -85,21 +86,31 @@ module gfc_tx_history #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic address_clk;
+
+  gfc_clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (accept | s4_valid),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
     if (accept) begin
       request_address <= sample_index + 8'd3 - delay;
-    end else if (s4_valid) begin
+    end else begin
       request_address <= sample_index - 8'd1;
     end
   end
 
   gfc_sram_256x32 u_sram (
-    .clk   (clk),
-    .cs    (request),
-    .we    (request_write),
-    .addr  (request_address),
-    .wdata (s5_sample),
-    .rdata (insert_data)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .cs          (request),
+    .we          (request_write),
+    .addr        (request_address),
+    .wdata       (s5_sample),
+    .rdata       (insert_data)
   );
 
 endmodule

@@ -7,6 +7,7 @@ module gfc_tx_line #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 shift,
   input  logic                 clear,
   input  logic [23:0]          insert_data,
@@ -17,18 +18,38 @@ module gfc_tx_line #(
 
   // Entry t holds s(n + 2 - D - t) during the slot of sample n. The data
   // have no reset: an entry reads as zero in the lanes until its valid bit
-  // is set, and the valid bits are reset.
-  always_ff @(posedge clk) begin
-    if (shift) begin
-      line_data <= {line_data[TAPS*24-25:0], insert_data};
-    end
-  end
+  // is set, and the valid bits are reset. Each entry loads only at a shift,
+  // through a gate of its own.
+  for (genvar t = 0; t < TAPS; t++) begin : g_entry
+    logic        entry_clk;
+    logic [23:0] entry_in;
+    logic        valid_in;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      line_valid <= '0;
-    end else if (shift) begin
-      line_valid <= clear ? '0 : {line_valid[TAPS-2:0], insert_valid};
+    if (t == 0) begin : g_first
+      assign entry_in = insert_data;
+      assign valid_in = insert_valid;
+    end else begin : g_next
+      assign entry_in = line_data[24*(t-1) +: 24];
+      assign valid_in = line_valid[t-1];
+    end
+
+    gfc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (shift),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      line_data[24*t +: 24] <= entry_in;
+    end
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        line_valid[t] <= 1'b0;
+      end else begin
+        line_valid[t] <= valid_in & ~clear;
+      end
     end
   end
 
