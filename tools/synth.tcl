@@ -71,9 +71,9 @@ set_layout_estimate -figures {derate 0.10}
 # Synthesis
 # --------------------------------------------------------------------------
 
-# No clock gates are inferred. The RTL gates the capture writer and the
-# estimator itself, and inferred gates found only 24 bits to gate while
-# leaving their test enables open.
+# No clock gates are inferred. The RTL places its own, each with a test
+# enable, because inferred gates found only 24 bits to gate under the kept
+# register names and left their test enables open.
 synthesize -stages $out_dir/stages
 
 # --------------------------------------------------------------------------
