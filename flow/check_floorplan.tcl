@@ -391,10 +391,14 @@ proc loads_through {net} {
     return $found
 }
 
+# Spare flip-flops are tied off and belong to no chain.
 set scan_flops {}
 set plain_flops {}
+set spare_flops 0
 foreach inst $cells {
-    if {[$inst findITerm SCD] ne "NULL"} {
+    if {[regexp $spare_pattern [$inst getName]]} {
+        incr spare_flops [expr {[$inst findITerm SCD] ne "NULL"}]
+    } elseif {[$inst findITerm SCD] ne "NULL"} {
         lappend scan_flops $inst
     } elseif {[regexp $flop_pattern [[$inst getMaster] getName]]} {
         lappend plain_flops $inst
@@ -472,7 +476,14 @@ foreach bterm [$block getBTerms] {
     dict lappend lengths $domains [llength $chain]
 }
 
-set unchained [expr {[llength $scan_flops] - [dict size $on_chain]}]
+set chained_spares 0
+foreach flop [dict keys $on_chain] {
+    if {[regexp $spare_pattern [$flop getName]]} {
+        lappend bad "spare [$flop getName] on chain [dict get $on_chain $flop]"
+        incr chained_spares
+    }
+}
+set unchained [expr {[llength $scan_flops] - [dict size $on_chain] + $chained_spares}]
 if {$unchained || [llength $plain_flops]} {
     lappend bad "$unchained scan flip-flops off every chain, [llength $plain_flops] without scan"
 }
@@ -486,6 +497,7 @@ dict for {domain count} $chain_target {
     }
     lappend summary "$domain $found"
 }
+lappend summary "$spare_flops spare flip-flops off chains"
 verdict scan_chains [expr {$bad eq {}}] [expr {$bad eq {} ? [join $summary ", "] : [join [lrange $bad 0 9] "; "]}]
 
 set enable_net [[$block findBTerm $scan_enable_port] getNet]

@@ -65,6 +65,11 @@ foreach blockage [$block getBlockages] {
 # the halo edges, out of reach of the taps, so the design is legalized.
 estimate_parasitics -placement
 repair_design
+
+# Spare groups come after repair, which would otherwise size or buffer them,
+# and after the chains, which they stay off.
+source $flow_dir/spares.tcl
+
 detailed_placement
 check_placement
 check_macros
@@ -78,6 +83,7 @@ check_supplies
 # the macros and their halos.
 set cells 0
 set taps 0
+set spares 0
 set cell_area 0.0
 set keepout 0.0
 foreach inst [$block getInsts] {
@@ -90,6 +96,7 @@ foreach inst [$block getInsts] {
         incr taps
     } else {
         incr cells
+        incr spares [regexp $spare_pattern [$inst getName]]
         set cell_area [expr {$cell_area + $width * $height}]
     }
 }
@@ -100,6 +107,7 @@ set report [open $stage_dir/place.rpt w]
 puts $report [format "%-28s %s"    outline          $outline]
 puts $report [format "%-28s %d"    placed_cells     $cells]
 puts $report [format "%-28s %d"    tap_cells        $taps]
+puts $report [format "%-28s %d"    spare_cells      $spares]
 puts $report [format "%-28s %.0f"  cell_area_um2    $cell_area]
 puts $report [format "%-28s %.1f"  utilization_pct  [expr {100.0 * $cell_area / ($core_area - $keepout)}]]
 puts $report [format "%-28s %s"    overflow         $overflow]

@@ -139,6 +139,40 @@ set timing_placement_options [dict get {
 } $outline]
 
 # --------------------------------------------------------------------------
+# Spare cells
+# --------------------------------------------------------------------------
+
+# Masters of one group and how many of each. Every input of a group is tied
+# low by its own tie cell, and every output is left open.
+set spare_cells {
+    sdfxtp_1    2
+    nand2_1     1
+    nand2_2     1
+    nor2_1      1
+    nor2_2      1
+    a21oi_1     1
+    a22oi_1     1
+    mux2_1      1
+    mux2_2      1
+    inv_2       1
+    inv_4       1
+    buf_2       1
+    buf_4       1
+}
+set spare_tie_master    sky130_fd_sc_hd__conb_1
+set spare_prefix        spare_g
+set spare_pattern       {^spare_g([0-9]+)_}
+
+# The first groups sit at these units' centres, the others are spread over
+# the logic in proportion to its cell area. A bin counts as logic when its
+# cells fill this share of it.
+set spare_units         {u_regfile u_monitor u_output_stage}
+set spare_groups        32
+set spare_bin           40.0
+set spare_min_density   0.25
+set spare_row_width     24.0
+
+# --------------------------------------------------------------------------
 # Clock tree and repair
 # --------------------------------------------------------------------------
 
