@@ -72,7 +72,8 @@ if {$halo_top > [microns [$core yMin]] + $narrow_height} {
 # --------------------------------------------------------------------------
 
 # Fillers, taps, wires and the grid are made anew for the narrowed outline.
-# Cells that drive nothing are the router's antenna diodes and load gates.
+# Cells that drive nothing are the router's antenna diodes and load gates,
+# but for the spare cells, whose outputs are left open.
 remove_fillers
 
 set removed [dict create taps 0 antenna 0 tree 0 repair 0]
@@ -84,6 +85,9 @@ foreach inst [$block getInsts] {
     if {[$master getName] eq $tap_master} {
         odb::dbInst_destroy $inst
         dict incr removed taps
+        continue
+    }
+    if {[regexp $spare_pattern [$inst getName]]} {
         continue
     }
     set drives 0
@@ -159,10 +163,12 @@ while {$queue ne {}} {
 # Repair and hold buffers were placed and sized for the wires and the tree
 # of the full outline, and the narrowed placement moves every cell, so they
 # go too and repair buffers the new wires. Synthesis names its cells _N_,
-# and the buffers on ports stay so that no port meets logic.
+# and the buffers on ports stay so that no port meets logic, as do the
+# spare buffers.
 set repair_buffers {}
 foreach inst [$block getInsts] {
-    if {![is_buffer $inst] || $inst in $tree_buffers || [regexp {^_[0-9]+_$} [$inst getName]]} {
+    if {![is_buffer $inst] || $inst in $tree_buffers || [regexp {^_[0-9]+_$} [$inst getName]]
+            || [regexp $spare_pattern [$inst getName]]} {
         continue
     }
     set on_port 0
