@@ -631,10 +631,10 @@ targets of this document, and fails if any of these does not hold:
   the west pins within y 250 to 400 um, the east pins within the middle
   channel, and the clock pins within 25 um of x 480 um;
 * the chains run from each ``scan_in`` to its ``scan_out`` through every scan
-  flip-flop once, seven balanced chains on ``clk_smp`` and one on ``clk_reg``,
-  none crossing a domain or ending on a synchronizer's first stage, no plain
-  flip-flop is left, and ``scan_en`` reaches every scan enable through a
-  buffer tree;
+  flip-flop but the spares once, seven balanced chains on ``clk_smp`` and one
+  on ``clk_reg``, none crossing a domain or ending on a synchronizer's first
+  stage, no spare flip-flop is on a chain, no plain flip-flop is left, and
+  ``scan_en`` reaches every scan enable through a buffer tree;
 * signals are held to met1 to met4, and the grid to met1, met4 and met5 with
   its pins on met5 and straps that reach both side edges of the die.
 
@@ -769,3 +769,193 @@ not kept, since the change adds gates. ``files.synth`` is the netlist of the
 changed RTL. ``make signoff`` builds both revisions of both releases, holds
 release 1.0 to its DEFs, and runs the command and the project's checks on
 release 1.1. ``make signoff-1.0`` does the same for release 1.0.
+
+12. Spare cells
+===============
+
+Release 1.2 carries 32 groups of spare cells, so that a later change can be
+made in the metal layers alone. Every group holds the same 14 gates and one
+tie cell, whose low output holds every input of the group, the flip-flops'
+clock, scan enable and scan input included. The outputs are left open. The
+spares are ordinary placed cells, so they count in the cell area, the
+utilization and the power of the block.
+
+12.1 Group contents
+-------------------
+
+The contents of one group are listed below, with the cell widths of the
+kit. They are set in the spare section of ``flow/settings.tcl``.
+
+==============================  =====  ==========  ==========
+Master                          Count  Width (um)  Area (um2)
+==============================  =====  ==========  ==========
+``sky130_fd_sc_hd__sdfxtp_1``       2        9.66       52.55
+``sky130_fd_sc_hd__nand2_1``        1        1.38        3.75
+``sky130_fd_sc_hd__nand2_2``        1        2.30        6.26
+``sky130_fd_sc_hd__nor2_1``         1        1.38        3.75
+``sky130_fd_sc_hd__nor2_2``         1        2.30        6.26
+``sky130_fd_sc_hd__a21oi_1``        1        1.84        5.00
+``sky130_fd_sc_hd__a22oi_1``        1        2.76        7.51
+``sky130_fd_sc_hd__mux2_1``         1        4.14       11.26
+``sky130_fd_sc_hd__mux2_2``         1        4.14       11.26
+``sky130_fd_sc_hd__inv_2``          1        1.38        3.75
+``sky130_fd_sc_hd__inv_4``          1        2.30        6.26
+``sky130_fd_sc_hd__buf_2``          1        1.84        5.00
+``sky130_fd_sc_hd__buf_4``          1        2.76        7.51
+``sky130_fd_sc_hd__conb_1``         1        1.38        3.75
+Group                              15                  133.88
+Block, 32 groups                  480                4,284
+==============================  =====  ==========  ==========
+
+The 480 cells are 1.3% of the placed cells of the full outline. A cell is
+named ``spare_gNN_MASTER_I`` (``spare_g07_nand2_2_0``), the tie cell
+``spare_gNN_tie`` and the net that it drives ``spare_gNN_low``, so that a
+query on ``spare_g*`` finds a group. A change connects a spare input by
+taking it off the group's low net. The combinational spares, the flip-flops,
+the tie cells and the low nets are marked dont-touch, which a change must
+clear on what it reconnects.
+
+12.2 Placement
+--------------
+
+``flow/spares.tcl`` runs in the place stage once the chains are stitched, the
+timing-driven global placement has run and ``repair_design`` has buffered
+the placed wires, and ahead of legalization. Repair therefore never sizes or
+buffers a spare, and the chains never include one. The group places are
+found from the placed cells by query:
+
+1. The core is cut into bins of 40 um. A bin is a logic bin when its
+   standard cells, taps and spares left out, fill at least 25% of it and its
+   centre lies outside every macro halo.
+2. Groups 0 to 2 take the logic bin nearest the centre of the named cells of
+   ``u_regfile``, ``u_monitor`` and ``u_output_stage``.
+3. The other 29 groups start on the logic bins farthest from every group so
+   far. Twenty rounds of k-means, weighted by each bin's cell area, then move
+   them, with groups 0 to 2 held, so that each group serves about the same
+   cell area. Each ends on its nearest logic bin, since a mean between two
+   regions can fall into a halo.
+4. The spread groups are numbered from west to east. Each group is laid in
+   rows of at most 24 um centred on its place, one padding site between
+   cells, and legalization then moves the spares and their neighbours by a
+   few sites.
+
+The flip-flops' clock pins lie on the low net, so the tree builder never
+sees them as sinks, and the clock trees of the trial in section 12.4 have
+6,423 ``clk_smp`` sinks with and without the spares. Marked dont-touch, the
+spare flip-flops did not stop the tree builder, since none of them is a
+sink. The stage writes ``spares.rpt`` with each group's place, and
+``place.rpt`` counts the spares in ``spare_cells``.
+
+``flow/spare_list.tcl`` reads a DEF (``INPUT_DEF``) and writes every spare
+with its master, group, DEF origin and orientation to a TSV file
+(``SPARE_LIST``) whose first line names the script and the DEF. It fails
+unless every group holds exactly the contents of section 12.1, placed, so
+that a list of a later stage shows whether a spare was removed or resized.
+``flow/spare_pictures.tcl`` draws the spares and the clock gates
+(``*dlclkp*``) over the layout of a DEF.
+
+12.3 Narrowed revision
+----------------------
+
+The narrowed revision adds and removes no spare. The spares come with the
+frozen netlist, and ``flow/narrow_floorplan.tcl`` keeps them, although they
+drive nothing and the spare buffers are on no port. In the place stage,
+``flow/spares.tcl`` finds the existing groups by name and moves each to a
+place found by the same steps in the narrowed core. In the trial of section
+12.4, the full outline had six groups in the north strip and six in the
+middle channel. The strip is gone in the narrowed outline, and no bin of
+the channel, whose density is capped there, reached 25%, so all 29 spread
+groups lie in the west logic and the channel is served by the output-stage
+group at its west end.
+
+12.4 Trial on the release 1.0 floorplan
+---------------------------------------
+
+The spare trial ran the place and clock-tree stages of this branch on a copy
+of the release 1.0 floorplan database of the full outline, with the
+synthesized netlist and constraints of release 1.0. The narrowed revision of
+the trial started from the trial's clock-tree database in place of a final
+one, through ``flow/narrow_floorplan.tcl``, the place stage and the
+clock-tree stage. The same stages from the committed flow without spares
+give the reference. The figures of the trial are listed below.
+
+==========================  =========  ======  =========  ========
+Figure (trial run)          Full       Full    Narrowed   Narrowed
+                            no spares  spares  no spares  spares
+==========================  =========  ======  =========  ========
+Placed cells, place            37,288  37,768     36,219    36,882
+Spare cells, place                  0     480          0       480
+Utilization, place (%)           42.9    43.3       49.8      50.3
+Setup WNS, place (ns)          -0.063  -0.040     -0.292    -0.533
+Placed cells, tree             37,889  38,547     36,764    37,461
+Spare cells, tree                   0     480          0       480
+Utilization, tree (%)            44.1    44.6       51.1      52.0
+Setup WNS, slow, tree (ns)      0.517   0.348      0.212     0.233
+Hold WNS, fast, tree (ns)       0.150   0.150      0.151     0.153
+==========================  =========  ======  =========  ========
+
+Every spare kept its master and group through both stages of both outlines
+(``flow/spare_list.tcl``). The spares add 4,284 um2 of cells. The other
+differences between the columns come from the changed placement: an
+earlier trial run, whose spare flip-flops were not marked dont-touch, gave
+the narrowed revision a place-stage setup WNS of -0.094 ns from a slightly
+different full-outline tree, against -0.533 ns here. After the tree, setup
+and hold slack are positive in every column. Each group's place in the
+trial is listed below, in die coordinates (um) before legalization.
+
+=====  ==================  ================  ===============
+Group  Near                Full (x, y)       Narrowed (x, y)
+=====  ==================  ================  ===============
+00     ``u_regfile``       664.6, 945.4      584.6, 505.4
+01     ``u_monitor``       704.6, 465.4      664.6, 225.4
+02     ``u_output_stage``  824.6, 425.4      904.6, 345.4
+03     spread              104.6, 385.4      64.6, 265.4
+04     spread              144.6, 105.4      64.6, 425.4
+05     spread              144.6, 265.4      64.6, 545.4
+06     spread              184.6, 545.4      144.6, 145.4
+07     spread              304.6, 105.4      184.6, 305.4
+08     spread              304.6, 425.4      184.6, 545.4
+09     spread              344.6, 265.4      224.6, 425.4
+10     spread              464.6, 545.4      264.6, 185.4
+11     spread              504.6, 105.4      344.6, 65.4
+12     spread              504.6, 425.4      384.6, 345.4
+13     spread              584.6, 265.4      384.6, 545.4
+14     spread              624.6, 705.4      464.6, 225.4
+15     spread              744.6, 1,065.4    504.6, 345.4
+16     spread              784.6, 225.4      544.6, 65.4
+17     spread              824.6, 625.4      584.6, 1,025.4
+18     spread              824.6, 785.4      624.6, 705.4
+19     spread              864.6, 945.4      624.6, 905.4
+20     spread              944.6, 1,105.4    704.6, 105.4
+21     spread              984.6, 545.4      704.6, 385.4
+22     spread              1,224.6, 545.4    704.6, 625.4
+23     spread              1,344.6, 1,105.4  704.6, 1,025.4
+24     spread              1,424.6, 545.4    744.6, 825.4
+25     spread              1,504.6, 1,105.4  784.6, 265.4
+26     spread              1,704.6, 545.4    784.6, 505.4
+27     spread              1,704.6, 1,105.4  824.6, 145.4
+28     spread              1,944.6, 545.4    824.6, 985.4
+29     spread              1,944.6, 1,105.4  864.6, 545.4
+30     spread              2,104.6, 1,105.4  864.6, 705.4
+31     spread              2,224.6, 545.4    864.6, 825.4
+=====  ==================  ================  ===============
+
+The early sign-off run on the trial's placed DEF of each outline passed its
+five checks (lock, placement, constrained, sdc and exceptions), with 30,566
+timed endpoints as without spares, no register clock pin without a clock
+and no unconstrained endpoint. The structure check on the trial's
+clock-tree DEF of the full outline found no constant output, unread input
+or undriven net. Routing, the final stage, equivalence, the scan shift
+simulation, power and full sign-off were not run on the trial.
+
+.. figure:: images/gfc_full_spares.png
+   :width: 100%
+
+   Spare cells (green) and the two clock gates (blue) of the full outline,
+   clock-tree database of the spare trial.
+
+.. figure:: images/gfc_narrow_spares.png
+   :width: 100%
+
+   Spare cells (green) and the two clock gates (blue) of the narrowed
+   outline, clock-tree database of the spare trial.
