@@ -27,6 +27,8 @@ PICTURE_COMMAND   = $(PICTURE_RUN) flow/pictures.tcl
 ROUTE_PICTURE_COMMAND = $(LAYOUT_RUN) -r flow/route_pictures.py
 CHECK_COMMAND     = $(PNR_RUN) flow/check_floorplan.tcl
 DAMAGE_COMMAND    = $(PNR_RUN) flow/damage.tcl
+SPARE_LIST_COMMAND    = $(PICTURE_RUN) flow/spare_list.tcl
+SPARE_PICTURE_COMMAND = $(PICTURE_RUN) flow/spare_pictures.tcl
 
 # A failed step shows the end of its log.
 define run_logged
@@ -78,3 +80,12 @@ CHECK_LOG  = $(CHECK_DEF).check.log
 check-floorplan: $(CHECK_DB)
 	$(PNR_ENV) CHECK_DEF=$(CHECK_DEF) $(CHECK_COMMAND) > $(CHECK_LOG) 2>&1; \
 	    status=$$?; grep -E '^(PASS|FAIL|check_floorplan|Error)' $(CHECK_LOG); exit $$status
+
+# Spare cells of the final layout: their list with places, and a picture of
+# them and the clock gates.
+SPARE_LIST = $(LAYOUT_DIR)/final/spares.tsv
+
+.PHONY: spares
+spares: $(FINAL_DB)
+	$(call run_logged,$(PNR_ENV) INPUT_DEF=$(LAYOUT_DIR)/final/gfc.def SPARE_LIST=$(SPARE_LIST) $(SPARE_LIST_COMMAND),$(LAYOUT_DIR)/final/spares.log)
+	$(call run_logged,$(PNR_ENV) INPUT_DEF=$(LAYOUT_DIR)/final/gfc.def PICTURE_DIR=$(LAYOUT_DIR)/pictures $(SPARE_PICTURE_COMMAND),$(LAYOUT_DIR)/pictures/spares.log)
