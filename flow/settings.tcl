@@ -146,6 +146,7 @@ set clock_layers        met3-met4
 set clock_buffers       {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_root_buffer   sky130_fd_sc_hd__clkbuf_16
 set clock_max_skew      0.200
+set clock_gate_pattern  {^sky130_fd_sc_hd__s?dlclkp_[0-9]+$}
 set hold_margin         0.150
 
 # Repair of the narrowed revision swaps no pins, copies no gates, rebuilds

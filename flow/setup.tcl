@@ -68,6 +68,7 @@ if {[info exists lef_only] && $lef_only} {
 # typical view only, which serves at both corners.
 set corner_libs {
     slow    sky130_fd_sc_hd__ss_100C_1v60.lib
+    typical sky130_fd_sc_hd__tt_025C_1v80.lib
     fast    sky130_fd_sc_hd__ff_n40C_1v95.lib
 }
 if {![info exists timing_corners]} {
