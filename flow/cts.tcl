@@ -28,7 +28,8 @@ clock_tree_synthesis \
     -buf_list   $clock_buffers \
     -root_buf   $clock_root_buffer \
     -max_skew   $clock_max_skew \
-    -apply_ndr  none
+    -apply_ndr  none \
+    {*}$clock_tree_options
 
 # Port budgets now count from the mean clock arrival, so the constraints
 # are read again on the built tree.

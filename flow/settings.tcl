@@ -147,6 +147,14 @@ set clock_buffers       {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky
 set clock_root_buffer   sky130_fd_sc_hd__clkbuf_16
 set clock_max_skew      0.200
 set clock_gate_pattern  {^sky130_fd_sc_hd__s?dlclkp_[0-9]+$}
+
+# The tree is built without regard to the data paths. Built for timing, the
+# full outline's tree held back a reserve for skew on purpose that took up
+# the whole skew limit, stayed shallow, and reached the registers 0.306 ns
+# apart once routed (R10). Leaves aim at 150 ps at the slow corner, which
+# keeps the register clock pins near 100 ps at the typical one.
+set clock_tree_options  {-no_timing -max_slew 0.150}
+
 set hold_margin         0.150
 
 # Repair of the narrowed revision swaps no pins, copies no gates, rebuilds
