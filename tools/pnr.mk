@@ -27,6 +27,7 @@ PICTURE_COMMAND   = $(PICTURE_RUN) flow/pictures.tcl
 ROUTE_PICTURE_COMMAND = $(LAYOUT_RUN) -r flow/route_pictures.py
 CHECK_COMMAND     = $(PNR_RUN) flow/check_floorplan.tcl
 DAMAGE_COMMAND    = $(PNR_RUN) flow/damage.tcl
+CLOCK_TREE_COMMAND    = $(PNR_RUN) flow/clock_tree_report.tcl
 SPARE_LIST_COMMAND    = $(PICTURE_RUN) flow/spare_list.tcl
 SPARE_PICTURE_COMMAND = $(PICTURE_RUN) flow/spare_pictures.tcl
 
@@ -89,3 +90,13 @@ SPARE_LIST = $(LAYOUT_DIR)/final/spares.tsv
 spares: $(FINAL_DB)
 	$(call run_logged,$(PNR_ENV) INPUT_DEF=$(LAYOUT_DIR)/final/gfc.def SPARE_LIST=$(SPARE_LIST) $(SPARE_LIST_COMMAND),$(LAYOUT_DIR)/final/spares.log)
 	$(call run_logged,$(PNR_ENV) INPUT_DEF=$(LAYOUT_DIR)/final/gfc.def PICTURE_DIR=$(LAYOUT_DIR)/pictures $(SPARE_PICTURE_COMMAND),$(LAYOUT_DIR)/pictures/spares.log)
+
+# Insertion delay, skew and clock slew of a stage's trees (cts, grt or final)
+TREE_STAGE ?= final
+
+.PHONY: clock-tree-report
+clock-tree-report:
+	test -f $(LAYOUT_DIR)/$(TREE_STAGE)/gfc.odb || { echo "clock-tree-report: $(LAYOUT_DIR)/$(TREE_STAGE)/gfc.odb is missing"; exit 1; }
+	$(call run_logged,$(PNR_ENV) INPUT_DB=$(LAYOUT_DIR)/$(TREE_STAGE)/gfc.odb SDC=$(SDC) REPORT=$(LAYOUT_DIR)/$(TREE_STAGE)/clock_tree.rpt \
+	    $(CLOCK_TREE_COMMAND),$(LAYOUT_DIR)/$(TREE_STAGE)/clock_tree.log)
+	cat $(LAYOUT_DIR)/$(TREE_STAGE)/clock_tree.rpt
