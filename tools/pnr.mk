@@ -28,6 +28,7 @@ ROUTE_PICTURE_COMMAND = $(LAYOUT_RUN) -r flow/route_pictures.py
 CHECK_COMMAND     = $(PNR_RUN) flow/check_floorplan.tcl
 DAMAGE_COMMAND    = $(PNR_RUN) flow/damage.tcl
 CLOCK_TREE_COMMAND    = $(PNR_RUN) flow/clock_tree_report.tcl
+POWER_ESTIMATE_COMMAND = $(PICTURE_RUN) flow/power_estimate.tcl
 SPARE_LIST_COMMAND    = $(PICTURE_RUN) flow/spare_list.tcl
 SPARE_PICTURE_COMMAND = $(PICTURE_RUN) flow/spare_pictures.tcl
 
@@ -100,3 +101,15 @@ clock-tree-report:
 	$(call run_logged,$(PNR_ENV) INPUT_DB=$(LAYOUT_DIR)/$(TREE_STAGE)/gfc.odb SDC=$(SDC) REPORT=$(LAYOUT_DIR)/$(TREE_STAGE)/clock_tree.rpt \
 	    $(CLOCK_TREE_COMMAND),$(LAYOUT_DIR)/$(TREE_STAGE)/clock_tree.log)
 	cat $(LAYOUT_DIR)/$(TREE_STAGE)/clock_tree.rpt
+
+# Workload power of an unrouted stage, for judging a change before routing.
+# laypnr has no command that sets a pin's activity, so openroad reads the
+# stage's DEF. The activity comes from a sign-off power run of the same
+# netlist (ACTIVITY=<run>/activity/activity.tcl); such a run stops at
+# extraction before routing, after the workload has run.
+.PHONY: power-estimate
+power-estimate:
+	test -f $(LAYOUT_DIR)/$(TREE_STAGE)/gfc.def || { echo "power-estimate: $(LAYOUT_DIR)/$(TREE_STAGE)/gfc.def is missing"; exit 1; }
+	$(call run_logged,$(PNR_ENV) INPUT_DEF=$(LAYOUT_DIR)/$(TREE_STAGE)/gfc.def SDC=$(SDC) ACTIVITY=$(ACTIVITY) \
+	    REPORT=$(LAYOUT_DIR)/$(TREE_STAGE)/power_estimate.rpt $(POWER_ESTIMATE_COMMAND),$(LAYOUT_DIR)/$(TREE_STAGE)/power_estimate.log)
+	cat $(LAYOUT_DIR)/$(TREE_STAGE)/power_estimate.rpt
