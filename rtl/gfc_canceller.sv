@@ -118,6 +118,7 @@ module gfc_canceller #(
 
     gfc_clock_gate u_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (echo_ready && write_pointer == 1'(entry)),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
@@ -176,6 +177,7 @@ module gfc_canceller #(
 
   gfc_clock_gate u_s2_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (accept),
     .test_enable (scan_en),
     .gated_clk   (s2_clk)

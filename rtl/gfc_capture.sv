@@ -100,6 +100,7 @@ module gfc_capture (
 
   gfc_clock_gate u_capture_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (capture_enable),
     .test_enable (scan_en),
     .gated_clk   (capture_clk)
@@ -187,6 +188,7 @@ module gfc_capture (
     for (genvar lane = 0; lane < 3; lane++) begin : g_lane
       gfc_sram_1024x8 u_sram (
         .clk         (capture_clk),
+        .rst_n       (rst_n),
         .test_enable (scan_en),
         .cs          (port_select[bank]),
         .we          (port_write),

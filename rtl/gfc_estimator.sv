@@ -299,6 +299,7 @@ module gfc_estimator #(
 
   gfc_clock_gate u_datapath_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (datapath_enable),
     .test_enable (scan_en),
     .gated_clk   (datapath_clk)

@@ -73,6 +73,7 @@ module gfc_monitor (
 
   gfc_clock_gate u_input_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (accept),
     .test_enable (scan_en),
     .gated_clk   (input_clk)
@@ -80,6 +81,7 @@ module gfc_monitor (
 
   gfc_clock_gate u_residual_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (slot_phase[0]),
     .test_enable (scan_en),
     .gated_clk   (residual_clk)
@@ -155,6 +157,7 @@ module gfc_monitor (
 
   gfc_clock_gate u_sum_residual_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (to_residual),
     .test_enable (scan_en),
     .gated_clk   (sum_residual_clk)
@@ -162,6 +165,7 @@ module gfc_monitor (
 
   gfc_clock_gate u_sum_input_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (to_input),
     .test_enable (scan_en),
     .gated_clk   (sum_input_clk)
@@ -190,6 +194,7 @@ module gfc_monitor (
 
   gfc_clock_gate u_clip_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (s5_valid),
     .test_enable (scan_en),
     .gated_clk   (clip_clk)
@@ -219,6 +224,7 @@ module gfc_monitor (
 
   gfc_clock_gate u_result_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (window_done),
     .test_enable (scan_en),
     .gated_clk   (result_clk)

@@ -186,6 +186,7 @@ module gfc_output_stage (
   for (genvar half = 0; half < 2; half++) begin : g_s3_gate
     gfc_clock_gate u_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (s2_valid),
       .test_enable (scan_en),
       .gated_clk   (s3_clk[half])
@@ -233,6 +234,7 @@ module gfc_output_stage (
 
   gfc_clock_gate u_s4_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (s3_valid),
     .test_enable (scan_en),
     .gated_clk   (s4_clk)
@@ -265,6 +267,7 @@ module gfc_output_stage (
 
   gfc_clock_gate u_s5_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (s4_valid),
     .test_enable (scan_en),
     .gated_clk   (s5_clk)
@@ -290,6 +293,7 @@ module gfc_output_stage (
 
   gfc_clock_gate u_s6_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (s5_valid),
     .test_enable (scan_en),
     .gated_clk   (s6_clk)

@@ -150,6 +150,7 @@ module gfc_regfile #(
   for (genvar r = 0; r < CONTROL_REGISTERS; r++) begin : g_register_gate
     gfc_clock_gate u_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (register_write[r]),
       .test_enable (scan_en),
       .gated_clk   (register_clk[r])
@@ -245,6 +246,7 @@ module gfc_regfile #(
 
     gfc_clock_gate u_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (entry_write),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)

@@ -4,6 +4,7 @@
 
 module gfc_sram_1024x8 (
   input  logic       clk,
+  input  logic       rst_n,
   input  logic       test_enable,
   input  logic       cs,
   input  logic       we,
@@ -22,6 +23,7 @@ module gfc_sram_1024x8 (
 
   gfc_clock_gate u_macro_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (cs),
     .test_enable (test_enable),
     .gated_clk   (macro_clk)

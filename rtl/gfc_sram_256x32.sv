@@ -4,6 +4,7 @@
 
 module gfc_sram_256x32 (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        test_enable,
   input  logic        cs,
   input  logic        we,
@@ -23,6 +24,7 @@ module gfc_sram_256x32 (
 
   gfc_clock_gate u_macro_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (cs),
     .test_enable (test_enable),
     .gated_clk   (macro_clk)
@@ -51,6 +53,7 @@ module gfc_sram_256x32 (
 
   gfc_clock_gate u_read_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (read_pending),
     .test_enable (test_enable),
     .gated_clk   (read_clk)

@@ -79,6 +79,7 @@ module gfc_tap_bank #(
 
     gfc_clock_gate u_shadow_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (write_enable && write_index == 5'(t)),
       .test_enable (scan_en),
       .gated_clk   (shadow_clk)
@@ -86,6 +87,7 @@ module gfc_tap_bank #(
 
     gfc_clock_gate u_active_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (load_now),
       .test_enable (scan_en),
       .gated_clk   (active_clk)

@@ -90,6 +90,7 @@ module gfc_tx_history #(
 
   gfc_clock_gate u_address_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (accept | s4_valid),
     .test_enable (scan_en),
     .gated_clk   (address_clk)
@@ -105,6 +106,7 @@ module gfc_tx_history #(
 
   gfc_sram_256x32 u_sram (
     .clk         (clk),
+    .rst_n       (rst_n),
     .test_enable (scan_en),
     .cs          (request),
     .we          (request_write),

@@ -35,6 +35,7 @@ module gfc_tx_line #(
 
     gfc_clock_gate u_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (shift),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
