@@ -537,11 +537,12 @@ held steady while the synchronized strobe lasts, so they fall under the
 crossing bound of 10 ns. Hold on the gated branches is timed at
 ff_n40C_1v95 like any other register.
 
-A reset does not need the gate. Every gated register that has a reset takes
-it asynchronously, so a reset while a gate is closed clears it at once. The
+Every gated register that has a reset takes it asynchronously, so a reset
+while a gate is closed clears it at once. Each gate is also held open while
+its domain's reset is asserted, because a simulator applies an asynchronous
+reset only at its edge, and a reset asserted from time zero has none. The
 registers without a reset hold their value until their first load, as
-before. After a reset each gate opens at the first cycle in which its
-enable is decoded.
+before. After the reset each gate follows its enable.
 
 In scan shift ``scan_en`` opens every gate, so each chain shifts through
 gated registers as through free ones. In capture (``scan_en`` low,
