@@ -338,7 +338,7 @@ findings and their cover are listed below.
      - ``plan.rst`` section 8.1 was recounted from the RTL, with each
        group's enable.
      - gate and flip-flop counts of the synthesized netlist
-       (``runs/r10_gating.rst``)
+       (``runs/r11_gating.rst``)
    * - G-6
      - The enables of the register file's and the tap banks' host gates
        are decoded from ``u_bridge.transfer_*``, registers of ``clk_reg``,
