@@ -59,7 +59,7 @@ $(ROUTE_DB): $(LAYOUT_DIR)/route/inputs.key
 	cat $(@D)/route.rpt
 
 $(FINAL_DB): $(LAYOUT_DIR)/final/inputs.key
-	$(call run_logged,$(PNR_ENV) STAGE_DIR=$(@D) INPUT_DB=$(FINAL_SOURCE_DB) SDC=$(SDC) $(FINAL_COMMAND),$(@D)/final.log)
+	$(call run_logged,$(PNR_ENV) STAGE_DIR=$(@D) INPUT_DB=$(ROUTE_DB) SDC=$(SDC) $(FINAL_COMMAND),$(@D)/final.log)
 	$(call run_logged,$(GDS_COMMAND) -rd def_file=$(@D)/gfc.def -rd gds_file=$(@D)/gfc.gds -rd top=gfc \
 	    -rd tech_file=$(TECH_LYT) -rd lef_files="$(LAYOUT_LEFS)" -rd cell_gds="$(CELL_GDS)",$(@D)/gds.log)
 	cat $(@D)/final.rpt $(@D)/clocks.rpt
