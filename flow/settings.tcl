@@ -177,10 +177,14 @@ set spare_row_width     24.0
 # --------------------------------------------------------------------------
 
 set clock_layers        met3-met4
-set clock_buffers       {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_root_buffer   sky130_fd_sc_hd__clkbuf_16
 set clock_max_skew      0.200
 set clock_gate_pattern  {^sky130_fd_sc_hd__s?dlclkp_[0-9]+$}
+
+# No clkbuf_2. The tree builder put a lone clkbuf_2 in front of small clock
+# gates to delay them, and their registers then came 50 to 140 ps after the
+# others, more than its model of that cell foretold.
+set clock_buffers       {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 
 # The tree is built without regard to the data paths. Built for timing, the
 # full outline's tree held back a reserve for skew on purpose that took up
@@ -188,6 +192,13 @@ set clock_gate_pattern  {^sky130_fd_sc_hd__s?dlclkp_[0-9]+$}
 # apart once routed (R10). Leaves aim at 150 ps at the slow corner, which
 # keeps the register clock pins near 100 ps at the typical one.
 set clock_tree_options  {-no_timing -max_slew 0.150}
+
+# A clock gate whose clock pin sees a slower edge than this at the slow
+# corner (about 125 ps at the typical one) gets a buffer of its own, and the
+# trees are built again around it, for at most this many builds.
+set clock_gate_max_slew 0.180
+set clock_gate_buffer   sky130_fd_sc_hd__clkbuf_4
+set clock_tree_builds   4
 
 set hold_margin         0.150
 
