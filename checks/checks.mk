@@ -155,4 +155,8 @@ signoff:
 	$(MAKE) --no-print-directory check-views-fails OUTLINE=full
 	$(MAKE) --no-print-directory check-abstract-pins
 	$(MAKE) --no-print-directory check-abstract-pins-fails
+	$(MAKE) --no-print-directory clock-tree-report OUTLINE=full TREE_STAGE=final
+	$(MAKE) --no-print-directory clock-tree-report OUTLINE=narrow TREE_STAGE=final
+	$(MAKE) --no-print-directory spares OUTLINE=full
+	$(MAKE) --no-print-directory spares OUTLINE=narrow
 	@echo "signoff: the sign-off command and the project's own checks have run on both revisions of release 1.2"
