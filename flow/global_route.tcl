@@ -32,7 +32,11 @@ estimate_parasitics -global_routing
 
 # Repair moves and adds cells, so their routes are redone in one go.
 global_route -start_incremental
-repair_design
+
+# Extraction of the routed wires read up to 16% more slew at the slow corner
+# than these estimates (the transmit history's data pins at 1.74 ns against
+# the 1.5 ns limit), so repair keeps a margin.
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -hold -hold_margin $hold_margin {*}$repair_timing_options
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair.rpt

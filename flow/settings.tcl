@@ -202,6 +202,10 @@ set clock_tree_builds   4
 
 set hold_margin         0.150
 
+# Slew and load margins, in percent, of the repair on global routes
+set repair_slew_margin  20
+set repair_cap_margin   10
+
 # Repair of the narrowed revision swaps no pins, copies no gates, rebuilds
 # no logic and takes out no buffers.
 set repair_timing_options [dict get {
