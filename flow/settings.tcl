@@ -198,7 +198,7 @@ set clock_tree_options  {-no_timing -max_slew 0.150}
 # trees are built again around it, for at most this many builds.
 set clock_gate_max_slew 0.180
 set clock_gate_buffer   sky130_fd_sc_hd__clkbuf_4
-set clock_tree_builds   4
+set clock_tree_builds   6
 
 set hold_margin         0.150
 
