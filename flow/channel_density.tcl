@@ -1,5 +1,5 @@
 # ==========================================================================
-# channel_density.tcl   Density cap in the middle channel
+# channel_density.tcl   Density caps over the capture array's channels
 # ==========================================================================
 
 # The channel between the capture rows is the only way east for every wire
@@ -14,6 +14,7 @@ set channel_west   {}
 set channel_east   {}
 set channel_south  {}
 set channel_north  {}
+set capture_top    {}
 foreach inst [$channel_block getInsts] {
     if {[[$inst getMaster] getName] ne $capture_master} {
         continue
@@ -25,6 +26,7 @@ foreach inst [$channel_block getInsts] {
         lappend channel_south [$box yMax]
     } else {
         lappend channel_north [$box yMin]
+        lappend capture_top [$box yMax]
     }
 }
 if {[llength $channel_south] != $capture_columns || [llength $channel_north] != $capture_columns} {
@@ -48,3 +50,25 @@ puts [format "channel density capped at %s%% from x %.2f to %.2f um, y %.2f to %
     $channel_max_density \
     [expr {[lindex $channel_box 0] / double($channel_dbu)}] [expr {[lindex $channel_box 2] / double($channel_dbu)}] \
     [expr {[lindex $channel_box 1] / double($channel_dbu)}] [expr {[lindex $channel_box 3] / double($channel_dbu)}]]
+
+# North strip of the full outline. The SRAMs block every signal layer, so
+# the strip alone carries the wires that pass north of the array.
+if {$north_max_density eq ""} {
+    return
+}
+set core [$channel_block getCoreArea]
+set north_box [list \
+    [lindex $channel_box 0] \
+    [expr {[tcl::mathfunc::max {*}$capture_top] + $halo_dbu}] \
+    [$core xMax] \
+    [$core yMax]]
+if {[lindex $north_box 1] >= [lindex $north_box 3]} {
+    error "no room above the capture rows for a density cap"
+}
+set blockage [odb::dbBlockage_create $channel_block {*}$north_box]
+$blockage setMaxDensity $north_max_density
+$blockage setSoft
+puts [format "north strip density capped at %s%% from x %.2f to %.2f um, y %.2f to %.2f um" \
+    $north_max_density \
+    [expr {[lindex $north_box 0] / double($channel_dbu)}] [expr {[lindex $north_box 2] / double($channel_dbu)}] \
+    [expr {[lindex $north_box 1] / double($channel_dbu)}] [expr {[lindex $north_box 3] / double($channel_dbu)}]]

@@ -22,6 +22,11 @@ set_routing_layers -signal $signal_layers
 # conb_1 next to some cells breaks npc.2, so it keeps a site free each side.
 set_placement_padding -masters $padded_masters -left 1 -right 1
 
+# The narrowed floorplan brings its own density caps.
+if {$outline eq "full"} {
+    source $flow_dir/channel_density.tcl
+}
+
 # --------------------------------------------------------------------------
 # First placement and scan chains
 # --------------------------------------------------------------------------

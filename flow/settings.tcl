@@ -125,8 +125,15 @@ set place_seed          1
 # at 0.55 the placer spread them evenly, over the middle channel too, and
 # global routing ran over at the channel's west end. At 0.60 the west units
 # stay compact, and the channel's density is capped (channel_density.tcl).
+#
+# With the clock gates of release 1.2 the full outline's placer split the
+# correlators between the west logic and both narrow ways past the capture
+# array, and global routing ran over in the north strip and the channel. A
+# cap on one of them alone moved the overflow to the other (R12), so the
+# full outline caps both. The placer then leaves about 10% in the strip.
 set place_density       [dict get {full 0.55 narrow 0.60} $outline]
 set channel_max_density 40
+set north_max_density   [dict get {full 30 narrow {}} $outline]
 
 # The placer's own repair first drops the repeaters between cells, and with
 # them the inverter pairs and some port buffers of a frozen netlist. In the
