@@ -8,10 +8,10 @@ Runs
 
 Each row is one run that decided something. Figures are at ss_100C_1v60 for
 setup and ff_n40C_1v95 for hold; placement figures are with ideal clocks.
-Overflow is the placer's density overflow at placement, and at the final
-stage the number of gcell edges that global routing left over its adjusted
-capacity. Area is the standard-cell area without taps. A dash is a figure
-that the stage does not give.
+Overflow is the placer's density overflow at placement, and at the
+global-route and final stages the number of gcell edges that global routing
+left over its adjusted capacity. Area is the standard-cell area without
+taps. A dash is a figure that the stage does not give.
 
 ====  ======================  =====  ========  ========  =========  ========  ===  ==========  ===================
 Run   Commit / netlist        Stage  WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area (um2)  Record
@@ -32,4 +32,6 @@ R08a  227c8e6 / ECO on R07a   eco    +0.504    0.000     +0.119     -         0 
 R08b  227c8e6 / ECO on R07b   eco    +0.929    0.000     +0.122     -         0    439,047     r08_eco
 R09a  e6b26eb / ECO on R07a   eco    +0.504    0.000     +0.119     -         0    437,342     r09_release
 R09b  e6b26eb / ECO on R07b   eco    +0.929    0.000     +0.122     -         0    439,047     r09_release
+R12a  cdbb44b / 87cbdebc7c17  grt    +0.297    0.000     +0.150     1142      -    431,117     r12_congestion
+R12j  434c473 / 87cbdebc7c17  grt    +0.220    0.000     +0.150     1         -    421,776     r12_congestion
 ====  ======================  =====  ========  ========  =========  ========  ===  ==========  ===================
