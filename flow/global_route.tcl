@@ -41,6 +41,16 @@ repair_timing -setup -hold -hold_margin $hold_margin {*}$repair_timing_options
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair.rpt
 
+# The incremental route keeps the first route's congestion markers in its
+# report, so the routes are made once more afresh, and that report counts.
+# The router writes no report where no edge is over, so an empty one
+# stands for that.
+file delete -force $stage_dir/congestion_final.rpt
+global_route -congestion_report_file $stage_dir/congestion_final.rpt
+if {![file exists $stage_dir/congestion_final.rpt]} {
+    close [open $stage_dir/congestion_final.rpt w]
+}
+
 # --------------------------------------------------------------------------
 # Antennas
 # --------------------------------------------------------------------------
@@ -62,7 +72,7 @@ source $flow_dir/clock_report.tcl
 source $flow_dir/stage_report.tcl
 write_clock_report $stage_dir/clocks.rpt
 write_stage_report $stage_dir/grt.rpt grt
-write_congestion_summary $stage_dir/congestion_repair.rpt $stage_dir/grt.rpt
+write_congestion_summary $stage_dir/congestion_final.rpt $stage_dir/grt.rpt
 
 utl::redirectFileBegin $stage_dir/timing.rpt
 report_checks -path_delay max -group_path_count 10 -format end -scene slow

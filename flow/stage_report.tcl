@@ -46,16 +46,14 @@ proc write_stage_report {path stage} {
 proc write_congestion_summary {congestion_path path} {
     set edges 0
     set overflow 0
-    if {[file exists $congestion_path]} {
-        set stream [open $congestion_path]
-        foreach line [split [read $stream] "\n"] {
-            if {[regexp {congestion:([0-9]+)} $line -> tracks]} {
-                incr edges
-                incr overflow $tracks
-            }
+    set stream [open $congestion_path]
+    foreach line [split [read $stream] "\n"] {
+        if {[regexp {congestion:([0-9]+)} $line -> tracks]} {
+            incr edges
+            incr overflow $tracks
         }
-        close $stream
     }
+    close $stream
     set report [open $path a]
     puts $report [format "%-28s %d" overflow_edges  $edges]
     puts $report [format "%-28s %d" overflow_tracks $overflow]
