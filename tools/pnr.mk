@@ -67,7 +67,7 @@ $(FINAL_DB): $(LAYOUT_DIR)/final/inputs.key
 $(ROUTE_PICTURES): $(LAYOUT_DIR)/route-pictures/inputs.key
 	$(call run_logged,$(ROUTE_PICTURE_COMMAND) -rd tech_file=$(TECH_LYT) -rd lef_files="$(LAYOUT_LEFS)" \
 	    -rd route_def=$(LAYOUT_DIR)/final/gfc.def -rd grt_def=$(LAYOUT_DIR)/grt/gfc.def \
-	    -rd congestion=$(LAYOUT_DIR)/grt/congestion_repair.rpt -rd picture_dir=$(@D) \
+	    -rd congestion=$(LAYOUT_DIR)/grt/congestion_final.rpt -rd picture_dir=$(@D) \
 	    -rd outline=$(OUTLINE) -rd width=1600 -rd small_width=640,$(@D)/pictures.log)
 	touch $@
 
