@@ -200,12 +200,6 @@ set clock_buffers       {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky
 # keeps the register clock pins near 100 ps at the typical one.
 set clock_tree_options  {-no_timing -max_slew 0.150}
 
-# A clock gate whose clock pin sees a slower edge than this at the slow
-# corner (about 125 ps at the typical one) gets a buffer of its own, and the
-# trees are built again around it, for at most this many builds.
-set clock_gate_max_slew 0.180
-set clock_gate_buffer   sky130_fd_sc_hd__clkbuf_4
-set clock_tree_builds   6
 
 set hold_margin         0.150
 
