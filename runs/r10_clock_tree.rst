@@ -288,3 +288,34 @@ skew and the sign-off clock slew of the new tree are therefore unknown, and
 the narrowed revision has not been shown to converge in four builds. The
 routing overflow is open. The SRAM figures rest on typical-only views and
 are estimates.
+
+One build on the capped placement
+---------------------------------
+
+With the density caps of R12 the placement changed, and the rebuild loop no
+longer settled: the full outline still had a gate at 0.186 ns after six
+builds, and the narrowed one needed five. The gate clock slew is not among
+the sign-off's clock slew items (a routed trial with gate pins at 190 ps
+passed its ``clocks`` check), and every gate's enable is timed with its
+real clock edge in ``slack``. The loop was therefore taken out, and the
+tree is built once, without clkbuf_2, on the capped placement of the full
+outline. Figures at the tree stage with estimated wires:
+
+==============================  ============  ============  ============
+Figure                          6 builds      3 builds,     1 build
+                                (stopped)     last          (chosen)
+                                              unbalanced
+==============================  ============  ============  ============
+Flip-flop skew (ns)             -             0.399         0.142
+SRAM skew (ns)                  -             0.650         0.064
+Register skew (ns)              -             0.692         0.167
+Mean register latency (ns)      -             3.508         3.296
+Slew tt, registers (ps)         -             113.1         119.2
+Slew tt, gates (ps)             -             113.0         131.4
+Setup ss (ns)                   -             +0.244        +0.171
+Hold ff (ns)                    -             +0.150        +0.150
+==============================  ============  ============  ============
+
+The unbalanced buffers of the second column show why a buffer after the
+tree costs skew: each adds a stage to a branch that was balanced without
+it.
