@@ -108,7 +108,7 @@ module gfc_canceller #(
   // in entry n mod 2 after sample n has used it. The first two samples after
   // a reset or a DELAY write take no echo, because their entries were
   // computed from history that the reset or write declared void.
-  logic [25:0] echo_entry [2];
+  logic [1:0][25:0] echo_entry;
   logic        write_pointer;
   logic        read_pointer;
   logic [1:0]  echo_void;

@@ -31,8 +31,8 @@ module gfc_tap_bank #(
   output logic [TAPS*32-1:0]   active_taps
 );
 
-  logic [31:0] shadow [TAPS];
-  logic [31:0] active [TAPS];
+  logic [TAPS-1:0][31:0] shadow;
+  logic [TAPS-1:0][31:0] active;
 
   // --------------------------------------------------------------------------
   // Load at a sample boundary
