@@ -177,6 +177,7 @@ set spare_units         {u_regfile u_monitor u_output_stage}
 set spare_groups        32
 set spare_bin           40.0
 set spare_min_density   0.25
+set spare_max_density   0.45
 set spare_row_width     24.0
 
 # --------------------------------------------------------------------------
@@ -233,6 +234,7 @@ set layer_adjustments {
     met2        0.35
     met3-met4   0.10
 }
+
 set diode_master        sky130_fd_sc_hd__diode_2
 set antenna_margin      30
 set antenna_iterations  5

@@ -112,7 +112,20 @@ set group_count [expr {$existing ? $existing : $spare_groups}]
 # Group places
 # --------------------------------------------------------------------------
 
-# Unit groups take the logic bin nearest the centre of the unit's named
+# Every group ends on a logic bin that is not crowded. In the register
+# file's densest bin a group pushed the read multiplexer apart, and global
+# routing ran over beside it.
+set open_bins {}
+foreach bin $logic_bins {
+    if {[lindex $bin 2] <= $spare_max_density * $spare_bin * $spare_bin} {
+        lappend open_bins $bin
+    }
+}
+if {$open_bins eq {}} {
+    error "spares: no logic bin below a cell density of $spare_max_density"
+}
+
+# Unit groups take the open bin nearest the centre of the unit's named
 # cells, which are mostly its registers.
 set places {}
 foreach unit $spare_units {
@@ -120,7 +133,7 @@ foreach unit $spare_units {
         error "spares: no placed cell of $unit"
     }
     lassign $unit_sum($unit) sum_x sum_y count
-    set bin [lindex $logic_bins [lindex [nearest_place [expr {$sum_x / $count}] [expr {$sum_y / $count}] $logic_bins] 0]]
+    set bin [lindex $open_bins [lindex [nearest_place [expr {$sum_x / $count}] [expr {$sum_y / $count}] $open_bins] 0]]
     lappend places [lrange $bin 0 1]
 }
 set fixed [llength $places]
@@ -163,10 +176,10 @@ for {set round 0} {$round < 20} {incr round} {
 }
 
 # A centre between two regions can fall into a halo, so each goes to its
-# nearest logic bin. Spread groups are numbered from west to east.
+# nearest open bin. Spread groups are numbered from west to east.
 set spread {}
 foreach place [lrange $places $fixed end] {
-    lappend spread [lrange [lindex $logic_bins [lindex [nearest_place {*}$place $logic_bins] 0]] 0 1]
+    lappend spread [lrange [lindex $open_bins [lindex [nearest_place {*}$place $open_bins] 0]] 0 1]
 }
 set places [concat [lrange $places 0 [expr {$fixed - 1}]] \
     [lsort -real -index 0 [lsort -real -index 1 $spread]]]
