@@ -11,11 +11,12 @@ GFC integration notes
 
 The block is delivered in two revisions that share one netlist: the full
 outline of the current stepping and the narrowed outline of the next one.
-In release 1.0 each revision's views are written from its final database
-by ``make views OUTLINE=full`` or ``OUTLINE=narrow`` into
-``build/gfc/<outline>/views/handoff/``, and ``make signoff-1.0`` builds and
-checks both. Release 1.1 has the same views (section 6). The views of a
-revision are listed below.
+Each revision's views are written from its final database by ``make views
+OUTLINE=full`` or ``OUTLINE=narrow`` into
+``build/gfc/<outline>/views/handoff/``, and ``make signoff`` builds and
+checks both. This checkout builds release 1.2 (section 7). Releases 1.0 and
+1.1 have the same views and are built at their own commits (section 6).
+The views of a revision are listed below.
 
 ======================  ===================================  ===================================================
 View                    File                                 Contents
@@ -166,10 +167,12 @@ the top level. The register port's inputs and outputs have 10 ns of the
 
 Release 1.1 adds the residual alarm (``RES_LIMIT`` at 0x15,
 ``STATUS.RES_HIGH`` and ``IRQ_EN`` bit 6, ``interface.rst`` section 3.2) to
-both revisions by an ECO on their release 1.0 layouts. Its views are built
-by ``make views RELEASE=1.1 OUTLINE=full`` or ``OUTLINE=narrow`` into
-``build/gfc-eco/<outline>/views/handoff/``, with the same files and checks
-as in section 1. What the top level takes anew is listed below.
+both revisions by an ECO on their release 1.0 layouts. At its commit,
+e6b26eb, its views are built by ``make views RELEASE=1.1 OUTLINE=full`` or
+``OUTLINE=narrow`` into ``build/gfc-eco/<outline>/views/handoff/``, with the
+same files and checks as in section 1, and those of release 1.0 at commit
+7d6f931 by ``make views``. What release 1.1 gave the top level anew is
+listed below.
 
 ======================  =========================================================
 View or item            Release 1.1 against release 1.0
