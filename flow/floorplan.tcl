@@ -73,11 +73,13 @@ foreach lib [$db getLibs] {
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
 
-# The full outline is sized at the target; the narrowed one is the same
-# core less a north strip of one seventh of the free area.
-set free_area     [expr {$scan_area / $target_util}]
-set core_width    [snap_up [expr {sqrt(($free_area + $keepout_area) * $aspect_ratio)}] $site_width]
-set full_height   [snap_up [expr {($free_area + $keepout_area) / $core_width}] $row_height]
+# The full outline was sized at RTL freeze from the scan netlist at the
+# target utilization, and is kept since, so that the top level keeps the
+# block's size and pins. The narrowed one is the same core less a north
+# strip of one seventh of the free area.
+set core_width    $frozen_core_width
+set full_height   $frozen_full_height
+set free_area     [expr {$core_width * $full_height - $keepout_area}]
 set strip_rows    [expr {round($free_area * $strip_share / $core_width / $row_height)}]
 set narrow_height [expr {$full_height - $strip_rows * $row_height}]
 set core_height   [expr {$outline eq "full" ? $full_height : $narrow_height}]

@@ -16,6 +16,12 @@ if {$outline ni {full narrow}} {
 # Utilization is standard-cell area, scan flip-flops included, over the
 # core area that macros and their halos leave free.
 set target_util         0.41
+
+# Core of the full outline as sized at RTL freeze (release 1.0), 41% of the
+# scan netlist of then. Release 1.2's netlist is smaller, and sized afresh
+# it would have shrunk the die by 19 um and moved every pin.
+set frozen_core_width   2478.94
+set frozen_full_height  1128.80
 set aspect_ratio        2.2
 set strip_share         [expr {1.0 / 7.0}]
 set core_margin_x       4.60
