@@ -89,6 +89,7 @@ SPARE_LIST = $(LAYOUT_DIR)/final/spares.tsv
 
 .PHONY: spares
 spares: $(FINAL_DB)
+	mkdir -p $(LAYOUT_DIR)/pictures
 	$(call run_logged,$(PNR_ENV) INPUT_DEF=$(LAYOUT_DIR)/final/gfc.def SPARE_LIST=$(SPARE_LIST) $(SPARE_LIST_COMMAND),$(LAYOUT_DIR)/final/spares.log)
 	$(call run_logged,$(PNR_ENV) INPUT_DEF=$(LAYOUT_DIR)/final/gfc.def PICTURE_DIR=$(LAYOUT_DIR)/pictures $(SPARE_PICTURE_COMMAND),$(LAYOUT_DIR)/pictures/spares.log)
 
