@@ -319,3 +319,14 @@ Hold ff (ns)                    -             +0.150        +0.150
 The unbalanced buffers of the second column show why a buffer after the
 tree costs skew: each adds a stage to a branch that was balanced without
 it.
+
+Outline of these runs
+---------------------
+
+The release 1.2 runs of this record (those on the gated netlist) had a die
+of 2,468.82 x 1,128.80 um, not the 2,488.14 x 1,139.68 um of release 1.0:
+the floorplan still sized the outline from the netlist at 41%, and the gated
+netlist is smaller. The floorplan now keeps the outline of RTL freeze
+(commit 5efeb49), and the figures of the release runs are those of the
+frozen outline. The trials here compare settings on one outline, so their
+order holds, but their figures are not those of the release.
