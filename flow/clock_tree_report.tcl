@@ -203,6 +203,17 @@ foreach clock {clk_smp clk_reg} {
         tree_fail "$clock has no flip-flop sinks"
     }
 
+    # Every sink's arrival, on request
+    if {[info exists ::env(ARRIVALS)]} {
+        set stream [open $::env(ARRIVALS).$clock w]
+        dict for {class entries} $arrivals {
+            foreach entry $entries {
+                puts $stream [join [concat $class $entry] \t]
+            }
+        }
+        close $stream
+    }
+
     set groups [list flops [dict get $arrivals flop]]
     if {[dict exists $arrivals macro]} {
         lappend groups macros [dict get $arrivals macro]

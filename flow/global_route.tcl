@@ -21,6 +21,43 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layers share} $layer_adjustments {
     set_global_routing_layer_adjustment $layers $share
 }
+
+# The SRAMs' signal pins need more room on met1 and met2 for detailed
+# routing than the logic does, so the region of each macro's pins, widened
+# by the halo, keeps a larger reserve on those layers.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set pin_box {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set box [$iterm getBBox]
+        if {$pin_box eq {}} {
+            set pin_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        } else {
+            lassign $pin_box x0 y0 x1 y1
+            set pin_box [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+        }
+    }
+    if {$pin_box eq {}} {
+        error "[$inst getName] has no signal pins"
+    }
+    lassign $pin_box x0 y0 x1 y1
+    set halo [expr {round($macro_halo * $dbu)}]
+    set region [list \
+        [expr {max([$die xMin], $x0 - $halo) / double($dbu)}] [expr {max([$die yMin], $y0 - $halo) / double($dbu)}] \
+        [expr {min([$die xMax], $x1 + $halo) / double($dbu)}] [expr {min([$die yMax], $y1 + $halo) / double($dbu)}]]
+    foreach {layer share} $pin_region_adjustments {
+        set_global_routing_region_adjustment $region -layer $layer -adjustment $share
+    }
+}
 set_placement_padding -masters $padded_masters -left 1 -right 1
 
 # --------------------------------------------------------------------------

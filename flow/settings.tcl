@@ -233,12 +233,18 @@ set buffer_pattern      {^sky130_fd_sc_hd__(buf|clkbuf|dlygate4sd[0-9]|dlymetal6
 
 # Capacity held back from global routing on each layer. The stock 0.2 on
 # every layer left met1 and met2 too full for detailed routing around the
-# SRAM pin rows; these shares routed a flat sky130hd block with six SRAMs.
-# The placer never sees them.
+# SRAM pin rows, so the region of each SRAM's pins keeps 0.45 and 0.35
+# there. The logic keeps less: with the reserve of the pin rows everywhere,
+# the dense logic of release 1.2 left up to 12 gcell edges one track over,
+# which detailed routing then routed clean. The placer never sees them.
 set layer_adjustments {
+    met1        0.35
+    met2        0.30
+    met3-met4   0.10
+}
+set pin_region_adjustments {
     met1        0.45
     met2        0.35
-    met3-met4   0.10
 }
 
 set diode_master        sky130_fd_sc_hd__diode_2
