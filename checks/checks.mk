@@ -113,7 +113,7 @@ check-abstract-pins-fails:
 	! python3 checks/abstract_pins.py compare $(LAYOUT_ROOT)/narrow/views/handoff/gfc.lef checks/abstract_pins_full.txt \
 	    > $(ABSTRACT_BAD)/narrow.log 2>&1 || { echo "abstract_pins passed the wrong outline"; exit 1; }
 	grep -m2 FAIL $(ABSTRACT_BAD)/narrow.log
-	awk '/PIN smp_in_valid/ { moving = 1 } moving && /RECT/ { sub(/RECT  0 /, "RECT  0.2 "); moving = 0 } { print }' \
+	awk '/PIN smp_in_valid/ { moving = 1 } moving && /^ *RECT / { sub(/RECT  0 /, "RECT  0.2 "); moving = 0 } { print }' \
 	    $(LAYOUT_ROOT)/full/views/handoff/gfc.lef > $(ABSTRACT_BAD)/gfc.lef
 	! python3 checks/abstract_pins.py compare $(ABSTRACT_BAD)/gfc.lef checks/abstract_pins_full.txt \
 	    > $(ABSTRACT_BAD)/moved.log 2>&1 || { echo "abstract_pins passed a moved pin"; exit 1; }
