@@ -43,6 +43,14 @@ be940a4181a4). They give 40.8% for the full outline and 47.6% for the
 narrowed one, whose die is 2,488.14 x 1,082.56 um against 2,488.14 x
 1,139.68 um.
 
+The outline was sized so at RTL freeze and is kept since: the floorplan
+takes the core of 2,478.94 x 1,128.80 um from the settings
+(``frozen_core_width``, ``frozen_full_height``), so that the top level keeps
+the block's size and every pin. Release 1.2's netlist is smaller (31,243
+cells, 0.384 mm2 with scan), and sized afresh it would have given a die
+19.32 um narrower and 10.88 um lower. In the frozen outline it fills 39.0%
+of the free area after synthesis and 43.1% after placement.
+
 2. Macros and channels
 ======================
 
@@ -285,24 +293,34 @@ placement density and the RUDY congestion estimate.
 7. Clock trees and timing repair
 ================================
 
-Each clock gets one tree, built on the placed design from its port. The
-``clk_smp`` tree runs through both clock gates (``u_capture_gate`` for the
-capture writer and ``u_datapath_gate`` for the estimator) and reaches the
-clock pins of all seven SRAMs, and the tree builder balances the gated
-branches and the SRAMs against the free registers. The settings are listed
-below.
+Each clock gets one tree, built on the placed design from its port. From
+release 1.2 the ``clk_smp`` tree runs through 123 clock gates, 121 of them
+in front of register banks and SRAM clocks (``plan.rst`` section 8.1), and
+reaches the clock pins of all seven SRAMs behind their gates. Each gate's
+clock pin is a sink of the upper tree, and the tree builder builds and
+balances a branch behind each gate. The settings are listed below.
 
 =======================  ==================================================
 Setting                  Value
 =======================  ==================================================
-Tree cells               clkbuf_2, clkbuf_4, clkbuf_8, clkbuf_16
+Tree cells               clkbuf_4, clkbuf_8, clkbuf_16
 Root cell                clkbuf_16
 Skew limit               0.2 ns
+Tree aim                 no timing paths, leaf slew 150 ps at the slow
+                         corner
 Clock layers             met3 and met4, no non-default rule
 Corners                  ss_100C_1v60 and ff_n40C_1v95, the SRAMs' typical
                          view at both
 Hold margin              0.15 ns, and 0.15 ns more at the sample inputs
 =======================  ==================================================
+
+The tree is built without regard to the data paths. Built for timing, the
+full outline's tree of release 1.0 kept back more than the whole skew limit
+for skew on purpose and reached the registers 0.306 ns apart once routed.
+The smallest clock buffer is left out because the tree builder put a lone
+clkbuf_2 in front of small gates to delay them, and their registers then
+came up to 140 ps late. Both findings are recorded in
+``runs/r10_clock_tree.rst``.
 
 Once the trees stand, the constraints are read again with the tree marked
 as built, so that every port budget counts from the mean clock arrival at

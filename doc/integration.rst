@@ -198,3 +198,43 @@ Register map            ``RES_LIMIT`` and bit 6 of ``STATUS`` and ``IRQ_EN``;
 
 Pins, clocks, resets, power feed and the timing notes of sections 2 to 5
 hold unchanged.
+
+7. Release 1.2
+==============
+
+Release 1.2 puts clock gates in front of the register banks and the SRAM
+clocks (``plan.rst`` section 8.1) and builds the layout of both revisions
+anew from that RTL, with the function, ports and register map of release
+1.1. The views are those of section 1, built by ``make views``. What the
+top level takes anew is listed below.
+
+======================  =========================================================
+View or item            Release 1.2 against release 1.1
+======================  =========================================================
+Pins                    unchanged: every pin of each revision's abstract has
+                        the place, layer and size of release 1.0's
+                        (``make check-abstract-pins``), and the die is
+                        unchanged
+Abstract                new antenna figures on the pins; die, pins and supply
+                        pins as before
+GDS, netlists           new: {{CELLS}} placed cells, 123 clock gates
+                        (``sdlclkp``), 480 spare cells in 32 groups
+Parasitics              new
+Timing views            new, written from the 1.2 layouts
+Clock insertion delay   {{LATENCY}}; the arrivals of section 3.1 are those
+                        of release 1.2, and the hand-off SDC carries them
+Power at the workload   {{POWER}} (release 1.1: 80.1 / 81.2 mW), of which
+                        28 mW is the SRAMs' assumed 4 mW each; the static drop
+                        stays under the specification's 3%
+Scan chains             eight chains as before; the seven ``clk_smp`` chains
+                        hold the same flip-flops, ordered anew by the new
+                        placement, and the 64 spare flip-flops are on no chain.
+                        Test patterns must be generated again, and the
+                        pattern generator must model the clock gates:
+                        ``scan_en`` opens every gate in shift, and in capture
+                        each gate follows its enable
+Register map            unchanged
+======================  =========================================================
+
+The spare cells (``doc/floorplan.rst`` section 12, with their places in
+``doc/spares/``) can take a later change in the metal layers alone.
