@@ -127,14 +127,26 @@ if {$open_bins eq {}} {
 
 # Unit groups take the open bin nearest the centre of the unit's named
 # cells, which are mostly its registers.
+# Each group takes an open bin of its own, so that no two groups pile up
+# where the open bins are few.
+proc take_bin {x y} {
+    global open_bins
+    if {$open_bins eq {}} {
+        error "spares: fewer open bins than groups"
+    }
+    set index [lindex [nearest_place $x $y $open_bins] 0]
+    set bin [lindex $open_bins $index]
+    set open_bins [lreplace $open_bins $index $index]
+    return [lrange $bin 0 1]
+}
+
 set places {}
 foreach unit $spare_units {
     if {![info exists unit_sum($unit)]} {
         error "spares: no placed cell of $unit"
     }
     lassign $unit_sum($unit) sum_x sum_y count
-    set bin [lindex $open_bins [lindex [nearest_place [expr {$sum_x / $count}] [expr {$sum_y / $count}] $open_bins] 0]]
-    lappend places [lrange $bin 0 1]
+    lappend places [take_bin [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 set fixed [llength $places]
 
@@ -176,10 +188,11 @@ for {set round 0} {$round < 20} {incr round} {
 }
 
 # A centre between two regions can fall into a halo, so each goes to its
-# nearest open bin. Spread groups are numbered from west to east.
+# nearest open bin that no group holds yet. Spread groups are numbered from
+# west to east.
 set spread {}
 foreach place [lrange $places $fixed end] {
-    lappend spread [lrange [lindex $open_bins [lindex [nearest_place {*}$place $open_bins] 0]] 0 1]
+    lappend spread [take_bin {*}$place]
 }
 set places [concat [lrange $places 0 [expr {$fixed - 1}]] \
     [lsort -real -index 0 [lsort -real -index 1 $spread]]]
