@@ -114,16 +114,26 @@ set group_count [expr {$existing ? $existing : $spare_groups}]
 
 # Every group ends on a logic bin that is not crowded. In the register
 # file's densest bin a group pushed the read multiplexer apart, and global
-# routing ran over beside it.
-set open_bins {}
-foreach bin $logic_bins {
-    if {[lindex $bin 2] <= $spare_max_density * $spare_bin * $spare_bin} {
-        lappend open_bins $bin
+# routing ran over beside it. Where too few bins are that open, as in the
+# denser narrowed outline, the cap rises in steps of 5% until every group
+# has a bin of its own.
+set bin_cap $spare_max_density
+while {1} {
+    set open_bins {}
+    foreach bin $logic_bins {
+        if {[lindex $bin 2] <= $bin_cap * $spare_bin * $spare_bin} {
+            lappend open_bins $bin
+        }
     }
+    if {[llength $open_bins] >= $group_count} {
+        break
+    }
+    if {$bin_cap >= 1.0} {
+        error "spares: [llength $logic_bins] logic bins for $group_count groups"
+    }
+    set bin_cap [expr {$bin_cap + 0.05}]
 }
-if {$open_bins eq {}} {
-    error "spares: no logic bin below a cell density of $spare_max_density"
-}
+puts [format "spares: %d open bins at a cell density of at most %.0f%%" [llength $open_bins] [expr {100 * $bin_cap}]]
 
 # Unit groups take the open bin nearest the centre of the unit's named
 # cells, which are mostly its registers.
