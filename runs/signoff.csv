@@ -31,6 +31,22 @@ gfc_eco,setup_slack_ns,0.504146
 gfc_eco,synth_cells,33960
 gfc_eco,timed_endpoints,30680
 gfc_eco,wire_length_um,2.20995e+06
+gfc_lp,bench_cycles_per_sample,6
+gfc_lp,bench_latency_cycles,7
+gfc_lp,bench_swap_cycles,4117
+gfc_lp,cell_area_um2,421758
+gfc_lp,core_area_um2,2.79823e+06
+gfc_lp,die_area_um2,2.83568e+06
+gfc_lp,excepted_endpoints,9618
+gfc_lp,exceptions,14
+gfc_lp,hold_slack_ns,0.130956
+gfc_lp,max_delays_ns,10
+gfc_lp,period_ns,11.022
+gfc_lp,power_mw,60.4751
+gfc_lp,setup_slack_ns,0.355225
+gfc_lp,synth_cells,31236
+gfc_lp,timed_endpoints,30924
+gfc_lp,wire_length_um,1.82707e+06
 gfc_narrow,bench_cycles_per_sample,6
 gfc_narrow,bench_latency_cycles,7
 gfc_narrow,bench_swap_cycles,4117
@@ -63,3 +79,19 @@ gfc_narrow_eco,setup_slack_ns,0.92865
 gfc_narrow_eco,synth_cells,33960
 gfc_narrow_eco,timed_endpoints,30680
 gfc_narrow_eco,wire_length_um,1.95958e+06
+gfc_narrow_lp,bench_cycles_per_sample,6
+gfc_narrow_lp,bench_latency_cycles,7
+gfc_narrow_lp,bench_swap_cycles,4117
+gfc_narrow_lp,cell_area_um2,423551
+gfc_narrow_lp,core_area_um2,2.65663e+06
+gfc_narrow_lp,die_area_um2,2.69356e+06
+gfc_narrow_lp,excepted_endpoints,9618
+gfc_narrow_lp,exceptions,14
+gfc_narrow_lp,hold_slack_ns,0.123788
+gfc_narrow_lp,max_delays_ns,10
+gfc_narrow_lp,period_ns,11.022
+gfc_narrow_lp,power_mw,61.0363
+gfc_narrow_lp,setup_slack_ns,0.418042
+gfc_narrow_lp,synth_cells,31236
+gfc_narrow_lp,timed_endpoints,30924
+gfc_narrow_lp,wire_length_um,1.74097e+06
