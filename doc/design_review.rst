@@ -373,9 +373,10 @@ registers, and the 7-cycle latency.
 5. Left open
 ============
 
-Clock-tree insertion and skew, hold, the 70 mW power figure, per-unit cell
-counts and the test enable of inferred clock gates were not checked in the
-review. They are judged by the layout runs and sign-off.
+The first review did not check clock-tree insertion and skew, hold, the
+power figure, per-unit cell counts or the test enable of inferred clock
+gates, and the review of section 4 simulated and timed nothing. These are
+judged by the layout runs and sign-off.
 
 The following limits of the design were found by the bench and by
 reasoning. They are not met by any fix and stay listed.

@@ -845,13 +845,14 @@ found from the placed cells by query:
 1. The core is cut into bins of 40 um. A bin is a logic bin when its
    standard cells, taps and spares left out, fill at least 25% of it and its
    centre lies outside every macro halo.
-2. Groups 0 to 2 take the logic bin nearest the centre of the named cells of
-   ``u_regfile``, ``u_monitor`` and ``u_output_stage``.
+2. An open bin is a logic bin whose density is under the cap of section
+   12.3. Groups 0 to 2 take the open bin nearest the centre of the named
+   cells of ``u_regfile``, ``u_monitor`` and ``u_output_stage``.
 3. The other 29 groups start on the logic bins farthest from every group so
    far. Twenty rounds of k-means, weighted by each bin's cell area, then move
    them, with groups 0 to 2 held, so that each group serves about the same
-   cell area. Each ends on its nearest logic bin, since a mean between two
-   regions can fall into a halo.
+   cell area. Each ends on the nearest open bin that no group holds yet,
+   since a mean between two regions can fall into a halo.
 4. The spread groups are numbered from west to east. Each group is laid in
    rows of at most 24 um centred on its place, one padding site between
    cells, and legalization then moves the spares and their neighbours by a
@@ -859,7 +860,9 @@ found from the placed cells by query:
 
 The flip-flops' clock pins lie on the low net, so the tree builder never
 sees them as sinks, and the clock trees of the trial in section 12.4 have
-6,423 ``clk_smp`` sinks with and without the spares. Marked dont-touch, the
+6,423 ``clk_smp`` sinks with and without the spares. The places of every
+spare in the release layouts are listed in ``doc/spares/spares_full.tsv``
+and ``doc/spares/spares_narrow.tsv``, written by ``make spares``. Marked dont-touch, the
 spare flip-flops did not stop the tree builder, since none of them is a
 sink. The stage writes ``spares.rpt`` with each group's place, and
 ``place.rpt`` counts the spares in ``spare_cells``.
@@ -879,12 +882,14 @@ The narrowed revision adds and removes no spare. The spares come with the
 frozen netlist, and ``flow/narrow_floorplan.tcl`` keeps them, although they
 drive nothing and the spare buffers are on no port. In the place stage,
 ``flow/spares.tcl`` finds the existing groups by name and moves each to a
-place found by the same steps in the narrowed core. In the trial of section
-12.4, the full outline had six groups in the north strip and six in the
-middle channel. The strip is gone in the narrowed outline, and no bin of
-the channel, whose density is capped there, reached 25%, so all 29 spread
-groups lie in the west logic and the channel is served by the output-stage
-group at its west end.
+place found by the same steps in the narrowed core.
+
+A group ends on a logic bin of at most 45% cell density that no other group
+holds, because in the register file's densest bin a group pushed the read
+multiplexer apart and global routing ran over beside it. The narrowed core
+is denser, so there the cap rises in steps of 5% until every group has a
+bin of its own. In the release layouts the cap stayed at 45% in the full
+outline and rose to 55% (54 open bins) in the narrowed one.
 
 12.4 Trial on the release 1.0 floorplan
 ---------------------------------------
