@@ -49,7 +49,8 @@ takes the core of 2,478.94 x 1,128.80 um from the settings
 the block's size and every pin. Release 1.2's netlist is smaller (31,243
 cells, 0.384 mm2 with scan), and sized afresh it would have given a die
 19.32 um narrower and 10.88 um lower. In the frozen outline it fills 39.0%
-of the free area after synthesis and 43.1% after placement.
+of the free area after synthesis, 40.8% after placement and 42.8% in the
+final layout (R15).
 
 2. Macros and channels
 ======================
@@ -334,26 +335,34 @@ hold does not rest on the driver outside the block, which the timing views
 leave out. It meets that margin by sizing the port buffers into delay
 cells, and the input paths keep over 3.4 ns of setup slack.
 
-The trees of the run of section 1 are listed below, as the tree builder
-reports them at the slow corner on placement estimates.
+The trees of the release layouts (R15) are listed below, as
+``flow/clock_tree_report.tcl`` (``make clock-tree-report``) measures them on
+the final databases with the extracted parasitics: insertion delay and skew
+at ss_100C_1v60 over every flip-flop and SRAM clock pin, and the largest
+slew at those pins at tt_025C_1v80.
 
-==========  =====  =======  ======  ===============  ======  ==============
-Clock       Sinks  Buffers  Levels  Latency          Skew    Slew at sinks
-==========  =====  =======  ======  ===============  ======  ==============
-clk_smp     6,430  473      9       3.57 to 3.94 ns  365 ps  217 ps at most
-clk_reg     51     13       5       1.76 ns          9 ps    135 ps at most
-==========  =====  =======  ======  ===============  ======  ==============
+=====================  =======  ======  ===============  ======  ==========
+Clock and outline      Sinks    Levels  Insertion delay  Skew    Slew tt
+=====================  =======  ======  ===============  ======  ==========
+clk_smp, full          6,449    7-8     2.92 to 3.14 ns  215 ps  104 ps
+clk_smp, narrowed      6,449    8-10    3.39 to 3.61 ns  223 ps  112 ps
+clk_reg, full          51       3       1.34 to 1.39 ns  52 ps   -
+clk_reg, narrowed      51       5       1.71 to 1.75 ns  39 ps   -
+=====================  =======  ======  ===============  ======  ==========
 
-The 6,430 ``clk_smp`` sinks are 6,423 flip-flops and the seven SRAM clock
-pins. ``flow/clock_report.tcl`` writes ``clocks.rpt`` in the folders of the
+The ``clk_smp`` sinks are 6,442 flip-flops and the seven SRAM clock pins,
+with 123 clock gates in between. The clock pins of the 64 spare flip-flops
+are tied low and take no clock.
+
+``flow/clock_report.tcl`` writes ``clocks.rpt`` in the folders of the
 clock tree, global route and final stages. It gives, for each clock and
 corner, the mean latency over the clock's rising-edge flip-flops and the
 worst distance from that mean of the registers that the sample, register
 and scan ports reach, against 3% of the period or 500 ps, whichever is
-larger. On the extracted final layout of the full outline the worst such
-register lies 0.154 ns from the mean of 3.757 ns at the slow corner and
-0.066 ns from the mean of 1.369 ns at the fast one for ``clk_smp``, and
-within 0.012 ns for ``clk_reg``.
+larger. On the extracted final layout of the full outline of release 1.2
+the worst such register lies 0.068 ns from the mean of 3.009 ns at the
+slow corner and 0.022 ns from the mean of 1.099 ns at the fast one for
+``clk_smp``, and within 0.045 ns for ``clk_reg``.
 
 8. Routing and final views
 ==========================
@@ -368,7 +377,9 @@ redone. The settings are listed below.
 =========================  ================================================
 Setting                    Value
 =========================  ================================================
-Capacity held back         met1 45%, met2 35%, met3 and met4 10%
+Capacity held back         met1 35%, met2 30%, met3 and met4 10%; met1 45%
+                           and met2 35% in the region of each SRAM's pins,
+                           widened by the 30 um halo (release 1.2)
 Antenna repair             diode_2 cells and bridges, 30% margin below the
                            allowed ratios, on the global routes
 SRAM input pins            0.06 um2 of gate area each, in the run-time LEF
@@ -382,8 +393,9 @@ GDS                        the cell and SRAM layouts merged into the DEF,
                            and the block pins copied from datatype 16 to 20
 =========================  ================================================
 
-The results of the full outline in the run of section 1 are listed below,
-and those of the narrowed revision in section 9. Slack at the clock tree and
+The results of the full outline in the release 1.0 run of section 1 are
+listed below, and those of the narrowed revision in section 9. Those of
+release 1.2 are in section 13. Slack at the clock tree and
 global route is estimated at each corner, and in the final stage it is timed
 on the extracted parasitics. Every figure that rests on the SRAMs' typical
 views is an estimate.
@@ -403,7 +415,7 @@ Router violations                   0
 Antenna violations                  0
 Cells, final                        38,113
 Cell area, final                    0.436 mm2
-Utilization, final                  44.3%
+Utilization, final                   44.3%
 Setup WNS, final, slow              +0.550 ns
 Hold WNS, final, fast               +0.135 ns
 ==================================  ===============
@@ -567,7 +579,7 @@ Router violations                   0
 Antenna violations                  0
 Cells, final                        37,247
 Cell area, final                    0.438 mm2
-Utilization, final                  51.9%
+Utilization, final                   51.9%
 Setup WNS, final, slow              +0.831 ns
 Hold WNS, final, fast               +0.139 ns
 ==================================  ===============
@@ -691,6 +703,11 @@ and passes only if the check then fails on both.
 
 11. Release 1.1 ECO
 ===================
+
+This section describes release 1.1 as it stands at its commit, e6b26eb,
+where the ECO stage and its patches are. In this checkout ``rtl/`` and
+``tb/`` hold release 1.1 with the patches applied, and the ECO stage is no
+longer part of the build.
 
 Release 1.1 adds the residual alarm (``plan.rst`` section 3.4) to the routed
 release 1.0 layout of each revision, with every release 1.0 cell left in its
@@ -982,3 +999,34 @@ simulation, power and full sign-off were not run on the trial.
 
    Spare cells (green) and the two clock gates (blue) of the narrowed
    outline, clock-tree database of the spare trial.
+
+13. Release 1.2 results
+=======================
+
+Release 1.2 builds both revisions anew from the gated RTL in the outline of
+RTL freeze, with the tree settings of section 7, the density caps of
+``runs/r12_congestion.rst``, the routing reserve of section 8 and the spare
+groups of section 12. The results of the release run R15 are listed below,
+full / narrowed, from the final stage's reports and the sign-off.
+
+==================================  =============================
+Figure                              Full / narrowed
+==================================  =============================
+Placed cells, spares included       35,540 / 34,936
+Cell area                           421,758 / 423,551 um2
+Utilization, placed                 40.8% / 47.3%
+Utilization, final                  42.8% / 50.2%
+Gcell edges over, before routing    0 / 2, one track each
+Routing violations                  0 / 0
+Setup, ss_100C_1v60, sign-off       +0.355 / +0.418 ns
+Hold, ff_n40C_1v95, sign-off        +0.131 / +0.124 ns
+clk_smp skew at ss, own report      0.215 / 0.223 ns
+Power at the workload               60.48 / 61.04 mW
+Static IR drop                      0.23% / 0.23%
+==================================  =============================
+
+The narrowed revision's two gcell edges lie on a column of met4 straps at
+x = 566 um, whose via stacks take tracks from the layers below. Detailed
+routing routes them with no violation, and they stay listed in
+``signoff/pending`` against the aim of no overflow.
+

@@ -217,15 +217,19 @@ Pins                    unchanged: every pin of each revision's abstract has
                         unchanged
 Abstract                new antenna figures on the pins; die, pins and supply
                         pins as before
-GDS, netlists           new: {{CELLS}} placed cells, 123 clock gates
-                        (``sdlclkp``), 480 spare cells in 32 groups
+GDS, netlists           new: 35,540 (full) and 34,936 (narrowed) placed
+                        cells, 123 clock gates (``sdlclkp``), 480 spare
+                        cells in 32 groups
 Parasitics              new
 Timing views            new, written from the 1.2 layouts
-Clock insertion delay   {{LATENCY}}; the arrivals of section 3.1 are those
-                        of release 1.2, and the hand-off SDC carries them
-Power at the workload   {{POWER}} (release 1.1: 80.1 / 81.2 mW), of which
-                        28 mW is the SRAMs' assumed 4 mW each; the static drop
-                        stays under the specification's 3%
+Clock insertion delay   mean ``clk_smp`` arrival at the registers 3.01 ns
+                        (full) and 3.49 ns (narrowed) at ss_100C_1v60,
+                        against 3.76 and 3.05 ns in release 1.0; the
+                        arrivals of section 3.1 are those of release 1.2,
+                        and the hand-off SDC carries them
+Power at the workload   60.48 / 61.04 mW (release 1.1: 80.1 / 81.2 mW), of
+                        which 28 mW is the SRAMs' assumed 4 mW each; the
+                        static drop is 0.23% in both
 Scan chains             eight chains as before; the seven ``clk_smp`` chains
                         hold the same flip-flops, ordered anew by the new
                         placement, and the 64 spare flip-flops are on no chain.

@@ -76,19 +76,19 @@ each other at the gates against 0.77 ns before. The slew aim keeps
 register clock pins near 100 ps at tt. The settings were chosen from the
 log messages above, one change at a time:
 
-==========================  =====  ========  ======  ======  ==========  =======  ========
-Full outline, CTS stage     Bufs   Skew tree Skew    Mean    Slew tt     Setup    GRT skew
-                                   (ps, log) (ns)    (ns)    regs (ps)   (ns)     / overfl.
-==========================  =====  ========  ======  ======  ==========  =======  ========
-As release 1.0              486    364.5     0.166   3.876   187.3       +0.517   0.265 / 4
-``-max_skew 0.455``         400    363.5     0.160   3.658   162.3       +0.371   -
-``-may_skew 0``             486    364.5     0.166   3.876   187.3       +0.517   -
-``-no_timing``              674    140.1     0.144   3.780   146.3       +0.397   0.136 / 5
-``-no_timing``, slew 150    880    66.0      0.092   3.992   99.1        +0.572   0.175 / 9
-``-no_timing``, slew 160    734    203.8     0.184   3.583   110.8       +0.393   0.222 / 3
-==========================  =====  ========  ======  ======  ==========  =======  ========
+==========================  =====  =========  ======  ======  ==========  =======  ========
+Full outline, CTS stage     Bufs   Skew tree  Skew    Mean    Slew tt     Setup    GRT skew
+                                   (ps, log)  (ns)    (ns)    regs (ps)   (ns)     / overfl.
+==========================  =====  =========  ======  ======  ==========  =======  ========
+As release 1.0              486    364.5      0.166   3.876   187.3       +0.517   0.265 / 4
+``-max_skew 0.455``         400    363.5      0.160   3.658   162.3       +0.371   -
+``-may_skew 0``             486    364.5      0.166   3.876   187.3       +0.517   -
+``-no_timing``              674    140.1      0.144   3.780   146.3       +0.397   0.136 / 5
+``-no_timing``, slew 150    880    66.0       0.092   3.992   99.1        +0.572   0.175 / 9
+``-no_timing``, slew 160    734    203.8      0.184   3.583   110.8       +0.393   0.222 / 3
+==========================  =====  =========  ======  ======  ==========  =======  ========
 
-Skew and mean are over flip-flops and SRAM clock pins at ss from this
+Skew and mean are over flip-flops and SRAM  clock pins at ss from this
 script with estimated wires; GRT skew is over the flip-flops from the
 global-route stage's clock report. The limit of 455 ps is the one that
 CTS-0911 names. The slew of 160 ps gave a different and worse tree than
