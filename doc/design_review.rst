@@ -358,7 +358,9 @@ findings and their cover are listed below.
        in ``tb/pending`` with that reason. The banks whose data path lost
        the condition (tap banks, transmit line, output stage, monitor,
        canceller) show a stuck gate in the bench.
-     - sign-off ``mutants``; workload ``power_mw``
+     - sign-off ``mutants`` (none survived in R14 and R15); workload
+       ``power_mw``; ``coverage`` shows the 11 write conditions never
+       false (97.0% of branches)
 
 The review also worked these cases and found them sound: scan shift and
 capture through gated registers, the SRAMs in shift, a reset of either
