@@ -651,8 +651,9 @@ targets of this document, and fails if any of these does not hold:
 * the seven SRAMs are fixed, inside the core with 30 um halos clear of its
   edges and 60 um between macros, with top edges on the 6.9 um grid, and no
   placement row or fixed cell lies in a halo;
-* the utilization is at least the target (41% or 47.8%) and at most six
-  points above it after placement;
+* the utilization after placement is within one point below the target
+  (41% or 47.8%) and six points above it, since the outline of RTL freeze
+  holds the smaller netlist of release 1.2 too;
 * the full core is 2.2 times as wide as tall and keeps its north strip clear,
   and the narrowed core ends just above the macro halos;
 * the SRAM orientations put port 0 against the middle channel, and south and

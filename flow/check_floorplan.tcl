@@ -40,10 +40,13 @@ set die_h     [microns [$die yMax]]
 # Targets
 # --------------------------------------------------------------------------
 
-# The plan's utilization targets, and how far placement may raise them with
-# scan buffering and timing repair.
+# The plan's utilization targets, how far placement may raise them with
+# scan buffering and timing repair, and how far below them a later netlist
+# may stay in the outline of RTL freeze. Release 1.2's clock gates took out
+# 2,700 enable multiplexers, and its placed cells fill 40.8% and 47.3%.
 set util_target    [dict get {full 0.41 narrow 0.4783} $outline]
 set util_growth    0.06
+set util_shortfall 0.01
 set halo_target    30.0
 set spacing_target 60.0
 set top_grid       6.9
@@ -163,9 +166,10 @@ foreach inst $cells {
     set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 set util [expr {$cell_area / $free_area}]
-verdict utilization [expr {$util >= $util_target - 0.005 && $util <= $util_target + $util_growth}] \
-    [format "%.1f %% of %.0f um2 free (target %.1f %%, at most %.1f %% placed)" \
-        [expr {100 * $util}] $free_area [expr {100 * $util_target}] [expr {100 * ($util_target + $util_growth)}]]
+verdict utilization [expr {$util >= $util_target - $util_shortfall && $util <= $util_target + $util_growth}] \
+    [format "%.1f %% of %.0f um2 free (target %.1f %%, %.1f %% to %.1f %% placed)" \
+        [expr {100 * $util}] $free_area [expr {100 * $util_target}] [expr {100 * ($util_target - $util_shortfall)}] \
+        [expr {100 * ($util_target + $util_growth)}]]
 
 # The full outline keeps a north strip of a seventh of its free area clear
 # of macros and halos; the narrowed one has lost it.
