@@ -82,20 +82,20 @@ asserted and released at any time relative to their clocks. In
 Port budgets count from the clock's arrival at the block's registers. The
 top level balances its clock to that arrival, which the timing views carry
 inside their arcs, counted from the clock pin. The arrivals of the release
-layouts, in ns from the clock pin, are listed below. Early and late are
-those of the reference register nearest the mean, with the block's 5% OCV.
-The hand-off SDC counts every ``-max`` delay from the late arrival at
-ss_100C_1v60 and every ``-min`` delay from the early arrival at
+1.2 layouts (R16), in ns from the clock pin, are listed below. Early and
+late are those of the reference register nearest the mean, with the
+block's 5% OCV. The hand-off SDC counts every ``-max`` delay from the late
+arrival at ss_100C_1v60 and every ``-min`` delay from the early arrival at
 ff_n40C_1v95.
 
 ========  =============  ============  ===========  ==========  ===========  ==========
 Clock     Corner         Full, early   Full, late   Full, mean  Narrowed,    Narrowed,
                                                                 early/late   mean
 ========  =============  ============  ===========  ==========  ===========  ==========
-clk_smp   ss_100C_1v60   3.568         3.944        3.756       2.898/3.203  3.050
-clk_smp   ff_n40C_1v95   1.303         1.440        1.368       1.069/1.181  1.125
-clk_reg   ss_100C_1v60   1.664         1.840        1.752       1.348/1.489  1.418
-clk_reg   ff_n40C_1v95   0.619         0.684        0.652       0.488/0.539  0.514
+clk_smp   ss_100C_1v60   2.858         3.158        3.008       3.312/3.661  3.487
+clk_smp   ff_n40C_1v95   1.044         1.154        1.099       1.203/1.330  1.266
+clk_reg   ss_100C_1v60   1.319         1.458        1.387       1.625/1.796  1.710
+clk_reg   ff_n40C_1v95   0.482         0.533        0.507       0.594/0.657  0.624
 ========  =============  ============  ===========  ==========  ===========  ==========
 
 3.2 Hand-off constraints
@@ -122,7 +122,9 @@ written, the worst hold at the west pins is +0.198 ns on the full outline
 and +0.214 ns on the narrowed one. The worst hold of the whole fast view
 without drivers is at ``scan_in[6]``, +0.107 ns on the full outline and
 +0.022 ns on the narrowed one, so the scan inputs want a driver no faster
-than ``buf_2`` in test.
+than ``buf_2`` in test. These figures without drivers are release 1.0's
+and were not measured again for release 1.2, whose repair keeps the same
+margin at the sample inputs.
 
 4. Power
 ========

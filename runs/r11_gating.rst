@@ -2,9 +2,9 @@
 .. r11_gating.rst : clock gates of release 1.2, synthesis to the tree
 .. ===========================================================================
 
-=================================================
+==================================================
 R11: clock gates of release 1.2, synthesis to tree
-=================================================
+==================================================
 
 1. Change
 =========
