@@ -989,17 +989,7 @@ clock-tree DEF of the full outline found no constant output, unread input
 or undriven net. Routing, the final stage, equivalence, the scan shift
 simulation, power and full sign-off were not run on the trial.
 
-.. figure:: images/gfc_full_spares.png
-   :width: 100%
 
-   Spare cells (green) and the two clock gates (blue) of the full outline,
-   clock-tree database of the spare trial.
-
-.. figure:: images/gfc_narrow_spares.png
-   :width: 100%
-
-   Spare cells (green) and the two clock gates (blue) of the narrowed
-   outline, clock-tree database of the spare trial.
 
 13. Release 1.2 results
 =======================
@@ -1025,6 +1015,19 @@ clk_smp skew at ss, own report      0.215 / 0.223 ns
 Power at the workload               60.48 / 61.04 mW
 Static IR drop                      0.23% / 0.23%
 ==================================  =============================
+
+The spare groups and the 123 clock gates of the release layouts are shown
+below.
+
+.. figure:: images/gfc_full_spares.png
+   :width: 100%
+
+   Spare groups (green) and clock gates (teal) of the full outline, R16.
+
+.. figure:: images/gfc_narrow_spares.png
+   :width: 100%
+
+   Spare groups (green) and clock gates (teal) of the narrowed outline, R16.
 
 The narrowed revision's two gcell edges lie on a column of met4 straps at
 x = 566 um, whose via stacks take tracks from the layers below. Detailed
