@@ -358,7 +358,7 @@ findings and their cover are listed below.
        in ``tb/pending`` with that reason. The banks whose data path lost
        the condition (tap banks, transmit line, output stage, monitor,
        canceller) show a stuck gate in the bench.
-     - sign-off ``mutants`` (none survived in R14 and R15); workload
+     - sign-off ``mutants`` (none survived in R14, R15 and R16); workload
        ``power_mw``; ``coverage`` shows the 11 write conditions never
        false (97.0% of branches)
 

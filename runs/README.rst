@@ -32,6 +32,15 @@ R08a  227c8e6 / ECO on R07a   eco    +0.504    0.000     +0.119     -         0 
 R08b  227c8e6 / ECO on R07b   eco    +0.929    0.000     +0.122     -         0    439,047     r08_eco
 R09a  e6b26eb / ECO on R07a   eco    +0.504    0.000     +0.119     -         0    437,342     r09_release
 R09b  e6b26eb / ECO on R07b   eco    +0.929    0.000     +0.122     -         0    439,047     r09_release
+R10   379a16c / be940a4181a4  cts    +0.572    0.000     +0.150     -         -    -           r10_clock_tree
+R11   9f99a66 / 31,517 cells  cts    +0.174    0.000     +0.150     -         -    428,368     r11_gating
 R12a  cdbb44b / 87cbdebc7c17  grt    +0.297    0.000     +0.150     1142      -    431,117     r12_congestion
 R12j  434c473 / 87cbdebc7c17  grt    +0.220    0.000     +0.150     1         -    421,776     r12_congestion
+R13   021c768 / 31,243 cells  final  +0.299    0.000     +0.122     1142      0    431,320     r13_layout
+R14a  95b491c / 15164e9e39df  final  +0.355    0.000     +0.131     0         0    421,758     r14_release
+R14b  95b491c / frozen R14a   final  +0.418    0.000     +0.124     2         0    423,551     r14_release
+R15a  d1bb2a3 / 15164e9e39df  final  +0.355    0.000     +0.131     0         0    421,758     r14_release
+R15b  d1bb2a3 / frozen R15a   final  +0.418    0.000     +0.124     2         0    423,551     r14_release
+R16a  7488b03 / 15164e9e39df  final  +0.355    0.000     +0.131     0         0    421,758     r14_release
+R16b  7488b03 / frozen R16a   final  +0.418    0.000     +0.124     2         0    423,551     r14_release
 ====  ======================  =====  ========  ========  =========  ========  ===  ==========  ===================
