@@ -1043,3 +1043,103 @@ x = 566 um, whose via stacks take tracks from the layers below. Detailed
 routing routes them with no violation, and they stay listed in
 ``signoff/pending`` against the aim of no overflow.
 
+
+14. Release 1.3 metal-only change
+=================================
+
+Release 1.3 adds ``CTRL.RES_MUTE`` (``plan.rst`` section 3.5) to the routed
+release 1.2 layout of each revision, in the metal layers only. Every cell of
+release 1.2 keeps its place, orientation and master, the fill cells
+included, and only wires, vias and the pin connections of spare cells
+change. ``rtl/``, ``tb/`` and the stages above stay at release 1.2, so make
+rebuilds both 1.2 layouts as the start. The RTL and bench changes are the
+patches ``eco/rtl.patch`` and ``eco/tb.patch``, which make applies to copies
+under ``build/gfc-eco/``, named by ``eco/design.json``.
+
+14.1 Logic from spare cells
+---------------------------
+
+The change is five terms between existing nets. Each netlist point is found
+by a query from named registers of release 1.2, and the stage stops if the
+structure around it is not the one below.
+
+===================  ==================================================  =======================================
+Point                Query                                               Function in release 1.2
+===================  ==================================================  =======================================
+``ctrl_clock``       clock net of every ``u_regfile.control[*]`` flop    ``CTRL`` register's gated clock
+``reset_n``          reset net of ``u_regfile.control[0]``               synchronized ``clk_smp`` reset
+``scan_enable``      ``SCE`` net of ``u_regfile.control[1]``             ``scan_en``, buffered
+``write_bit``        Q net of ``u_bridge.transfer_data[7]``              write data bit 7
+``ctrl_select``      the one input that pairs with ``control[k]`` in     read address is ``CTRL`` (0x01)
+                     the read terms of every bit *k* = 0 to 6
+``read_bit``         input of ``read_hold[7]``'s D driver that is        read data bit 7
+                     neither its Q nor an input of ``read_hold[6]``'s
+``mute_event_n``     input of ``status[0]``'s D driver whose driver      oscillation trip, inverted
+                     does not read ``status[0]``; its other load is
+                     the monitor's restart gate
+``alarm_n``          input of ``status[6]``'s D driver whose driver      alarm condition, inverted
+                     reads ``u_monitor.power_loaded``
+===================  ==================================================  =======================================
+
+Six spare cells build the change, all from one group, so that the two
+revisions use the same instances where the group serves both.
+
+=========  ==============  ============================================  ======================================
+Role       Master          Inputs                                        Output to
+=========  ==============  ============================================  ======================================
+flop       ``sdfxtp_1``    D from write mux, ``SCE`` ``scan_enable``,    ``RES_MUTE`` (net
+                           ``SCD`` scan link, CLK ``ctrl_clock``         ``u_regfile.res_mute``)
+write mux  ``mux2_1``      A0 group low net, A1 ``write_bit``,           flop D
+                           S ``reset_n``
+read mux   ``mux2_2``      A0 ``read_bit``, A1 ``RES_MUTE``,             the load of ``read_bit`` on
+                           S ``ctrl_select``                             ``read_hold[7]``'s D driver
+trip       ``inv_2``       ``mute_event_n``                              alarm gate B1
+alarm      ``inv_4``       ``alarm_n``                                   alarm gate A2
+alarm      ``a21oi_1``     A1 ``RES_MUTE``, A2 alarm, B1 trip            both loads of ``mute_event_n``
+gate
+=========  ==============  ============================================  ======================================
+
+The read mux passes ``RES_MUTE`` for address 0x01, where release 1.2's read
+data bit 7 is 0, and the old bit elsewhere. The alarm gate gives
+``~(osc_trip | (RES_MUTE & alarm))``, which takes the place of the inverted
+trip on both its loads, so that ``STATUS.MUTE`` and the restart follow the
+equations of ``plan.rst`` section 3.5. The write mux loads 0 whenever the
+reset is asserted, since the flop has no reset pin.
+
+14.2 Choice of spares
+---------------------
+
+The stage scores every group by the Manhattan distance from the group's
+centre to the pins that each role must reach, summed over the roles, and
+takes the group with the lowest score. The full outline runs first and
+writes its choice. The narrowed outline takes the same group if its score
+there is within 20% of the narrowed outline's best, and its own best
+otherwise, and the stage report says which. Within the group each role has
+its own master, so the instances follow from the group. The remaining
+spares of the group, the buffers among them, stay on the low net for a long
+net or a hold repair.
+
+14.3 Clock, scan and reset
+--------------------------
+
+The flop is the one new clock sink. It joins the ``CTRL`` register's gated
+clock, whose gate opens for a ``CTRL`` write, in reset and in shift. It
+takes the scan link from ``u_regfile.control[0]`` to
+``u_regfile.control[1]``, which lie on one chain and one clock net, so the
+chain grows by one flop and the new shift paths see no clock skew. The
+write mux selects the group's low net while ``reset_n`` is low, so the flop
+loads 0 at each edge in reset. Hold on the new nets is timed at
+ff_n40C_1v95 after routing. A miss is mended with a spare buffer of the same
+group, since no cell may be added.
+
+14.4 Routing
+------------
+
+The stage clears dont-touch on the reconnected spares and on the group's low
+net, destroys the wires of every net whose pins change, and routes those
+nets again with an incremental global route and the detailed router, with
+the fill cells left in place. The router cannot add a diode, since that is a
+base-layer cell, so an antenna violation is mended by moving the net's long
+run to a higher layer. The stage reports the cells added, removed, resized
+and moved, all of which must be 0, the nets routed again, and the router's
+and the antenna checker's violations.

@@ -38,7 +38,7 @@ Port                        Dir  Width  Clock    Function
 ``reg_ack``                 out  1      clk_reg  transfer done, one cycle
 ``reg_rdata``               out  16     clk_reg  read data, with ``reg_ack``
 ``reg_irq``                 out  1      clk_reg  interrupt, level
-``reg_mute``                out  1      clk_reg  oscillation mute latched, level
+``reg_mute``                out  1      clk_reg  ``STATUS.MUTE`` latched, level
 ``scan_en``                 in   1      -        scan shift enable
 ``test_mode``               in   1      -        test mode, bypasses reset synchronizers
 ``scan_in``                 in   8      -        scan chain inputs
@@ -109,7 +109,8 @@ Address   Name            Access  Reset      Fields
 ========  ==============  ======  =========  =================================================
 0x00      ``ID``          RO      0x6FC4     15:4 0x6FC, 3:0 ``LANES``
 0x01      ``CTRL``        RW      0x0023     0 ``CANCEL_EN``, 1 ``EST_EN``, 2 ``HOLD``,
-                                             3 ``HOST_MUTE``, 6:4 ``STEP``
+                                             3 ``HOST_MUTE``, 6:4 ``STEP``,
+                                             7 ``RES_MUTE`` (release 1.3)
 0x02      ``CMD``         WO      -          0 ``LOAD``
 0x03      ``STATUS``      mixed   0x0000     0 ``MUTE`` (W1C), 1 ``REF_INVALID`` (W1C),
                                              2 ``DISCARDED`` (W1C), 3 ``SPACING`` (W1C),
@@ -151,6 +152,29 @@ stays set until the host clears it. At the reset value 0xFFFF it can never
 be set. A host written for release 1.0 therefore sees two differences only:
 a read of 0x15 returns 0xFFFF where release 1.0 returned 0, and bit 6 of
 ``IRQ_EN`` reads back as written.
+
+``CTRL.RES_MUTE`` (release 1.3) lets the residual alarm mute the output. While
+it is 1, the edge that sets ``STATUS.RES_HIGH`` also sets ``STATUS.MUTE``, 9
+``clk_smp`` cycles after the edge that takes in the window's 1,024th sample.
+The mute then has every consequence of an oscillation mute: valid output
+samples carry zero data, ``reg_mute`` rises, bit 0 raises ``reg_irq`` where
+``IRQ_EN`` bit 0 is set, a capture in progress is discarded, and a clear of
+``STATUS.MUTE`` ends the mute and restarts the monitor's window. The alarm
+reads ``RES_MUTE`` as it stood before that edge. While ``RES_MUTE`` is 0 the
+block behaves exactly as release 1.2. ``RES_MUTE`` resets to 0, so ``CTRL``
+still resets to 0x0023, and a host written for release 1.2 sees one
+difference only: bit 7 of ``CTRL`` reads back as written, where it read 0.
+Such a host must write bit 7 as 0, since a 1 there enables the alarm mute.
+
+``RES_MUTE`` is held in a flip-flop without a reset pin, because release 1.3
+is a change of the metal layers only and is built from a spare flip-flop.
+The flip-flop is clocked through the ``CTRL`` register's clock gate, which is
+open while the ``clk_smp`` domain is in reset, and it loads 0 at every rising
+edge of ``clk_smp`` in reset. It is therefore 0 from the first ``clk_smp``
+edge after ``rst_smp_n`` is asserted. Before that edge it keeps its value,
+and ``STATUS.MUTE``, which is reset at once, stays 0 meanwhile. ``clk_smp``
+must run while ``rst_smp_n`` is low, as the release of its synchronizer
+already requires.
 
 The reset values of ``PULSE`` are listed below (15 fractional bits).
 
@@ -202,6 +226,17 @@ oscillation in the same cycle
 Mute clear and sample flow                    the mute ends at a sample boundary; the detector's
                                               window and count restart
 ``STATUS`` W1C and a new event on that bit    the event wins: the bit stays 1
+Mute clear and an alarm with                  the alarm wins: ``MUTE`` stays 1 and ``RES_HIGH`` is
+``RES_MUTE`` = 1 in the same cycle            set; the monitor's window does not restart
+``CTRL`` write of ``RES_MUTE`` landing at     the alarm uses the value before the write: a write of 1
+the alarm's edge                              at that edge does not mute, a write of 0 does not prevent
+                                              the mute; the new value serves from the next edge on
+Alarm with ``RES_MUTE`` = 1 while             ``MUTE`` stays 1, ``RES_HIGH`` is set; the mute and the
+``MUTE`` is already 1                         monitor's window go on unchanged
+Oscillation trip and an alarm with            ``MUTE`` is set once; ``RES_HIGH`` is set as well
+``RES_MUTE`` = 1 in the same cycle
+``RES_MUTE`` cleared while ``MUTE`` is 1      the mute stays latched until ``STATUS.MUTE`` is cleared;
+                                              ``RES_MUTE`` only decides whether an alarm sets it
 ``STATUS.RES_HIGH`` W1C and the end of a       the alarm wins: the bit stays 1 (the same rule as every
 window over ``RES_LIMIT`` in the same cycle   ``STATUS`` bit)
 ``RES_LIMIT`` write and the end of a window   a write landing 8 cycles after the window's last sample
@@ -234,7 +269,8 @@ in their own domain. A reset of one domain alone behaves as follows.
 Reset                     Behaviour
 ========================  ================================================================
 ``rst_smp_n`` low         ``smp_out_valid`` is low and ``smp_in_valid`` is ignored; the
-                          register file, tap banks, estimator, monitor and mute are reset;
+                          register file, tap banks, estimator, monitor and mute are reset
+                          (``CTRL.RES_MUTE`` at the first ``clk_smp`` edge in reset);
                           the register port acknowledges no transfer. ``clk_reg`` logic keeps
                           running; a transfer in flight waits and is carried out once after
                           the release, against the reset register values
@@ -242,7 +278,8 @@ Reset                     Behaviour
                           filled; the first accepted sample is the first valid one taken
                           at or after the synchronized release
 ``rst_reg_n`` low         ``reg_ack``, ``reg_irq`` and ``reg_mute`` are low and no transfer
-                          is accepted; the sample path keeps running on its register values
+                          is accepted; the sample path keeps running on its register values,
+                          ``CTRL.RES_MUTE`` included
 ``rst_reg_n`` released    no new transfer is started until the acknowledge returned from
                           the ``clk_smp`` side reads 0, so a write cut by the reset lands
                           whole or not at all; a request held high across the release is

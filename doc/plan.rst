@@ -119,7 +119,8 @@ latest release of ``rst_smp_n`` or the latest write of ``DELAY``.
    y(n)   = 0 when muted, else sat12(u(n))  each component
 
 *G* is the gain register pair (``GAIN_I``, ``GAIN_Q``). The output is muted
-while ``CTRL.HOST_MUTE`` is 1 or the oscillation mute is latched. A muted
+while ``CTRL.HOST_MUTE`` is 1 or ``STATUS.MUTE`` is latched, by the
+oscillation detector or by the residual alarm (section 3.5). A muted
 sample keeps ``smp_out_valid`` high and its sideband, with zero data. The
 transmit history stores *y(n)*, so muted samples are stored as zero.
 
@@ -157,6 +158,50 @@ long mute with a lowered ``RES_LIMIT`` sets it as well. ``RES_LIMIT`` resets
 to 0xFFFF, which no ``PWR_RES`` exceeds, so the alarm is off until the host
 lowers it. The alarm is meant for the rise of the residual after a tap
 update that ``design_review.rst`` section 5 lists for PN595 headers.
+
+3.5 Alarm mute
+--------------
+
+Release 1.3 adds ``CTRL.RES_MUTE`` (bit 7), so that a residual alarm that the
+host does not see in time cannot leave a failing canceller on air. The mute
+event that sets ``STATUS.MUTE`` becomes
+
+.. code-block:: text
+
+   mute_event(k) = osc_trip(k) | (RES_MUTE(k) & alarm(k))
+   MUTE(k+1)     = mute_event(k) | (MUTE(k) & ~clear(k))
+   restart(k)    = clear(k) & MUTE(k) & ~mute_event(k)
+
+where *k* counts ``clk_smp`` edges, alarm(*k*) is the condition that sets
+``RES_HIGH`` at edge *k* + 1 (section 3.4), clear(*k*) is a write of 1 to
+``STATUS.MUTE`` landing at edge *k* + 1, and restart starts the monitor's
+next window. So with ``RES_MUTE`` at 1, ``MUTE`` is set at the same edge as
+``RES_HIGH``, 9 cycles after the edge that takes in the window's last sample,
+and every consequence of the oscillation mute follows: the output samples
+that pass S5 after that edge carry zero data, ``reg_mute`` rises after its
+synchronizer, the interrupt request of bit 0 follows one cycle later where
+it is enabled, a capture or update in progress is discarded or cancelled
+(sections 5.2 and 6.4), and a later clear restarts the window. A ``CTRL``
+write lands at one edge like every write, so the alarm at that edge reads
+the value before the write. ``interface.rst`` section 4 gives the outcome of
+each pair of requests that meet.
+
+``RES_MUTE`` is built from a spare flip-flop in the metal layers, and the
+spare flip-flops (``sky130_fd_sc_hd__sdfxtp_1``) have no reset pin. The bit
+therefore resets synchronously. It is clocked through the ``CTRL`` register's
+clock gate, which is held open while the ``clk_smp`` domain's reset is
+asserted (section 8.1), and loads
+
+.. code-block:: text
+
+   RES_MUTE(k+1) = rst_n(k) ? wdata7(k) : 0      at every edge that the CTRL gate passes
+
+The gate passes an edge only for a ``CTRL`` write or in reset (in shift,
+``scan_en`` opens it and the scan input is loaded instead). ``RES_MUTE`` is
+0 from the first ``clk_smp`` edge with the reset asserted, and keeps its old
+value between the reset's assertion and that edge, while ``STATUS.MUTE`` is
+held at 0 by its own asynchronous reset. A reset of ``clk_reg`` alone leaves
+it as it is, like every register of the register file.
 
 4. Echo path
 ============
@@ -259,7 +304,8 @@ the estimator is busy sets ``STATUS.SKIPPED`` and is not captured. The capture
 is discarded, and ``STATUS.DISCARDED`` is set, when any of the following occurs
 between the frame start and the update (section 6.3):
 
-- the output is muted (host or oscillation mute),
+- the output is muted (host mute, or ``STATUS.MUTE`` set by the oscillation
+  detector or the alarm),
 - the history is not filled (section 4.3) for a window sample,
 - ``CTRL.HOLD`` is set or ``CTRL.EST_EN`` is cleared,
 - another frame start arrives.
@@ -542,7 +588,9 @@ while a gate is closed clears it at once. Each gate is also held open while
 its domain's reset is asserted, because a simulator applies an asynchronous
 reset only at its edge, and a reset asserted from time zero has none. The
 registers without a reset hold their value until their first load, as
-before. After the reset each gate follows its enable.
+before, except ``CTRL.RES_MUTE`` of release 1.3, which loads 0 through the
+open gate at each edge in reset (section 3.5). After the reset each gate
+follows its enable.
 
 In scan shift ``scan_en`` opens every gate, so each chain shifts through
 gated registers as through free ones. In capture (``scan_en`` low,
