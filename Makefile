@@ -2,6 +2,23 @@
 # Makefile   Build of the gfc block
 # ==========================================================================
 
+# Release 1.3 is release 1.2's routed layout with a change in the metal
+# layers. Its RTL and bench are copies of rtl/ and tb/ with the patches in
+# eco/ applied, and all that it builds goes below build/gfc-eco.
+RELEASE ?= 1.2
+ifeq ($(filter $(RELEASE),1.2 1.3),)
+$(error RELEASE must be 1.2 or 1.3)
+endif
+
+ECO_ROOT = build/gfc-eco
+ECO_RTL  = $(ECO_ROOT)/rtl
+ECO_TB   = $(ECO_ROOT)/tb
+ifeq ($(RELEASE),1.3)
+SYNTH_DIR        = $(ECO_ROOT)/synth
+SYNTH_SOURCE_DIR = $(ECO_RTL)
+LAYOUT_ROOT      = $(ECO_ROOT)
+endif
+
 include tools/synth.mk
 
 OUTLINE     ?= full
@@ -25,12 +42,54 @@ EQ_PLACED    = $(LAYOUT_DIR)/place/gfc_place.v
 # The narrowed revision starts from the full outline's final database.
 FROZEN_DB   ?= $(LAYOUT_ROOT)/full/final/gfc.odb
 
+# Release 1.3 of each outline starts from release 1.2's final database, and
+# its final stage reads the ECO's result in place of the routed design. The
+# narrowed outline takes the spare group that the full outline chose, where
+# it serves.
+ECO_DB       = $(LAYOUT_DIR)/eco/gfc.odb
+ECO_START_DB = build/gfc/$(OUTLINE)/final/gfc.odb
+ifeq ($(OUTLINE),narrow)
+ECO_CHOICE   = $(ECO_ROOT)/full/eco/spare_choice.tcl
+endif
+ifeq ($(RELEASE),1.3)
+FINAL_SOURCE_DB = $(ECO_DB)
+else
+FINAL_SOURCE_DB = $(ROUTE_DB)
+endif
+
 ifeq ($(filter $(OUTLINE),full narrow),)
 $(error OUTLINE must be full or narrow)
 endif
 
 .DEFAULT_GOAL := place
 .DELETE_ON_ERROR:
+
+# --------------------------------------------------------------------------
+# RTL and bench of release 1.3
+# --------------------------------------------------------------------------
+
+$(ECO_RTL)/%.sv: $(ECO_RTL)/patched ;
+$(ECO_TB)/%.sv: $(ECO_TB)/patched ;
+
+$(ECO_RTL)/patched: eco/rtl.patch $(wildcard rtl/*.sv)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp rtl/*.sv $(@D)/
+	patch -s -p2 -d $(@D) < eco/rtl.patch
+	touch $@
+
+$(ECO_TB)/patched: eco/tb.patch $(wildcard tb/*.sv)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp tb/*.sv $(@D)/
+	patch -s -p2 -d $(@D) < eco/tb.patch
+	touch $@
+
+# The sources that eco/design.json names
+ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
+
+.PHONY: eco-sources
+eco-sources: $(ECO_RTL)/patched $(ECO_TB)/patched
 
 # --------------------------------------------------------------------------
 # Inputs of each stage
@@ -50,7 +109,8 @@ REPORT_INPUTS    = flow/clock_report.tcl flow/stage_report.tcl
 CTS_INPUTS       = $(SETUP_INPUTS) flow/gates.tcl flow/cts.tcl flow/input_hold.tcl $(REPORT_INPUTS) $(SDC) $(PLACE_DB)
 GRT_INPUTS       = $(SETUP_INPUTS) flow/gates.tcl flow/global_route.tcl flow/input_hold.tcl $(REPORT_INPUTS) $(SDC) $(CTS_DB)
 ROUTE_INPUTS     = $(SETUP_INPUTS) flow/gates.tcl flow/route.tcl $(SDC) $(GRT_DB)
-FINAL_INPUTS     = $(SETUP_INPUTS) flow/gates.tcl flow/final.tcl $(REPORT_INPUTS) flow/gds_merge.py $(SDC) $(ROUTE_DB)
+FINAL_INPUTS     = $(SETUP_INPUTS) flow/gates.tcl flow/final.tcl $(REPORT_INPUTS) flow/gds_merge.py $(SDC) $(FINAL_SOURCE_DB)
+ECO_INPUTS       = $(SETUP_INPUTS) flow/gates.tcl flow/eco.tcl $(SDC) $(ECO_START_DB) $(ECO_CHOICE)
 ROUTE_PICTURE_INPUTS = flow/route_pictures.py $(GRT_DB) $(FINAL_DB)
 
 # --------------------------------------------------------------------------
@@ -108,6 +168,21 @@ $(LAYOUT_DIR)/grt/inputs.key: $(GRT_INPUTS) FORCE
 $(LAYOUT_DIR)/route/inputs.key: $(ROUTE_INPUTS) FORCE
 	$(call stage_key,$(ROUTE_INPUTS),$(OUTLINE) $(ROUTE_COMMAND))
 
+$(LAYOUT_DIR)/eco/inputs.key: $(ECO_INPUTS) FORCE
+	$(call stage_key,$(ECO_INPUTS),$(OUTLINE) $(ECO_COMMAND))
+
+# Release 1.2 is brought up to date first; its stage keys leave it as it is
+# unless its inputs changed. The narrowed outline needs the full one's, and
+# its ECO takes the spare group that the full outline's ECO chose.
+ifeq ($(RELEASE),1.3)
+$(ECO_START_DB): FORCE
+	$(MAKE) --no-print-directory final RELEASE=1.2 OUTLINE=full
+	$(if $(filter narrow,$(OUTLINE)),$(MAKE) --no-print-directory final RELEASE=1.2 OUTLINE=narrow)
+
+$(ECO_CHOICE): FORCE
+	$(MAKE) --no-print-directory eco RELEASE=1.3 OUTLINE=full
+endif
+
 $(LAYOUT_DIR)/final/inputs.key: $(FINAL_INPUTS) FORCE
 	$(call stage_key,$(FINAL_INPUTS),$(OUTLINE) $(FINAL_COMMAND) $(GDS_COMMAND))
 
@@ -128,7 +203,7 @@ include checks/checks.mk
 # --------------------------------------------------------------------------
 
 # synth, synth-sdc and the equivalence checks come from tools/synth.mk.
-.PHONY: floorplan place cts grt route final pictures route-pictures doc-images
+.PHONY: floorplan place cts grt route eco final pictures route-pictures doc-images
 .PHONY: check-floorplan check-floorplan-fails check-place-fails check-pins check-pins-fails
 
 floorplan: $(FLOORPLAN_DB)
@@ -136,6 +211,7 @@ place: $(PLACE_DB)
 cts: $(CTS_DB)
 grt: $(GRT_DB)
 route: $(ROUTE_DB)
+eco: $(ECO_DB)
 final: $(FINAL_DB)
 pictures: $(PICTURES)
 route-pictures: $(ROUTE_PICTURES)
