@@ -21,6 +21,7 @@ TIMING_COMMAND    = $(PNR_RUN) flow/place_timing.tcl
 CTS_COMMAND       = $(PNR_RUN) flow/cts.tcl
 GRT_COMMAND       = $(PNR_RUN) flow/global_route.tcl
 ROUTE_COMMAND     = $(PNR_RUN) flow/route.tcl
+ECO_COMMAND       = $(PNR_RUN) flow/eco.tcl
 FINAL_COMMAND     = $(PNR_RUN) flow/final.tcl
 GDS_COMMAND       = $(LAYOUT_RUN) -r flow/gds_merge.py
 PICTURE_COMMAND   = $(PICTURE_RUN) flow/pictures.tcl
@@ -58,8 +59,13 @@ $(ROUTE_DB): $(LAYOUT_DIR)/route/inputs.key
 	$(call run_logged,$(PNR_ENV) STAGE_DIR=$(@D) INPUT_DB=$(GRT_DB) GRT_REPORT=$(LAYOUT_DIR)/grt/grt.rpt SDC=$(SDC) $(ROUTE_COMMAND),$(@D)/route.log)
 	cat $(@D)/route.rpt
 
+$(ECO_DB): $(LAYOUT_DIR)/eco/inputs.key
+	$(call run_logged,$(PNR_ENV) STAGE_DIR=$(@D) INPUT_DB=$(ECO_START_DB) SDC=$(SDC) SPARE_CHOICE=$(ECO_CHOICE) \
+	    $(ECO_COMMAND),$(@D)/eco.log)
+	cat $(@D)/eco.rpt
+
 $(FINAL_DB): $(LAYOUT_DIR)/final/inputs.key
-	$(call run_logged,$(PNR_ENV) STAGE_DIR=$(@D) INPUT_DB=$(ROUTE_DB) SDC=$(SDC) $(FINAL_COMMAND),$(@D)/final.log)
+	$(call run_logged,$(PNR_ENV) STAGE_DIR=$(@D) INPUT_DB=$(FINAL_SOURCE_DB) SDC=$(SDC) $(FINAL_COMMAND),$(@D)/final.log)
 	$(call run_logged,$(GDS_COMMAND) -rd def_file=$(@D)/gfc.def -rd gds_file=$(@D)/gfc.gds -rd top=gfc \
 	    -rd tech_file=$(TECH_LYT) -rd lef_files="$(LAYOUT_LEFS)" -rd cell_gds="$(CELL_GDS)",$(@D)/gds.log)
 	cat $(@D)/final.rpt $(@D)/clocks.rpt
