@@ -1,0 +1,156 @@
+# ==========================================================================
+# gfc_narrow_metal.toml Release 1.3 sign-off, narrowed revision
+# ==========================================================================
+
+include = ["signoff/gfc.limits.toml", "signoff/gfc_narrow_lp.limits.toml", "signoff/gfc_narrow_power.toml"]
+design  = "eco/design.json"
+name    = "gfc_narrow_metal"
+
+[files]
+synth = "build/gfc-eco/synth/gfc.v"
+def   = "build/gfc-eco/narrow/final/gfc.def"
+gds   = "build/gfc-eco/narrow/final/gfc.gds"
+
+# --------------------------------------------------------------------------
+# Frozen start
+# --------------------------------------------------------------------------
+
+# The change is made in the metal layers of release 1.2's final layout. Every
+# cell keeps its place and master, the fill included, and the pins, ports,
+# outline and clock tree stay, but for the one spare flip-flop that becomes
+# a sink of the CTRL register's gated clock.
+[frozen]
+start  = "build/gfc/narrow/final/gfc.def"
+keep   = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["spare_g00_sdfxtp_1_0"]
+reason = "the spare flip-flop that holds CTRL.RES_MUTE joins the CTRL register's gated clock as its one new sink"
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+# --------------------------------------------------------------------------
+# Outline
+# --------------------------------------------------------------------------
+
+# The top level takes 21 rows off the north edge and keeps the width.
+[[goal]]
+figure = "die_width_um"
+min    = 2488.14
+max    = 2488.14
+
+[[goal]]
+figure = "die_height_um"
+max    = 1082.56
+
+# --------------------------------------------------------------------------
+# Macros
+# --------------------------------------------------------------------------
+
+# The layout reads run-time copies of the SRAM LEFs with antenna gate areas
+# on every input pin, so that the router protects the nets into them.
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+lef  = "build/gfc-eco/narrow/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef  = "build/gfc-eco/narrow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+# --------------------------------------------------------------------------
+# Modes
+# --------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc", "constraints/clocks.sdc", "constraints/environment.sdc",
+        "constraints/sample_port.sdc", "constraints/register_port.sdc", "constraints/scan_port.sdc",
+        "constraints/crossings.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc", "constraints/clocks.sdc", "constraints/environment.sdc",
+        "constraints/sample_port.sdc", "constraints/register_port.sdc", "constraints/scan_port.sdc",
+        "constraints/crossings.sdc"]
+
+# --------------------------------------------------------------------------
+# Port budgets in shift mode, which the specification leaves to the project
+# --------------------------------------------------------------------------
+
+[[timing.port]]
+name     = "smp_in_*"
+modes    = ["shift"]
+input_ns = [0.0, 4.4]
+
+[[timing.port]]
+name      = "smp_out_*"
+modes     = ["shift"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = "reg_*"
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name       = "scan_*"
+input_pct  = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
+# --------------------------------------------------------------------------
+# Macro pins
+# --------------------------------------------------------------------------
+
+[[timing.macro_pin]]
+name   = ["u_tx_history.u_sram.u_macro/addr*", "u_tx_history.u_sram.u_macro/wmask0*",
+          "u_capture.g_bank*.u_sram.u_macro/addr*", "u_capture.g_bank*.u_sram.u_macro/wmask0*"]
+reason = "the macro Liberty limits address and mask pins to 0.04 ns, which no cell meets; they are held to the SDC's limit"
+
+# --------------------------------------------------------------------------
+# Scan
+# --------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after the first placement"
+
+# --------------------------------------------------------------------------
+# Crossings
+# --------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_smp_n", "rst_reg_n"]
+modes  = ["func"]
+reason = "both resets assert asynchronously and release through a two-stage synchronizer in their own domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_smp_n", "rst_reg_n"]
+modes  = ["shift"]
+reason = "in test mode the synchronizers are bypassed and the tester drives every reset from the pins"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bridge.request", "u_bridge.acknowledge", "u_regfile.irq_level", "u_regfile.status[0]"]
+reason = "request and acknowledge of the register bridge, and the interrupt and mute levels, each pass a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bridge.transfer_write", "u_bridge.transfer_address", "u_bridge.transfer_data", "u_bridge.read_hold"]
+reason = "transfer fields load when a transfer starts and hold until the synchronized acknowledge falls; read data loads before the acknowledge rises"
