@@ -372,7 +372,96 @@ in series behind the capture gate, the tap swap with host, pending and
 estimator loads in one cycle, the readers of S5, the monitor's operand
 registers, and the 7-cycle latency.
 
-5. Left open
+5. Release 1.3 metal-only change
+================================
+
+The specification of ``CTRL.RES_MUTE`` (``plan.rst`` section 3.5,
+``interface.rst`` sections 3.2, 4 and 5) and the spare plan
+(``floorplan.rst`` section 14) of commit fc11081 were reviewed against the
+requirements, the release 1.2 RTL, constraints and both routed 1.2
+netlists, before the ECO stage was committed. The review traced the
+netlists by hand; it simulated and timed nothing. The findings and their
+cover are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M-1
+     - The locked bench's ``registers`` run writes 0xFFFF to ``CTRL`` and
+       its model expects 0x007F back, while the 1.3 RTL returns 0x00FF; the
+       model's mute knows nothing of ``RES_MUTE``, so no new request pair
+       of ``interface.rst`` section 4 is checked.
+     - high
+     - ``eco/tb.patch`` gives the model ``RES_MUTE`` (bit 7, its reset, the
+       alarm mute and the restart term) and adds runs of the change.
+     - sign-off ``bench``, ``coverage`` and ``mutants`` of ``gfc_metal``
+       and ``gfc_narrow_metal``; ``make check-eco-bench-fails``
+   * - M-2
+     - With ``RES_MUTE`` at 1 and the taps still bad, a clear of ``MUTE``
+       restarts the window, which is over the limit again 1,024 samples
+       and 9 cycles later. No capture and load (at least 1,523 samples)
+       fits in between, so each clear gives 68 us of the failing output
+       and no update. A clear 1 to 8 cycles after a window's last sample
+       is undone by that window's alarm.
+     - medium
+     - The recovery sequence and both cases are specified
+       (``interface.rst`` sections 3.2 and 4): clear ``RES_MUTE`` or load
+       known taps under ``HOLD`` first.
+     - the bench's ``RES_MUTE`` runs (section 4 rows)
+   * - M-3
+     - The spare plan said the ``CTRL`` read select pairs with every bit of
+       ``control``. Bit 2 pairs with the inverted select (``_00418_``), and
+       taking that net would return ``RES_MUTE`` in bit 7 of every other
+       address (``ID`` would read 0x6F44).
+     - low
+     - The query takes the one net that pairs with at least five of the
+       seven bits and stops otherwise; the plan says so.
+     - the stage's point list in ``eco.rpt``; equivalence of both 1.3
+       netlists; the bench's register read-back on the RTL
+   * - M-4
+     - The reset reaches the register file 6.6 ns after the pin at ss, and
+       the gate enable and the write mux's select are separate branches of
+       the tree, so the first edge after ``rst_smp_n`` falls may still load
+       ``RES_MUTE`` from the old value or write data.
+     - low
+     - The specification says 0 from the second edge in reset; ``MUTE``
+       is reset at once, so nothing is muted meanwhile.
+     - ``make check-reset-x`` on both 1.3 netlists; the bench's mid-traffic
+       ``rst_smp_n`` run
+   * - M-5
+     - ``RES_MUTE`` is the one register of the file whose write condition
+       is not in its data path, so the ``CTRL`` gate alone qualifies the
+       crossing's data. A gate that opened at other writes would load bit 7
+       of a ``GAIN_I`` write (0x1080) into ``RES_MUTE``.
+     - low
+     - ``plan.rst`` sections 3.5 and 8.1 state the exception; the sign-off
+       crossing check accepts a qualifying clock gate.
+     - sign-off ``crossings`` of both 1.3 revisions; ``mutants``
+
+The review also worked these cases and found them sound: the ``CTRL`` gate
+passing edges in reset in both netlists, power-up, a reset with the clock
+stopped or running, the first access after each reset, a reset of
+``clk_reg`` alone, ``test_mode``, the Boolean function of the spare logic
+against the RTL patch and the equations of ``plan.rst`` section 3.5, every
+new request pair of ``interface.rst`` section 4, the interrupt,
+``reg_mute`` and the discarded capture, the scan link from ``control[0]`` to
+``control[1]`` (chain 5, one clock net, in both netlists), the choice of
+group 00 in both outlines, and what a host written for release 1.2 sees.
+
+After the review, the ECO stage's first global-route estimate left the read
+path into ``read_hold[7]`` with 0.09 ns of setup slack, because the planned
+read mux sat on read data bit 7, 180 um from its driver. The read path was
+therefore moved onto the hold term of ``read_hold[7]``'s D driver
+(``floorplan.rst`` section 14.1), which leaves the read data bit as it was.
+That change was reviewed again on its own, as listed below.
+
+6. Left open
 ============
 
 The first review did not check clock-tree insertion and skew, hold, the

@@ -170,11 +170,26 @@ Such a host must write bit 7 as 0, since a 1 there enables the alarm mute.
 is a change of the metal layers only and is built from a spare flip-flop.
 The flip-flop is clocked through the ``CTRL`` register's clock gate, which is
 open while the ``clk_smp`` domain is in reset, and it loads 0 at every rising
-edge of ``clk_smp`` in reset. It is therefore 0 from the first ``clk_smp``
-edge after ``rst_smp_n`` is asserted. Before that edge it keeps its value,
-and ``STATUS.MUTE``, which is reset at once, stays 0 meanwhile. ``clk_smp``
-must run while ``rst_smp_n`` is low, as the release of its synchronizer
-already requires.
+edge of ``clk_smp`` that sees the reset. The reset reaches the register file
+through a buffer tree of about 6.6 ns at ss_100C_1v60, so an edge soon after
+``rst_smp_n`` falls may still load the old value or write data bit 7. The
+bit is 0 from the second ``clk_smp`` edge after ``rst_smp_n`` is asserted,
+and always before the reset ends. Meanwhile ``STATUS.MUTE``, which is reset
+at once, stays 0. ``clk_smp`` must run while ``rst_smp_n`` is low, as the
+release of its synchronizer already requires.
+
+While ``RES_MUTE`` is 1, clearing ``STATUS.MUTE`` does not bring a failing
+canceller back. The clear restarts the monitor's window, and with the taps
+unchanged the new window is over ``RES_LIMIT`` again, so the mute returns
+1,024 accepted samples and 9 cycles after the window's first sample. A
+capture and its automatic load take at least 1,523 samples (an 840-sample
+PN420 header and 4,096 cycles), so no update can land in between, and the
+mute discards it. A clear that lands 1 to 8 cycles after a window's last
+sample is undone at once by that window's alarm. To recover, the host
+clears ``RES_MUTE`` (or sets ``HOLD`` and writes known taps with
+``CMD.LOAD``), clears ``STATUS.MUTE``, waits until ``LOAD_COUNT`` has stepped
+and ``PWR_RES`` is at or below ``RES_LIMIT``, and then sets ``RES_MUTE``
+again.
 
 The reset values of ``PULSE`` are listed below (15 fractional bits).
 
@@ -237,6 +252,11 @@ Oscillation trip and an alarm with            ``MUTE`` is set once; ``RES_HIGH``
 ``RES_MUTE`` = 1 in the same cycle
 ``RES_MUTE`` cleared while ``MUTE`` is 1      the mute stays latched until ``STATUS.MUTE`` is cleared;
                                               ``RES_MUTE`` only decides whether an alarm sets it
+Mute clear 1 to 8 cycles after a window's     the window keeps its result, so its alarm sets ``MUTE``
+last sample, ``RES_MUTE`` = 1, window over    again at the window's alarm edge (9 cycles after the
+``RES_LIMIT``                                 last sample)
+Mute clear with ``RES_MUTE`` = 1 and the      the restarted window sets ``MUTE`` again at its end;
+taps unchanged                                the host recovers as given in section 3.2
 ``STATUS.RES_HIGH`` W1C and the end of a       the alarm wins: the bit stays 1 (the same rule as every
 window over ``RES_LIMIT`` in the same cycle   ``STATUS`` bit)
 ``RES_LIMIT`` write and the end of a window   a write landing 8 cycles after the window's last sample
@@ -270,7 +290,7 @@ Reset                     Behaviour
 ========================  ================================================================
 ``rst_smp_n`` low         ``smp_out_valid`` is low and ``smp_in_valid`` is ignored; the
                           register file, tap banks, estimator, monitor and mute are reset
-                          (``CTRL.RES_MUTE`` at the first ``clk_smp`` edge in reset);
+                          (``CTRL.RES_MUTE`` by the second ``clk_smp`` edge in reset);
                           the register port acknowledges no transfer. ``clk_reg`` logic keeps
                           running; a transfer in flight waits and is carried out once after
                           the release, against the reset register values

@@ -157,7 +157,7 @@ nothing. The alarm is evaluated whether or not the output is muted, so a
 long mute with a lowered ``RES_LIMIT`` sets it as well. ``RES_LIMIT`` resets
 to 0xFFFF, which no ``PWR_RES`` exceeds, so the alarm is off until the host
 lowers it. The alarm is meant for the rise of the residual after a tap
-update that ``design_review.rst`` section 5 lists for PN595 headers.
+update that ``design_review.rst`` section 6 lists for PN595 headers.
 
 3.5 Alarm mute
 --------------
@@ -197,11 +197,19 @@ asserted (section 8.1), and loads
    RES_MUTE(k+1) = rst_n(k) ? wdata7(k) : 0      at every edge that the CTRL gate passes
 
 The gate passes an edge only for a ``CTRL`` write or in reset (in shift,
-``scan_en`` opens it and the scan input is loaded instead). ``RES_MUTE`` is
-0 from the first ``clk_smp`` edge with the reset asserted, and keeps its old
-value between the reset's assertion and that edge, while ``STATUS.MUTE`` is
-held at 0 by its own asynchronous reset. A reset of ``clk_reg`` alone leaves
-it as it is, like every register of the register file.
+``scan_en`` opens it and the scan input is loaded instead). The reset
+reaches the register file through its buffer tree, so ``RES_MUTE`` is 0
+from the second ``clk_smp`` edge after the reset is asserted, and always
+before it ends. Until then it may keep its old value, while ``STATUS.MUTE``
+is held at 0 by its own asynchronous reset. A reset of ``clk_reg`` alone
+leaves it as it is, like every register of the register file.
+
+Its write data is qualified by the ``CTRL`` gate alone: its D input is
+``rst_n ? wdata7 : 0``, without the write condition that every other
+register of the file keeps in its data path (section 8.1). The gate's
+enable is the write condition of ``CTRL``, decoded from the synchronized
+strobe, so a gate that opened at other writes would load ``RES_MUTE`` from
+their bit 7, which the bench sees.
 
 4. Echo path
 ============
@@ -571,6 +579,7 @@ and ``read_pending``. So do the port registers (S1 and the output register),
 whose clock must arrive with the other port registers'. The register file
 keeps each write condition in its data path as well, so that the transfer
 fields of the register crossing stay qualified by the synchronized strobe.
+``CTRL.RES_MUTE`` of release 1.3 is the one exception (section 3.5).
 
 The gate (``sky130_fd_sc_hd__sdlclkp``) holds its enable in a latch that is
 open while the clock is low, so the enable must settle before the rising
