@@ -304,3 +304,27 @@ check-pins-fails:
 	grep -q '^FAIL  smp_in_valid' $(PINS_DAMAGED_DEF).log
 	grep -q '^FAIL  north pins changed order' $(PINS_DAMAGED_DEF).log
 	@echo "check-pins failed on the damaged DEF, as it must"
+
+# --------------------------------------------------------------------------
+# Release 1.3: pictures and lists of the change
+# --------------------------------------------------------------------------
+
+ECO_PICTURES = $(LAYOUT_DIR)/eco-pictures/pictures.done
+
+.PHONY: eco-pictures doc-eco
+eco-pictures: $(ECO_PICTURES)
+
+$(ECO_PICTURES): $(FINAL_DB) flow/eco_pictures.py
+	mkdir -p $(@D)
+	$(call run_logged,$(LAYOUT_RUN) -r flow/eco_pictures.py -rd tech_file=$(TECH_LYT) -rd lef_files="$(LAYOUT_LEFS)" \
+	    -rd def_file=$(LAYOUT_DIR)/final/gfc.def -rd cells=$(LAYOUT_DIR)/eco/eco_cells.tsv \
+	    -rd nets=$(LAYOUT_DIR)/eco/eco_nets.txt -rd picture_dir=$(@D) -rd outline=$(OUTLINE) \
+	    -rd width=1200,$(@D)/pictures.log)
+	touch $@
+
+# The documents show the pictures and lists of both outlines.
+doc-eco: $(ECO_PICTURES)
+	mkdir -p doc/images doc/eco
+	cp $(LAYOUT_DIR)/eco-pictures/*.png doc/images/
+	cp $(LAYOUT_DIR)/eco/eco_cells.tsv doc/eco/cells_$(OUTLINE).tsv
+	cp $(LAYOUT_DIR)/eco/eco_nets.txt doc/eco/nets_$(OUTLINE).txt

@@ -1070,10 +1070,15 @@ Point                Query                                               Functio
 ``reset_n``          reset net of ``u_regfile.control[0]``               synchronized ``clk_smp`` reset
 ``scan_enable``      ``SCE`` net of ``u_regfile.control[1]``             ``scan_en``, buffered
 ``write_bit``        Q net of ``u_bridge.transfer_data[7]``              write data bit 7
-``ctrl_select``      the one input that pairs with ``control[k]`` in     read address is ``CTRL`` (0x01)
-                     the read terms of every bit *k* = 0 to 6
-``read_bit``         input of ``read_hold[7]``'s D driver that is        read data bit 7
-                     neither its Q nor an input of ``read_hold[6]``'s
+``ctrl_select_n``    input of the inverter that drives the one net       read address is not ``CTRL`` (0x01)
+                     that pairs with ``control[k]`` in the read terms
+                     of at least five of the bits *k* = 0 to 6 (bit 2
+                     pairs with the inverted select)
+``perform``          partner of read data bit 7 on the a22o D driver     transfer carried out this cycle
+                     of ``read_hold[7]``, the input that is neither
+                     its Q nor an input of bit 6's driver
+``hold``             the input of that driver that carries               held read data bit 7
+                     ``read_hold[7]``'s Q, paired with ``~perform``
 ``mute_event_n``     input of ``status[0]``'s D driver whose driver      oscillation trip, inverted
                      does not read ``status[0]``; its other load is
                      the monitor's restart gate
@@ -1081,7 +1086,7 @@ Point                Query                                               Functio
                      reads ``u_monitor.power_loaded``
 ===================  ==================================================  =======================================
 
-Six spare cells build the change, all from one group, so that the two
+Seven spare cells build the change, all from one group, so that the two
 revisions use the same instances where the group serves both.
 
 =========  ==============  ============================================  ======================================
@@ -1091,16 +1096,21 @@ flop       ``sdfxtp_1``    D from write mux, ``SCE`` ``scan_enable``,    ``RES_M
                            ``SCD`` scan link, CLK ``ctrl_clock``         ``u_regfile.res_mute``)
 write mux  ``mux2_1``      A0 group low net, A1 ``write_bit``,           flop D
                            S ``reset_n``
-read mux   ``mux2_2``      A0 ``read_bit``, A1 ``RES_MUTE``,             the load of ``read_bit`` on
-                           S ``ctrl_select``                             ``read_hold[7]``'s D driver
+read mux   ``mux2_2``      A0 ``hold``, A1 ``RES_MUTE``, S ``perform``   the driver's pin of ``hold``
+read term  ``nand2_1``     A ``perform``, B ``ctrl_select_n``            the driver's pin of ``~perform``
 trip       ``inv_2``       ``mute_event_n``                              alarm gate B1
 alarm      ``inv_4``       ``alarm_n``                                   alarm gate A2
 alarm      ``a21oi_1``     A1 ``RES_MUTE``, A2 alarm, B1 trip            both loads of ``mute_event_n``
 gate
 =========  ==============  ============================================  ======================================
 
-The read mux passes ``RES_MUTE`` for address 0x01, where release 1.2's read
-data bit 7 is 0, and the old bit elsewhere. The alarm gate gives
+The hold term of ``read_hold[7]``'s D driver becomes
+``(perform ? RES_MUTE : hold) & (~perform | ctrl_select)``, so that a read
+of address 0x01, whose release 1.2 data bit 7 is 0, loads ``RES_MUTE``, and
+the register holds as before between transfers. The read data bit itself is
+left alone, because it carries the read multiplexer's latest path. A first
+version placed a mux on that bit, 180 um from its driver, and left 0.09 ns
+of setup slack at global-route estimates. The alarm gate gives
 ``~(osc_trip | (RES_MUTE & alarm))``, which takes the place of the inverted
 trip on both its loads, so that ``STATUS.MUTE`` and the restart follow the
 equations of ``plan.rst`` section 3.5. The write mux loads 0 whenever the
