@@ -122,6 +122,7 @@ include tools/pnr.mk
 include tools/views.mk
 include tools/sim.mk
 include checks/checks.mk
+include checks/mask.mk
 
 # --------------------------------------------------------------------------
 # Targets
