@@ -81,7 +81,7 @@ names = read_names(property_files)
 
 # The stream must end with ENDLIB (00 04 04 00), before zero padding only.
 # KLayout stops reading at ENDLIB, so bytes appended after it would pass.
-def read_gds(path):
+def check_stream(path):
     if not os.path.isfile(path):
         fail(f"{path} is missing")
     try:
@@ -96,6 +96,8 @@ def read_gds(path):
     if not tail.rstrip(b"\0").endswith(b"\x00\x04\x04"):
         fail(f"{path} does not end with an ENDLIB record, so it is truncated or not a GDS file")
 
+
+def read_gds(path):
     layout = db.Layout()
     try:
         layout.read(path)
@@ -119,6 +121,9 @@ def read_gds(path):
         fail(f"{path} holds no shapes under {top.name}")
     return layout, top
 
+
+check_stream(arguments.old_gds)
+check_stream(arguments.new_gds)
 
 start = time.time()
 old_layout, old_top = read_gds(arguments.old_gds)
