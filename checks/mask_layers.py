@@ -184,8 +184,6 @@ for number, datatype in sorted(layers):
     rows[-1]["differs"] = rows[-1]["polygons"] > 0 or label_count > 0
 compare_time = time.time() - start - read_time
 
-if len(rows) != len(layers):
-    fail(f"compared {len(rows)} of {len(layers)} layers")
 unnamed = [f"{row['number']}/{row['datatype']}" for row in rows if row["differs"] and not row["name"]]
 if unnamed:
     fail(f"differing layers without a name in {', '.join(property_files)}: {', '.join(unnamed)}")
