@@ -1043,3 +1043,149 @@ x = 566 um, whose via stacks take tracks from the layers below. Detailed
 routing routes them with no violation, and they stay listed in
 ``signoff/pending`` against the aim of no overflow.
 
+13.1 Insertion delay of the narrowed tree
+-----------------------------------------
+
+The mean ``clk_smp`` insertion delay at ss_100C_1v60 over the 6,449
+registers is 3.009 ns in the full outline and 3.488 ns in the narrowed one
+(R16, ``make clock-tree-report`` on the final databases with their
+extracted parasitics). In release 1.0 it was 3.757 and 3.051 ns (R07, as
+measured in ``runs/r10_clock_tree.rst``). The narrowed tree is later
+because it reaches the estimator's datapath gate one buffer deeper and
+through a smaller gate, and the tree builder balances every other branch to
+that one.
+
+The datapath gate (``u_estimator.u_datapath_gate``) clocks 1,808
+flip-flops, 28% of the sinks. It is the first sink that the tree reaches,
+and its branch is the deepest, with four buffer levels below the gate in
+both outlines. In the full outline the clock-tree stage left the gate where
+placement had put it, 385 um south of the centre of its registers, and the
+root buffer drives both halves of the tree, which start side by side near
+(770, 470), over one net. In the narrowed outline the stage moved the gate
+373 um north onto the centre of its registers at (761, 770), and the gate
+came out as sdlclkp_1 where the full outline's is sdlclkp_4. The halves of
+the narrowed tree start 546 um apart, one at (616, 457) for the west logic
+and one at (928, 691) for the datapath gate and the capture side, and the
+root reaches them through a lone clkbuf_16 at (769, 571). That buffer
+makes every sink of the narrowed tree 0.385 ns later, and the smaller gate
+adds 0.114 ns to the datapath branch.
+
+The path from the ``clk_smp`` pin at x = 478.56 um to the datapath gate,
+and the branch behind the gate, are compared below. Places are lower-left
+corners in die coordinates, distances are Manhattan distances from the
+pin, and wire is the routed length of whole nets, the net of the first
+split included.
+
+==============================================  ============  ============
+Figure (R16, final layouts, ss_100C_1v60)       Full          Narrowed
+==============================================  ============  ============
+Root clkbuf_16 (um)                             327, 8        473, 98
+Tree cells from the root to the first split     1             2
+Wire from the pin to the first split (um)       1,100         1,427
+Arrival at the cells of the first split (ns)    0.635         1.020
+Datapath gate, master and level                 sdlclkp_4, 3  sdlclkp_1, 4
+Datapath gate at placement (um)                 830, 500      792, 403
+Datapath gate after the tree (um)               830, 506      738, 775
+Datapath gate, distance from the pin (um)       857           1,035
+Wire from the pin to the datapath gate (um)     1,400         2,127
+Arrival at the datapath gate (ns)               1.024         1.428
+Gate clock pin to the next buffer (ns)          0.338         0.452
+Mean arrival at its 1,808 flip-flops (ns)       2.982         3.480
+Mean arrival at all 6,449 registers (ns)        3.009         3.488
+``clk_smp`` tree buffers                        908           958
+``clk_smp`` tree wire, routed (um)              139,504       133,465
+==============================================  ============  ============
+
+The datapath branch is 0.498 ns later in the narrowed tree. Of this,
+0.385 ns comes from the lone buffer, 0.019 ns from the first split to the
+gate and 0.114 ns from the gate, and the branch behind the gate is
+0.020 ns earlier. The narrowed tree has 4% less wire than the full one, so
+the total wire length is not the cause.
+
+The tree cells of each level are listed below, with the root buffer at
+level 1 and each clock gate counted as a level. A register whose clock
+pin lies below a cell of level *n* sits at level *n*.
+
+=====  ===========================  =====  ===========================  =====
+Level  Full, clkbuf_16 / 8 / 4      Gates  Narrowed, clkbuf_16 / 8 / 4  Gates
+=====  ===========================  =====  ===========================  =====
+1      1 / 0 / 0                    0      1 / 0 / 0                    0
+2      2 / 0 / 0                    0      1 / 0 / 0                    0
+3      4 / 0 / 0                    1      2 / 0 / 0                    0
+4      10 / 3 / 1                   0      3 / 0 / 0                    1
+5      14 / 14 / 17                 3      7 / 1 / 1                    1
+6      21 / 16 / 7                  85     17 / 7 / 3                   0
+7      213 / 79 / 21                26     18 / 18 / 9                  86
+8      151 / 280 / 54               8      130 / 164 / 5                27
+9      -                            -      214 / 289 / 59               8
+10     -                            -      1 / 7 / 1                    0
+All    416 / 392 / 100              123    394 / 486 / 78               123
+=====  ===========================  =====  ===========================  =====
+
+The registers sit at levels 7 and 8 in the full outline and 8 to 10 in the
+narrowed one. The clock gates are sdlclkp_1, _2 and _4 after repair (82,
+32 and 9 in the full outline, 77, 40 and 6 in the narrowed one), and a
+gate takes 0.30 to 0.45 ns from its clock pin to the next cell at ss.
+Behind each gate the builder makes a branch of its own. The datapath gate
+has four buffer levels behind it, the capture gate three (full) or four
+(narrowed), 86 (full) and 88 (narrowed) of the other gates two, and the
+small gates one or none. These counts are nearly the same in both
+outlines, so the gates add the same levels to both, and the narrowed
+tree's extra level lies above them. The other 122 gates are reached 1.60
+to 2.79 ns (full) and 1.82 to 3.22 ns (narrowed) into the tree, later than
+the datapath gate, so that their registers meet its branch.
+
+The latest and the farthest sinks of each tree are listed below. The
+latest lie 0.12 to 0.13 ns after the mean, in the tap bank of the west
+logic below the transmit history SRAM (35 to 514 um in x, from 645 um in
+y) and on one SRAM clock pin, and they are not far from the pin. Of the
+latest 100 sinks, 96 (full) and 95 (narrowed) are tap bank flip-flops, on
+average 539 and 586 um from the pin. The farthest sinks arrive at the mean,
+and the arrival falls slightly with distance (correlation -0.39 full,
+-0.12 narrowed), so distance to the far sinks does not set the insertion
+delay. The SRAM clock pin figures rest on the SRAMs' typical-only views
+and are estimates.
+
+========  ============================================  =======  ============  ========
+Outline   Sink (R16)                                    Arrival  Place (um)    From pin
+                                                        (ns)                   (um)
+========  ============================================  =======  ============  ========
+Full      ``u_tx_history`` SRAM ``clk0``, latest        3.138    35, 645       1,089
+Full      ``u_tap_bank.active[541]``, latest flop       3.125    460, 343      361
+Full      ``u_estimator.g_tap[23]`` correlator,         3.004    1,646, 1,118  2,285
+          farthest
+Narrowed  capture bank 1 lane 0 SRAM ``clk0``, latest   3.610    968, 37       526
+Narrowed  ``u_tap_bank.shadow[674]``, latest flop       3.604    348, 432      563
+Narrowed  capture bank 0 lane 2 read data register,     3.505    2,158, 560    2,240
+          farthest
+========  ============================================  =======  ============  ========
+
+The trees of both releases are compared below. In release 1.0 the trees
+were timing-driven with clkbuf_2 allowed, and the netlist had two clock
+gates, so only the totals compare. In both releases the later tree is the
+one whose root reaches the first split through a lone buffer. The tree
+builder reported far cells joined in twos to fours for the earlier tree
+of each release, the narrowed one in release 1.0 (R10 record) and the full
+one in release 1.2 (R16 tree-stage logs).
+
+=============  ====  ======  =======  =========  ===========================
+Tree           Run   Levels  Buffers  Mean (ns)  Root
+=============  ====  ======  =======  =========  ===========================
+1.0, full      R07   9       473      3.757      a lone buffer at (904, 467)
+1.0, narrowed  R07   10-11   624      3.051      not recorded
+1.2, full      R16   7-8     908      3.009      both halves over one net
+1.2, narrowed  R16   8-10    958      3.488      a lone buffer at (769, 571)
+=============  ====  ======  =======  =========  ===========================
+
+The release 1.0 levels and means are those of R10's report on the release
+1.0 final layouts. The buffer counts are those of the ``clk_smp`` tree at
+the tree stage of R06, as the release 1.0 layout document gives them, and
+R07 rebuilt the R06 layouts unchanged. The per-level counts and masters of
+release 1.0 are not in the repository, and its databases were not read.
+
+The release 1.2 figures were read from the R16 final databases with
+``make clock-tree-report`` and with read-only queries of the same databases
+and of the place and tree-stage DEFs. No tree was rebuilt, so it is not
+shown that the narrowed tree would reach 3.0 ns with the gate left at its
+placed position or kept at sdlclkp_4. The insertion delay is not a target,
+and setup, hold and skew of both revisions met in R16.
