@@ -11,10 +11,16 @@ SIGNOFF_FLAGS  ?=
 # Function: bench, coverage and mutants on the RTL
 # --------------------------------------------------------------------------
 
-.PHONY: check-function
+.PHONY: check-function check-function-eco
 check-function:
 	$(SIGNOFF) run signoff/gfc_lp.toml --only lock,design,bench,coverage,mutants \
 	    -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function
+
+# Release 1.3: its bench on its RTL, and its new runs on the RTL of 1.2
+check-function-eco: eco-sources
+	$(SIGNOFF) run signoff/gfc_metal.toml --only lock,design,bench \
+	    -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function-eco
+	$(MAKE) --no-print-directory check-eco-bench-fails
 
 # --------------------------------------------------------------------------
 # Constraints and taps on the placed layout
@@ -71,7 +77,10 @@ check-power-table-fails:
 .PHONY: ci
 ci:
 	$(MAKE) --no-print-directory check-function
+	$(MAKE) --no-print-directory check-function-eco
 	$(MAKE) --no-print-directory check-reset-x
+	$(MAKE) --no-print-directory check-reset-x XCHECK_SOURCES="$(ECO_RTL_FILES)" XCHECK_NAME=rtl-eco
+	$(MAKE) --no-print-directory check-mask-layers-fails
 	$(MAKE) --no-print-directory check-power-table-fails
 	$(MAKE) --no-print-directory place OUTLINE=full
 	$(MAKE) --no-print-directory check-place-fails OUTLINE=full
@@ -121,42 +130,89 @@ check-abstract-pins-fails:
 	grep -m2 FAIL $(ABSTRACT_BAD)/moved.log
 	@echo "check-abstract-pins failed on both damaged abstracts, as it must"
 
-# Release 1.2: both outlines are built from rtl/, and the sign-off command
-# and the project's own checks run on them. A release adds
+# Release 1.2 rebuilt from rtl/ must be the released layout, since the ECO
+# of release 1.3 starts from it.
+.PHONY: check-release-1.2 check-release-1.2-fails
+check-release-1.2:
+	sha256sum -c eco/release-1.2.sha256
+
+# The check must fail on a copy of the narrowed DEF with one byte added.
+check-release-1.2-fails:
+	mkdir -p $(SIGNOFF_OUT)/release-1.2
+	{ cat build/gfc/narrow/final/gfc.def; echo; } > $(SIGNOFF_OUT)/release-1.2/gfc.def
+	cp build/gfc/full/final/gfc.def $(SIGNOFF_OUT)/release-1.2/gfc_full.def
+	sed -e 's# build/gfc/narrow/final/gfc.def# $(SIGNOFF_OUT)/release-1.2/gfc.def#' \
+	    -e 's# build/gfc/full/final/gfc.def# $(SIGNOFF_OUT)/release-1.2/gfc_full.def#' \
+	    eco/release-1.2.sha256 > $(SIGNOFF_OUT)/release-1.2/sums
+	! sha256sum -c $(SIGNOFF_OUT)/release-1.2/sums > $(SIGNOFF_OUT)/release-1.2/check.log 2>&1 \
+	    || { echo "check-release-1.2 passed a changed DEF"; exit 1; }
+	grep FAILED $(SIGNOFF_OUT)/release-1.2/check.log
+	@echo "check-release-1.2 failed on the changed DEF, as it must"
+
+# A metal-only release may differ from the one before in the metal and via
+# layers alone.
+MASK_ALLOWED = met1 met2 met3 met4 met5 mcon via via2 via3 via4
+
+.PHONY: check-mask-layers
+check-mask-layers:
+	$(MAKE) --no-print-directory mask-layers OLD_GDS=build/gfc/$(OUTLINE)/final/gfc.gds \
+	    NEW_GDS=$(ECO_ROOT)/$(OUTLINE)/final/gfc.gds MASK_LIST=$(MASK_OUT)/layers_$(OUTLINE).txt
+	grep '^Differing layers: ' $(MASK_OUT)/layers_$(OUTLINE).txt
+	awk '$$NF == "differs" { print $$1 }' $(MASK_OUT)/layers_$(OUTLINE).txt | sort -u > $(MASK_OUT)/differing_$(OUTLINE).txt
+	test -s $(MASK_OUT)/differing_$(OUTLINE).txt || { echo "check-mask-layers: no layer differs"; exit 1; }
+	! grep -v -x -F $(foreach layer,$(MASK_ALLOWED),-e $(layer)) $(MASK_OUT)/differing_$(OUTLINE).txt \
+	    || { echo "check-mask-layers: a base layer differs"; exit 1; }
+
+# Release 1.3: both outlines of release 1.2 are built from rtl/ and signed
+# off, the ECO is applied to each, and the sign-off command and the
+# project's own checks run on both revisions of 1.3. A release adds
 # SIGNOFF_FLAGS=--release.
-FINAL_FULL   = $(LAYOUT_ROOT)/full/final
-FINAL_NARROW = $(LAYOUT_ROOT)/narrow/final
+ECO_FULL   = $(ECO_ROOT)/full/final
+ECO_NARROW = $(ECO_ROOT)/narrow/final
 
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory final OUTLINE=full
 	$(MAKE) --no-print-directory final OUTLINE=narrow
+	$(MAKE) --no-print-directory check-release-1.2
+	$(MAKE) --no-print-directory check-release-1.2-fails
 	$(MAKE) --no-print-directory check-power-sources
 	$(SIGNOFF) run signoff/gfc_lp.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/gfc_narrow_lp.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
-	$(MAKE) --no-print-directory power-table OUTLINE=full POWER_RUN=build/signoff/gfc_lp
-	$(MAKE) --no-print-directory power-table OUTLINE=narrow POWER_RUN=build/signoff/gfc_narrow_lp
+	$(MAKE) --no-print-directory eco-sources
+	$(MAKE) --no-print-directory synth RELEASE=1.3
+	$(MAKE) --no-print-directory final RELEASE=1.3 OUTLINE=full
+	$(MAKE) --no-print-directory final RELEASE=1.3 OUTLINE=narrow
+	$(MAKE) --no-print-directory check-power-sources RELEASE=1.3
+	$(SIGNOFF) run signoff/gfc_metal.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/gfc_narrow_metal.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory power-table RELEASE=1.3 OUTLINE=full POWER_RUN=build/signoff/gfc_metal POWER_TABLE=$(SIGNOFF_OUT)/power_metal_full.rst
+	$(MAKE) --no-print-directory power-table RELEASE=1.3 OUTLINE=narrow POWER_RUN=build/signoff/gfc_narrow_metal POWER_TABLE=$(SIGNOFF_OUT)/power_metal_narrow.rst
 	$(MAKE) --no-print-directory check-power-table-fails
-	$(MAKE) --no-print-directory eq-place OUTLINE=full EQ_PLACED=$(FINAL_FULL)/gfc.v
-	$(MAKE) --no-print-directory eq-place OUTLINE=narrow EQ_PLACED=$(FINAL_NARROW)/gfc.v
-	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(FINAL_FULL)/gfc.v SCAN_NAME=final_full
-	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(FINAL_NARROW)/gfc.v SCAN_NAME=final_narrow
-	$(MAKE) --no-print-directory check-scan-fails SCAN_NETLIST=$(FINAL_FULL)/gfc.v SCAN_NAME=final_full
-	$(MAKE) --no-print-directory check-reset-x XCHECK_SOURCES=$(FINAL_FULL)/gfc.v XCHECK_NAME=final_full XCHECK_ARGS=+netlist
-	$(MAKE) --no-print-directory check-reset-x XCHECK_SOURCES=$(FINAL_NARROW)/gfc.v XCHECK_NAME=final_narrow XCHECK_ARGS=+netlist
-	$(MAKE) --no-print-directory check-floorplan OUTLINE=full
-	$(MAKE) --no-print-directory check-floorplan OUTLINE=narrow
-	$(MAKE) --no-print-directory check-pins
-	$(MAKE) --no-print-directory check-pins-fails
-	$(MAKE) --no-print-directory views OUTLINE=full
-	$(MAKE) --no-print-directory views OUTLINE=narrow
-	$(MAKE) --no-print-directory check-views OUTLINE=full
-	$(MAKE) --no-print-directory check-views OUTLINE=narrow
-	$(MAKE) --no-print-directory check-views-fails OUTLINE=full
-	$(MAKE) --no-print-directory check-abstract-pins
-	$(MAKE) --no-print-directory check-abstract-pins-fails
-	$(MAKE) --no-print-directory clock-tree-report OUTLINE=full TREE_STAGE=final
-	$(MAKE) --no-print-directory clock-tree-report OUTLINE=narrow TREE_STAGE=final
-	$(MAKE) --no-print-directory spares OUTLINE=full
-	$(MAKE) --no-print-directory spares OUTLINE=narrow
-	@echo "signoff: the sign-off command and the project's own checks have run on both revisions of release 1.2"
+	$(MAKE) --no-print-directory eq-place RELEASE=1.3 OUTLINE=full EQ_PLACED=$(ECO_FULL)/gfc.v
+	$(MAKE) --no-print-directory eq-place RELEASE=1.3 OUTLINE=narrow EQ_PLACED=$(ECO_NARROW)/gfc.v
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(ECO_FULL)/gfc.v SCAN_NAME=eco_full
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(ECO_NARROW)/gfc.v SCAN_NAME=eco_narrow
+	$(MAKE) --no-print-directory check-scan-fails SCAN_NETLIST=$(ECO_FULL)/gfc.v SCAN_NAME=eco_full
+	$(MAKE) --no-print-directory check-reset-x XCHECK_SOURCES=$(ECO_FULL)/gfc.v XCHECK_NAME=eco_full XCHECK_ARGS=+netlist
+	$(MAKE) --no-print-directory check-reset-x XCHECK_SOURCES=$(ECO_NARROW)/gfc.v XCHECK_NAME=eco_narrow XCHECK_ARGS=+netlist
+	$(MAKE) --no-print-directory check-floorplan RELEASE=1.3 OUTLINE=full CHECK_DEF=$(ECO_FULL)/gfc.def CHECK_DB=$(ECO_FULL)/gfc.odb
+	$(MAKE) --no-print-directory check-floorplan RELEASE=1.3 OUTLINE=narrow CHECK_DEF=$(ECO_NARROW)/gfc.def CHECK_DB=$(ECO_NARROW)/gfc.odb
+	$(MAKE) --no-print-directory check-pins RELEASE=1.3
+	$(MAKE) --no-print-directory check-pins-fails RELEASE=1.3
+	$(MAKE) --no-print-directory check-eco-bench-fails
+	$(MAKE) --no-print-directory views RELEASE=1.3 OUTLINE=full
+	$(MAKE) --no-print-directory views RELEASE=1.3 OUTLINE=narrow
+	$(MAKE) --no-print-directory check-views RELEASE=1.3 OUTLINE=full
+	$(MAKE) --no-print-directory check-views RELEASE=1.3 OUTLINE=narrow
+	$(MAKE) --no-print-directory check-views-fails RELEASE=1.3 OUTLINE=full
+	$(MAKE) --no-print-directory check-abstract-pins RELEASE=1.3
+	$(MAKE) --no-print-directory check-abstract-pins-fails RELEASE=1.3
+	$(MAKE) --no-print-directory check-mask-layers OUTLINE=full
+	$(MAKE) --no-print-directory check-mask-layers OUTLINE=narrow
+	$(MAKE) --no-print-directory check-mask-layers-fails
+	$(MAKE) --no-print-directory clock-tree-report RELEASE=1.3 OUTLINE=full TREE_STAGE=final
+	$(MAKE) --no-print-directory clock-tree-report RELEASE=1.3 OUTLINE=narrow TREE_STAGE=final
+	$(MAKE) --no-print-directory eco-pictures RELEASE=1.3 OUTLINE=full
+	$(MAKE) --no-print-directory eco-pictures RELEASE=1.3 OUTLINE=narrow
+	@echo "signoff: the sign-off command has run on release 1.2 and 1.3 of both revisions, and the project's own checks on release 1.3"
