@@ -664,7 +664,8 @@ targets of this document, and fails if any of these does not hold:
 * the chains run from each ``scan_in`` to its ``scan_out`` through every scan
   flip-flop but the spares once, seven balanced chains on ``clk_smp`` and one
   on ``clk_reg``, none crossing a domain or ending on a synchronizer's first
-  stage, no spare flip-flop is on a chain, no plain flip-flop is left, and
+  stage, no spare flip-flop is on a chain unless a metal change has put it
+  on a clock (release 1.3), no plain flip-flop is left, and
   ``scan_en`` reaches every scan enable through a buffer tree;
 * signals are held to met1 to met4, and the grid to met1, met4 and met5 with
   its pins on met5 and straps that reach both side edges of the die.
@@ -1221,9 +1222,10 @@ Point                Query                                               Functio
                      that pairs with ``control[k]`` in the read terms
                      of at least five of the bits *k* = 0 to 6 (bit 2
                      pairs with the inverted select)
-``perform``          partner of read data bit 7 on the a22o D driver     transfer carried out this cycle
-                     of ``read_hold[7]``, the input that is neither
-                     its Q nor an input of bit 6's driver
+``perform``          the input paired with read data bit 7 on the a22o   transfer carried out this cycle
+                     D driver of ``read_hold[7]``; read data bit 7 is
+                     the input that is neither its Q nor an input of
+                     bit 6's driver
 ``hold``             the input of that driver that carries               held read data bit 7
                      ``read_hold[7]``'s Q, paired with ``~perform``
 ``mute_event_n``     input of ``status[0]``'s D driver whose driver      oscillation trip, inverted

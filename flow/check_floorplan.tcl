@@ -395,14 +395,21 @@ proc loads_through {net} {
     return $found
 }
 
-# Spare flip-flops are tied off and belong to no chain.
+# Spare flip-flops are tied off and belong to no chain. One that a metal
+# change has put on a clock is a register like any other.
 set scan_flops {}
 set plain_flops {}
 set spare_flops 0
+set used_spares {}
 foreach inst $cells {
-    if {[regexp $spare_pattern [$inst getName]]} {
+    set clock_driver [expr {[$inst findITerm CLK] ne "NULL" ? [driver_of [[$inst findITerm CLK] getNet]] : "NULL"}]
+    set tied [expr {$clock_driver eq "NULL" || [string match *conb* [[[$clock_driver getInst] getMaster] getName]]}]
+    if {[regexp $spare_pattern [$inst getName]] && $tied} {
         incr spare_flops [expr {[$inst findITerm SCD] ne "NULL"}]
     } elseif {[$inst findITerm SCD] ne "NULL"} {
+        if {[regexp $spare_pattern [$inst getName]]} {
+            lappend used_spares [$inst getName]
+        }
         lappend scan_flops $inst
     } elseif {[regexp $flop_pattern [[$inst getMaster] getName]]} {
         lappend plain_flops $inst
@@ -482,7 +489,7 @@ foreach bterm [$block getBTerms] {
 
 set chained_spares 0
 foreach flop [dict keys $on_chain] {
-    if {[regexp $spare_pattern [$flop getName]]} {
+    if {[regexp $spare_pattern [$flop getName]] && [$flop getName] ni $used_spares} {
         lappend bad "spare [$flop getName] on chain [dict get $on_chain $flop]"
         incr chained_spares
     }
@@ -502,6 +509,9 @@ dict for {domain count} $chain_target {
     lappend summary "$domain $found"
 }
 lappend summary "$spare_flops spare flip-flops off chains"
+if {$used_spares ne {}} {
+    lappend summary "spares in use on chains: [join $used_spares { }]"
+}
 verdict scan_chains [expr {$bad eq {}}] [expr {$bad eq {} ? [join $summary ", "] : [join [lrange $bad 0 9] "; "]}]
 
 set enable_net [[$block findBTerm $scan_enable_port] getNet]
