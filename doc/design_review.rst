@@ -459,7 +459,42 @@ path into ``read_hold[7]`` with 0.09 ns of setup slack, because the planned
 read mux sat on read data bit 7, 180 um from its driver. The read path was
 therefore moved onto the hold term of ``read_hold[7]``'s D driver
 (``floorplan.rst`` section 14.1), which leaves the read data bit as it was.
-That change was reviewed again on its own, as listed below.
+That change was reviewed again on its own, against both 1.3 netlists, with
+the cones evaluated by script (address decode over all 256 addresses, the
+new D against its reference in 20,000 random states a revision). Its
+findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M-6
+     - No run reads bit 7 back. With the release 1.2 bench on the 1.3
+       RTL, ``registers`` writes 0xFFFF to ``CTRL``, reads 0x00FF, which is
+       right, and fails against the model's 0x007F (cycle 953).
+     - medium
+     - The 1.3 bench reads ``CTRL`` after writes of 0x80, 0xFF and 0x23,
+       reads the other registers with ``RES_MUTE`` at 1, checks that a
+       write returns 0 on ``reg_rdata``, and reads 0x0023 after a
+       ``clk_smp`` reset.
+     - sign-off ``bench`` of ``gfc_metal`` and ``gfc_narrow_metal``
+   * - M-7
+     - The spare plan's query for ``perform`` described read data bit 7
+       instead.
+     - low
+     - Reworded in ``floorplan.rst`` section 14.1.
+     - reading
+
+The review found the rewired driver to be
+``perform & rd7 | (perform ? RES_MUTE : hold) & (~perform | ctrl_select)``
+in both revisions, ``ctrl_select`` true at address 0x01 alone, release
+1.2's read data bit 7 at 0 for that address, a write still returning 0, and
+the read path's setup and hold within the estimates of the ECO stage.
 
 6. Left open
 ============
