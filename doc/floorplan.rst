@@ -1235,8 +1235,8 @@ Point                Query                                               Functio
                      reads ``u_monitor.power_loaded``
 ===================  ==================================================  =======================================
 
-Seven spare cells build the change, all from one group, so that the two
-revisions use the same instances where the group serves both.
+Seven spare cells build the change, from one group where it can serve, so
+that the two revisions use the same instances where they serve both.
 
 =========  ==============  ============================================  ======================================
 Role       Master          Inputs                                        Output to
@@ -1274,7 +1274,32 @@ takes the group with the lowest score. The full outline runs first and
 writes its choice. The narrowed outline takes the same group if its score
 there is within 20% of the narrowed outline's best, and its own best
 otherwise, and the stage report says which. Within the group each role has
-its own master, so the instances follow from the group. The remaining
+its own master, so the instances follow from the group.
+
+The two inverters take over the nets of weak release 1.2 drivers, an
+``o21ai_1`` for the trip and a ``nand2_1`` for the alarm, whose limit of
+47.6 fF is reached at about 180 um of wire. The narrowed outline's first
+sign-off found the trip's driver at 51.3 fF and 1.59 ns of slew (limit
+1.5 ns), 186 um from group 00. Each inverter therefore stays in the chosen
+group only within 150 um of its driver, and is otherwise the nearest spare
+inverter of its size in any group. The cells used are listed below, as the
+stage wrote them in ``eco_cells.tsv``.
+
+==========  ==========================  ==========================
+Role        Full outline                Narrowed outline
+==========  ==========================  ==========================
+flop        ``spare_g00_sdfxtp_1_0``    ``spare_g00_sdfxtp_1_0``
+write mux   ``spare_g00_mux2_1_0``      ``spare_g00_mux2_1_0``
+read mux    ``spare_g00_mux2_2_0``      ``spare_g00_mux2_2_0``
+read term   ``spare_g00_nand2_1_0``     ``spare_g00_nand2_1_0``
+alarm gate  ``spare_g00_a21oi_1_0``     ``spare_g00_a21oi_1_0``
+trip        ``spare_g00_inv_2_0``       ``spare_g26_inv_2_0``
+alarm       ``spare_g25_inv_4_0``       ``spare_g26_inv_4_0``
+==========  ==========================  ==========================
+
+The trip inverter of group 00 lies 92 um from its driver in the full
+outline and 186 um in the narrowed one, and the alarm inverter 183 and
+215 um, so the two revisions differ in these two cells only. The remaining
 spares of the group, the buffers among them, stay on the low net for a long
 net or a hold repair.
 

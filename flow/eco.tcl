@@ -338,6 +338,36 @@ foreach {role kind places} $roles {
     set spare_cell($role) [find_inst ${prefix}_${kind}_0]
 }
 
+# The two inverters take over nets of weak release 1.2 drivers (an o21ai_1
+# and a nand2_1), which reach 47.6 fF at about 180 um of wire. Each stays
+# in the group within 150 um of its driver, and otherwise is the nearest
+# spare inverter of its size in any group.
+set driver_reach [expr {150.0 * $dbu}]
+foreach {role net} [list trip $mute_event_n alarm $alarm_n] {
+    lassign [center [[driver $net] getInst]] x y
+    lassign [center $spare_cell($role)] spare_x spare_y
+    if {abs($spare_x - $x) + abs($spare_y - $y) <= $driver_reach} {
+        continue
+    }
+    set kind [dict get [concat {*}[lmap {name kind places} $roles {list $name $kind}]] $role]
+    set best {}
+    set best_distance {}
+    foreach other [array names group_cells] {
+        set candidate [$block findInst [format "%s%s_%s_0" $spare_prefix $other $kind]]
+        if {$candidate eq "NULL" || $candidate eq $spare_cell($role)} {
+            continue
+        }
+        lassign [center $candidate] spare_x spare_y
+        set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+        if {$best_distance eq {} || $distance < $best_distance} {
+            set best $candidate
+            set best_distance $distance
+        }
+    }
+    set spare_cell($role) $best
+    puts [format "eco: %s takes %s, %.0f um from its driver" $role [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+
 # --------------------------------------------------------------------------
 # Start state
 # --------------------------------------------------------------------------
@@ -377,10 +407,14 @@ proc new_net {name} {
     odb::dbNet_create [ord::get_db_block] [escaped $name]
 }
 
+# Each used spare leaves its group's low net, which is routed again too
 foreach role [array names spare_cell] {
     $spare_cell($role) setDoNotTouch 0
+    regexp $spare_pattern [$spare_cell($role) getName] -> used_group
+    set group_low [find_net ${spare_prefix}${used_group}_low]
+    $group_low setDoNotTouch 0
+    lappend touched_nets $group_low
 }
-$low_net setDoNotTouch 0
 
 set res_mute   [new_net u_regfile.res_mute]
 set write_next [new_net eco_res_mute_next]
