@@ -244,3 +244,45 @@ Register map            unchanged
 
 The spare cells (``doc/floorplan.rst`` section 12, with their places in
 ``doc/spares/``) can take a later change in the metal layers alone.
+
+8. Release 1.3
+==============
+
+Release 1.3 adds ``CTRL.RES_MUTE`` (``interface.rst`` section 3.2) to both
+revisions by a change in the metal layers of their release 1.2 layouts
+(``floorplan.rst`` section 14). Its views are built by ``make views
+RELEASE=1.3 OUTLINE=full`` or ``OUTLINE=narrow`` into
+``build/gfc-eco/<outline>/views/handoff/``, with the same files and checks
+as in section 1. What the top level takes anew is listed below.
+
+======================  =========================================================
+View or item            Release 1.3 against release 1.2
+======================  =========================================================
+Pins, abstract          unchanged: no cell, pin, supply pin or obstruction moved,
+                        and each abstract's pins equal release 1.0's
+                        (``make check-abstract-pins``)
+Base layers             unchanged: no cell added, removed, moved or resized, the
+                        fill included (sign-off ``frozen``)
+Masks                   new masks for the metal and via layers listed below, per
+                        revision; every other layer is unchanged
+GDS, netlists           new: seven spare cells connected, one of them a scan
+                        flip-flop on a clock (``RES_MUTE``)
+Parasitics              new
+Timing views            new, written from the 1.3 layouts
+Constraints (SDC)       same commands
+Scan chains             the ``RES_MUTE`` flip-flop sits between
+                        ``u_regfile.control[0]`` and ``control[1]`` on chain 5,
+                        which grows by one; test patterns must be generated
+                        again
+Register map            ``CTRL`` bit 7 ``RES_MUTE``; a 1.2 host reads bit 7 as
+                        written and sees no other change, and must write it as 0
+======================  =========================================================
+
+``checks/mask_layers.py`` compares the 1.2 and 1.3 GDS of one revision
+layer by layer, on the flattened geometry and the labels, and lists every
+layer with the polygons and area of the difference. It fails on a missing,
+empty, truncated or unreadable GDS, and on a differing layer that the
+platform's layer table does not name (``make check-mask-layers-fails``).
+``make check-mask-layers OUTLINE=full`` (or ``narrow``) writes the list to
+``build/mask/layers_<outline>.txt`` and fails if a layer other than a metal
+or via layer differs. The layers that differ are listed below.
