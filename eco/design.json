@@ -68,7 +68,14 @@
       "+test=spacing",
       "+test=clip_mute,mute_pulse",
       "+test=fade",
-      "+test=bandlimited"
+      "+test=bandlimited",
+      "+test=res_mute_regs",
+      "+test=res_mute_alarm",
+      "+test=res_mute_off",
+      "+test=res_mute_edges",
+      "+test=res_mute_collide",
+      "+test=res_mute_reset_smp",
+      "+test=res_mute_reset_reg"
     ]
   },
   "spec": "doc/plan.rst",
