@@ -59,23 +59,16 @@
     "plusargs": [
       "+test=workload",
       "+test=pn_phase",
-      "+test=reset_smp",
-      "+test=reset_reg,res_alarm",
+      "+test=reset_smp,res_mute_reset_smp",
+      "+test=reset_reg,res_alarm,res_mute_reset_reg",
       "+test=taps",
-      "+test=long_delay",
-      "+test=single_tap",
-      "+test=registers",
-      "+test=spacing",
-      "+test=clip_mute,mute_pulse",
+      "+test=long_delay,res_mute_edges",
+      "+test=single_tap,res_mute_off",
+      "+test=registers,res_mute_regs",
+      "+test=spacing,res_mute_alarm",
+      "+test=clip_mute,mute_pulse,res_mute_collide",
       "+test=fade",
-      "+test=bandlimited",
-      "+test=res_mute_regs",
-      "+test=res_mute_alarm",
-      "+test=res_mute_off",
-      "+test=res_mute_edges",
-      "+test=res_mute_collide",
-      "+test=res_mute_reset_smp",
-      "+test=res_mute_reset_reg"
+      "+test=bandlimited"
     ]
   },
   "spec": "doc/plan.rst",
