@@ -23,43 +23,6 @@ check-function-eco: eco-sources
 	$(MAKE) --no-print-directory check-eco-bench-fails
 
 # --------------------------------------------------------------------------
-# Release 1.3 bench on the release 1.2 RTL
-# --------------------------------------------------------------------------
-
-# The tests of CTRL.RES_MUTE must start and then fail on rtl/, which lacks
-# the bit, with the bench's own error lines; res_mute_off, which holds an
-# alarm without the bit to release 1.2, must pass there. ECO_OLD_RTL may
-# name other RTL, so that the check is seen to fail on the 1.3 RTL.
-ECO_OLD_RTL    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-ECO_FAIL_DIR   ?= build/eco-bench-fails
-ECO_FAIL_TESTS  = res_mute_regs res_mute_alarm res_mute_edges res_mute_collide res_mute_reset_smp res_mute_reset_reg
-ECO_PASS_TESTS  = res_mute_off
-
-.PHONY: check-eco-bench-fails
-check-eco-bench-fails: $(ECO_TB)/patched
-	rm -rf $(ECO_FAIL_DIR)
-	mkdir -p $(ECO_FAIL_DIR)
-	printf '%s\n' $(ECO_OLD_RTL) $(ECO_TB)/gfc_model.sv $(ECO_TB)/gfc_tb.sv > $(ECO_FAIL_DIR)/sources.f
-	for test in $(ECO_FAIL_TESTS) $(ECO_PASS_TESTS); do \
-	    $(POPPY) sim -f $(ECO_FAIL_DIR)/sources.f $(SIM_MODELS) $(SIM_OPTIONS) --top gfc_tb +test=$$test \
-	        > $(ECO_FAIL_DIR)/$$test.log 2>&1; \
-	    grep -q "^run $$test: LANES" $(ECO_FAIL_DIR)/$$test.log \
-	        || { echo "$$test did not start"; tail -5 $(ECO_FAIL_DIR)/$$test.log; exit 1; }; \
-	done
-	for test in $(ECO_FAIL_TESTS); do \
-	    ! grep -q '^BENCH PASS' $(ECO_FAIL_DIR)/$$test.log || { echo "$$test passed on $(dir $(firstword $(ECO_OLD_RTL)))"; exit 1; }; \
-	    grep -q "^BENCH FAIL: $$test" $(ECO_FAIL_DIR)/$$test.log || { echo "$$test ended without a verdict"; exit 1; }; \
-	    grep -q '^ERROR' $(ECO_FAIL_DIR)/$$test.log || { echo "$$test failed without an error line"; exit 1; }; \
-	    grep -m3 '^ERROR' $(ECO_FAIL_DIR)/$$test.log; \
-	    grep '^BENCH FAIL' $(ECO_FAIL_DIR)/$$test.log; \
-	done
-	for test in $(ECO_PASS_TESTS); do \
-	    grep -q '^BENCH PASS' $(ECO_FAIL_DIR)/$$test.log || { echo "$$test failed"; grep -m3 '^ERROR' $(ECO_FAIL_DIR)/$$test.log; exit 1; }; \
-	    echo "$$test: BENCH PASS"; \
-	done
-	@echo "check-eco-bench-fails: every RES_MUTE test failed on $(dir $(firstword $(ECO_OLD_RTL))), and res_mute_off passed"
-
-# --------------------------------------------------------------------------
 # Constraints and taps on the placed layout
 # --------------------------------------------------------------------------
 
