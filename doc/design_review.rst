@@ -413,7 +413,9 @@ cover are listed below.
      - The recovery sequence and both cases are specified
        (``interface.rst`` sections 3.2 and 4): clear ``RES_MUTE`` or load
        known taps under ``HOLD`` first.
-     - the bench's ``RES_MUTE`` runs (section 4 rows)
+     - not by a run: the bench checks a clear that loses at the alarm's
+       edge and one that wins a cycle later (``res_mute_edges``), but no
+       run plays the recovery with the taps still bad (listed below)
    * - M-3
      - The spare plan said the ``CTRL`` read select pairs with every bit of
        ``control``. Bit 2 pairs with the inverted select (``_00418_``), and
@@ -495,6 +497,18 @@ The review found the rewired driver to be
 in both revisions, ``ctrl_select`` true at address 0x01 alone, release
 1.2's read data bit 7 at 0 for that address, a write still returning 0, and
 the read path's setup and hold within the estimates of the ECO stage.
+
+The bench of release 1.3 (``eco/tb.patch``) lists these weak points of its
+own: an oscillation trip in the very cycle of the alarm cannot be driven
+from the ports, so only a clip on the window's last sample and on the next
+one are run; the alarm's edge rests on a timed-write calibration, and
+``reg_mute`` and ``reg_irq`` are held to a bound of 6 ``clk_reg`` cycles;
+an alarm after the estimator's pass and before the automatic load, the
+host mute together with the alarm mute, and the recovery of M-2 are not
+run; the model discards a capture at the alarm itself, where the locked
+model discards after a trip at the next sample, and no run reads
+``STATUS`` in between; and every run uses seed 1, so one phase of
+``clk_reg`` against ``clk_smp``.
 
 6. Left open
 ============
