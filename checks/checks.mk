@@ -170,6 +170,19 @@ check-mask-layers:
 ECO_FULL   = $(ECO_ROOT)/full/final
 ECO_NARROW = $(ECO_ROOT)/narrow/final
 
+# The two revisions' runs go side by side, each with half the jobs, and
+# their logs are shown once both have ended. $(1) and $(2) name the
+# configurations.
+PAIR_JOBS ?= 7
+define signoff_pair
+	mkdir -p $(SIGNOFF_OUT)
+	$(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_FLAGS) -j $(PAIR_JOBS) > $(SIGNOFF_OUT)/$(1).log 2>&1 & first=$$!; \
+	    $(SIGNOFF) run signoff/$(2).toml $(SIGNOFF_FLAGS) -j $(PAIR_JOBS) > $(SIGNOFF_OUT)/$(2).log 2>&1; second=$$?; \
+	    wait $$first; first=$$?; \
+	    cat $(SIGNOFF_OUT)/$(1).log $(SIGNOFF_OUT)/$(2).log; \
+	    test $$first = 0 && test $$second = 0
+endef
+
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory final OUTLINE=full
@@ -177,15 +190,13 @@ signoff:
 	$(MAKE) --no-print-directory check-release-1.2
 	$(MAKE) --no-print-directory check-release-1.2-fails
 	$(MAKE) --no-print-directory check-power-sources
-	$(SIGNOFF) run signoff/gfc_lp.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/gfc_narrow_lp.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
+	$(call signoff_pair,gfc_lp,gfc_narrow_lp)
 	$(MAKE) --no-print-directory eco-sources
 	$(MAKE) --no-print-directory synth RELEASE=1.3
 	$(MAKE) --no-print-directory final RELEASE=1.3 OUTLINE=full
 	$(MAKE) --no-print-directory final RELEASE=1.3 OUTLINE=narrow
 	$(MAKE) --no-print-directory check-power-sources RELEASE=1.3
-	$(SIGNOFF) run signoff/gfc_metal.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/gfc_narrow_metal.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
+	$(call signoff_pair,gfc_metal,gfc_narrow_metal)
 	$(MAKE) --no-print-directory power-table RELEASE=1.3 OUTLINE=full POWER_RUN=build/signoff/gfc_metal POWER_TABLE=$(SIGNOFF_OUT)/power_metal_full.rst
 	$(MAKE) --no-print-directory power-table RELEASE=1.3 OUTLINE=narrow POWER_RUN=build/signoff/gfc_narrow_metal POWER_TABLE=$(SIGNOFF_OUT)/power_metal_narrow.rst
 	$(MAKE) --no-print-directory check-power-table-fails
