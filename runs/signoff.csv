@@ -47,6 +47,22 @@ gfc_lp,setup_slack_ns,0.355225
 gfc_lp,synth_cells,31236
 gfc_lp,timed_endpoints,30924
 gfc_lp,wire_length_um,1.82707e+06
+gfc_metal,bench_cycles_per_sample,6
+gfc_metal,bench_latency_cycles,7
+gfc_metal,bench_swap_cycles,4117
+gfc_metal,cell_area_um2,421758
+gfc_metal,core_area_um2,2.79823e+06
+gfc_metal,die_area_um2,2.83568e+06
+gfc_metal,excepted_endpoints,9624
+gfc_metal,exceptions,14
+gfc_metal,hold_slack_ns,0.130953
+gfc_metal,max_delays_ns,10
+gfc_metal,period_ns,11.022
+gfc_metal,power_mw,60.4762
+gfc_metal,setup_slack_ns,0.355225
+gfc_metal,synth_cells,31336
+gfc_metal,timed_endpoints,30928
+gfc_metal,wire_length_um,1.82921e+06
 gfc_narrow,bench_cycles_per_sample,6
 gfc_narrow,bench_latency_cycles,7
 gfc_narrow,bench_swap_cycles,4117
@@ -95,3 +111,19 @@ gfc_narrow_lp,setup_slack_ns,0.418042
 gfc_narrow_lp,synth_cells,31236
 gfc_narrow_lp,timed_endpoints,30924
 gfc_narrow_lp,wire_length_um,1.74097e+06
+gfc_narrow_metal,bench_cycles_per_sample,6
+gfc_narrow_metal,bench_latency_cycles,7
+gfc_narrow_metal,bench_swap_cycles,4117
+gfc_narrow_metal,cell_area_um2,423551
+gfc_narrow_metal,core_area_um2,2.65663e+06
+gfc_narrow_metal,die_area_um2,2.69356e+06
+gfc_narrow_metal,excepted_endpoints,9624
+gfc_narrow_metal,exceptions,14
+gfc_narrow_metal,hold_slack_ns,0.123341
+gfc_narrow_metal,max_delays_ns,10
+gfc_narrow_metal,period_ns,11.022
+gfc_narrow_metal,power_mw,61.0372
+gfc_narrow_metal,setup_slack_ns,0.418042
+gfc_narrow_metal,synth_cells,31336
+gfc_narrow_metal,timed_endpoints,30928
+gfc_narrow_metal,wire_length_um,1.74272e+06
