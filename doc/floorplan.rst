@@ -1327,3 +1327,51 @@ base-layer cell, so an antenna violation is mended by moving the net's long
 run to a higher layer. The stage reports the cells added, removed, resized
 and moved, all of which must be 0, the nets routed again, and the router's
 and the antenna checker's violations.
+
+14.5 Results
+------------
+
+The figures of both revisions are listed below against release 1.2, from
+the whole sign-off runs of R17 that recorded them (``runs/r17_metal_eco.rst``)
+and the stage's own report.
+
+==================================  ======================  ======================
+Figure                              Full, 1.2 / 1.3         Narrowed, 1.2 / 1.3
+==================================  ======================  ======================
+Cells added, removed, resized,      - / 0, 0, 0, 0          - / 0, 0, 0, 0
+moved
+Spare cells used                    - / 7                   - / 7
+Nets routed, stage / sign-off       - / 20 / 22             - / 20 / 28
+Router and antenna violations       0, 0 / 0, 0             0, 0 / 0, 0
+Setup, ss_100C_1v60 (ns)            +0.355 / +0.355         +0.418 / +0.418
+Hold, ff_n40C_1v95 (ns)             +0.131 / +0.131         +0.124 / +0.123
+Shift setup, ss_100C_1v60 (ns)      +1.625 / +1.623         +1.671 / +1.670
+Clock skew, sign-off (ns)           0.171 / 0.171           0.219 / 0.219
+Clock slew at tt (ps)               93.8 / 93.8             87.6 / 87.6
+Power at the workload (mW)          60.48 / 60.48           61.04 / 61.04
+Static IR drop                      0.23% / 0.23%           0.23% / 0.23%
+Wire length (mm)                    1,827.1 / 1,829.2       1,741.0 / 1,742.7
+==================================  ======================  ======================
+
+The worst setup and hold paths are those of release 1.2, since every new
+path has slack to spare. The scan chains of ``clk_smp`` hold 921, 921, 920,
+920, 920, 921 and 920 flip-flops, with the ``RES_MUTE`` flop on chain 5.
+The spare cells used (red) and the nets routed again (yellow) are shown
+below, with the unused spare groups in green. The nets routed again include
+whole nets whose pins changed, such as the ``CTRL`` register's gated clock,
+the reset branch, the scan enable and the groups' low nets, so their wires
+reach beyond the new cells.
+
+.. figure:: images/gfc_full_eco.png
+   :width: 100%
+
+   Spare cells used and nets routed again, full outline (R17).
+
+.. figure:: images/gfc_narrow_eco.png
+   :width: 100%
+
+   Spare cells used and nets routed again, narrowed outline (R17).
+
+``doc/eco/`` lists the spare cells used with their places and the nets
+routed again in each revision, as ``make doc-eco RELEASE=1.3`` copies them
+from the stage.

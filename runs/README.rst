@@ -43,4 +43,6 @@ R15a  d1bb2a3 / 15164e9e39df  final  +0.355    0.000     +0.131     0         0 
 R15b  d1bb2a3 / frozen R15a   final  +0.418    0.000     +0.124     2         0    423,551     r14_release
 R16a  7488b03 / 15164e9e39df  final  +0.355    0.000     +0.131     0         0    421,758     r14_release
 R16b  7488b03 / frozen R16a   final  +0.418    0.000     +0.124     2         0    423,551     r14_release
+R17a  5235d40 / ECO on R16a   eco    +0.355    0.000     +0.131     -         0    421,758     r17_metal_eco
+R17b  5235d40 / ECO on R16b   eco    +0.418    0.000     +0.123     -         0    423,551     r17_metal_eco
 ====  ======================  =====  ========  ========  =========  ========  ===  ==========  ===================

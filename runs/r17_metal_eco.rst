@@ -69,3 +69,69 @@ threads while a recording sign-off was reading the full outline's final
 files. That sign-off was stopped and its results discarded, the layout was
 built again with the default eight threads, and the sign-off was started
 anew. The thread count is now never set on the command line of a build.
+
+Sign-off
+--------
+
+The first sign-off of the narrowed revision (``--only
+logic,timing,layout,decks`` with ``--record``, on the stage with all
+seven cells from group 00) failed the electrical check, and passed
+everything else:
+
+.. code-block:: text
+
+   fail slew/func/ss_100C_1v60: 2 pins over; worst _30481_/Y 1.592 ns (at most 1.5), spare_g00_inv_2_0/A 1.592 ns (at most 1.5)
+   fail capacitance/func/ss_100C_1v60: 1 pins over; worst _30481_/Y 51.29 fF (at most 47.62)
+
+``_30481_`` (``o21ai_1``) drives the inverted oscillation trip, which the
+change takes over. In release 1.2 it drove two gates next to it; the trip
+inverter of group 00 lies 186 um away in the narrowed outline (92 um in
+the full one). The review had named this net as the one with least margin.
+The stage now keeps each of the two inverters in the chosen group only
+within 150 um of its driver and otherwise takes the nearest spare inverter
+of its size: ``spare_g26_inv_2_0`` at 127 um and ``spare_g26_inv_4_0`` at
+134 um in the narrowed outline, ``spare_g25_inv_4_0`` at 108 um for the
+alarm in the full one. The rows that this run wrote to
+``runs/signoff.csv`` were dropped.
+
+The first whole runs then stopped at the design check, ``bench/runs: 19
+runs (at most 12)``, since the bench listed its seven new tests as runs of
+their own after the twelve locked ones. Each new test now joins one of the
+twelve runs (``eco/design.json``), which run as before and then run it.
+
+With both changes, whole runs of both configurations with ``--record``,
+side by side with 7 jobs each at commit 5235d40 with the layouts of
+688a757, passed (58 minutes):
+
+.. code-block:: text
+
+   SIGNOFF PASS gfc_metal: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS gfc_narrow_metal: 30 passed; not applicable: rebuilt, levels, faults, record
+   frozen: base_layers 0 changes, ports 0, pins 0, pin_order 0, outline 0, clock_tree 0
+           (frozen.except allows 1 change); cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0
+   coverage: lines 100 %, 872 of 872; branches 97.035 %, 360 of 371
+   mutants: all 30 of 30 caught, control 20 of 20
+
+The figures against release 1.2 are listed below (full / narrowed).
+
+================================  ===================  ===================
+Figure                            1.2 (R16)            1.3 (R17)
+================================  ===================  ===================
+Setup, ss_100C_1v60 (ns)          +0.355 / +0.418      +0.355 / +0.418
+Hold, ff_n40C_1v95 (ns)           +0.131 / +0.124      +0.131 / +0.123
+Shift setup, ss_100C_1v60 (ns)    +1.625 / +1.671      +1.623 / +1.670
+Power at the workload (mW)        60.48 / 61.04        60.48 / 61.04
+Static IR drop                    0.23% / 0.23%        0.23% / 0.23%
+Clock skew, sign-off (ns)         0.171 / 0.219        0.171 / 0.219
+Port-register skew (ns)           0.056 / 0.096        0.056 / 0.096
+Nets routed again (sign-off)      -                    22 / 28
+================================  ===================  ===================
+
+The project's checks were run on these layouts ahead of the release run:
+scan shift through all 8 chains of the full outline (``SCAN-SHIFT PASS: 8
+chains, 24048 bits checked, no mismatch and no X``), the four-state reset
+check of the full netlist (``RESET-X PASS: 1093 cycles``, and it fails
+without a reset), ``check-pins``, the equivalence of the narrowed netlist
+with the 1.3 RTL (``EQUIVALENT``), the full outline's views with
+``check-views``, the pictures, and the mask list of both revisions on the
+layouts before the inverter rule (mcon, met1 to met4 and via to via3).
