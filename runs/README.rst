@@ -45,4 +45,6 @@ R16a  7488b03 / 15164e9e39df  final  +0.355    0.000     +0.131     0         0 
 R16b  7488b03 / frozen R16a   final  +0.418    0.000     +0.124     2         0    423,551     r14_release
 R17a  5235d40 / ECO on R16a   eco    +0.355    0.000     +0.131     -         0    421,758     r17_metal_eco
 R17b  5235d40 / ECO on R16b   eco    +0.418    0.000     +0.123     -         0    423,551     r17_metal_eco
+R18a  c0d414a / ECO on R16a   eco    +0.355    0.000     +0.131     -         0    421,758     r18_release
+R18b  c0d414a / ECO on R16b   eco    +0.418    0.000     +0.123     -         0    423,551     r18_release
 ====  ======================  =====  ========  ========  =========  ========  ===  ==========  ===================
