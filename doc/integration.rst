@@ -286,3 +286,21 @@ platform's layer table does not name (``make check-mask-layers-fails``).
 ``make check-mask-layers OUTLINE=full`` (or ``narrow``) writes the list to
 ``build/mask/layers_<outline>.txt`` and fails if a layer other than a metal
 or via layer differs. The layers that differ are listed below.
+
+==============  =========  ========================  ========================
+Layer           GDS        Full: polygons, um2       Narrowed: polygons, um2
+==============  =========  ========================  ========================
+mcon            67/44      94, 1.3                   104, 1.6
+met1            68/20      1,457, 114.1              1,199, 61.1
+via             68/44      219, 4.9                  151, 3.4
+met2            69/20      1,779, 216.4              1,042, 148.0
+via2            69/44      133, 5.3                  109, 4.4
+met3            70/20      726, 310.3                542, 239.5
+via3            70/44      67, 2.7                   46, 1.8
+met4            71/20      253, 336.4                174, 273.7
+==============  =========  ========================  ========================
+
+The figures are the polygons and area of each layer's difference (the XOR
+of the two releases' flattened shapes), from the release run R18
+(``runs/r18_release.rst``). Every other layer of the platform's table,
+met5 and via4 included, is the same in both revisions, and no label moved.
