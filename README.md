@@ -16,40 +16,43 @@ laid out in a full outline and in the narrowed outline of the next stepping.
 
 ## Targets and results
 
-The table gives release 1.2 from R16 at commit 7488b03, full / narrowed
-where they differ, with release 1.1 from R09 beside it. Bench figures come
+The table gives release 1.3 from its release run R18 at commit c0d414a,
+full / narrowed where they differ, with release 1.2 from R16 at commit
+7488b03 beside it. Release 1.1's figures (R09) are in `runs/README.rst`. Bench figures come
 from the workload run inside the sign-off. Figures that rest on the SRAMs'
 typical-only views (their paths, power and IR drop) are estimates.
 
-| Target (specification or release 1.2 job) | Limit | Release 1.2 (R16) | Release 1.1 (R09) | Source |
+| Target (specification or release job) | Limit | Release 1.3 (R18) | Release 1.2 (R16) | Source |
 |---|---|---|---|---|
-| Power at the workload, typical corner | <= 68.0 mW (locked) | 60.48 / 61.04 mW, of which 29.4 mW in the SRAMs | 80.1 / 81.2 mW | power |
-| clk_smp setup, ss_100C_1v60, 5% OCV, 330 ps uncertainty | slack >= 0 | +0.355 / +0.418 ns | +0.504 / +0.929 ns | slack |
-| Hold, ff_n40C_1v95, 50 ps uncertainty | slack >= 0 | +0.131 / +0.124 ns | +0.119 / +0.122 ns | slack |
-| Clock gating setup and hold (enables at the gates) | slack >= 0 | met (included above) | - | slack |
-| Scan shift mode, 25 MHz | slack >= 0 | setup +1.625 / +1.671 ns | +0.504 / +0.949 ns | slack |
-| Throughput | 1 sample per 6 cycles | 6.0 cycles per sample | 6.0 | bench `workload` |
-| Latency, constant | <= 7 cycles | 7 cycles in every run | 7 | bench |
-| Tap load after the header's end | <= 8,192 cycles | 4,165 cycles at most | 4,165 | bench |
-| Placed cells | about 36,000 | 35,540 / 34,936, 480 spare cells included | 38,233 / 37,367 | placement |
-| Utilization after placement, standard cells over the core less macros and halos | 41% / 48% (47.8% in the plan), one point below allowed | 40.8% / 47.3% | - (an ECO, not placed again) | `place.rpt`, `make check-floorplan` |
-| Utilization of the final layout | (reported) | 42.8% / 50.2% | 44.4% / 52.0% | `final.rpt` |
-| Die area (locked goal) | <= 2,836,000 um2 | 2,835,683 / 2,693,561 um2 | the same | goals |
-| Static IR drop per rail, SRAMs at 4 mW | <= 3% | 0.23% / 0.23% (4.1 / 4.2 mV) | 0.29% / 0.32% | ir |
-| Signal layers | met1 to met4 | met1 to met4, none on met5 | the same | routing |
-| DRC, LVS, antennas | clean | 0, clean, 0 in both | the same | drc, lvs, antenna |
-| Clock slew at tt_025C_1v80 | <= 150 ps | 93.8 / 87.6 ps | 147.9 / 129.3 ps | clocks |
-| clk_smp skew at ss, sign-off's figure | within 0.25 ns (release 1.2 job) | 0.171 / 0.219 ns | 0.377 / 1.765 ns | clocks |
-| clk_smp register skew at ss, the project's report (flip-flops and SRAM clock pins) | within 0.25 ns | 0.215 / 0.223 ns | 0.306 / 0.136 ns (release 1.0) | `make clock-tree-report` |
-| clk_smp insertion delay at ss, mean over registers | (reported) | 3.009 / 3.488 ns | 3.757 / 3.051 ns (release 1.0) | `make clock-tree-report` |
-| Port-register skew | 3% of the period or 500 ps | 0.06 / 0.10 ns | 0.20 / 0.08 ns | clocks |
-| Global-route overflow before detailed routing | none | 0 / 2 gcell edges, one track over each | 4 / 2 edges (release 1.0) | `grt.rpt` |
-| Spare cells | groups over the logic | 480 cells in 32 groups in each revision | - | `doc/spares/` |
-| Coverage, lines and branches | 90% | 100%, 97.0%: the 11 branches left are the register file's write conditions taken false, which its clock gates leave unreachable (`doc/design_review.rst`, G-7) | 100%, 100% | coverage |
+| Power at the workload, typical corner | <= 68.0 mW (locked) | 60.48 / 61.04 mW | 60.48 / 61.04 mW, of which 29.4 mW in the SRAMs | power |
+| clk_smp setup, ss_100C_1v60, 5% OCV, 330 ps uncertainty | slack >= 0 | +0.355 / +0.418 ns | +0.355 / +0.418 ns | slack |
+| Hold, ff_n40C_1v95, 50 ps uncertainty | slack >= 0 | +0.131 / +0.123 ns | +0.131 / +0.124 ns | slack |
+| Clock gating setup and hold (enables at the gates) | slack >= 0 | met (included above) | met (included above) | slack |
+| Scan shift mode, 25 MHz | slack >= 0 | setup +1.623 / +1.670 ns | setup +1.625 / +1.671 ns | slack |
+| Throughput | 1 sample per 6 cycles | 6.0 cycles per sample | 6.0 cycles per sample | bench `workload` |
+| Latency, constant | <= 7 cycles | 7 cycles in every run | 7 cycles in every run | bench |
+| Tap load after the header's end | <= 8,192 cycles | 4,165 cycles at most | 4,165 cycles at most | bench |
+| Placed cells | about 36,000 | 35,540 / 34,936, none added, removed, moved or resized | 35,540 / 34,936, 480 spare cells included | placement |
+| Utilization after placement, standard cells over the core less macros and halos | 41% / 48% (47.8% in the plan), one point below allowed | - (metal-only change, not placed again) | 40.8% / 47.3% | `place.rpt`, `make check-floorplan` |
+| Utilization of the final layout | (reported) | 42.8% / 50.2% | 42.8% / 50.2% | `final.rpt` |
+| Die area (locked goal) | <= 2,836,000 um2 | 2,835,683 / 2,693,561 um2 | 2,835,683 / 2,693,561 um2 | goals |
+| Static IR drop per rail, SRAMs at 4 mW | <= 3% | 0.23% / 0.23% (4.1 / 4.2 mV) | 0.23% / 0.23% (4.1 / 4.2 mV) | ir |
+| Signal layers | met1 to met4 | met1 to met4, none on met5 | met1 to met4, none on met5 | routing |
+| DRC, LVS, antennas | clean | 0, clean, 0 in both | 0, clean, 0 in both | drc, lvs, antenna |
+| Clock slew at tt_025C_1v80 | <= 150 ps | 93.8 / 87.6 ps | 93.8 / 87.6 ps | clocks |
+| clk_smp skew at ss, sign-off's figure | within 0.25 ns (release 1.2 job) | 0.171 / 0.219 ns | 0.171 / 0.219 ns | clocks |
+| clk_smp register skew at ss, the project's report (flip-flops and SRAM clock pins) | within 0.25 ns | 0.216 / 0.223 ns | 0.215 / 0.223 ns | `make clock-tree-report` |
+| clk_smp insertion delay at ss, mean over registers | (reported) | 3.009 / 3.488 ns | 3.009 / 3.488 ns | `make clock-tree-report` |
+| Port-register skew | 3% of the period or 500 ps | 0.06 / 0.10 ns | 0.06 / 0.10 ns | clocks |
+| Global-route overflow before detailed routing | none | - (only the 20 changed nets were routed again) | 0 / 2 gcell edges, one track over each | `grt.rpt` |
+| Spare cells | groups over the logic | 7 of 480 used in each revision, 473 left | 480 cells in 32 groups in each revision | `doc/spares/` |
+| Coverage, lines and branches | 90% | 100%, 97.0% (the same 11 branches) | 100%, 97.0%: the 11 branches left are the register file's write conditions taken false, which its clock gates leave unreachable (`doc/design_review.rst`, G-7) | coverage |
 | Mutants, all and control | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | mutants |
-| Pins against release 1.0's abstract, each revision | identical | identical, 372 / 357 shapes | identical | `make check-abstract-pins` |
-| West, east and south pins identical between revisions | identical | 78 of 78; 45 north pins moved 57.12 um in order | the same | `make check-pins` |
-| Hand-off views of both revisions | readable without this machine | every view checked, plain SDC within 1 ps of the project's timing | the same | `make check-views` |
+| Pins against release 1.0's abstract, each revision | identical | identical, 372 / 357 shapes | identical, 372 / 357 shapes | `make check-abstract-pins` |
+| West, east and south pins identical between revisions | identical | 78 of 78; 45 north pins moved 57.12 um in order | 78 of 78; 45 north pins moved 57.12 um in order | `make check-pins` |
+| Cells added, removed, resized, moved (release 1.3 job) | 0 | 0, 0, 0, 0 in both | - | frozen |
+| Mask layers that differ from release 1.2 (release 1.3 job) | metal and via layers only | mcon, met1 to met4, via to via3 in both revisions | - | `make check-mask-layers` |
+| Hand-off views of both revisions | readable without this machine | every view checked, plain SDC within 1 ps of the project's timing | every view checked, plain SDC within 1 ps of the project's timing | `make check-views` |
 
 Release 1.2 keeps the outline of RTL freeze, so that the top level keeps
 the block's size and every pin. Its gated netlist is smaller, since the
@@ -60,6 +63,60 @@ and both revisions pass it in R16. Utilization is standard-cell area
 without taps over 985,405 um2 (full) and 843,808 um2 (narrowed) of free
 core. Release 1.1's figures are R09's final cell areas over the same free
 areas.
+
+## Release 1.3
+
+Release 1.3 adds `CTRL.RES_MUTE` (bit 7): while it is 1, a residual alarm
+also sets `STATUS.MUTE` at the edge that sets `STATUS.RES_HIGH`, with every
+consequence of an oscillation mute (`doc/plan.rst` section 3.5,
+`doc/interface.rst` sections 3.2, 4 and 5). With the bit at 0 the block
+behaves exactly as release 1.2, and a host written for release 1.2 sees
+bit 7 read back as written and nothing else. The change is made in the
+metal layers of both revisions' release 1.2 layouts, from spare cells: no
+cell is added, removed, moved or resized, and the base layers, pins,
+outline and clock tree stay (`doc/floorplan.rst` section 14).
+
+- `rtl/`, `tb/` and the layout scripts stay at release 1.2, so make
+  rebuilds both 1.2 layouts (`make check-release-1.2` holds their DEFs to
+  R16's). `eco/rtl.patch` and `eco/tb.patch` are the RTL and bench of the
+  change, which make applies to copies under `build/gfc-eco/`; the patched
+  bench fails on the 1.2 RTL (`make check-eco-bench-fails`).
+- `flow/eco.tcl` runs on each revision's final 1.2 database. It finds the
+  netlist points by query from named registers, takes seven spare cells
+  (group 00, with the two inverters that take over weak drivers' nets from
+  the group nearest each driver), joins the `CTRL` register's gated clock
+  and the scan link from `control[0]` to `control[1]`, and routes the 20
+  changed nets again with the fill in place. The two revisions differ in
+  the two inverters only.
+- The specification and spare plan were reviewed before the stage was
+  committed, and the revised read path again after it
+  (`doc/design_review.rst` section 5, M-1 to M-7).
+- `make check-mask-layers` lists the GDS layers that differ between 1.2
+  and 1.3 and fails unless they are metal and via layers: mcon, met1 to
+  met4 and via to via3 in both revisions (`doc/integration.rst` section 8).
+
+Whole sign-off runs of both 1.3 configurations, `signoff/gfc_metal.toml`
+and `signoff/gfc_narrow_metal.toml`, passed and recorded their figures
+(R17): `SIGNOFF PASS gfc_metal: 30 passed` and `SIGNOFF PASS
+gfc_narrow_metal: 30 passed`, with `cells_added`, `cells_removed`,
+`cells_resized` and `cells_moved` at 0 and no change of base layers, ports,
+pins, pin order, outline or clock tree but the one new clock sink. Setup,
+power (60.48 / 61.04 mW), IR drop and clock skew are those of release 1.2;
+hold of the narrowed revision is +0.123 against +0.124 ns, and shift
+setup 2 ps (full) and 1 ps (narrowed) less. The figures are in
+`runs/r17_metal_eco.rst`.
+
+Release 1.3 is commit c0d414a; later commits change only records and
+documents. A clean checkout of it with an empty build folder ran `make
+signoff SIGNOFF_FLAGS=--release` to the end in 57 minutes (run R18,
+`runs/r18_release.rst`). It rebuilt both 1.2 layouts with R16's
+DEFs, applied the ECO to both, and gave `SIGNOFF PASS gfc_lp: 30 passed`,
+`SIGNOFF PASS gfc_narrow_lp: 31 passed`, `SIGNOFF PASS gfc_metal: 31
+passed` and `SIGNOFF PASS gfc_narrow_metal: 31 passed`, with the same
+figures as R17 and every project check passing on both 1.3 revisions.
+
+![Spare cells used (red) and nets routed again (yellow) in release 1.3, full outline](doc/images/gfc_full_eco.png)
+
 
 ## Release 1.2
 
@@ -170,6 +227,16 @@ Closed:
   (R16), with every project check: power tables, equivalence, scan shift,
   four-state reset, floorplan, pins, views, abstract pins, clock trees,
   spare lists.
+- Release 1.3: `CTRL.RES_MUTE` specified and reviewed before the ECO
+  stage (`doc/design_review.rst` section 5), its bench failing on the 1.2
+  RTL and passing on the 1.3 RTL, the metal-only ECO of both revisions from
+  seven spare cells, sign-off of both 1.3 configurations (R17) and the
+  release run (R18) with every project check on both 1.3 revisions:
+  equivalence, scan shift, four-state reset, floorplan and scan targets,
+  pins, views, abstract pins, mask layers, power tables, clock trees.
+- The utilization of both revisions against the specification's 41% and
+  48%, and the cause of the narrowed tree's later clock
+  (`doc/floorplan.rst` section 13.1).
 - The project's own checks are each seen to fail on a damaged input.
 
 Open:
@@ -182,7 +249,16 @@ Open:
 - A stuck-open register-file gate would not be seen by the bench, since the
   write still selects the data (`doc/design_review.rst`, G-7); no such
   mutant survived the sign-off's draw.
-- The limits of the design listed in `doc/design_review.rst` section 5
+- Release 1.3: with `RES_MUTE` at 1 a mute clear does not recover a
+  failing canceller, since the next window mutes again before any update
+  can land; the host must clear `RES_MUTE` first (`doc/interface.rst`
+  section 3.2, review finding M-2), and no bench run plays that recovery.
+  The 1.3 bench's other weak points are listed in `doc/design_review.rst`
+  section 5.
+- The two revisions of release 1.3 use different spare inverters for the
+  trip and alarm nets (`doc/floorplan.rst` section 14.2), so their
+  netlists differ in those two cells.
+- The limits of the design listed in `doc/design_review.rst` section 6
   (held-chip coupling, PN595 leakage, pulse table range).
 - The bench's weak points for the residual alarm, listed in
   `runs/r08_eco.rst`: the interrupt is not checked to the cycle, and a
@@ -198,12 +274,15 @@ listed with their versions in [tools/README.rst](tools/README.rst).
 
 | Command | Result |
 |---|---|
-| `make ci` | bench, coverage and mutants; four-state reset check; the power table's failing inputs; synthesis and placement of the full outline with the place stage's gates and their failing inputs; equivalence of the placed netlist; scan shift; early sign-off; floorplan check |
+| `make ci` | bench, coverage and mutants; the 1.3 bench on the 1.3 RTL and on the 1.2 RTL, where it must fail; the mask script's failing inputs; four-state reset check; the power table's failing inputs; synthesis and placement of the full outline with the place stage's gates and their failing inputs; equivalence of the placed netlist; scan shift; early sign-off; floorplan check |
 | `make synth` | netlist in `build/gfc/synth/` |
 | `make place OUTLINE=full` or `narrow` | placed layout in `build/gfc/<outline>/place/` |
 | `make final OUTLINE=full` or `narrow` | routed layout, netlist, SPEF and GDS in `build/gfc/<outline>/final/` |
 | `make views OUTLINE=full` or `narrow` | hand-off views in `build/gfc/<outline>/views/handoff/` |
-| `make signoff` | both revisions to GDS, the sign-off command on both (`SIGNOFF_FLAGS=--release` for a release), and every project check: power tables, equivalence, scan shift, reset, floorplan, pins, views, abstract pins, clock trees, spare lists |
+| `make signoff` | both revisions of release 1.2 to GDS and their sign-off, the ECO of release 1.3 on both and its sign-off (`SIGNOFF_FLAGS=--release` for a release), and every project check on release 1.3: power tables, equivalence, scan shift, reset, floorplan, pins, views, abstract pins, mask layers, clock trees, ECO pictures |
+| `make final RELEASE=1.3 OUTLINE=full` or `narrow` | release 1.3 of a revision: the ECO stage on release 1.2's final layout and the final stage, in `build/gfc-eco/<outline>/` |
+| `make check-mask-layers OUTLINE=full` or `narrow` | the GDS layers that differ between releases 1.2 and 1.3, held to the metal and via layers |
+| `make check-release-1.2`, `make check-eco-bench-fails` | the rebuilt 1.2 DEFs against R16's; the 1.3 bench on the 1.2 RTL, which must fail |
 | `make power-table`, `make power-estimate` | power by unit and class from a sign-off run; power of an unrouted stage |
 | `make clock-tree-report TREE_STAGE=cts` or `final` | insertion delay, skew and clock slew of a stage's trees |
 | `make spares` | the spare cells of a final layout with their places, and their picture |
@@ -216,10 +295,11 @@ listed with their versions in [tools/README.rst](tools/README.rst).
 |---|---|
 | `rtl/` | SystemVerilog RTL of release 1.2, one module per file |
 | `tb/` | self-checking testbench and bit-exact reference model of release 1.1, locked |
+| `eco/` | release 1.3: RTL and bench patches, the design file that names their copies, and the sums of release 1.2's DEFs |
 | `constraints/` | SDC by mode (`func`, `shift`) and for the layout flow |
 | `flow/` | floorplan, power grid, scan, placement, spare, clock tree, routing and report scripts |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
 | `checks/` | the project's own checks (reset, scan shift, power table, abstract pins) and the landing targets |
-| `signoff/` | sign-off configurations of both revisions and the locked limits; `pending` lists what release 1.2 still misses |
+| `signoff/` | sign-off configurations of both revisions of releases 1.2 and 1.3 and the locked limits; `pending` lists what is still missed |
 | `doc/` | specification (`plan.rst`), interface, layout, design review, integration, spare lists |
 | `runs/` | table and records of the runs that decided something, and the power tables |
