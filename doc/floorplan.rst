@@ -1375,3 +1375,141 @@ reach beyond the new cells.
 ``doc/eco/`` lists the spare cells used with their places and the nets
 routed again in each revision, as ``make doc-eco RELEASE=1.3`` copies them
 from the stage.
+
+15. Release 2.0 floorplan
+=========================
+
+Release 2.0 (``plan.rst`` section 11) has three macros, two 2 KB capture
+macros and the transmit history, in an outline of its own. It keeps the
+1.x layout's plan throughout: the same halos, spacing, top-edge grid,
+power grid, scan structure, clock-tree settings, spare groups and routing
+layers. This section gives what differs.
+
+15.1 Outline
+------------
+
+The macros stand in one row along the south edge, so the core width is the
+row's and the height is whatever gives the target utilization. The core is
+sized so that the scan netlist (every flip-flop at its scan twin's area)
+fills 46% of the free core, since placement raised the utilization by a
+factor of 1.046 in release 1.2 (39.0% to 40.8%). That gives the 48% after
+placement that release 2.0 asks for. Width is rounded up to the site and
+height to whole rows, and the floorplan stops if the die's width over
+height leaves 2.0 to 2.4 or its area exceeds 1,900,000 um2, the
+specification's limits.
+
+The derivation is listed below. *A* is the scan area of the 2.0 netlist,
+about 0.385 mm2 (release 1.3's 0.384 mm2 and the wider capture port).
+
+=====================  ==================================================  ===============
+Quantity               Rule                                                Value
+=====================  ==================================================  ===============
+Macro row              30 + 479.78 + 60 + 683.10 + 60 + 683.10 + 30 um     2,025.98 um
+Core width             the row, in whole sites                             2,026.30 um
+Macros with halos      539.78 x 457.50 + 2 x 743.10 x 476.54               0.955 mm2
+Free area              *F* = *A* / 0.46                                    0.837 mm2
+Core height            (*F* + 0.955 mm2) / width, in whole rows            about 884 um
+Die                    core and the 1.x margins of 4.60 and 5.44 um        about 2,035 x 895 um
+Die area, ratio        within 1,900,000 um2 and 2.0 to 2.4                 about 1.82 mm2, 2.27
+=====================  ==================================================  ===============
+
+The row is wider than a 2.2 to 1 rectangle of the same area (1,998 um), so
+the ratio lies above 2.2. Against release 1.3's full outline the die loses
+about 1.0 mm2, 35% of its area.
+
+15.2 Macros and channels
+------------------------
+
+The placement of each macro is listed below, in core coordinates, with the
+port 0 edges of the drawn macro (bottom and left) as they face after the
+orientation.
+
+==================  ===========  ====================================  =============================
+Macro               Orientation  Place                                 Port 0 faces
+==================  ===========  ====================================  =============================
+Transmit history    S (R180)     30 um from the west and south edges   north to the logic and east
+                                                                       to the pin channel
+Capture macro 0     FS (MX)      60 um east of the history, 30 um      north to the logic and west
+(even rows)                      from the south edge                   to the pin channel
+Capture macro 1     FS (MX)      60 um east of macro 0, 30 um from     north to the logic and west
+(odd rows)                       the east and south edges              to the macro channel
+==================  ===========  ====================================  =============================
+
+Each top edge lies 0.8 um above a multiple of 6.9 um in die coordinates,
+as in release 1.x, so each macro rises by up to 6.9 um from the 30 um
+margin. The 60 um between the history and macro 0 is the pin channel, and
+the 60 um between the capture macros the macro channel. Both are the
+halos of their two macros, so they hold no cells and carry only wires: the
+south pins and the side-edge pins of the history and macro 0 (``csb0``,
+``web0``, and ``clk0`` and part of ``addr0`` on macro 0) in the pin
+channel, and those of macro 1 in the macro channel. After the orientation
+``clk0``, ``csb0`` and ``web0`` lie within 50 um of each macro's north edge
+and the side-edge address pins within 185 um, so their wires reach the
+logic band without running the length of a channel.
+
+15.3 Logic band and data flow
+-----------------------------
+
+The standard cells fill one band of about 400 um over the whole width,
+north of the macro row, and the placer sees it as one region. The data
+flow runs west to east along it: the sample input at the west edge, S1 and
+the canceller with the MAC lanes, tap banks and transmit line over the
+transmit history, whose port faces them, then the output stage and the
+east pins over capture macro 1. The capture writer takes the residual at S2
+and the estimator reads the buffer, so both lie over the capture macros,
+between the lanes and the output stage. The register file and bridge lie
+under the north pins, and the monitor near the output stage. These are
+neighbourhoods that the connectivity gives, not fences.
+
+Each capture wrapper's 32 read-data flip-flops must lie within 100 um of
+their macro's ``dout0`` pins, which line the macro's north edge from 141
+to 530 um of its drawn width. The floorplan check measures the distance of
+each one. The write data, masks and addresses of both macros leave the
+capture's port registers, which sit between the two macros' pin rows.
+
+15.4 Pins
+---------
+
+Every port keeps the edge, layer and order along the edge of release 1.3's
+full outline. The groups are listed below, with positions along the edge
+in core coordinates.
+
+=======  ======  ===================================  ========  ===========================================
+Edge     Layer   Start                                Pitch     Ports
+=======  ======  ===================================  ========  ===========================================
+West     met3    centred on the band over the         5.44      ``smp_in_*`` (28)
+                 history
+East     met3    centred on the band over macro 1     1.36      ``smp_out_*`` (28)
+North    met2    over the register file               8.28      ``reg_*`` (45)
+South    met2    centred in the pin channel           2.30      ``scan_in`` and ``scan_out`` 0 to 3,
+                                                                ``test_mode``, ``scan_en``, ``rst_smp_n``,
+                                                                ``clk_smp``, ``clk_reg``, ``rst_reg_n``,
+                                                                ``scan_in`` and ``scan_out`` 4 to 7 (22)
+=======  ======  ===================================  ========  ===========================================
+
+The south pins take 48.3 um of the channel's 60 um, five met2 tracks
+apart. The clock pins therefore enter at the west end of macro 0, near the
+middle of the lanes and the capture, and ``clk_smp`` climbs the channel to
+the band before its tree spreads east and west. ``make check-pins-2k``
+holds the final layout's pins to release 1.3's full outline: every port on
+the same edge and layer and in the same order along it.
+
+15.5 Power grid, clock, scan and spares
+---------------------------------------
+
+The power grid has the layers, widths and pitches of section 4, with the
+met5 straps as supply pins from the west to the east die edge. The core is
+shorter and narrower, and the logic draws about as much as in release 1.3
+while the macros draw 16 mW against 28 mW, so the drop estimate of section
+4.1 stays below its 1.x value. Each capture macro draws 3.3 mA at 6 mW
+through the straps that cross its ring.
+
+The ``clk_smp`` tree is built with the settings of section 7 and reaches
+both capture macros' clock pins behind their gates from the band, and the
+history's from the band over it. Its register skew must stay within
+0.25 ns (``make clock-tree-report``). The eight scan chains are cut from
+west to east as in section 5, and their ports all lie in the pin channel.
+
+The spare groups are placed over the logic band by the rules of section
+12.2, with the three groups at the register file, the monitor and the
+output stage. The channels hold no cells, so they hold no spares.

@@ -659,3 +659,158 @@ The macro placement, channels, pins, power grid with its strap sizing and IR
 estimate, the clock trees and the scan chains are specified in
 ``floorplan.rst``, which is part of this specification.
 
+
+11. Release 2.0 header buffer
+=============================
+
+Release 2.0 is a derivative with the function, ports and registers of
+release 1.3, ``ID`` included. Its header capture holds the window in two
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros in place of the six 1024 x 8
+macros, and it has an outline of its own (``floorplan.rst`` section 15).
+The transmit history keeps its 256 x 32 macro, and ``LANES`` stays 4. The
+capture writer, the estimator and the word format of section 5.2 are
+unchanged: the writer stores word *w* at the word address of section 5.2,
+and the estimator requests word *w* in cycle *c* and finds it in
+``read_word`` in cycle *c* + 4, as in release 1.x. Only the buffer behind
+that port changes, in ``gfc_capture`` and its macro wrapper
+``gfc_sram_512x32``.
+
+11.1 Capacity
+-------------
+
+The six 1 KB macros hold 2,048 words of 24 bits. The two 2 KB macros hold
+1,024 rows of 32 bits, 32,768 bits, which is 1,365 whole words (word
+addresses 0 to 1,364), with 8 bits of the last row unused. The longest
+window is PN595's 1,190 words (addresses 0 to 1,189), so every mode's
+window fits.
+
+The capacity by mode is listed below.
+
+=====  =======  ============  ==============  ===================
+Mode   Header   Window words  Last address    Rows used
+=====  =======  ============  ==============  ===================
+1      PN420    510           509             0 to 382
+2      PN595    1,190         1,189           0 to 892
+3      PN945    1,022         1,021           0 to 766
+=====  =======  ============  ==============  ===================
+
+Every capture writes from address 0, and no writer or reader address
+exceeds 1,189, so the buffer never wraps. The row arithmetic below is 10
+bits wide: an address above 1,364 would alias a low row, and none is ever
+issued.
+
+11.2 Packing
+------------
+
+The buffer is one string of bits in which word *w* takes bits 24 *w* to
+24 *w* + 23. Row *r* holds bits 32 *r* to 32 *r* + 31, and the rows are
+interleaved between the macros: row *r* lies in macro *r* mod 2 at macro
+address *r* div 2. Four words fill three rows, so with *k* = *w* div 4 and
+the word phase *p* = *w* mod 4, word *w* starts in row *r0* = 3 *k* +
+(0, 0, 1, 2) for *p* = 0 to 3, at bit offset *o* = (0, 24, 16, 8) in that
+row. Words of phase 1 and 2 continue in row *r0* + 1. Since neighbouring
+rows lie in different macros, every word is read or written in one access
+that selects one or both macros, each at its own address:
+
+.. code-block:: text
+
+   address of macro 1 = r0 div 2
+   address of macro 0 = (r0 + 1) div 2
+
+Each macro writes only the bytes that its mask selects, so a word never
+disturbs the bytes of its neighbours in a shared row and no read precedes a
+write. The masks by phase are listed below, bit *b* of a mask for byte *b*
+(bits 8 *b* + 7 to 8 *b*) of the row.
+
+=====  ===========  ======  ===============  ===============  =================
+Phase  Rows         Offset  First row mask   Second row mask  Macros selected
+=====  ===========  ======  ===============  ===============  =================
+0      3k           0       0111             none             *r0* mod 2
+1      3k, 3k+1     24      1000             0011             both
+2      3k+1, 3k+2   16      1100             0001             both
+3      3k+2         8       1110             none             *r0* mod 2
+=====  ===========  ======  ===============  ===============  =================
+
+The macro that holds the first row gets the first row's mask and the other
+macro the second row's. Both macros get the same write data, the word with
+a zero byte above it rotated left by *o* bits:
+
+.. code-block:: text
+
+   write data = rotate_left({8'h00, w_q, w_i}, o)      (32 bits)
+
+so each of the word's three bytes lies in its own row's byte lane. A read
+takes each byte lane from the macro that the masks name for it (the first
+row's macro where the first mask is set, the other macro elsewhere), and
+rotates the 32 bits right by *o*. Bits 23 to 0 are the word.
+
+The last word of each window has phase 1 (509, 1,021 and 1,189 are all 1
+mod 4), so it spans two rows and selects both macros. Word 0 takes bytes 0
+to 2 of row 0 in macro 0.
+
+11.3 Access pipeline
+--------------------
+
+The port keeps release 1.x's timing, with one registered access a cycle,
+writes and reads never in the same cycle.
+
+=====  ====================================================================
+Edge   Action
+=====  ====================================================================
+*c*    request: the writer's ``write_now`` and word address, or the
+       estimator's ``read_request`` and ``read_address``
+*c*+1  port registers load: each macro's select, address and mask, the
+       shared write enable and write data, and the read's phase *p* and the
+       parity of *r0*
+*c*+2  each selected macro takes the access at the edge that its clock gate
+       passes, and a read's data appears after the falling edge
+*c*+3  each wrapper's read-data register takes the 32 bits of its macro
+*c*+4  ``read_word`` takes the selected and rotated 24 bits
+=====  ====================================================================
+
+The row, offset and macro addresses are computed from the request's address
+before edge *c* + 1 (an add of *k* and 2 *k*, then a small add), so the port
+registers keep the release 1.x stage count. The phase and parity travel
+with the read to edge *c* + 4. The read-data registers lie within 100 um of
+their macro's read pins. The half-cycle path from the falling edge to them
+has 5.51 ns less 0.33 ns of uncertainty, the macro's read delay at the
+typical view with its 10% derate (0.58 ns at the largest load of its
+table), the register's setup and the clock-gate delay by which the macro's
+clock lags the register's, about 4 ns in all.
+
+11.4 Clock gates, port 1, scan and reset
+----------------------------------------
+
+Each wrapper gates its macro's ``clk0`` with a ``gfc_clock_gate``, enabled
+by that macro's registered select, so a macro sees an edge only at edge
+*c* + 2 of its own accesses, and a phase 0 or 3 access leaves the other
+macro still. The gate's latch is open while the clock is low, so the select
+loaded at edge *c* + 1 passes edge *c* + 2 and no later edge. The read-data
+register stays on the wrapper's clock, the capture writer's gated clock,
+whose enable covers the four edges of each access as in release 1.x.
+
+Port 1 of each macro is held off, with ``csb1`` high and ``clk1`` and
+``addr1`` low from tie cells, and ``dout1`` is left open.
+
+Every register of the capture and the wrappers is a scan flip-flop on a
+``clk_smp`` chain. The macros are on no chain. In scan shift ``scan_en``
+opens both macro gates, so the macros take random accesses whose contents
+are never observed, as in release 1.x.
+
+The selects and the write enable reset to 0 asynchronously with
+``rst_smp_n``'s synchronized reset, so no macro is accessed in reset or in
+the first cycle after it. The addresses, masks, write data and read-data
+registers have no reset. A reset during a capture or a pass discards the
+capture as in release 1.x (``interface.rst`` section 5).
+
+11.5 Power and size
+-------------------
+
+Three macros remain against seven, at an assumed 6 mW for each 2 KB macro
+and 4 mW for the transmit history, 16 mW in all against 28 mW. The logic
+is release 1.3's with the capture's port registers widened (two selects,
+two 9-bit addresses, two 4-bit masks and 32 bits of write data against two
+selects, one 10-bit address and 24 bits of data) and 64 read-data
+flip-flops against 48, so the workload is expected to draw about 47 mW
+against the limit of 52 mW. The outline is derived in ``floorplan.rst``
+section 15.
