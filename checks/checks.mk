@@ -149,6 +149,22 @@ check-release-1.2-fails:
 	grep FAILED $(SIGNOFF_OUT)/release-1.2/check.log
 	@echo "check-release-1.2 failed on the changed DEF, as it must"
 
+# Release 1.3 rebuilt from main must be the released layout of R17 and R18.
+.PHONY: check-release-1.3 check-release-1.3-fails
+check-release-1.3:
+	sha256sum -c eco/release-1.3.sha256
+
+# The check must fail on a copy of the full outline's 1.3 DEF with one byte
+# added.
+check-release-1.3-fails:
+	mkdir -p $(SIGNOFF_OUT)/release-1.3
+	{ cat $(ECO_FULL)/gfc.def; echo; } > $(SIGNOFF_OUT)/release-1.3/gfc.def
+	sed -e 's# $(ECO_FULL)/gfc.def# $(SIGNOFF_OUT)/release-1.3/gfc.def#' eco/release-1.3.sha256 > $(SIGNOFF_OUT)/release-1.3/sums
+	! sha256sum -c $(SIGNOFF_OUT)/release-1.3/sums > $(SIGNOFF_OUT)/release-1.3/check.log 2>&1 \
+	    || { echo "check-release-1.3 passed a changed DEF"; exit 1; }
+	grep FAILED $(SIGNOFF_OUT)/release-1.3/check.log
+	@echo "check-release-1.3 failed on the changed DEF, as it must"
+
 # A metal-only release may differ from the one before in the metal and via
 # layers alone.
 MASK_ALLOWED = met1 met2 met3 met4 met5 mcon via via2 via3 via4
