@@ -7,7 +7,8 @@ SIM_KIT_REF  := $(PDK_ROOT)/sky130A/libs.ref
 SIM_MODELS   := -v $(SIM_KIT_REF)/sky130_fd_sc_hd/verilog/primitives.v \
                 -v $(SIM_KIT_REF)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
                 -v $(SIM_KIT_REF)/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_8x1024_8.v \
-                -v $(SIM_KIT_REF)/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
+                -v $(SIM_KIT_REF)/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v \
+                -v $(SIM_KIT_REF)/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
 SIM_OPTIONS  := -DFUNCTIONAL -DUNIT_DELAY= -nospecify --seed 1
 XCHECK_DIR   := build/xcheck
 
@@ -110,3 +111,24 @@ check-eco-bench-fails: $(ECO_TB)/patched
 	    echo "$$test: BENCH PASS"; \
 	done
 	@echo "check-eco-bench-fails: every RES_MUTE test failed on $(dir $(firstword $(ECO_OLD_RTL))), and res_mute_off passed"
+
+# --------------------------------------------------------------------------
+# Release 2.0 header buffer
+# --------------------------------------------------------------------------
+
+# The unit bench of gfc_capture with its two 2 KB macros. CAPTURE_2K_RTL may
+# name another copy of the capture and its wrapper.
+CAPTURE_2K_RTL  ?= rtl/gfc_2k/gfc_capture.sv rtl/gfc_2k/gfc_sram_512x32.sv
+CAPTURE_2K_DIR  ?= build/capture-2k
+CAPTURE_2K_NAME ?= rtl
+CAPTURE_2K_LOG   = $(CAPTURE_2K_DIR)/$(CAPTURE_2K_NAME).log
+
+.PHONY: check-capture-2k check-capture-2k-fails
+check-capture-2k:
+	for file in $(CAPTURE_2K_RTL); do test -f $$file || { echo "check-capture-2k: $$file is missing"; exit 1; }; done
+	mkdir -p $(CAPTURE_2K_DIR)
+	printf '%s\n' $(CAPTURE_2K_RTL) rtl/gfc_clock_gate.sv checks/gfc_capture_2k_tb.sv > $(CAPTURE_2K_DIR)/$(CAPTURE_2K_NAME).f
+	$(POPPY) sim -f $(CAPTURE_2K_DIR)/$(CAPTURE_2K_NAME).f $(SIM_MODELS) $(SIM_OPTIONS) --top gfc_capture_2k_tb \
+	    > $(CAPTURE_2K_LOG) 2>&1 || { grep -E '^ERROR|^CAPTURE-2K|rror' $(CAPTURE_2K_LOG) | head -30; exit 1; }
+	grep -q '^CAPTURE-2K PASS' $(CAPTURE_2K_LOG)
+	grep -E '^capture-2k:|^CAPTURE-2K' $(CAPTURE_2K_LOG)
