@@ -510,7 +510,96 @@ model discards after a trip at the next sample, and no run reads
 ``STATUS`` in between; and every run uses seed 1, so one phase of
 ``clk_reg`` against ``clk_smp``.
 
-6. Left open
+6. Release 2.0 header buffer
+============================
+
+The specification of release 2.0's header buffer (``plan.rst`` section 11)
+and its floorplan plan (``floorplan.rst`` section 15) of commit c001045 were
+reviewed against the requirements, the release 1.x capture, wrapper,
+clock gate and estimator RTL, the macros' views and release 1.3's routed
+layout, before the 2.0 RTL was written. The review worked the packing
+for every word address in a model, simulated a sketch of the buffer with
+the kit's 2 KB SRAM model over a window of each mode with back-to-back
+reads (2,722 reads at *c* + 4, one ``clk0`` edge per selected macro per
+access), ran the floorplan's rows, taps and power grid in the layout tool,
+and timed the 1.3 capture port's paths in R18's layout. The findings and
+their cover are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B-1
+     - The top-edge grid lifts both capture macros 4.22 um above the 30 um
+       margin, so the lowest row (core y 0 to 2.72 um) runs under their
+       halos and the macro channel from core x 540 um to the east edge.
+       Its rails reach no met4 strap (the straps stop at the halos) and no
+       met5 strap (the lowest lies at die y 19.04 um): the power grid
+       stops with PDN-0178 and PDN-0179. Powered, the row would also take
+       port buffers and tie cells into the channels.
+     - high
+     - Rows below the lowest macro halo are removed before the taps, so
+       the channels and the margin under the macros hold no cells
+       (``floorplan.rst`` section 15.2).
+     - the floorplan stage of release 2.0 in CI (power grid and supply
+       gates); ``make check-floorplan RELEASE=2.0`` fails on a row or cell
+       below the lowest halo
+   * - B-2
+     - Computing the rows, offset and macro addresses after the mux of
+       the writer's and estimator's addresses puts about 2.8 ns of adders
+       behind ``write_now``, which arrives from ``STATUS.MUTE`` through
+       ``output_muted`` and ``capture_begin`` with 2.7 ns of slack in
+       R18. The port registers would miss setup by 0.1 to 0.7 ns at
+       ss_100C_1v60 before any wire.
+     - medium
+     - Each source computes its own rows, macro addresses and masks (the
+       writer from its position, the reads from ``read_address``), and
+       ``write_now`` selects between the finished results in the last
+       gate. The parity of *r0* is taken without a carry as *k*\ [0]
+       xor (*p* = 2), and the write rotation from the write address
+       alone (``plan.rst`` section 11.3).
+     - setup at the capture's port registers at placement and sign-off
+       (slack, func, ss_100C_1v60)
+   * - B-3
+     - The power estimate of section 11.5, about 47 mW, is low: release
+       1.3's 60.48 mW less 28 mW plus 16 mW is 48.5 mW, the capture
+       macros' own read and write energy falls by about 0.2 mW and the
+       added flip-flops add about 0.1 mW, so the margin to 52 mW is about
+       3 mW.
+     - low
+     - The estimate is 48.4 mW (``plan.rst`` section 11.5).
+     - sign-off power at the workload (``gfc_2k``)
+   * - B-4
+     - Each macro's clock gate is held open in reset, so ``clk0`` toggles
+       at every edge while the synchronized reset is low, with ``csb0``
+       high. A check that counts ``clk0`` edges against accesses fails in
+       reset, against the statement of section 11.4.
+     - low
+     - The statement is limited to the time outside reset, and says that
+       in reset the macro sees every edge with ``csb0`` high.
+     - ``make check-capture-2k``: ``clk0`` edges against accesses outside
+       reset, ``csb0`` high at every edge in reset
+
+The review found the packing, masks, write data and read lanes right for
+every word address from 0 to 1,364, the last words of the three modes
+(all of phase 1) and word 0, the macro addresses within 9 bits, the
+selects and their clock gates, the reset of the selects and the first
+cycle after reset, scan shift through the read-data, phase and parity
+flip-flops, the half-cycle read path (about +3.6 ns from R18's +3.77 ns
+with the 2 KB macro's 0.58 ns derated read delay), the outline figures
+(2,035.50 x 897.60 um, 1,827,065 um2, ratio 2.268), the orientations
+against the pin edges, the 22 south pins in the 60 um channel, the clock
+input's slew up the channel, and the met5 drop (about 5.4 mV). It did not
+check SRAM timing beyond the typical view, the 2.0 cell area, routability
+of the band at 48%, hold at the macro inputs, clock skew, or the place of
+spares and chains. Those are judged by the layout runs and sign-off.
+
+7. Left open
 ============
 
 The first review did not check clock-tree insertion and skew, hold, the

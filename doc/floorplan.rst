@@ -1437,7 +1437,10 @@ Capture macro 1     FS (MX)      60 um east of macro 0, 30 um from     north to 
 
 Each top edge lies 0.8 um above a multiple of 6.9 um in die coordinates,
 as in release 1.x, so each macro rises by up to 6.9 um from the 30 um
-margin. The 60 um between the history and macro 0 is the pin channel, and
+margin. That leaves a row under the capture macros' halos (4.22 um from
+the core's south edge to the halo) whose rails would reach no strap, so
+every row below the lowest macro halo is removed before the taps, and the
+margin under the macros holds no cells. The 60 um between the history and macro 0 is the pin channel, and
 the 60 um between the capture macros the macro channel. Both are the
 halos of their two macros, so they hold no cells and carry only wires: the
 south pins and the side-edge pins of the history and macro 0 (``csb0``,

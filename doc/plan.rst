@@ -157,7 +157,7 @@ nothing. The alarm is evaluated whether or not the output is muted, so a
 long mute with a lowered ``RES_LIMIT`` sets it as well. ``RES_LIMIT`` resets
 to 0xFFFF, which no ``PWR_RES`` exceeds, so the alarm is off until the host
 lowers it. The alarm is meant for the rise of the residual after a tap
-update that ``design_review.rst`` section 6 lists for PN595 headers.
+update that ``design_review.rst`` section 7 lists for PN595 headers.
 
 3.5 Alarm mute
 --------------
@@ -768,10 +768,15 @@ Edge   Action
 *c*+4  ``read_word`` takes the selected and rotated 24 bits
 =====  ====================================================================
 
-The row, offset and macro addresses are computed from the request's address
-before edge *c* + 1 (an add of *k* and 2 *k*, then a small add), so the port
-registers keep the release 1.x stage count. The phase and parity travel
-with the read to edge *c* + 4. The read-data registers lie within 100 um of
+The rows, macro addresses and masks are computed before edge *c* + 1 by
+each source apart, the writer's from its own word position and the reads'
+from ``read_address`` (an add of *k* and 2 *k*, then a small add), and
+``write_now`` selects between the finished results in the last gate,
+because it arrives late from ``STATUS.MUTE`` and the capture's start
+condition. The parity of *r0* is *k*\ [0] xor (*p* = 2), with no carry,
+and the write data's rotation follows the write address alone. The port
+registers so keep the release 1.x stage count. The phase and parity
+travel with the read to edge *c* + 4. The read-data registers lie within 100 um of
 their macro's read pins. The half-cycle path from the falling edge to them
 has 5.51 ns less 0.33 ns of uncertainty, the macro's read delay at the
 typical view with its 10% derate (0.58 ns at the largest load of its
@@ -782,9 +787,10 @@ clock lags the register's, about 4 ns in all.
 ----------------------------------------
 
 Each wrapper gates its macro's ``clk0`` with a ``gfc_clock_gate``, enabled
-by that macro's registered select, so a macro sees an edge only at edge
-*c* + 2 of its own accesses, and a phase 0 or 3 access leaves the other
-macro still. The gate's latch is open while the clock is low, so the select
+by that macro's registered select, so outside reset a macro sees an edge
+only at edge *c* + 2 of its own accesses, and a phase 0 or 3 access leaves
+the other macro still. In reset the gate is held open (section 8.1), and
+the macro sees every edge with ``csb0`` high. The gate's latch is open while the clock is low, so the select
 loaded at edge *c* + 1 passes edge *c* + 2 and no later edge. The read-data
 register stays on the wrapper's clock, the capture writer's gated clock,
 whose enable covers the four edges of each access as in release 1.x.
@@ -811,6 +817,8 @@ and 4 mW for the transmit history, 16 mW in all against 28 mW. The logic
 is release 1.3's with the capture's port registers widened (two selects,
 two 9-bit addresses, two 4-bit masks and 32 bits of write data against two
 selects, one 10-bit address and 24 bits of data) and 64 read-data
-flip-flops against 48, so the workload is expected to draw about 47 mW
-against the limit of 52 mW. The outline is derived in ``floorplan.rst``
+flip-flops against 48. Release 1.3's 60.48 mW less 28 mW plus 16 mW is
+48.5 mW, and the capture macros' own read and write energy falls by about
+0.2 mW while the added flip-flops add about 0.1 mW, so the workload is
+expected to draw about 48.4 mW against the limit of 52 mW. The outline is derived in ``floorplan.rst``
 section 15.

@@ -258,7 +258,7 @@ Open:
 - The two revisions of release 1.3 use different spare inverters for the
   trip and alarm nets (`doc/floorplan.rst` section 14.2), so their
   netlists differ in those two cells.
-- The limits of the design listed in `doc/design_review.rst` section 6
+- The limits of the design listed in `doc/design_review.rst` section 7
   (held-chip coupling, PN595 leakage, pulse table range).
 - The bench's weak points for the residual alarm, listed in
   `runs/r08_eco.rst`: the interrupt is not checked to the cycle, and a
