@@ -165,6 +165,21 @@ check-release-1.3-fails:
 	grep FAILED $(SIGNOFF_OUT)/release-1.3/check.log
 	@echo "check-release-1.3 failed on the changed DEF, as it must"
 
+# Release 2.0 keeps release 1.3's register file as a whole file, which must
+# equal the 1.3 patch applied to rtl/.
+REGFILE_2K ?= rtl/gfc_2k/gfc_regfile.sv
+
+.PHONY: check-regfile-2k check-regfile-2k-fails
+check-regfile-2k: $(ECO_RTL)/patched
+	cmp $(REGFILE_2K) $(ECO_RTL)/gfc_regfile.sv
+	@echo "check-regfile-2k: $(REGFILE_2K) is release 1.3's register file"
+
+# The check must fail on release 1.2's register file.
+check-regfile-2k-fails: $(ECO_RTL)/patched
+	! $(MAKE) --no-print-directory check-regfile-2k REGFILE_2K=rtl/gfc_regfile.sv \
+	    || { echo "check-regfile-2k passed release 1.2's file"; exit 1; }
+	@echo "check-regfile-2k failed on release 1.2's register file, as it must"
+
 # A metal-only release may differ from the one before in the metal and via
 # layers alone.
 MASK_ALLOWED = met1 met2 met3 met4 met5 mcon via via2 via3 via4
