@@ -371,6 +371,8 @@ module gfc_capture_2k_tb;
     end else if (reset_seen) begin
       for (int macro = 0; macro < 2; macro++) begin
         reset_edges[macro] += edges[macro];
+        if (edges[macro] != 1)
+          fail("reset", $sformatf("macro %0d saw %0d clock edges in reset, expected 1", macro, edges[macro]));
         if (edges[macro] != 0 && pins[macro].csb !== 1'b1)
           fail("reset", $sformatf("macro %0d selected at an edge in reset", macro));
       end
