@@ -132,3 +132,27 @@ check-capture-2k:
 	    > $(CAPTURE_2K_LOG) 2>&1 || { grep -E '^ERROR|^CAPTURE-2K|rror' $(CAPTURE_2K_LOG) | head -30; exit 1; }
 	grep -q '^CAPTURE-2K PASS' $(CAPTURE_2K_LOG)
 	grep -E '^capture-2k:|^CAPTURE-2K' $(CAPTURE_2K_LOG)
+
+# The same bench must fail, with its error line on the write's mask, on a
+# copy of the RTL in which phase 1's second-row mask also takes byte 2.
+# That byte belongs to the next word, which overwrites it, so only the
+# bench's per-access checks can see the fault.
+CAPTURE_2K_FAULT_DIR   = $(CAPTURE_2K_DIR)/fault
+CAPTURE_2K_FAULT      ?= s/2'd1:    return 4'b0011;/2'd1:    return 4'b0111;/
+CAPTURE_2K_FAULT_LINE ?= ^ERROR pins: write of word [0-9]* (phase 1, .* took mask 0111, expected 0011
+
+check-capture-2k-fails:
+	rm -rf $(CAPTURE_2K_FAULT_DIR)
+	mkdir -p $(CAPTURE_2K_FAULT_DIR)
+	cp $(CAPTURE_2K_RTL) $(CAPTURE_2K_FAULT_DIR)/
+	sed -i "$(CAPTURE_2K_FAULT)" $(CAPTURE_2K_FAULT_DIR)/gfc_capture.sv
+	test "$$(diff $(firstword $(CAPTURE_2K_RTL)) $(CAPTURE_2K_FAULT_DIR)/gfc_capture.sv | grep -c '^>')" = 1 \
+	    || { echo "check-capture-2k-fails: the fault did not change exactly one line"; exit 1; }
+	! $(MAKE) --no-print-directory check-capture-2k CAPTURE_2K_NAME=fault \
+	    CAPTURE_2K_RTL="$(addprefix $(CAPTURE_2K_FAULT_DIR)/,$(notdir $(CAPTURE_2K_RTL)))" \
+	    > $(CAPTURE_2K_DIR)/fault.make.log 2>&1 || { echo "check-capture-2k passed the faulty RTL"; exit 1; }
+	grep -q '^CAPTURE-2K FAIL' $(CAPTURE_2K_DIR)/fault.log
+	grep -q '$(CAPTURE_2K_FAULT_LINE)' $(CAPTURE_2K_DIR)/fault.log
+	grep -m4 '^ERROR' $(CAPTURE_2K_DIR)/fault.log
+	grep '^CAPTURE-2K FAIL' $(CAPTURE_2K_DIR)/fault.log
+	@echo "check-capture-2k failed on the RTL with a faulty phase 1 mask, as it must"
