@@ -80,6 +80,8 @@ ci:
 	$(MAKE) --no-print-directory check-function-eco
 	$(MAKE) --no-print-directory check-reset-x
 	$(MAKE) --no-print-directory check-reset-x XCHECK_SOURCES="$(ECO_RTL_FILES)" XCHECK_NAME=rtl-eco
+	$(MAKE) --no-print-directory check-capture-2k
+	$(MAKE) --no-print-directory check-capture-2k-fails
 	$(MAKE) --no-print-directory check-mask-layers-fails
 	$(MAKE) --no-print-directory check-power-table-fails
 	$(MAKE) --no-print-directory place OUTLINE=full
