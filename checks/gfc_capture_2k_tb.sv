@@ -456,16 +456,20 @@ module gfc_capture_2k_tb;
   // Asserted at the given time after the edge; accesses not yet taken by
   // the macros and read words not yet loaded are cancelled.
   task automatic assert_reset(realtime after_edge);
+    int later [$];
     #(after_edge - 1.0);
     rst_n = 1'b0;
     foreach (access_at[key])
       if (key > edge_number)
-        access_at.delete(key);
+        later.push_back(key);
     foreach (read_word_at[key])
-      if (key > edge_number) begin
-        read_word_at.delete(key);
-        read_value_at.delete(key);
-      end
+      if (key > edge_number)
+        later.push_back(key);
+    foreach (later[index]) begin
+      access_at.delete(later[index]);
+      read_word_at.delete(later[index]);
+      read_value_at.delete(later[index]);
+    end
   endtask
 
   // Requests of every kind arrive while in reset
