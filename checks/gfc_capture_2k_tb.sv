@@ -704,7 +704,7 @@ module gfc_capture_2k_tb;
     foreach (checks[index]) begin
       string check;
       check = checks[index];
-      $display("capture-2k: %-8s %6d items, %0d errors", check, items.exists(check) ? items[check] : 0,
+      $display("capture-2k: %s: %0d items, %0d errors", check, items.exists(check) ? items[check] : 0,
                misses.exists(check) ? misses[check] : 0);
       if (!items.exists(check))
         fail(check, "nothing was checked");
