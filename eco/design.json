@@ -64,7 +64,7 @@
       "+test=taps",
       "+test=long_delay,res_mute_edges",
       "+test=single_tap,res_mute_off",
-      "+test=registers,res_mute_regs",
+      "+test=registers,res_mute_regs,res_mute_recover",
       "+test=spacing,res_mute_alarm",
       "+test=clip_mute,mute_pulse,res_mute_collide",
       "+test=fade",
