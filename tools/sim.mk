@@ -84,7 +84,8 @@ check-scan-fails:
 # name other RTL, so that the check is seen to fail on the 1.3 RTL.
 ECO_OLD_RTL    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 ECO_FAIL_DIR   ?= build/eco-bench-fails
-ECO_FAIL_TESTS  = res_mute_regs res_mute_alarm res_mute_edges res_mute_collide res_mute_reset_smp res_mute_reset_reg
+ECO_FAIL_TESTS  = res_mute_regs res_mute_alarm res_mute_edges res_mute_collide res_mute_reset_smp res_mute_reset_reg \
+                  res_mute_recover
 ECO_PASS_TESTS  = res_mute_off
 
 .PHONY: check-eco-bench-fails
