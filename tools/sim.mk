@@ -111,3 +111,114 @@ check-eco-bench-fails: $(ECO_TB)/patched
 	    echo "$$test: BENCH PASS"; \
 	done
 	@echo "check-eco-bench-fails: every RES_MUTE test failed on $(dir $(firstword $(ECO_OLD_RTL))), and res_mute_off passed"
+
+# --------------------------------------------------------------------------
+# Release 1.3 bench with other seeds
+# --------------------------------------------------------------------------
+
+# The bench sets the phase of clk_reg against clk_smp from its seed, at
+# 1 + seed % 17 ns, and sign-off runs seed 1 (2 ns) alone. Seeds 2 to 17
+# give every other phase the bench can set, from 1 to 17 ns, with other
+# stimulus as well. Every run of eco/design.json goes once with each seed,
+# SEED_JOBS runs at a time. Each run is held to one simulating thread, but
+# poppy keeps a second thread busy for most of the run, so three runs take
+# about six cores. A run passes with exit status 0, its seed, BENCH PASS
+# and no BENCH FAIL. A failing run stands open only with a row of
+# SEED_PENDING that reads "bench_seed_SEED RUN first error". A row whose
+# run passes, or was not run, fails the check, so that it is removed.
+# Sign-off refuses a second list beside signoff/pending, so the rows stand
+# there under keys of the project's own.
+SEED_LIST     ?= 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17
+SEED_JOBS     ?= 3
+SEED_TIMEOUT  ?= 300
+SEED_RTL      ?= $(ECO_RTL_FILES)
+SEED_DIR      ?= build/seed-runs
+SEED_PENDING  ?= signoff/pending
+SEED_PERIOD    = $(shell python3 -c 'import json; print(json.load(open("eco/design.json"))["clocks"][0]["period_ns"])')
+
+# One run: $$1 is the seed and $$2 the run's plusarg without its +
+SEED_RUN = log=$(SEED_DIR)/seed$$1/$$2.log; \
+    start=$$(date +%s.%N); \
+    timeout $(SEED_TIMEOUT) $(POPPY) sim -f $(SEED_DIR)/sources.f $(SIM_MODELS) $(SIM_OPTIONS) \
+        --threads 1 --build-threads 1 --top gfc_tb +$$2 +seed=$$1 +period_ns=$(SEED_PERIOD) > $$log 2>&1; \
+    echo "$$? $$start $$(date +%s.%N)" > $$log.status
+
+.PHONY: check-seeds check-seeds-fails
+check-seeds: $(ECO_RTL)/patched $(ECO_TB)/patched
+	rm -rf $(SEED_DIR)
+	mkdir -p $(SEED_DIR)
+	date +%s > $(SEED_DIR)/start
+	printf '%s\n' $(SEED_RTL) $(ECO_TB)/gfc_model.sv $(ECO_TB)/gfc_tb.sv > $(SEED_DIR)/sources.f
+	python3 -c 'import json; print("\n".join(json.load(open("eco/design.json"))["bench"]["plusargs"]))' \
+	    | sed 's/^+//' > $(SEED_DIR)/runs.txt
+	test -s $(SEED_DIR)/runs.txt || { echo "check-seeds: eco/design.json lists no bench run"; exit 1; }
+	! grep -E '[[:space:]]|seed' $(SEED_DIR)/runs.txt || { echo "check-seeds: a run sets more than its tests"; exit 1; }
+	phases=" 2 "; \
+	for seed in $(SEED_LIST); do \
+	    phase=$$((1 + seed % 17)); \
+	    case "$$phases" in *" $$phase "*) echo "check-seeds: seed $$seed repeats the clk_reg phase $$phase ns"; exit 1;; esac; \
+	    phases="$$phases$$phase "; \
+	    mkdir -p $(SEED_DIR)/seed$$seed; \
+	    sed "s/^/$$seed /" $(SEED_DIR)/runs.txt >> $(SEED_DIR)/jobs.txt; \
+	done
+	test $(words $(SEED_LIST)) -ge 3 || { echo "check-seeds: at least three seeds are needed"; exit 1; }
+	xargs -P $(SEED_JOBS) -L 1 sh -c '$(SEED_RUN)' seed_run < $(SEED_DIR)/jobs.txt
+	@: > $(SEED_DIR)/failing.txt; \
+	pass=0; open=0; failing=0; \
+	while read -r seed run; do \
+	    log=$(SEED_DIR)/seed$$seed/$$run.log; \
+	    phase=$$((1 + seed % 17)); \
+	    status=missing; start=0; end=0; \
+	    if [ -f $$log.status ]; then read -r status start end < $$log.status; fi; \
+	    seconds=$$(awk -v first=$$start -v last=$$end 'BEGIN { printf "%.1f", last - first }'); \
+	    if [ "$$status" = 0 ] && grep -q "^run .*, seed $$seed\$$" $$log && grep -q '^BENCH PASS' $$log \
+	        && ! grep -q '^BENCH FAIL' $$log; then \
+	        printf 'PASS  seed %-3s phase %2s ns  %-46s %6s s\n' $$seed $$phase $$run $$seconds; \
+	        pass=$$((pass + 1)); \
+	        continue; \
+	    fi; \
+	    first=$$(grep -m1 -E '^(ERROR|BENCH FAIL)|rror' $$log 2>/dev/null | cut -c1-160); \
+	    [ -n "$$first" ] || first="no verdict, exit status $$status (124 is the time-out)"; \
+	    echo "$$seed $$run" >> $(SEED_DIR)/failing.txt; \
+	    row=$$(awk -v key=bench_seed_$$seed -v name=$$run '$$1 == key && $$2 == name' $(SEED_PENDING) 2>/dev/null); \
+	    if [ -n "$$row" ]; then \
+	        printf 'OPEN  seed %-3s phase %2s ns  %-46s %6s s  %s\n' $$seed $$phase $$run $$seconds $$log; \
+	        echo "      listed: $$row"; \
+	        open=$$((open + 1)); \
+	    else \
+	        printf 'FAIL  seed %-3s phase %2s ns  %-46s %6s s  %s\n' $$seed $$phase $$run $$seconds $$log; \
+	        echo "      $$first"; \
+	        failing=$$((failing + 1)); \
+	    fi; \
+	done < $(SEED_DIR)/jobs.txt; \
+	if [ -f $(SEED_PENDING) ]; then \
+	    awk -v list=$(SEED_DIR)/failing.txt \
+	        'BEGIN { while ((getline line < list) > 0) failing[line] = 1 } \
+	         $$1 ~ /^bench_seed_[0-9]+$$/ && !((substr($$1, 12) " " $$2) in failing)' \
+	        $(SEED_PENDING) > $(SEED_DIR)/stale.txt || exit 1; \
+	else \
+	    : > $(SEED_DIR)/stale.txt; \
+	fi; \
+	sed 's/^/STALE listed, but the run passes or was not run: /' $(SEED_DIR)/stale.txt; \
+	stale=$$(wc -l < $(SEED_DIR)/stale.txt); \
+	echo "check-seeds: $$(wc -l < $(SEED_DIR)/jobs.txt) runs with seeds $(SEED_LIST): $$pass pass, $$open open," \
+	     "$$failing failing, $$stale stale rows in $(SEED_PENDING), $$(( $$(date +%s) - $$(cat $(SEED_DIR)/start) )) s"; \
+	test $$failing = 0 && test $$stale = 0
+
+# The same check must fail on the release 1.2 RTL, where every run that
+# holds a test of ECO_FAIL_TESTS must fail with each seed.
+SEED_FAILS_DIR ?= build/seed-runs-1.2
+
+check-seeds-fails: $(ECO_RTL)/patched $(ECO_TB)/patched
+	mkdir -p $(dir $(SEED_FAILS_DIR))
+	! $(MAKE) --no-print-directory check-seeds SEED_RTL="$(ECO_OLD_RTL)" SEED_DIR=$(SEED_FAILS_DIR) \
+	    > $(SEED_FAILS_DIR).log 2>&1 || { echo "check-seeds passed on $(dir $(firstword $(ECO_OLD_RTL)))"; exit 1; }
+	grep -E '^(FAIL|OPEN|STALE) |^      ' $(SEED_FAILS_DIR).log
+	for seed in $(SEED_LIST); do \
+	    for test in $(ECO_FAIL_TESTS); do \
+	        grep -q -E "^FAIL  seed $$seed +phase +[0-9]+ ns  test=([a-z_]+,)*$$test(,| )" $(SEED_FAILS_DIR).log \
+	            || { echo "the run of $$test did not fail with seed $$seed"; exit 1; }; \
+	    done; \
+	done
+	grep '^check-seeds:' $(SEED_FAILS_DIR).log
+	@echo "check-seeds failed on $(dir $(firstword $(ECO_OLD_RTL))), with every run of the RES_MUTE tests failing"
