@@ -78,6 +78,7 @@ check-power-table-fails:
 ci:
 	$(MAKE) --no-print-directory check-function
 	$(MAKE) --no-print-directory check-function-eco
+	$(MAKE) --no-print-directory check-seeds
 	$(MAKE) --no-print-directory check-reset-x
 	$(MAKE) --no-print-directory check-reset-x XCHECK_SOURCES="$(ECO_RTL_FILES)" XCHECK_NAME=rtl-eco
 	$(MAKE) --no-print-directory check-mask-layers-fails
