@@ -413,9 +413,14 @@ cover are listed below.
      - The recovery sequence and both cases are specified
        (``interface.rst`` sections 3.2 and 4): clear ``RES_MUTE`` or load
        known taps under ``HOLD`` first.
-     - not by a run: the bench checks a clear that loses at the alarm's
-       edge and one that wins a cycle later (``res_mute_edges``), but no
-       run plays the recovery with the taps still bad (listed below)
+     - ``res_mute_recover`` (``eco/tb.patch``, in the ``registers`` run):
+       with the taps at zero it sees a ``MUTE`` clear alone undone by the
+       restarted window's alarm and its capture discarded, then
+       ``RES_MUTE`` and ``MUTE`` cleared, the output restored at the next
+       sample and the next header loaded within 4,096 to 8,192 cycles of
+       its window, and known taps loaded under ``HOLD`` as the other way
+       out. It passes on the 1.3 and 2.0 RTL and fails on the 1.2 RTL
+       (``make check-eco-bench-fails``)
    * - M-3
      - The spare plan said the ``CTRL`` read select pairs with every bit of
        ``control``. Bit 2 pairs with the inverted select (``_00418_``), and
@@ -503,12 +508,14 @@ own: an oscillation trip in the very cycle of the alarm cannot be driven
 from the ports, so only a clip on the window's last sample and on the next
 one are run; the alarm's edge rests on a timed-write calibration, and
 ``reg_mute`` and ``reg_irq`` are held to a bound of 6 ``clk_reg`` cycles;
-an alarm after the estimator's pass and before the automatic load, the
-host mute together with the alarm mute, and the recovery of M-2 are not
-run; the model discards a capture at the alarm itself, where the locked
-model discards after a trip at the next sample, and no run reads
-``STATUS`` in between; and every run uses seed 1, so one phase of
-``clk_reg`` against ``clk_smp``.
+an alarm after the estimator's pass and before the automatic load and the
+host mute together with the alarm mute are not run; and the model
+discards a capture at the alarm itself, where the locked model discards
+after a trip at the next sample, and no run reads ``STATUS`` in between.
+The sign-off's bench runs use seed 1, so one phase of ``clk_reg`` against
+``clk_smp`` (2 ns). ``make check-seeds`` runs the whole 1.3 bench with
+seeds 2 to 17 as well, which set every other phase the bench can give (1
+and 3 to 17 ns), in the simulator of the project's checks.
 
 6. Release 2.0 header buffer
 ============================
@@ -624,3 +631,23 @@ reasoning. They are not met by any fix and stay listed.
   donor with 5% roll-off still correlates with held chips, enough to move a
   tap by up to 465 LSB (lag 20, 0.014 of full scale) in the ``bandlimited``
   run, where the estimator learns it as loop echo.
+
+The seed runs of ``make check-seeds`` found two more.
+
+- The validity rule of a reference (``plan.rst`` section 6.3) rejects a
+  faded header only with high probability. With seed 8 (``clk_reg`` phase
+  9 ns) the ``fade`` run's faded header correlates, under noise, to
+  8 (\|c0_i\| + \|c0_q\|) = 1.05 *S* (c0 = (5889, -4637), *S* = 80,085),
+  which the rule accepts in the block and the model alike. The update goes
+  ahead, the bad taps trip the oscillation mute, and the run fails
+  (``ERROR ... cycle 14874: bench: the faded header gave a valid
+  reference``). Over seeds 2 to 17 the ratio ranged from 0.08 to 1.05.
+  The run stays in and stands open in ``signoff/pending``
+  (``bench_seed_8``); seeds 25 and 42 set the same phase and pass.
+- Verilator, which the sign-off runs the bench in, evaluates function
+  arguments from right to left, and the project's simulator from left to
+  right, so the bench's noisy sample calls swap I and Q between the two
+  for the same seed (``res_mute_recover`` with seed 1 measures a residual
+  of 3,326 in one and 2,830 in the other). The seed runs therefore play
+  other stimulus than the sign-off's, and the locked bench is left as it
+  is.
