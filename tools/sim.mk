@@ -268,3 +268,51 @@ check-seeds-fails: $(ECO_RTL)/patched $(ECO_TB)/patched
 	done
 	grep '^check-seeds:' $(SEED_FAILS_DIR).log
 	@echo "check-seeds failed on $(dir $(firstword $(ECO_OLD_RTL))), with every run of the RES_MUTE tests failing"
+
+# --------------------------------------------------------------------------
+# Locked bench of release 1.2 on the release 2.0 RTL
+# --------------------------------------------------------------------------
+
+# Every run of design.json with tb/ as it is, on the sources of
+# design_2k.json. A failing run stands open only with a row of
+# LOCKED_PENDING that reads "locked_bench_2k RUN reason", and a row whose
+# run passes fails the check.
+LOCKED_DIR     ?= build/locked-bench-2k
+LOCKED_PENDING ?= signoff/pending
+LOCKED_RTL      = $(shell python3 -c 'import json; print(" ".join(json.load(open("design_2k.json"))["files"]))')
+
+.PHONY: check-locked-bench-2k check-locked-bench-2k-fails
+check-locked-bench-2k:
+	rm -rf $(LOCKED_DIR)
+	mkdir -p $(LOCKED_DIR)
+	printf '%s\n' $(LOCKED_RTL) tb/gfc_model.sv tb/gfc_tb.sv > $(LOCKED_DIR)/sources.f
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	    | sed 's/^+//' > $(LOCKED_DIR)/runs.txt
+	test "$$(wc -l < $(LOCKED_DIR)/runs.txt)" = 12 || { echo "check-locked-bench-2k: design.json does not list twelve runs"; exit 1; }
+	xargs -P 3 -I RUN sh -c '$(POPPY) sim -f $(LOCKED_DIR)/sources.f $(SIM_MODELS) $(SIM_OPTIONS) \
+	    --threads 1 --build-threads 1 --top gfc_tb +RUN > $(LOCKED_DIR)/RUN.log 2>&1; echo $$? > $(LOCKED_DIR)/RUN.log.status' \
+	    < $(LOCKED_DIR)/runs.txt
+	@failing=0; open=0; \
+	while read -r run; do \
+	    log=$(LOCKED_DIR)/$$run.log; \
+	    listed=$$(awk -v name=$$run '$$1 == "locked_bench_2k" && $$2 == name' $(LOCKED_PENDING)); \
+	    if [ "$$(cat $$log.status)" = 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log; then \
+	        if [ -n "$$listed" ]; then echo "STALE $$run passes but is listed open"; failing=$$((failing + 1)); \
+	        else echo "PASS  $$run"; fi; \
+	    elif [ -n "$$listed" ]; then \
+	        echo "OPEN  $$run  $$(grep -m1 '^ERROR' $$log | cut -c1-120)"; open=$$((open + 1)); \
+	    else \
+	        echo "FAIL  $$run  $$(grep -m1 -E '^ERROR|rror' $$log | cut -c1-120)"; failing=$$((failing + 1)); \
+	    fi; \
+	done < $(LOCKED_DIR)/runs.txt; \
+	echo "check-locked-bench-2k: 12 runs, $$open open, $$failing failing or stale"; \
+	test $$failing = 0
+
+# Without its pending row the check must fail on the registers run.
+check-locked-bench-2k-fails:
+	mkdir -p $(dir $(LOCKED_DIR))
+	: > $(LOCKED_DIR).empty
+	! $(MAKE) --no-print-directory check-locked-bench-2k LOCKED_PENDING=$(LOCKED_DIR).empty \
+	    > $(LOCKED_DIR).fails.log 2>&1 || { echo "check-locked-bench-2k passed with no open row"; exit 1; }
+	grep -E '^FAIL  test=registers ' $(LOCKED_DIR).fails.log
+	@echo "check-locked-bench-2k failed without its open row, as it must"
