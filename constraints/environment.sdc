@@ -30,8 +30,9 @@ set_timing_derate -late  1.05 -net_delay
 # --------------------------------------------------------------------------
 
 # The macros have a typical view only, so their delays and checks carry twice
-# the derate of the cells.
-set sram_cells [get_lib_cells {*/sky130_sram_1kbyte_1rw1r_8x1024_8 */sky130_sram_1kbyte_1rw1r_32x256_8}]
+# the derate of the cells. The pattern takes whichever SRAM masters the
+# release loads.
+set sram_cells [get_lib_cells */sky130_sram_*]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late  1.10 -cell_delay $sram_cells
 set_timing_derate -early 1.10 -cell_check $sram_cells
