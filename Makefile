@@ -6,8 +6,8 @@
 # layers. Its RTL and bench are copies of rtl/ and tb/ with the patches in
 # eco/ applied, and all that it builds goes below build/gfc-eco.
 RELEASE ?= 1.2
-ifeq ($(filter $(RELEASE),1.2 1.3),)
-$(error RELEASE must be 1.2 or 1.3)
+ifeq ($(filter $(RELEASE),1.2 1.3 2.0),)
+$(error RELEASE must be 1.2, 1.3 or 2.0)
 endif
 
 ECO_ROOT = build/gfc-eco
@@ -17,6 +17,18 @@ ifeq ($(RELEASE),1.3)
 SYNTH_DIR        = $(ECO_ROOT)/synth
 SYNTH_SOURCE_DIR = $(ECO_RTL)
 LAYOUT_ROOT      = $(ECO_ROOT)
+endif
+
+# Release 2.0 captures into two 2 KB SRAMs in place of the six 1 KB ones.
+# Its file list is design_2k.json, its one outline is 2k, and all that it
+# builds goes below build/gfc-2k.
+SRAM_MASTERS = sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_1kbyte_1rw1r_32x256_8
+ifeq ($(RELEASE),2.0)
+DESIGN_JSON  ?= design_2k.json
+SYNTH_DIR     = build/gfc-2k/synth
+LAYOUT_ROOT   = build/gfc-2k
+OUTLINE      ?= 2k
+SRAM_MASTERS  = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 endif
 
 include tools/synth.mk
@@ -57,7 +69,11 @@ else
 FINAL_SOURCE_DB = $(ROUTE_DB)
 endif
 
-ifeq ($(filter $(OUTLINE),full narrow),)
+ifeq ($(RELEASE),2.0)
+ifneq ($(OUTLINE),2k)
+$(error release 2.0 has the one outline 2k)
+endif
+else ifeq ($(filter $(OUTLINE),full narrow),)
 $(error OUTLINE must be full or narrow)
 endif
 
@@ -99,11 +115,17 @@ SETUP_INPUTS     = flow/settings.tcl flow/setup.tcl
 ifeq ($(OUTLINE),full)
 FLOORPLAN_SCRIPT = flow/floorplan.tcl
 FLOORPLAN_INPUTS = $(SETUP_INPUTS) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(NETLIST)
+else ifeq ($(OUTLINE),2k)
+FLOORPLAN_SCRIPT = flow/floorplan_2k.tcl
+FLOORPLAN_INPUTS = $(SETUP_INPUTS) flow/floorplan_2k.tcl flow/scan_swap.tcl flow/pdn.tcl $(NETLIST)
 else
 FLOORPLAN_SCRIPT = flow/narrow_floorplan.tcl
 FLOORPLAN_INPUTS = $(SETUP_INPUTS) flow/narrow_floorplan.tcl flow/pdn.tcl flow/channel_density.tcl $(FROZEN_DB)
 endif
 PLACE_INPUTS     = $(SETUP_INPUTS) flow/gates.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/channel_density.tcl flow/place_timing.tcl $(SDC) $(FLOORPLAN_DB)
+ifeq ($(OUTLINE),2k)
+PLACE_INPUTS    += flow/read_registers.tcl
+endif
 PICTURE_INPUTS   = $(SETUP_INPUTS) flow/pictures.tcl $(PLACE_DB)
 REPORT_INPUTS    = flow/clock_report.tcl flow/stage_report.tcl
 CTS_INPUTS       = $(SETUP_INPUTS) flow/gates.tcl flow/cts.tcl flow/input_hold.tcl $(REPORT_INPUTS) $(SDC) $(PLACE_DB)
@@ -118,7 +140,6 @@ ROUTE_PICTURE_INPUTS = flow/route_pictures.py $(GRT_DB) $(FINAL_DB)
 # --------------------------------------------------------------------------
 
 PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
-SRAM_MASTERS = sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_1kbyte_1rw1r_32x256_8
 TECH_LYT     = $(PLATFORM_DIR)/sky130hd.lyt
 LAYOUT_LEFS  = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
                $(foreach master,$(SRAM_MASTERS),$(VIEWS_DIR)/$(master).lef)
