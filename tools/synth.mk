@@ -14,16 +14,16 @@ FLOW_HOME        ?= /opt/orfs/flow
 
 SYNTH_KIT_REF    := $(PDK_ROOT)/sky130A/libs.ref
 SYNTH_CELL_LIB   := $(SYNTH_KIT_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
-SYNTH_MACRO_LIBS := $(SYNTH_KIT_REF)/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib \
-                    $(SYNTH_KIT_REF)/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+SYNTH_MACRO_LIBS := $(foreach master,$(SRAM_MASTERS),$(SYNTH_KIT_REF)/sky130_sram_macros/lib/$(master)_TT_1p8V_25C.lib)
 SYNTH_TECH_LEF   := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 
 # --------------------------------------------------------------------------
 # Design
 # --------------------------------------------------------------------------
 
-# The top, its sources and its resets come from design.json.
-SYNTH_JSON   = python3 -c 'import json, sys; d = json.load(open("design.json")); print(eval(sys.argv[1]))'
+# The top, its sources and its resets come from the release's file list.
+DESIGN_JSON ?= design.json
+SYNTH_JSON   = python3 -c 'import json, sys; d = json.load(open("$(DESIGN_JSON)")); print(eval(sys.argv[1]))'
 SYNTH_TOP    = $(shell $(SYNTH_JSON) 'd["top"]' 2>/dev/null)
 SYNTH_RTL    = $(patsubst rtl/%,$(SYNTH_SOURCE_DIR)/%,$(shell $(SYNTH_JSON) '" ".join(d["files"])' 2>/dev/null))
 SYNTH_INC    = $(shell $(SYNTH_JSON) '" ".join(d.get("inc") or [])' 2>/dev/null)
@@ -59,7 +59,7 @@ $(SYNTH_SDC): constraints/flow.sdc $(filter-out constraints/flow.sdc,$(wildcard 
 # A constraint that fails is only a warning in synthesis, so the log is
 # searched for one. The fan-in and fan-out queries of scan_port.sdc warn
 # harmlessly before the chains are stitched.
-$(SYNTH_NETLIST): $(SYNTH_SDC) tools/synth.tcl design.json $(SYNTH_RTL)
+$(SYNTH_NETLIST): $(SYNTH_SDC) tools/synth.tcl $(DESIGN_JSON) $(SYNTH_RTL)
 	rm -rf $(SYNTH_DIR)/stages $@
 	mkdir -p $(SYNTH_DIR)
 	$(GATESYN) tools/synth.tcl \
