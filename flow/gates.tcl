@@ -54,7 +54,9 @@ proc read_constraints {path} {
 # A macro must be fixed, lie inside the core on the manufacturing grid,
 # overlap no other macro, and keep the orientation that the floorplan gives
 # its role: the upper capture row upright, the lower row mirrored about x,
-# the transmit history mirrored about y.
+# the transmit history mirrored about y. Release 2.0's macro row along the
+# south edge has its capture SRAMs mirrored about x and its history turned
+# by 180 degrees.
 proc check_macros {} {
     set block [ord::get_db_block]
     set tech  [[ord::get_db] getTech]
@@ -92,7 +94,9 @@ proc check_macros {} {
         if {$x % $grid != 0 || $y % $grid != 0} {
             lappend problems "$name at ($x, $y) is off the $grid unit grid"
         }
-        if {$master eq $::capture_master} {
+        if {$::outline eq "2k"} {
+            set wanted [expr {$master eq $::capture_master ? "MX" : "R180"}]
+        } elseif {$master eq $::capture_master} {
             set wanted [expr {[$box yMin] > $middle ? "R0" : "MX"}]
         } else {
             set wanted MY

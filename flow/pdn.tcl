@@ -28,9 +28,17 @@ add_pdn_connect -grid core_grid -layers {met4 met5}
 
 # The met5 straps cross each SRAM and land on its met4 ring. Core met4
 # straps stop at the halo, clear of the met4 signal pins on the macro edge.
+#
+# Release 2.0's macro row spans the core, so the straps over the SRAMs meet
+# the band's grid only through met4 straps beside the SRAMs. There the grid
+# keeps a narrower halo at the sides of each SRAM.
+set sram_grid_halo $macro_halo
+if {$outline eq "2k"} {
+    set sram_grid_halo [list $sram_side_halo $macro_halo $sram_side_halo $macro_halo]
+}
 define_pdn_grid -name sram_grid -voltage_domains CORE -macro \
     -cells [list $capture_master $history_master] \
-    -halo $macro_halo -grid_over_boundary
+    -halo $sram_grid_halo -grid_over_boundary
 add_pdn_connect -grid sram_grid -layers {met4 met5}
 
 pdngen

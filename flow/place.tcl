@@ -65,6 +65,11 @@ foreach blockage [$block getBlockages] {
     }
 }
 
+# Release 2.0 reads its capture SRAMs on a half cycle.
+if {$outline eq "2k"} {
+    source $flow_dir/read_registers.tcl
+}
+
 # Cells move after the placer's last repair, so slew and load are repaired
 # once more on the final places. Global placement also leaves cells over
 # the halo edges, out of reach of the taps, so the design is legalized.

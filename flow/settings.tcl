@@ -5,8 +5,8 @@
 set outline             $::env(OUTLINE)
 set design_top          gfc
 
-if {$outline ni {full narrow}} {
-    error "OUTLINE must be full or narrow, not '$outline'"
+if {$outline ni {full narrow 2k}} {
+    error "OUTLINE must be full, narrow or 2k, not '$outline'"
 }
 
 # --------------------------------------------------------------------------
@@ -32,15 +32,32 @@ set min_channel         40.0
 # The full outline starts from the synthesized netlist. The narrowed
 # revision starts from the full outline's final database and keeps its
 # logic, so that its repair only sizes and buffers.
-set start_netlist       [dict get {full synthesized narrow frozen} $outline]
+set start_netlist       [dict get {full synthesized narrow frozen 2k synthesized} $outline]
+
+# Release 2.0 (outline 2k) takes its core width from the macro row along the
+# south edge, and its height, in whole rows, from the scan netlist at 46% of
+# the free core. Placement raised release 1.2's utilization by a factor of
+# 1.046, which brings this to the 48% asked for. The die must stay within
+# the release's area and width-to-height limits.
+set row_target_util     0.46
+set die_ratio_range     {2.0 2.4}
+set die_area_limit      1900000.0
 
 # --------------------------------------------------------------------------
 # Macros
 # --------------------------------------------------------------------------
 
-set capture_master      sky130_sram_1kbyte_1rw1r_8x1024_8
+set capture_master      [dict get {
+    full        sky130_sram_1kbyte_1rw1r_8x1024_8
+    narrow      sky130_sram_1kbyte_1rw1r_8x1024_8
+    2k          sky130_sram_2kbyte_1rw1r_32x512_8
+} $outline]
 set history_master      sky130_sram_1kbyte_1rw1r_32x256_8
 set capture_columns     3
+
+# Release 2.0 has two capture SRAMs, in one row with the history.
+set capture_count_2k    2
+
 set macro_halo          30.0
 set macro_spacing       60.0
 
@@ -69,6 +86,22 @@ set pin_groups {
     south   120.0   30.36  {scan_in[0] scan_out[0] scan_in[1] scan_out[1] scan_in[2] scan_out[2] scan_in[3] scan_out[3]}
     south   445.0    9.66  {test_mode scan_en rst_smp_n clk_smp clk_reg rst_reg_n}
     south   600.0   30.36  {scan_in[4] scan_out[4] scan_in[5] scan_out[5] scan_in[6] scan_out[6] scan_in[7] scan_out[7]}
+}
+
+# Release 2.0 keeps each port's edge, layer and order along the edge. Its
+# south pins stand in the channel between the transmit history and the
+# first capture SRAM ("channel" centres them there), five met2 tracks
+# apart. West and east pins lie above the SRAM halos, and the north pins
+# over the register file in the middle of the band.
+if {$outline eq "2k"} {
+    set pin_groups {
+        west    600.0    5.44  {smp_in_valid smp_in_i* smp_in_q* smp_in_frame_start smp_in_header_mode*}
+        east    660.0    1.36  {smp_out_valid smp_out_i* smp_out_q* smp_out_frame_start smp_out_header_mode*}
+        north   830.0    8.28  {reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata* reg_irq reg_mute}
+        south   channel  2.30  {scan_in[0] scan_out[0] scan_in[1] scan_out[1] scan_in[2] scan_out[2] scan_in[3] scan_out[3]
+                                test_mode scan_en rst_smp_n clk_smp clk_reg rst_reg_n
+                                scan_in[4] scan_out[4] scan_in[5] scan_out[5] scan_in[6] scan_out[6] scan_in[7] scan_out[7]}
+    }
 }
 
 # --------------------------------------------------------------------------
@@ -111,6 +144,11 @@ set met5_strap_offset   13.60
 set tap_master          sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance        14.0
 
+# Release 2.0: halo of the grid at the west and east sides of each SRAM, so
+# that the met4 straps in the channels and margins beside the macro row
+# survive. Straps nearer than this to an SRAM edge are left out.
+set sram_side_halo      5.0
+
 # --------------------------------------------------------------------------
 # Placement
 # --------------------------------------------------------------------------
@@ -137,9 +175,16 @@ set place_seed          1
 # array, and global routing ran over in the north strip and the channel. A
 # cap on one of them alone moved the overflow to the other (R12), so the
 # full outline caps both. The placer then leaves about 10% in the strip.
-set place_density       [dict get {full 0.55 narrow 0.60} $outline]
+#
+# Release 2.0 fills 46% of its free core at the floorplan, close to the
+# narrowed outline, and takes its density.
+set place_density       [dict get {full 0.55 narrow 0.60 2k 0.60} $outline]
 set channel_max_density 40
-set north_max_density   [dict get {full 30 narrow {}} $outline]
+set north_max_density   [dict get {full 30 narrow {} 2k {}} $outline]
+
+# Release 2.0: the capture read-data registers are moved this far beyond
+# the halo from their dout0 pins after global placement.
+set read_register_margin 2.72
 
 # The placer's own repair first drops the repeaters between cells, and with
 # them the inverter pairs and some port buffers of a frozen netlist. In the
@@ -149,6 +194,7 @@ set north_max_density   [dict get {full 30 narrow {}} $outline]
 set timing_placement_options [dict get {
     full        {}
     narrow      {-keep_resize_below_overflow 0 -routability_driven}
+    2k          {}
 } $outline]
 
 # --------------------------------------------------------------------------
@@ -219,6 +265,7 @@ set repair_cap_margin   10
 set repair_timing_options [dict get {
     full        {}
     narrow      {-skip_pin_swap -skip_gate_cloning -skip_remap -skip_buffer_removal}
+    2k          {}
 } $outline]
 
 # The narrowed revision builds its trees again and buffers its own wires,

@@ -7,7 +7,7 @@ set cell_lib_dir        $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set sram_dir            $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 set rc_rules            $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 set views_dir           $::env(VIEWS_DIR)
-set sram_masters        {sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_1kbyte_1rw1r_32x256_8}
+set sram_masters        [list $capture_master $history_master]
 
 file mkdir $views_dir
 
