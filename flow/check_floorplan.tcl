@@ -36,6 +36,15 @@ set core_h    [microns [$core dy]]
 set die_w     [microns [$die xMax]]
 set die_h     [microns [$die yMax]]
 
+# A DEF has no core, so it is taken from the rows. Release 2.0 has no row
+# below its macro row, and its core is the die less the margins instead.
+if {$outline eq "2k"} {
+    set core_x0 $core_margin_x
+    set core_y0 $core_margin_y
+    set core_w  [expr {$die_w - 2 * $core_margin_x}]
+    set core_h  [expr {$die_h - 2 * $core_margin_y}]
+}
+
 # --------------------------------------------------------------------------
 # Targets
 # --------------------------------------------------------------------------
@@ -44,7 +53,8 @@ set die_h     [microns [$die yMax]]
 # scan buffering and timing repair, and how far below them a later netlist
 # may stay in the outline of RTL freeze. Release 1.2's clock gates took out
 # 2,700 enable multiplexers, and its placed cells fill 40.8% and 47.3%.
-set util_target    [dict get {full 0.41 narrow 0.4783} $outline]
+# Release 2.0 aims at 48% placed.
+set util_target    [dict get {full 0.41 narrow 0.4783 2k 0.48} $outline]
 set util_growth    0.06
 set util_shortfall 0.01
 set halo_target    30.0
@@ -56,6 +66,8 @@ set clock_pin_x    480.0
 set clock_pin_span 25.0
 set west_span      {250.0 400.0}
 set enable_fanout  16
+set read_distance  100.0
+set site_step      0.46
 
 # --------------------------------------------------------------------------
 # Macros and halos
@@ -82,7 +94,9 @@ foreach inst $macros {
         $capture_master { lappend captures $inst } \
         $history_master { lappend histories $inst }
 }
-verdict macro_count [expr {[llength $captures] == 6 && [llength $histories] == 1 && [llength $macros] == 7}] \
+set capture_count [expr {$outline eq "2k" ? $capture_count_2k : 2 * $capture_columns}]
+verdict macro_count [expr {[llength $captures] == $capture_count && [llength $histories] == 1
+                           && [llength $macros] == $capture_count + 1}] \
     "[llength $captures] capture, [llength $histories] history, [llength $macros] in all"
 
 set halos {}
@@ -175,7 +189,14 @@ verdict utilization [expr {$util >= $util_target - $util_shortfall && $util <= $
 # of macros and halos; the narrowed one has lost it.
 set strip [expr {$core_y0 + $core_h - $halo_top}]
 set row 2.72
-if {$outline eq "full"} {
+if {$outline eq "2k"} {
+    lassign $die_ratio_range ratio_low ratio_high
+    set die_area [expr {$die_w * $die_h}]
+    set ratio [expr {$die_w / $die_h}]
+    verdict outline [expr {$die_area <= $die_area_limit && $ratio >= $ratio_low && $ratio <= $ratio_high}] \
+        [format "die %.2f x %.2f um, %.0f um2 (at most %.0f), ratio %.3f (%s to %s)" \
+            $die_w $die_h $die_area $die_area_limit $ratio $ratio_low $ratio_high]
+} elseif {$outline eq "full"} {
     set need [expr {$free_area / 7.0 / $core_w - $row}]
     verdict outline [expr {abs($core_w / $core_h - $aspect_ratio) < 0.05 && $strip >= $need}] \
         [format "core %.2f x %.2f um, ratio %.3f, north strip %.1f um clear (needs %.1f)" \
@@ -210,34 +231,78 @@ proc port0_offset {inst} {
                  [microns [expr {$sum_y / $count - ([$box yMin] + [$box yMax]) / 2.0}]]]
 }
 
-set bad {}
-set ys {}
-foreach inst $captures {
-    lappend ys [microns [[$inst getBBox] yMin]]
-}
-set rows [lsort -real -unique $ys]
-if {[llength $rows] == 2} {
-    lassign $rows lower_y upper_y
+# Release 2.0: one row along the south edge, from west to east the
+# history, the channel, then the capture SRAMs in the order of their names,
+# each port 0 facing north. The history's port 0 faces east to the channel
+# and the capture SRAMs' west.
+if {$outline eq "2k"} {
+    set bad {}
     foreach inst $captures {
         lassign [port0_offset $inst] dx dy
-        set y [microns [[$inst getBBox] yMin]]
-        if {$y == $upper_y && !([$inst getOrient] eq "R0" && $dy < 0)} {
-            lappend bad "[$inst getName] [$inst getOrient] port 0 at dy $dy"
-        }
-        if {$y == $lower_y && !([$inst getOrient] eq "MX" && $dy > 0)} {
-            lappend bad "[$inst getName] [$inst getOrient] port 0 at dy $dy"
+        if {!([$inst getOrient] eq "MX" && $dx < 0 && $dy > 0)} {
+            lappend bad "[$inst getName] [$inst getOrient] port 0 at dx $dx dy $dy"
         }
     }
+    foreach inst $histories {
+        lassign [port0_offset $inst] dx dy
+        if {!([$inst getOrient] eq "R180" && $dx > 0 && $dy > 0)} {
+            lappend bad "[$inst getName] [$inst getOrient] port 0 at dx $dx dy $dy"
+        }
+    }
+    verdict orientation [expr {$bad eq {}}] [expr {$bad eq {} ? "port 0 of every SRAM faces north, the history's east and the capture SRAMs' west" : [join $bad "; "]}]
+
+    set bad {}
+    set macro_row [concat $histories [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $captures]]
+    set previous {}
+    foreach inst $macro_row {
+        lassign [box_um [$inst getBBox]] x1 y1 x2 y2
+        if {$y1 - $core_y0 > $halo_target + $top_grid} {
+            lappend bad [format "%s at y %.2f to %.2f is off the south row" [$inst getName] $y1 $y2]
+        }
+        if {$previous ne {}} {
+            set gap [expr {$x1 - [lindex [box_um [$previous getBBox]] 2]}]
+            if {$gap < $spacing_target - 0.01 || $gap > $spacing_target + $site_step} {
+                lappend bad [format "%s %.2f um east of %s" [$inst getName] $gap [$previous getName]]
+            }
+        }
+        set previous $inst
+    }
+    set west_gap [expr {[lindex [box_um [[lindex $macro_row 0] getBBox]] 0] - $core_x0}]
+    set east_gap [expr {$core_x0 + $core_w - [lindex [box_um [[lindex $macro_row end] getBBox]] 2]}]
+    if {abs($west_gap - $halo_target) > 0.01 || abs($east_gap - $halo_target) > 0.01} {
+        lappend bad [format "row %.2f um from the west and %.2f um from the east core edge" $west_gap $east_gap]
+    }
+    verdict macro_row [expr {$bad eq {}}] [expr {$bad eq {} ? [format "history, channel and %d capture SRAMs from west to east, %.2f um from each core edge" [llength $captures] $halo_target] : [join $bad "; "]}]
 } else {
-    lappend bad "capture SRAMs in [llength $rows] rows"
-}
-foreach inst $histories {
-    lassign [port0_offset $inst] dx dy
-    if {!([$inst getOrient] eq "MY" && $dx > 0 && $dy < 0)} {
-        lappend bad "[$inst getName] [$inst getOrient] port 0 at dx $dx dy $dy"
+    set bad {}
+    set ys {}
+    foreach inst $captures {
+        lappend ys [microns [[$inst getBBox] yMin]]
     }
+    set rows [lsort -real -unique $ys]
+    if {[llength $rows] == 2} {
+        lassign $rows lower_y upper_y
+        foreach inst $captures {
+            lassign [port0_offset $inst] dx dy
+            set y [microns [[$inst getBBox] yMin]]
+            if {$y == $upper_y && !([$inst getOrient] eq "R0" && $dy < 0)} {
+                lappend bad "[$inst getName] [$inst getOrient] port 0 at dy $dy"
+            }
+            if {$y == $lower_y && !([$inst getOrient] eq "MX" && $dy > 0)} {
+                lappend bad "[$inst getName] [$inst getOrient] port 0 at dy $dy"
+            }
+        }
+    } else {
+        lappend bad "capture SRAMs in [llength $rows] rows"
+    }
+    foreach inst $histories {
+        lassign [port0_offset $inst] dx dy
+        if {!([$inst getOrient] eq "MY" && $dx > 0 && $dy < 0)} {
+            lappend bad "[$inst getName] [$inst getOrient] port 0 at dx $dx dy $dy"
+        }
+    }
+    verdict orientation [expr {$bad eq {}}] [expr {$bad eq {} ? "capture port 0 faces the channel, history port 0 faces south and east" : [join $bad "; "]}]
 }
-verdict orientation [expr {$bad eq {}}] [expr {$bad eq {} ? "capture port 0 faces the channel, history port 0 faces south and east" : [join $bad "; "]}]
 
 # --------------------------------------------------------------------------
 # Pins
@@ -246,7 +311,7 @@ verdict orientation [expr {$bad eq {}}] [expr {$bad eq {} ? "capture port 0 face
 # The middle channel lies between the halos of the two capture rows.
 set channel_low 0.0
 set channel_high 0.0
-if {[llength $rows] == 2} {
+if {$outline ne "2k" && [llength $rows] == 2} {
     foreach inst $captures {
         lassign [box_um [$inst getBBox]] x1 y1 x2 y2
         if {$y1 == $lower_y} {
@@ -255,6 +320,25 @@ if {[llength $rows] == 2} {
             set channel_high [expr {$y1 - $halo_target}]
         }
     }
+}
+
+# Release 2.0: west pins above the history's halo, east pins above the last
+# capture SRAM's halo, and south pins in the channel between the history and
+# the first capture SRAM.
+if {$outline eq "2k"} {
+    lassign [box_um [[lindex $histories 0] getBBox]] history_x1 history_y1 history_x2 history_y2
+    set east_inst [lindex $captures 0]
+    set channel_east Inf
+    foreach inst $captures {
+        lassign [box_um [$inst getBBox]] x1 y1 x2 y2
+        if {$x1 > [lindex [box_um [$east_inst getBBox]] 0]} {
+            set east_inst $inst
+        }
+        set channel_east [expr {min($channel_east, $x1)}]
+    }
+    set west_low  [expr {$history_y2 + $halo_target}]
+    set east_low  [expr {[lindex [box_um [$east_inst getBBox]] 3] + $halo_target}]
+    set south_span [list $history_x2 $channel_east]
 }
 
 set tech [$db getTech]
@@ -303,6 +387,18 @@ foreach bterm [$block getBTerms] {
     }
     set along_y [expr {$y - $core_y0}]
     set along_x [expr {$x - $core_x0}]
+    if {$outline eq "2k"} {
+        if {$want eq "west" && ($y < $west_low || $y > $core_y0 + $core_h)} {
+            lappend bad [format "%s at y %.2f, not above the history's halo" $name $y]
+        }
+        if {$want eq "east" && ($y < $east_low || $y > $core_y0 + $core_h)} {
+            lappend bad [format "%s at y %.2f, not above the east capture SRAM's halo" $name $y]
+        }
+        if {$want eq "south" && ($x < [lindex $south_span 0] || $x > [lindex $south_span 1])} {
+            lappend bad [format "%s at x %.2f, outside the channel" $name $x]
+        }
+        continue
+    }
     if {$want eq "west" && ($along_y < [lindex $west_span 0] || $along_y > [lindex $west_span 1])} {
         lappend bad [format "%s at y %.2f" $name $along_y]
     }
@@ -601,6 +697,57 @@ foreach net_name [list $power_net $ground_net] {
     }
 }
 verdict layers [expr {$bad eq {}}] [expr {$bad eq {} ? "signals $signal_layers, grid on met1, met4 and met5, [dict get $edges $power_net] + [dict get $edges $ground_net] met5 straps edge to edge" : [join [lrange [lsort -unique $bad] 0 9] "; "]}]
+
+# --------------------------------------------------------------------------
+# Capture read registers
+# --------------------------------------------------------------------------
+
+# Release 2.0 reads the capture SRAMs on a half cycle, so each bit's
+# read-data register must stand near its dout0 pin. The distance is taken
+# along x plus along y, from the pin's centre to the register's.
+if {$outline eq "2k"} {
+    set bad {}
+    set worst 0.0
+    set worst_name ""
+    set measured 0
+    foreach inst $captures {
+        foreach iterm [$inst getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            if {![string match {dout0*} $pin] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set box [$iterm getBBox]
+            set pin_x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+            set pin_y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+            set registers {}
+            foreach load [loads_through [$iterm getNet]] {
+                if {[string match *dbITerm* $load] && [[$load getInst] findITerm CLK] ne "NULL"} {
+                    lappend registers [$load getInst]
+                }
+            }
+            if {[llength $registers] != 1} {
+                lappend bad "[$inst getName]/$pin reaches [llength $registers] registers"
+                continue
+            }
+            set register [lindex $registers 0]
+            lassign [box_um [$register getBBox]] x1 y1 x2 y2
+            set distance [expr {abs(($x1 + $x2) / 2 - $pin_x) + abs(($y1 + $y2) / 2 - $pin_y)}]
+            incr measured
+            if {$distance > $worst} {
+                set worst $distance
+                set worst_name "[$register getName] from [$inst getName]/$pin"
+            }
+            if {$distance > $read_distance} {
+                lappend bad [format "%s %.1f um from %s/%s" [$register getName] $distance [$inst getName] $pin]
+            }
+        }
+    }
+    if {$measured == 0} {
+        lappend bad "no read-data register found"
+    }
+    verdict read_registers [expr {$bad eq {}}] [expr {$bad eq {} ? [format "%d registers within %.0f um of their dout0 pins, the farthest %.1f um (%s)" \
+        $measured $read_distance $worst $worst_name] : [join [lrange $bad 0 9] "; "]}]
+}
 
 # --------------------------------------------------------------------------
 # Verdict
