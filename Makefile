@@ -327,6 +327,29 @@ check-pins-fails:
 	grep -q '^FAIL  north pins changed order' $(PINS_DAMAGED_DEF).log
 	@echo "check-pins failed on the damaged DEF, as it must"
 
+# Release 2.0 keeps every port of release 1.3's full outline on the same
+# edge and layer and in the same order along it. Neither layout is built
+# from here.
+PINS_REFERENCE_DEF ?= $(ECO_ROOT)/full/final/gfc.def
+PINS_2K_DEF        ?= build/gfc-2k/2k/final/gfc.def
+PINS_2K_DAMAGED     = /tmp/gfc-pins-2k-damaged.def
+
+.PHONY: check-pins-2k check-pins-2k-fails
+check-pins-2k:
+	tclsh flow/check_pin_order.tcl $(PINS_REFERENCE_DEF) $(PINS_2K_DEF)
+
+# The check must fail on a copy of the 2.0 DEF whose adjacent south pins
+# test_mode and scan_en trade places.
+check-pins-2k-fails:
+	sed -e 's/^\( *\)- test_mode + NET test_mode /\1- swapped + NET swapped /' \
+	    -e 's/^\( *\)- scan_en + NET scan_en /\1- test_mode + NET test_mode /' \
+	    -e 's/^\( *\)- swapped + NET swapped /\1- scan_en + NET scan_en /' $(PINS_2K_DEF) > $(PINS_2K_DAMAGED)
+	! tclsh flow/check_pin_order.tcl $(PINS_REFERENCE_DEF) $(PINS_2K_DAMAGED) > $(PINS_2K_DAMAGED).log 2>&1 \
+	    || { echo "check-pins-2k passed a damaged DEF"; exit 1; }
+	cat $(PINS_2K_DAMAGED).log
+	grep -q '^FAIL  south pins changed order' $(PINS_2K_DAMAGED).log
+	@echo "check-pins-2k failed on the damaged DEF, as it must"
+
 # --------------------------------------------------------------------------
 # Release 1.3: pictures and lists of the change
 # --------------------------------------------------------------------------
