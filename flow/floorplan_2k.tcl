@@ -202,7 +202,8 @@ proc ports_matching {patterns} {
 
 # Pins of a group must stay within their span: west pins above the
 # history's halo, east pins above the last capture SRAM's halo, south pins
-# inside the channel and north pins over the core.
+# inside the channel and north pins over the core. A group that starts at
+# "band" is centred on the band over its edge's SRAM.
 set spans [dict create \
     west  [list $history_band_low $core_height] \
     east  [list $capture_band_low $core_height] \
@@ -214,11 +215,13 @@ foreach {edge start pitch patterns} $pin_groups {
     set ports [ports_matching $patterns]
     set layer [set pin_layer_$edge]
     set length [expr {([llength $ports] - 1) * $pitch}]
+    lassign [dict get $spans $edge] span_low span_high
     if {$start eq "channel"} {
         set start [expr {($channel_x0 + $channel_x1) / 2.0 - $core_x0 - $length / 2.0}]
         set start [expr {[track_position $layer [expr {$core_x0 + $start}]] - $core_x0}]
+    } elseif {$start eq "band"} {
+        set start [expr {($span_low + $span_high - $length) / 2.0}]
     }
-    lassign [dict get $spans $edge] span_low span_high
     if {$start < $span_low || $start + $length > $span_high} {
         error [format "%s pins from %.2f to %.2f um leave their span of %.2f to %.2f um" \
             $edge $start [expr {$start + $length}] $span_low $span_high]

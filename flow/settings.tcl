@@ -91,12 +91,12 @@ set pin_groups {
 # Release 2.0 keeps each port's edge, layer and order along the edge. Its
 # south pins stand in the channel between the transmit history and the
 # first capture SRAM ("channel" centres them there), five met2 tracks
-# apart. West and east pins lie above the SRAM halos, and the north pins
-# over the register file in the middle of the band.
+# apart. West and east pins are centred on the band above the SRAM halos
+# ("band"), and the north pins lie over the register file.
 if {$outline eq "2k"} {
     set pin_groups {
-        west    600.0    5.44  {smp_in_valid smp_in_i* smp_in_q* smp_in_frame_start smp_in_header_mode*}
-        east    660.0    1.36  {smp_out_valid smp_out_i* smp_out_q* smp_out_frame_start smp_out_header_mode*}
+        west    band     5.44  {smp_in_valid smp_in_i* smp_in_q* smp_in_frame_start smp_in_header_mode*}
+        east    band     1.36  {smp_out_valid smp_out_i* smp_out_q* smp_out_frame_start smp_out_header_mode*}
         north   830.0    8.28  {reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata* reg_irq reg_mute}
         south   channel  2.30  {scan_in[0] scan_out[0] scan_in[1] scan_out[1] scan_in[2] scan_out[2] scan_in[3] scan_out[3]
                                 test_mode scan_en rst_smp_n clk_smp clk_reg rst_reg_n
