@@ -26,9 +26,12 @@ check-function-eco: eco-sources
 # Constraints and taps on the placed layout
 # --------------------------------------------------------------------------
 
+# Release 2.0 has a sign-off configuration of its own.
+EARLY_CONFIG = $(if $(filter 2.0,$(RELEASE)),signoff/gfc_2k.toml,signoff/gfc_lp.toml)
+
 .PHONY: check-early
 check-early: place
-	$(SIGNOFF) run signoff/gfc_lp.toml --early $(LAYOUT_DIR)/place/gfc.def \
+	$(SIGNOFF) run $(EARLY_CONFIG) --early $(LAYOUT_DIR)/place/gfc.def \
 	    -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early-$(OUTLINE)
 
 # --------------------------------------------------------------------------
@@ -105,6 +108,13 @@ check-power-sources:
 	cmp $(SIGNOFF_OUT)/gfc_power.toml signoff/gfc_power.toml
 	python3 checks/power_sources.py $(LAYOUT_ROOT)/narrow/final/gfc.def $(SIGNOFF_OUT)/gfc_narrow_power.toml
 	cmp $(SIGNOFF_OUT)/gfc_narrow_power.toml signoff/gfc_narrow_power.toml
+
+# Release 2.0's feed points, from its own final DEF
+.PHONY: check-power-sources-2k
+check-power-sources-2k:
+	mkdir -p $(SIGNOFF_OUT)
+	python3 checks/power_sources.py build/gfc-2k/2k/final/gfc.def $(SIGNOFF_OUT)/gfc_2k_power.toml
+	cmp $(SIGNOFF_OUT)/gfc_2k_power.toml signoff/gfc_2k_power.toml
 
 # Each abstract keeps the pins of release 1.0's abstract of the same
 # outline, listed in checks/abstract_pins_OUTLINE.txt.
