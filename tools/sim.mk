@@ -6,8 +6,7 @@ POPPY        ?= poppy
 SIM_KIT_REF  := $(PDK_ROOT)/sky130A/libs.ref
 SIM_MODELS   := -v $(SIM_KIT_REF)/sky130_fd_sc_hd/verilog/primitives.v \
                 -v $(SIM_KIT_REF)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
-                -v $(SIM_KIT_REF)/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_8x1024_8.v \
-                -v $(SIM_KIT_REF)/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
+                $(foreach master,$(SRAM_MASTERS),-v $(SIM_KIT_REF)/sky130_sram_macros/verilog/$(master).v)
 SIM_OPTIONS  := -DFUNCTIONAL -DUNIT_DELAY= -nospecify --seed 1
 XCHECK_DIR   := build/xcheck
 
@@ -17,7 +16,7 @@ XCHECK_DIR   := build/xcheck
 
 # XCHECK_SOURCES is the design (RTL files or a netlist); the run must pass
 # with a reset and fail without one.
-XCHECK_SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+XCHECK_SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 XCHECK_NAME    ?= rtl
 XCHECK_ARGS    ?=
 
