@@ -83,6 +83,8 @@ ci:
 	$(MAKE) --no-print-directory check-function-eco
 	$(MAKE) --no-print-directory check-reset-x
 	$(MAKE) --no-print-directory check-reset-x XCHECK_SOURCES="$(ECO_RTL_FILES)" XCHECK_NAME=rtl-eco
+	$(MAKE) --no-print-directory check-capture-2k
+	$(MAKE) --no-print-directory check-capture-2k-fails
 	$(MAKE) --no-print-directory check-mask-layers-fails
 	$(MAKE) --no-print-directory check-power-table-fails
 	$(MAKE) --no-print-directory place OUTLINE=full
@@ -158,6 +160,37 @@ check-release-1.2-fails:
 	    || { echo "check-release-1.2 passed a changed DEF"; exit 1; }
 	grep FAILED $(SIGNOFF_OUT)/release-1.2/check.log
 	@echo "check-release-1.2 failed on the changed DEF, as it must"
+
+# Release 1.3 rebuilt from main must be the released layout of R17 and R18.
+.PHONY: check-release-1.3 check-release-1.3-fails
+check-release-1.3:
+	sha256sum -c eco/release-1.3.sha256
+
+# The check must fail on a copy of the full outline's 1.3 DEF with one byte
+# added.
+check-release-1.3-fails:
+	mkdir -p $(SIGNOFF_OUT)/release-1.3
+	{ cat $(ECO_FULL)/gfc.def; echo; } > $(SIGNOFF_OUT)/release-1.3/gfc.def
+	sed -e 's# $(ECO_FULL)/gfc.def# $(SIGNOFF_OUT)/release-1.3/gfc.def#' eco/release-1.3.sha256 > $(SIGNOFF_OUT)/release-1.3/sums
+	! sha256sum -c $(SIGNOFF_OUT)/release-1.3/sums > $(SIGNOFF_OUT)/release-1.3/check.log 2>&1 \
+	    || { echo "check-release-1.3 passed a changed DEF"; exit 1; }
+	grep FAILED $(SIGNOFF_OUT)/release-1.3/check.log
+	@echo "check-release-1.3 failed on the changed DEF, as it must"
+
+# Release 2.0 keeps release 1.3's register file as a whole file, which must
+# equal the 1.3 patch applied to rtl/.
+REGFILE_2K ?= rtl/gfc_2k/gfc_regfile.sv
+
+.PHONY: check-regfile-2k check-regfile-2k-fails
+check-regfile-2k: $(ECO_RTL)/patched
+	cmp $(REGFILE_2K) $(ECO_RTL)/gfc_regfile.sv
+	@echo "check-regfile-2k: $(REGFILE_2K) is release 1.3's register file"
+
+# The check must fail on release 1.2's register file.
+check-regfile-2k-fails: $(ECO_RTL)/patched
+	! $(MAKE) --no-print-directory check-regfile-2k REGFILE_2K=rtl/gfc_regfile.sv \
+	    || { echo "check-regfile-2k passed release 1.2's file"; exit 1; }
+	@echo "check-regfile-2k failed on release 1.2's register file, as it must"
 
 # A metal-only release may differ from the one before in the metal and via
 # layers alone.

@@ -6,7 +6,9 @@ POPPY        ?= poppy
 SIM_KIT_REF  := $(PDK_ROOT)/sky130A/libs.ref
 SIM_MODELS   := -v $(SIM_KIT_REF)/sky130_fd_sc_hd/verilog/primitives.v \
                 -v $(SIM_KIT_REF)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
-                $(foreach master,$(SRAM_MASTERS),-v $(SIM_KIT_REF)/sky130_sram_macros/verilog/$(master).v)
+                -v $(SIM_KIT_REF)/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_8x1024_8.v \
+                -v $(SIM_KIT_REF)/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v \
+                -v $(SIM_KIT_REF)/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
 SIM_OPTIONS  := -DFUNCTIONAL -DUNIT_DELAY= -nospecify --seed 1
 XCHECK_DIR   := build/xcheck
 
@@ -109,3 +111,48 @@ check-eco-bench-fails: $(ECO_TB)/patched
 	    echo "$$test: BENCH PASS"; \
 	done
 	@echo "check-eco-bench-fails: every RES_MUTE test failed on $(dir $(firstword $(ECO_OLD_RTL))), and res_mute_off passed"
+
+# --------------------------------------------------------------------------
+# Release 2.0 header buffer
+# --------------------------------------------------------------------------
+
+# The unit bench of gfc_capture with its two 2 KB macros. CAPTURE_2K_RTL may
+# name another copy of the capture and its wrapper.
+CAPTURE_2K_RTL  ?= rtl/gfc_2k/gfc_capture.sv rtl/gfc_2k/gfc_sram_512x32.sv
+CAPTURE_2K_DIR  ?= build/capture-2k
+CAPTURE_2K_NAME ?= rtl
+CAPTURE_2K_LOG   = $(CAPTURE_2K_DIR)/$(CAPTURE_2K_NAME).log
+
+.PHONY: check-capture-2k check-capture-2k-fails
+check-capture-2k:
+	for file in $(CAPTURE_2K_RTL); do test -f $$file || { echo "check-capture-2k: $$file is missing"; exit 1; }; done
+	mkdir -p $(CAPTURE_2K_DIR)
+	printf '%s\n' $(CAPTURE_2K_RTL) rtl/gfc_clock_gate.sv checks/gfc_capture_2k_tb.sv > $(CAPTURE_2K_DIR)/$(CAPTURE_2K_NAME).f
+	$(POPPY) sim -f $(CAPTURE_2K_DIR)/$(CAPTURE_2K_NAME).f $(SIM_MODELS) $(SIM_OPTIONS) --top gfc_capture_2k_tb \
+	    > $(CAPTURE_2K_LOG) 2>&1 || { grep -E '^ERROR|^CAPTURE-2K|rror' $(CAPTURE_2K_LOG) | head -30; exit 1; }
+	grep -q '^CAPTURE-2K PASS' $(CAPTURE_2K_LOG)
+	grep -E '^capture-2k:|^CAPTURE-2K' $(CAPTURE_2K_LOG)
+
+# The same bench must fail, with its error line on the write's mask, on a
+# copy of the RTL in which phase 1's second-row mask also takes byte 2.
+# That byte belongs to the next word, which overwrites it, so only the
+# bench's per-access checks can see the fault.
+CAPTURE_2K_FAULT_DIR   = $(CAPTURE_2K_DIR)/fault
+CAPTURE_2K_FAULT      ?= s/2'd1:    return 4'b0011;/2'd1:    return 4'b0111;/
+CAPTURE_2K_FAULT_LINE ?= ^ERROR pins: write of word [0-9]* (phase 1, .* took mask 0111, expected 0011
+
+check-capture-2k-fails:
+	rm -rf $(CAPTURE_2K_FAULT_DIR)
+	mkdir -p $(CAPTURE_2K_FAULT_DIR)
+	cp $(CAPTURE_2K_RTL) $(CAPTURE_2K_FAULT_DIR)/
+	sed -i "$(CAPTURE_2K_FAULT)" $(CAPTURE_2K_FAULT_DIR)/gfc_capture.sv
+	test "$$(diff $(firstword $(CAPTURE_2K_RTL)) $(CAPTURE_2K_FAULT_DIR)/gfc_capture.sv | grep -c '^>')" = 1 \
+	    || { echo "check-capture-2k-fails: the fault did not change exactly one line"; exit 1; }
+	! $(MAKE) --no-print-directory check-capture-2k CAPTURE_2K_NAME=fault \
+	    CAPTURE_2K_RTL="$(addprefix $(CAPTURE_2K_FAULT_DIR)/,$(notdir $(CAPTURE_2K_RTL)))" \
+	    > $(CAPTURE_2K_DIR)/fault.make.log 2>&1 || { echo "check-capture-2k passed the faulty RTL"; exit 1; }
+	grep -q '^CAPTURE-2K FAIL' $(CAPTURE_2K_DIR)/fault.log
+	grep -q '$(CAPTURE_2K_FAULT_LINE)' $(CAPTURE_2K_DIR)/fault.log
+	grep -m4 '^ERROR' $(CAPTURE_2K_DIR)/fault.log
+	grep '^CAPTURE-2K FAIL' $(CAPTURE_2K_DIR)/fault.log
+	@echo "check-capture-2k failed on the RTL with a faulty phase 1 mask, as it must"
