@@ -158,6 +158,29 @@ foreach inst $cells {
 verdict halo_keepout [expr {$bad_rows == 0 && $bad_cells == 0}] \
     "$bad_rows rows and $bad_cells standard cells in macro halos"
 
+# Release 2.0's macro row spans the core, so no row or cell may lie below
+# the lower edge of its highest halo.
+if {$outline eq "2k"} {
+    set south_limit 0.0
+    foreach inst $macros {
+        set south_limit [expr {max($south_limit, [microns [[$inst getBBox] yMin]] - $halo_target)}]
+    }
+    set south_rows 0
+    foreach row [$block getRows] {
+        if {[microns [[$row getBBox] yMin]] < $south_limit - 0.01} {
+            incr south_rows
+        }
+    }
+    set south_cells 0
+    foreach inst $cells {
+        if {[microns [[$inst getBBox] yMin]] < $south_limit - 0.01} {
+            incr south_cells
+        }
+    }
+    verdict south_keepout [expr {$south_rows == 0 && $south_cells == 0}] \
+        [format "%d rows and %d standard cells below y %.2f um, under the macro row's halos" $south_rows $south_cells $south_limit]
+}
+
 # --------------------------------------------------------------------------
 # Outline and utilization
 # --------------------------------------------------------------------------

@@ -164,6 +164,19 @@ foreach name $captures {
     incr index
 }
 
+# The top-edge grid lifts the macros above the 30 um margin, so the lowest
+# row would run under the capture SRAMs' halos, out of reach of the grid,
+# and take port buffers and ties into the channels. Rows that end below
+# the highest halo's lower edge go before the taps.
+set south_limit [expr {round((max($history_y, $capture_y) - $macro_halo) * $dbu)}]
+set south_rows 0
+foreach row [$block getRows] {
+    if {[[$row getBBox] yMax] <= $south_limit} {
+        odb::dbRow_destroy $row
+        incr south_rows
+    }
+}
+
 # The logic band runs over the whole width above the highest halo.
 set band_low  [expr {max($history_top, $capture_top) + $macro_halo - $core_y0}]
 set band_high $core_height
@@ -292,6 +305,7 @@ puts $report [format "%-28s %.3f"  die_ratio         $die_ratio]
 puts $report [format "%-28s %.1f"  utilization_pct   [expr {100.0 * $scan_area / $free_area}]]
 puts $report [format "%-28s %.2f %.2f" band_um       $band_low $band_high]
 puts $report [format "%-28s %.2f %.2f" channel_x_um  [expr {$channel_x0 - $core_x0}] [expr {$channel_x1 - $core_x0}]]
+puts $report [format "%-28s %d"    south_rows_removed $south_rows]
 puts $report [format "%-28s %d"    scan_swapped      $scan_swapped]
 close $report
 

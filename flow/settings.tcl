@@ -191,10 +191,13 @@ set read_register_margin 2.72
 # narrowed revision it leaves the netlist alone, and repair_design buffers
 # the placed wires instead. The narrowed placement also swells cells where
 # its global routes crowd, which the full outline has room to do without.
+# Release 2.0 fills its band as densely as the narrowed outline and swells
+# them too: on the first 2.0 netlist this left 7 gcell edges over the
+# adjusted capacity at global route, against 9 without.
 set timing_placement_options [dict get {
     full        {}
     narrow      {-keep_resize_below_overflow 0 -routability_driven}
-    2k          {}
+    2k          {-routability_driven}
 } $outline]
 
 # --------------------------------------------------------------------------
