@@ -246,8 +246,8 @@ doc-images: $(PICTURES) $(ROUTE_PICTURES)
 # The check must fail on a copy of the placed DEF whose first capture SRAM
 # is turned upside down and whose first west pin is moved south of its span.
 # In release 2.0 the transmit history is turned upright instead, and the
-# first capture read-data register is moved to x 1,000 um, y 800 um, away
-# from its SRAM.
+# first capture read-data register is moved to x 1,000 um, y 5 um, away
+# from its SRAM and under the macro row's halos.
 DAMAGED_DEF    = /tmp/gfc-$(OUTLINE)-damaged.def
 DAMAGED_MASTER = $(if $(filter 2k,$(OUTLINE)),$(lastword $(SRAM_MASTERS)),$(firstword $(SRAM_MASTERS)))
 
@@ -258,7 +258,7 @@ check-floorplan-fails: $(PLACE_DB)
 	     /^ *- smp_in_/ && !pin { pin = 1; moving = 1 } \
 	     moving && /\+ FIXED/ { sub(/ [0-9]+ \) /, " 20000 ) "); moving = 0 } \
 	     outline == "2k" && /^ *- u_capture\.g_macro.*rdata.*\+ PLACED/ && !register { \
-	         sub(/\( [0-9]+ [0-9]+ \)/, "( 1000000 800000 )"); register = 1 } \
+	         sub(/\( [0-9]+ [0-9]+ \)/, "( 1000000 5000 )"); register = 1 } \
 	     { print }' $(LAYOUT_DIR)/place/gfc.def > $(DAMAGED_DEF)
 	! $(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(DAMAGED_DEF) > $(DAMAGED_DEF).log 2>&1 \
 	    || { echo "check-floorplan passed a damaged DEF"; exit 1; }
@@ -266,6 +266,7 @@ check-floorplan-fails: $(PLACE_DB)
 	grep -q '^FAIL  orientation' $(DAMAGED_DEF).log
 	grep -q '^FAIL  pins' $(DAMAGED_DEF).log
 	$(if $(filter 2k,$(OUTLINE)),grep -q '^FAIL  read_registers' $(DAMAGED_DEF).log)
+	$(if $(filter 2k,$(OUTLINE)),grep -q '^FAIL  south_keepout' $(DAMAGED_DEF).log)
 	@echo "check-floorplan failed on the damaged DEF, as it must"
 
 # Each gate of the place stage must stop it on a damaged copy of its inputs:
