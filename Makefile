@@ -6,8 +6,8 @@
 # layers. Its RTL and bench are copies of rtl/ and tb/ with the patches in
 # eco/ applied, and all that it builds goes below build/gfc-eco.
 RELEASE ?= 1.2
-ifeq ($(filter $(RELEASE),1.2 1.3),)
-$(error RELEASE must be 1.2 or 1.3)
+ifeq ($(filter $(RELEASE),1.2 1.3 2.0),)
+$(error RELEASE must be 1.2, 1.3 or 2.0)
 endif
 
 ECO_ROOT = build/gfc-eco
@@ -17,6 +17,18 @@ ifeq ($(RELEASE),1.3)
 SYNTH_DIR        = $(ECO_ROOT)/synth
 SYNTH_SOURCE_DIR = $(ECO_RTL)
 LAYOUT_ROOT      = $(ECO_ROOT)
+endif
+
+# Release 2.0 captures into two 2 KB SRAMs in place of the six 1 KB ones.
+# Its file list is design_2k.json, its one outline is 2k, and all that it
+# builds goes below build/gfc-2k.
+SRAM_MASTERS = sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_1kbyte_1rw1r_32x256_8
+ifeq ($(RELEASE),2.0)
+DESIGN_JSON  ?= design_2k.json
+SYNTH_DIR     = build/gfc-2k/synth
+LAYOUT_ROOT   = build/gfc-2k
+OUTLINE      ?= 2k
+SRAM_MASTERS  = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 endif
 
 include tools/synth.mk
@@ -57,7 +69,11 @@ else
 FINAL_SOURCE_DB = $(ROUTE_DB)
 endif
 
-ifeq ($(filter $(OUTLINE),full narrow),)
+ifeq ($(RELEASE),2.0)
+ifneq ($(OUTLINE),2k)
+$(error release 2.0 has the one outline 2k)
+endif
+else ifeq ($(filter $(OUTLINE),full narrow),)
 $(error OUTLINE must be full or narrow)
 endif
 
@@ -99,11 +115,17 @@ SETUP_INPUTS     = flow/settings.tcl flow/setup.tcl
 ifeq ($(OUTLINE),full)
 FLOORPLAN_SCRIPT = flow/floorplan.tcl
 FLOORPLAN_INPUTS = $(SETUP_INPUTS) flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl $(NETLIST)
+else ifeq ($(OUTLINE),2k)
+FLOORPLAN_SCRIPT = flow/floorplan_2k.tcl
+FLOORPLAN_INPUTS = $(SETUP_INPUTS) flow/floorplan_2k.tcl flow/scan_swap.tcl flow/pdn.tcl $(NETLIST)
 else
 FLOORPLAN_SCRIPT = flow/narrow_floorplan.tcl
 FLOORPLAN_INPUTS = $(SETUP_INPUTS) flow/narrow_floorplan.tcl flow/pdn.tcl flow/channel_density.tcl $(FROZEN_DB)
 endif
 PLACE_INPUTS     = $(SETUP_INPUTS) flow/gates.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/channel_density.tcl flow/place_timing.tcl $(SDC) $(FLOORPLAN_DB)
+ifeq ($(OUTLINE),2k)
+PLACE_INPUTS    += flow/read_registers.tcl
+endif
 PICTURE_INPUTS   = $(SETUP_INPUTS) flow/pictures.tcl $(PLACE_DB)
 REPORT_INPUTS    = flow/clock_report.tcl flow/stage_report.tcl
 CTS_INPUTS       = $(SETUP_INPUTS) flow/gates.tcl flow/cts.tcl flow/input_hold.tcl $(REPORT_INPUTS) $(SDC) $(PLACE_DB)
@@ -118,7 +140,6 @@ ROUTE_PICTURE_INPUTS = flow/route_pictures.py $(GRT_DB) $(FINAL_DB)
 # --------------------------------------------------------------------------
 
 PLATFORM_DIR = $(FLOW_HOME)/platforms/sky130hd
-SRAM_MASTERS = sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_1kbyte_1rw1r_32x256_8
 TECH_LYT     = $(PLATFORM_DIR)/sky130hd.lyt
 LAYOUT_LEFS  = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
                $(foreach master,$(SRAM_MASTERS),$(VIEWS_DIR)/$(master).lef)
@@ -224,19 +245,28 @@ doc-images: $(PICTURES) $(ROUTE_PICTURES)
 
 # The check must fail on a copy of the placed DEF whose first capture SRAM
 # is turned upside down and whose first west pin is moved south of its span.
-DAMAGED_DEF = /tmp/gfc-$(OUTLINE)-damaged.def
+# In release 2.0 the transmit history is turned upright instead, and the
+# first capture read-data register is moved to x 1,000 um, y 5 um, away
+# from its SRAM and under the macro row's halos.
+DAMAGED_DEF    = /tmp/gfc-$(OUTLINE)-damaged.def
+DAMAGED_MASTER = $(if $(filter 2k,$(OUTLINE)),$(lastword $(SRAM_MASTERS)),$(firstword $(SRAM_MASTERS)))
 
 check-floorplan-fails: $(PLACE_DB)
-	awk 'BEGIN { macro = 0; pin = 0 } \
-	     /sky130_sram_1kbyte_1rw1r_8x1024_8 \+ FIXED/ && !macro { sub(/ N ;$$/, " S ;"); sub(/ FS ;$$/, " S ;"); macro = 1 } \
+	awk -v outline=$(OUTLINE) 'BEGIN { macro = 0; pin = 0; register = 0 } \
+	     /$(DAMAGED_MASTER) \+ FIXED/ && !macro { \
+	         if (/ S ;$$/) { sub(/ S ;$$/, " N ;") } else { sub(/ N ;$$/, " S ;"); sub(/ FS ;$$/, " S ;") }; macro = 1 } \
 	     /^ *- smp_in_/ && !pin { pin = 1; moving = 1 } \
 	     moving && /\+ FIXED/ { sub(/ [0-9]+ \) /, " 20000 ) "); moving = 0 } \
+	     outline == "2k" && /^ *- u_capture\.g_macro.*rdata.*\+ PLACED/ && !register { \
+	         sub(/\( [0-9]+ [0-9]+ \)/, "( 1000000 5000 )"); register = 1 } \
 	     { print }' $(LAYOUT_DIR)/place/gfc.def > $(DAMAGED_DEF)
 	! $(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(DAMAGED_DEF) > $(DAMAGED_DEF).log 2>&1 \
 	    || { echo "check-floorplan passed a damaged DEF"; exit 1; }
 	grep -E '^FAIL' $(DAMAGED_DEF).log
 	grep -q '^FAIL  orientation' $(DAMAGED_DEF).log
 	grep -q '^FAIL  pins' $(DAMAGED_DEF).log
+	$(if $(filter 2k,$(OUTLINE)),grep -q '^FAIL  read_registers' $(DAMAGED_DEF).log)
+	$(if $(filter 2k,$(OUTLINE)),grep -q '^FAIL  south_keepout' $(DAMAGED_DEF).log)
 	@echo "check-floorplan failed on the damaged DEF, as it must"
 
 # Each gate of the place stage must stop it on a damaged copy of its inputs:
@@ -305,6 +335,29 @@ check-pins-fails:
 	grep -q '^FAIL  smp_in_valid' $(PINS_DAMAGED_DEF).log
 	grep -q '^FAIL  north pins changed order' $(PINS_DAMAGED_DEF).log
 	@echo "check-pins failed on the damaged DEF, as it must"
+
+# Release 2.0 keeps every port of release 1.3's full outline on the same
+# edge and layer and in the same order along it. Neither layout is built
+# from here.
+PINS_REFERENCE_DEF ?= $(ECO_ROOT)/full/final/gfc.def
+PINS_2K_DEF        ?= build/gfc-2k/2k/final/gfc.def
+PINS_2K_DAMAGED     = /tmp/gfc-pins-2k-damaged.def
+
+.PHONY: check-pins-2k check-pins-2k-fails
+check-pins-2k:
+	tclsh flow/check_pin_order.tcl $(PINS_REFERENCE_DEF) $(PINS_2K_DEF)
+
+# The check must fail on a copy of the 2.0 DEF whose adjacent south pins
+# test_mode and scan_en trade places.
+check-pins-2k-fails:
+	sed -e 's/^\( *\)- test_mode + NET test_mode /\1- swapped + NET swapped /' \
+	    -e 's/^\( *\)- scan_en + NET scan_en /\1- test_mode + NET test_mode /' \
+	    -e 's/^\( *\)- swapped + NET swapped /\1- scan_en + NET scan_en /' $(PINS_2K_DEF) > $(PINS_2K_DAMAGED)
+	! tclsh flow/check_pin_order.tcl $(PINS_REFERENCE_DEF) $(PINS_2K_DAMAGED) > $(PINS_2K_DAMAGED).log 2>&1 \
+	    || { echo "check-pins-2k passed a damaged DEF"; exit 1; }
+	cat $(PINS_2K_DAMAGED).log
+	grep -q '^FAIL  south pins changed order' $(PINS_2K_DAMAGED).log
+	@echo "check-pins-2k failed on the damaged DEF, as it must"
 
 # --------------------------------------------------------------------------
 # Release 1.3: pictures and lists of the change

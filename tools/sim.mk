@@ -18,7 +18,7 @@ XCHECK_DIR   := build/xcheck
 
 # XCHECK_SOURCES is the design (RTL files or a netlist); the run must pass
 # with a reset and fail without one.
-XCHECK_SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+XCHECK_SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 XCHECK_NAME    ?= rtl
 XCHECK_ARGS    ?=
 
