@@ -13,8 +13,16 @@ SIGNOFF_FLAGS  ?=
 
 .PHONY: check-function check-function-eco
 check-function:
-	$(SIGNOFF) run signoff/gfc_lp.toml --only lock,design,bench,coverage,mutants \
+	$(SIGNOFF) run signoff/gfc_lp.toml --only $(FUNCTION_CHECKS) \
 	    -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function
+
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+
+# Release 2.0: the 1.3 bench on the 2.0 RTL, with coverage and mutants
+.PHONY: check-function-2k
+check-function-2k: eco-sources
+	$(SIGNOFF) run signoff/gfc_2k.toml --only lock,design,bench,coverage,mutants \
+	    -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function-2k
 
 # Release 1.3: its bench on its RTL, and its new runs on the RTL of 1.2
 check-function-eco: eco-sources
@@ -79,23 +87,29 @@ check-power-table-fails:
 
 .PHONY: ci
 ci:
-	$(MAKE) --no-print-directory check-function
+	$(MAKE) --no-print-directory check-function-2k
+	$(MAKE) --no-print-directory check-function FUNCTION_CHECKS=lock,design,bench
 	$(MAKE) --no-print-directory check-function-eco
 	$(MAKE) --no-print-directory check-seeds
+	$(MAKE) --no-print-directory check-locked-bench-2k
+	$(MAKE) --no-print-directory check-regfile-2k
+	$(MAKE) --no-print-directory check-regfile-2k-fails
 	$(MAKE) --no-print-directory check-reset-x
 	$(MAKE) --no-print-directory check-reset-x XCHECK_SOURCES="$(ECO_RTL_FILES)" XCHECK_NAME=rtl-eco
+	$(MAKE) --no-print-directory check-reset-x RELEASE=2.0 XCHECK_NAME=rtl-2k
 	$(MAKE) --no-print-directory check-capture-2k
 	$(MAKE) --no-print-directory check-capture-2k-fails
 	$(MAKE) --no-print-directory check-mask-layers-fails
 	$(MAKE) --no-print-directory check-power-table-fails
-	$(MAKE) --no-print-directory place OUTLINE=full
+	$(MAKE) --no-print-directory floorplan OUTLINE=full
 	$(MAKE) --no-print-directory check-place-fails OUTLINE=full
-	$(MAKE) --no-print-directory eq-place OUTLINE=full
-	$(MAKE) --no-print-directory check-scan
-	$(MAKE) --no-print-directory check-scan-fails
-	$(MAKE) --no-print-directory check-early OUTLINE=full
-	$(MAKE) --no-print-directory check-floorplan OUTLINE=full
-	$(MAKE) --no-print-directory check-floorplan-fails OUTLINE=full
+	$(MAKE) --no-print-directory place RELEASE=2.0
+	$(MAKE) --no-print-directory eq-place RELEASE=2.0
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=build/gfc-2k/2k/place/gfc_place.v SCAN_NAME=place_2k
+	$(MAKE) --no-print-directory check-scan-fails SCAN_NETLIST=build/gfc-2k/2k/place/gfc_place.v SCAN_NAME=place_2k
+	$(MAKE) --no-print-directory check-early RELEASE=2.0
+	$(MAKE) --no-print-directory check-floorplan RELEASE=2.0
+	$(MAKE) --no-print-directory check-floorplan-fails RELEASE=2.0
 	@echo "ci: all landing checks passed"
 
 # --------------------------------------------------------------------------
