@@ -86,10 +86,20 @@ check-power-table-fails:
 # --------------------------------------------------------------------------
 
 .PHONY: ci
+# The three benches build single-threaded for minutes each, so they run side
+# by side, and their logs are shown once all have ended.
+.PHONY: check-functions
+check-functions: eco-sources
+	mkdir -p $(SIGNOFF_OUT)
+	$(MAKE) --no-print-directory check-function-2k > $(SIGNOFF_OUT)/function-2k.log 2>&1 & first=$$!; \
+	    $(MAKE) --no-print-directory check-function FUNCTION_CHECKS=lock,design,bench > $(SIGNOFF_OUT)/function.log 2>&1 & second=$$!; \
+	    $(MAKE) --no-print-directory check-function-eco > $(SIGNOFF_OUT)/function-eco.log 2>&1; third=$$?; \
+	    wait $$first; first=$$?; wait $$second; second=$$?; \
+	    cat $(SIGNOFF_OUT)/function-2k.log $(SIGNOFF_OUT)/function.log $(SIGNOFF_OUT)/function-eco.log; \
+	    test $$first = 0 && test $$second = 0 && test $$third = 0
+
 ci:
-	$(MAKE) --no-print-directory check-function-2k
-	$(MAKE) --no-print-directory check-function FUNCTION_CHECKS=lock,design,bench
-	$(MAKE) --no-print-directory check-function-eco
+	$(MAKE) --no-print-directory check-functions
 	$(MAKE) --no-print-directory check-seeds
 	$(MAKE) --no-print-directory check-locked-bench-2k
 	$(MAKE) --no-print-directory check-regfile-2k
