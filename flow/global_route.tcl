@@ -70,6 +70,12 @@ estimate_parasitics -global_routing
 # Repair moves and adds cells, so their routes are redone in one go.
 global_route -start_incremental
 
+# Release 2.0 balances the clk_smp branches on the global routes, ahead of
+# the repair, which then mends hold around the delays.
+if {$clock_balance_window ne {}} {
+    source $flow_dir/clock_balance.tcl
+}
+
 # Extraction of the routed wires read up to 16% more slew at the slow corner
 # than these estimates (the transmit history's data pins at 1.74 ns against
 # the 1.5 ns limit), so repair keeps a margin.

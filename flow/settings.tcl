@@ -256,6 +256,15 @@ set clock_buffers       {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky
 # keeps the register clock pins near 100 ps at the typical one.
 set clock_tree_options  {-no_timing -max_slew 0.150}
 
+# Release 2.0: clk_smp leaf cells whose registers all arrive more than the
+# window before the latest register get a delay buffer in front of them, on
+# the first global routes (clock_balance.tcl). The delay is about the most
+# that such a buffer was measured to add at the slow corner.
+set clock_balance_window [dict get {full {} narrow {} 2k 0.180} $outline]
+set clock_delay_buffer  sky130_fd_sc_hd__clkbuf_1
+set clock_balance_delay 0.220
+set clock_balance_rounds 1
+
 
 set hold_margin         0.150
 
