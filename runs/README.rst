@@ -47,4 +47,6 @@ R17a  5235d40 / ECO on R16a   eco    +0.355    0.000     +0.131     -         0 
 R17b  5235d40 / ECO on R16b   eco    +0.418    0.000     +0.123     -         0    423,551     r17_metal_eco
 R18a  c0d414a / ECO on R16a   eco    +0.355    0.000     +0.131     -         0    421,758     r18_release
 R18b  c0d414a / ECO on R16b   eco    +0.418    0.000     +0.123     -         0    423,551     r18_release
+R19a  b49e4c8 / 2c65778a9f8a  final  +0.650    0.000     +0.126     7         0    429,164     r19_skew_overflow
+R19c  d98bdff / 2c65778a9f8a  final  +0.500    0.000     +0.129     8         0    429,651     r19_skew_overflow
 ====  ======================  =====  ========  ========  =========  ========  ===  ==========  ===================
