@@ -30,6 +30,7 @@ CHECK_COMMAND     = $(PNR_RUN) flow/check_floorplan.tcl
 DAMAGE_COMMAND    = $(PNR_RUN) flow/damage.tcl
 CLOCK_TREE_COMMAND    = $(PNR_RUN) flow/clock_tree_report.tcl
 POWER_ESTIMATE_COMMAND = $(PICTURE_RUN) flow/power_estimate.tcl
+POWER_FINAL_COMMAND    = $(PICTURE_RUN) flow/power_final.tcl
 SPARE_LIST_COMMAND    = $(PICTURE_RUN) flow/spare_list.tcl
 SPARE_PICTURE_COMMAND = $(PICTURE_RUN) flow/spare_pictures.tcl
 
