@@ -38,17 +38,30 @@ check-early: place
 # Workload power by unit and cell class
 # --------------------------------------------------------------------------
 
+# Sign-off configuration of the release and outline, and its run
+ifeq ($(RELEASE),2.0)
+POWER_CONFIG_NAME = gfc_2k
+else ifeq ($(RELEASE),1.3)
+POWER_CONFIG_NAME = $(if $(filter narrow,$(OUTLINE)),gfc_narrow_metal,gfc_metal)
+else
+POWER_CONFIG_NAME = $(if $(filter narrow,$(OUTLINE)),gfc_narrow_lp,gfc_lp)
+endif
+POWER_CONFIG   ?= signoff/$(POWER_CONFIG_NAME).toml
+
 # From a sign-off run's instance table and the netlist of the same layout.
-POWER_RUN      ?= build/signoff/gfc_lp
-POWER_NETLIST  ?= $(LAYOUT_ROOT)/$(OUTLINE)/final/gfc.v
-POWER_TABLE    ?= $(SIGNOFF_OUT)/power_$(OUTLINE).rst
-POWER_RUN_NAME ?= $(notdir $(POWER_RUN))
+# POWER_INSTANCES and POWER_TABLE_ARGS take the table of power-check instead.
+POWER_RUN        ?= build/signoff/$(POWER_CONFIG_NAME)
+POWER_NETLIST    ?= $(LAYOUT_ROOT)/$(OUTLINE)/final/gfc.v
+POWER_TABLE      ?= $(SIGNOFF_OUT)/power_$(OUTLINE).rst
+POWER_RUN_NAME   ?= $(notdir $(POWER_RUN))
+POWER_INSTANCES  ?= $(POWER_RUN)/power/instances.tsv
+POWER_TABLE_ARGS ?= --report $(POWER_RUN)/report.json
 
 .PHONY: power-table check-power-table-fails
 power-table:
 	mkdir -p $(dir $(POWER_TABLE))
-	python3 checks/power_table.py $(POWER_RUN)/power/instances.tsv $(POWER_NETLIST) \
-	    --report $(POWER_RUN)/report.json --run "$(POWER_RUN_NAME)" > $(POWER_TABLE)
+	python3 checks/power_table.py $(POWER_INSTANCES) $(POWER_NETLIST) \
+	    $(POWER_TABLE_ARGS) --run "$(POWER_RUN_NAME)" > $(POWER_TABLE)
 	cat $(POWER_TABLE)
 
 # The table must refuse an instance file that is missing, empty or has
@@ -72,6 +85,32 @@ check-power-table-fails:
 	    || { echo "power_table passed a netlist without kit cells"; exit 1; }
 	cat $(POWER_BAD)/netlist.log
 	@echo "power_table failed on every bad input, as it must"
+
+# --------------------------------------------------------------------------
+# Workload power and static IR drop of a routed layout
+# --------------------------------------------------------------------------
+
+# The final DEF with the activity and typical extraction of a sign-off run
+# of the same layout, held to the limits of the release's configuration.
+# It stands in for the sign-off's power and IR checks where those cannot
+# run. POWER_MAX_MW may only lower the power limit.
+POWER_CHECK_DIR ?= $(SIGNOFF_OUT)/power-check/$(POWER_CONFIG_NAME)
+POWER_ACTIVITY  ?= $(POWER_RUN)/activity/activity.tcl
+POWER_MAX_MW    ?=
+
+.PHONY: power-check check-power-check-fails
+power-check:
+	mkdir -p $(POWER_CHECK_DIR)
+	rm -f $(POWER_CHECK_DIR)/power.rpt $(POWER_CHECK_DIR)/instances.tsv
+	python3 checks/power_limits.py settings $(POWER_CONFIG) $(POWER_CHECK_DIR)/settings.tcl
+	$(call run_logged,$(PNR_ENV) INPUT_DEF=$(LAYOUT_DIR)/final/gfc.def SDC=$(SDC) ACTIVITY=$(POWER_ACTIVITY) \
+	    PARASITICS_DIR=$(POWER_RUN)/parasitics POWER_SETTINGS=$(POWER_CHECK_DIR)/settings.tcl REPORT_DIR=$(POWER_CHECK_DIR) \
+	    $(POWER_FINAL_COMMAND),$(POWER_CHECK_DIR)/power.log)
+	cat $(POWER_CHECK_DIR)/power.rpt
+	$(MAKE) --no-print-directory power-table POWER_INSTANCES=$(POWER_CHECK_DIR)/instances.tsv \
+	    POWER_TABLE_ARGS="--config $(POWER_CONFIG)" POWER_TABLE=$(POWER_CHECK_DIR)/power_table.rst \
+	    POWER_RUN_NAME="$(POWER_CONFIG_NAME), power-check" > /dev/null
+	python3 checks/power_limits.py judge $(POWER_CONFIG) $(POWER_CHECK_DIR)/power.rpt $(if $(POWER_MAX_MW),--max-mw $(POWER_MAX_MW))
 
 # --------------------------------------------------------------------------
 # Landing checks
