@@ -112,6 +112,41 @@ power-check:
 	    POWER_RUN_NAME="$(POWER_CONFIG_NAME), power-check" > /dev/null
 	python3 checks/power_limits.py judge $(POWER_CONFIG) $(POWER_CHECK_DIR)/power.rpt $(if $(POWER_MAX_MW),--max-mw $(POWER_MAX_MW))
 
+# power-check must fail on an activity file that is missing and on one
+# without the register clock pins, on a power limit 0.1 mW below the figure
+# of the last power-check, and on a configuration whose feed points are
+# cut to the east end of the southmost strap of each rail.
+POWER_CHECK_BAD = $(SIGNOFF_OUT)/power-check-bad/$(POWER_CONFIG_NAME)
+
+# $(1) names the case, $(2) gives its make variables and $(3) the line that
+# its log must hold.
+define expect_power_failure
+	! $(MAKE) --no-print-directory power-check POWER_CHECK_DIR=$(POWER_CHECK_BAD)/$(1) $(2) \
+	    > $(POWER_CHECK_BAD)/$(1).log 2>&1 || { echo "power-check passed $(1)"; exit 1; }
+	grep -m1 '$(3)' $(POWER_CHECK_BAD)/$(1).log
+endef
+
+check-power-check-fails:
+	test -f $(POWER_CHECK_DIR)/power.rpt || { echo "check-power-check-fails: run make power-check first"; exit 1; }
+	rm -rf $(POWER_CHECK_BAD)
+	mkdir -p $(POWER_CHECK_BAD)
+	grep -v 'CLK)"' $(POWER_ACTIVITY) > $(POWER_CHECK_BAD)/no_clock_pins.tcl
+	python3 -c 'import sys, tomllib; \
+	    config = tomllib.load(open(sys.argv[1], "rb")); \
+	    sources = tomllib.load(open(config["include"][-1], "rb"))["power"]["sources"]; \
+	    print("include = [" + ", ".join(repr(path).replace(chr(39), chr(34)) for path in config["include"][:-1]) + "]"); \
+	    print("[power]"); \
+	    [print(f"sources.{net} = [[\"met5\", {x}, {y}]]") for net, points in sources.items() \
+	        for _, x, y in [max(points, key=lambda point: (-point[2], point[1]))]]' \
+	    $(POWER_CONFIG) > $(POWER_CHECK_BAD)/one_feed.toml
+	cat $(POWER_CHECK_BAD)/one_feed.toml
+	$(call expect_power_failure,missing_activity,POWER_ACTIVITY=$(POWER_CHECK_BAD)/missing.tcl,ACTIVITY file .* is missing)
+	$(call expect_power_failure,no_clock_pins,POWER_ACTIVITY=$(POWER_CHECK_BAD)/no_clock_pins.tcl,register clock pins have no activity)
+	$(call expect_power_failure,power_limit,POWER_MAX_MW=$$(awk '$$1 == "block_mw" { print $$2 - 0.1 }' $(POWER_CHECK_DIR)/power.rpt),^FAIL  power)
+	$(call expect_power_failure,one_feed,POWER_CONFIG=$(POWER_CHECK_BAD)/one_feed.toml,^FAIL  IR drop vccd1)
+	grep -q '^FAIL  IR drop vssd1' $(POWER_CHECK_BAD)/one_feed.log
+	@echo "power-check failed on every bad input, as it must"
+
 # --------------------------------------------------------------------------
 # Landing checks
 # --------------------------------------------------------------------------
