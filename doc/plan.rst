@@ -821,7 +821,7 @@ flip-flops against 48. Release 1.3's 60.48 mW less 28 mW plus 16 mW is
 48.5 mW, and the capture macros' own read and write energy falls by about
 0.2 mW while the added flip-flops add about 0.1 mW, so the workload is
 expected to draw about 48.4 mW against the limit of 52 mW. The routed
-layout drew 48.20 mW in the project's own power check (run R19), since the
+layout drew 48.20 mW in the project's own power check (run R20), since the
 sign-off's power check stops on the locked assumption for the 1 KB capture
 macro, which this release no longer has. The outline is derived in
 ``floorplan.rst`` section 15.

@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. r19_power_check.rst : power and IR drop of release 2.0
+.. r20_power_check.rst : power and IR drop of release 2.0
 .. ===========================================================================
 
 ==========================================
-R19: power and IR drop of release 2.0
+R20: power and IR drop of release 2.0
 ==========================================
 
 1. Cause
@@ -103,10 +103,10 @@ POWER_RUN=build/signoff/gfc_2k`` passed:
    PASS  IR drop vssd1    3.92 mV, 0.218 %  FILLER_57_1723 (798.1000, 625.6000)  (at most 3.0 %)
 
 The power by class is listed below beside release 1.2's, in mW. The table
-by unit is ``runs/power/r19_2k.rst``.
+by unit is ``runs/power/r20_2k.rst``.
 
 ===============================  ==================  ==================
-Class                            Release 2.0 (R19)   Release 1.2 (R16)
+Class                            Release 2.0 (R20)   Release 1.2 (R16)
 ===============================  ==================  ==================
 Sequential                       10.33               10.31
 Combinational                    13.68               13.63

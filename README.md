@@ -284,7 +284,7 @@ listed with their versions in [tools/README.rst](tools/README.rst).
 | `make check-mask-layers OUTLINE=full` or `narrow` | the GDS layers that differ between releases 1.2 and 1.3, held to the metal and via layers |
 | `make check-release-1.2`, `make check-eco-bench-fails` | the rebuilt 1.2 DEFs against R16's; the 1.3 bench on the 1.2 RTL, which must fail |
 | `make power-table`, `make power-estimate` | power by unit and class from a sign-off run; power of an unrouted stage |
-| `make power-check RELEASE=2.0 POWER_RUN=build/signoff/gfc_2k` | workload power and static IR drop of a final layout with a sign-off run's activity and typical parasitics, held to the release's limits; it stands in for the sign-off's power and IR checks, which stop on release 2.0 (`runs/r19_power_check.rst`) |
+| `make power-check RELEASE=2.0 POWER_RUN=build/signoff/gfc_2k` | workload power and static IR drop of a final layout with a sign-off run's activity and typical parasitics, held to the release's limits; it stands in for the sign-off's power and IR checks, which stop on release 2.0 (`runs/r20_power_check.rst`) |
 | `make clock-tree-report TREE_STAGE=cts` or `final` | insertion delay, skew and clock slew of a stage's trees |
 | `make spares` | the spare cells of a final layout with their places, and their picture |
 | `make check-floorplan`, `make check-pins`, `make check-abstract-pins` | floorplan and scan targets; pin identity between the outlines; each abstract against release 1.0's pins |
