@@ -368,4 +368,39 @@ signoff:
 	$(MAKE) --no-print-directory clock-tree-report RELEASE=1.3 OUTLINE=narrow TREE_STAGE=final
 	$(MAKE) --no-print-directory eco-pictures RELEASE=1.3 OUTLINE=full
 	$(MAKE) --no-print-directory eco-pictures RELEASE=1.3 OUTLINE=narrow
-	@echo "signoff: the sign-off command has run on release 1.2 and 1.3 of both revisions, and the project's own checks on release 1.3"
+	$(MAKE) --no-print-directory check-release-1.3
+	$(MAKE) --no-print-directory check-release-1.3-fails
+	$(MAKE) --no-print-directory signoff-2k
+	@echo "signoff: the sign-off command has run on release 1.2 and 1.3 of both revisions and on release 2.0, and the project's own checks on releases 1.3 and 2.0"
+
+# Release 2.0: layout, sign-off and the project's own checks. The project's
+# checks run whatever the verdict, which is judged at the end.
+SIGNOFF_2K_JOBS ?= 14
+FINAL_2K         = build/gfc-2k/2k/final
+
+.PHONY: signoff-2k
+signoff-2k:
+	$(MAKE) --no-print-directory synth RELEASE=2.0
+	$(MAKE) --no-print-directory final RELEASE=2.0
+	$(MAKE) --no-print-directory check-power-sources-2k
+	mkdir -p $(SIGNOFF_OUT)
+	$(SIGNOFF) run signoff/gfc_2k.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_2K_JOBS) > $(SIGNOFF_OUT)/gfc_2k.log 2>&1; \
+	    echo $$? > $(SIGNOFF_OUT)/gfc_2k.status; tail -n 40 $(SIGNOFF_OUT)/gfc_2k.log
+	$(MAKE) --no-print-directory power-check RELEASE=2.0 POWER_RUN=build/signoff/gfc_2k
+	$(MAKE) --no-print-directory check-power-check-fails RELEASE=2.0 POWER_RUN=build/signoff/gfc_2k
+	$(MAKE) --no-print-directory check-locked-bench-2k
+	$(MAKE) --no-print-directory check-regfile-2k
+	$(MAKE) --no-print-directory check-capture-2k
+	$(MAKE) --no-print-directory eq-place RELEASE=2.0 EQ_PLACED=$(FINAL_2K)/gfc.v
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(FINAL_2K)/gfc.v SCAN_NAME=final_2k
+	$(MAKE) --no-print-directory check-scan-fails SCAN_NETLIST=$(FINAL_2K)/gfc.v SCAN_NAME=final_2k
+	$(MAKE) --no-print-directory check-reset-x RELEASE=2.0 XCHECK_SOURCES=$(FINAL_2K)/gfc.v XCHECK_NAME=final_2k XCHECK_ARGS=+netlist
+	$(MAKE) --no-print-directory check-floorplan RELEASE=2.0 CHECK_DEF=$(FINAL_2K)/gfc.def CHECK_DB=$(FINAL_2K)/gfc.odb
+	$(MAKE) --no-print-directory check-pins-2k
+	$(MAKE) --no-print-directory check-pins-2k-fails
+	$(MAKE) --no-print-directory views RELEASE=2.0
+	$(MAKE) --no-print-directory check-views RELEASE=2.0
+	$(MAKE) --no-print-directory check-views-fails RELEASE=2.0
+	$(MAKE) --no-print-directory clock-tree-report RELEASE=2.0 TREE_STAGE=final
+	grep -h 'SIGNOFF' $(SIGNOFF_OUT)/gfc_2k.log
+	test "$$(cat $(SIGNOFF_OUT)/gfc_2k.status)" = 0 || { echo "signoff-2k: gfc_2k is not signed off; see signoff/pending"; exit 1; }
