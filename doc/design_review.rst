@@ -580,7 +580,8 @@ their cover are listed below.
        3 mW.
      - low
      - The estimate is 48.4 mW (``plan.rst`` section 11.5).
-     - sign-off power at the workload (``gfc_2k``)
+     - ``make power-check RELEASE=2.0``: 48.47 mW in R21, since the
+       sign-off's power check is stopped on release 2.0 (R20, R21)
    * - B-4
      - Each macro's clock gate is held open in reset, so ``clk0`` toggles
        at every edge while the synchronized reset is low, with ``csb0``

@@ -1516,3 +1516,86 @@ west to east as in section 5, and their ports all lie in the pin channel.
 The spare groups are placed over the logic band by the rules of section
 12.2, with the three groups at the register file, the monitor and the
 output stage. The channels hold no cells, so they hold no spares.
+
+15.6 Results
+------------
+
+The release 2.0 layout was built by ``make final RELEASE=2.0`` at commit
+e9642be and signed off in run R21 (``runs/r21_2k_signoff.rst``), which
+passed 26 checks and left ``power``, ``ir`` and the power goal open: the
+sign-off command stops them on the locked power assumption for the 1 KB
+capture macro, which this release no longer has, and the project's power
+check stands in for them (run R20, ``make power-check RELEASE=2.0``).
+SRAM paths, power and IR drop rest on the macros' typical-only views and
+are estimates.
+
+The pictures below show the placement, its density, the routed layout and
+the global-route congestion, written by ``make pictures`` and ``make
+route-pictures`` with ``RELEASE=2.0``.
+
+.. figure:: images/gfc_2k_place.png
+
+   Release 2.0 at placement
+
+.. figure:: images/gfc_2k_density.png
+
+   Release 2.0, placement density
+
+.. figure:: images/gfc_2k_route.png
+
+   Release 2.0, routed
+
+.. figure:: images/gfc_2k_congestion.png
+
+   Release 2.0, gcell edges over the adjusted capacity at global route
+
+Release 2.0 is set against release 1.3's full outline in the table below,
+both from whole sign-off runs (R21 and R18) unless a source is named.
+
+=====================================  ======================  ======================
+Figure                                 Release 2.0 (R21)       Release 1.3 full (R18)
+=====================================  ======================  ======================
+Die (um)                               2,035.50 x 897.60       2,488.14 x 1,139.68
+Die area (um2)                         1,827,065               2,835,683
+Width over height                      2.268                   2.183
+SRAM macros, area (um2)                3, 759,789              7, 1,410,353
+Synthesized cells                      31,441                  31,336
+Placed cells with spares, taps apart   35,964                  35,540
+Standard-cell area (um2)               429,651                 421,758
+Utilization after placement            47.8%                   40.8%
+Utilization of the final layout        51.1%                   42.8%
+Wire length (mm)                       1,706.1                 1,829.2
+Power at the workload (mW)             48.47 (R20 method)      60.48
+Setup, func, ss_100C_1v60 (ns)         +1.170                  +0.355
+Hold, func, ff_n40C_1v95 (ns)          +0.125                  +0.131
+Setup, shift, ss_100C_1v60 (ns)        +1.731                  +1.623
+Register skew, project report (ns)     0.285                   0.216
+Clock skew, sign-off (ns)              0.306                   0.171
+Mean insertion delay (ns)              3.965                   3.009
+Port-register skew (ns)                0.142                   0.056
+Clock slew at tt (ps)                  95.7                    93.8
+Static IR drop, worst rail             0.219% (R20 method)     0.23%
+Global-route overflow (edges)          8                       0
+DRC, router violations                 0, 0                    0, 0
+=====================================  ======================  ======================
+
+The worst setup path at ss_100C_1v60 runs inside the estimator, from
+``u_estimator.difference_negative[13]`` to
+``u_estimator.g_tap[14].u_correlator.high_q[10]``, with 1.170 ns to
+spare. The capture's port registers and read path, whose row arithmetic
+review finding B-2 moved ahead of the write select, are not among the
+worst paths. All 64 read-data registers lie within 42.3 um of their
+``dout0`` pins.
+
+Two targets of the release are not met and stand in ``signoff/pending``.
+The ``clk_smp`` register skew is 0.285 ns against 0.25 ns: the 48 tap-bank
+gates each clock 32 registers spread over about 350 by 250 um of the long
+band, and their branches arrive last. A delay buffer in front of a tree
+cell adds 0.15 to 0.23 ns, as much as the target, so balancing the early
+leaves on the global routes (``flow/clock_balance.tcl``) took the skew
+from 0.322 ns only to 0.285 ns (R19). Global routing leaves 8 gcell edges
+(9 tracks) over the adjusted capacity, two at the mouth of the macro
+channel and one or two over capture SRAM 0's read registers, and detailed
+routing completes them with no violation. Section 15.4's north pins start
+at 834.67 um of the die, over the register file, and the clock pins lie at
+545.33 um (``clk_smp``) and 547.63 um (``clk_reg``) in the pin channel.

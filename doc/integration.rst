@@ -304,3 +304,63 @@ The figures are the polygons and area of each layer's difference (the XOR
 of the two releases' flattened shapes), from the release run R18
 (``runs/r18_release.rst``). Every other layer of the platform's table,
 met5 and via4 included, is the same in both revisions, and no label moved.
+
+9. Release 2.0
+==============
+
+Release 2.0 is a derivative for a new SoC with the function, ports,
+registers and constraints of release 1.3 (``ID`` unchanged), whose header
+capture uses two ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros
+(``plan.rst`` section 11) in an outline of its own (``floorplan.rst``
+section 15). Its views are built by ``make views RELEASE=2.0`` into
+``build/gfc-2k/2k/views/handoff/``, with the files and checks of section 1.
+``make check-views RELEASE=2.0`` passed on them, with both plain SDC files
+within 1 ps of the project's constraints.
+
+The outline and pins are listed below, in die coordinates.
+
+==========  ======  ===================================================
+Edge        Layer   Pins
+==========  ======  ===================================================
+West        met3    ``smp_in_*`` (28), y 605.54 to 752.42 um
+East        met3    ``smp_out_*`` (28), y 670.82 to 707.54 um
+North       met2    ``reg_*`` (45), x 834.67 to 1,198.99 um, 8.28 um apart
+South       met2    scan, test, reset and clock pins (22), x 520.03 to
+                    568.33 um, 2.3 um apart; ``clk_smp`` at 545.33 um
+Supplies    met5    ``vccd1`` and ``vssd1`` straps from the west to the
+                    east die edge, 27.2 um apart per net
+==========  ======  ===================================================
+
+Every port keeps the edge, layer and order along it of release 1.3's full
+outline (``make check-pins-2k``), but the positions are new. What differs
+from release 1.3 for the top level is listed below.
+
+======================  =========================================================
+View or item            Release 2.0 against release 1.3, full outline
+======================  =========================================================
+Outline                 2,035.50 x 897.60 um, 1,827,065 um2, against 2,488.14 x
+                        1,139.68 um
+Pins                    same edges, layers and order; new positions (above);
+                        all south pins in the 60 um channel between the
+                        transmit history and the first capture macro
+Macros                  three: the transmit history (32x256) and two 2 KB
+                        capture macros, in one row along the south edge; the
+                        block's abstract obstructs them as before
+Supplies                ``vccd1`` and ``vssd1`` on met5 as before; the
+                        workload draws 48.47 mW in the project's estimate
+                        (26.9 mA), 16 mW of it the macros' assumed power, and
+                        the block's own drop is 3.95 mV (0.22%) with feeds at
+                        both die edges
+Timing views            new; clock insertion about 3.97 ns at ss (3.01 ns in
+                        1.3), so the top level must balance ``clk_smp`` anew
+Constraints (SDC)       same commands
+Scan chains             eight chains as before, the ``clk_smp`` chains 927 to
+                        928 flip-flops; test patterns must be generated again
+Register map            release 1.3's, ``CTRL.RES_MUTE`` included
+======================  =========================================================
+
+Release 2.0 is not signed off: the sign-off command stops its power and
+IR-drop checks on a locked power assumption for a macro that this release
+does not have, and the clock skew and global-route overflow targets of
+the release are missed (``floorplan.rst`` section 15.6). Every other
+check of the command passed in run R21.

@@ -49,4 +49,6 @@ R18a  c0d414a / ECO on R16a   eco    +0.355    0.000     +0.131     -         0 
 R18b  c0d414a / ECO on R16b   eco    +0.418    0.000     +0.123     -         0    423,551     r18_release
 R19a  b49e4c8 / 2c65778a9f8a  final  +0.650    0.000     +0.126     7         0    429,164     r19_skew_overflow
 R19c  d98bdff / 2c65778a9f8a  final  +0.500    0.000     +0.129     8         0    429,651     r19_skew_overflow
+R20   fe05251 / 2c65778a9f8a  final  +0.650    0.000     +0.126     7         0    429,164     r20_power_check
+R21   e9642be / 2c65778a9f8a  final  +1.170    0.000     +0.125     8         0    429,651     r21_2k_signoff
 ====  ======================  =====  ========  ========  =========  ========  ===  ==========  ===================

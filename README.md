@@ -12,47 +12,57 @@ sequence, and the tap estimate is updated and loaded at a sample boundary.
 The block is one flat sky130hd level at 90.72 MHz with seven SRAM macros,
 laid out in a full outline and in the narrowed outline of the next stepping.
 
+Release 2.0 is a cost-down derivative with the same function and ports,
+whose header capture packs its 24-bit words into two 2 KB SRAMs, in an
+outline of its own with the three macros in one row along the south edge
+(`doc/plan.rst` section 11, `doc/floorplan.rst` section 15). It is not
+signed off: the sign-off command stops its power and IR-drop checks on a
+locked assumption for a macro that release 2.0 no longer has, and its
+clock skew and global-route overflow miss the release's targets
+(section Release 2.0).
+
 ![Routed block of release 1.2, full outline: MAC cluster and estimator in the west, capture SRAMs in the east, transmit history in the north-west](doc/images/gfc_full_route_small.png)
 
 ## Targets and results
 
-The table gives release 1.3 from its release run R18 at commit c0d414a,
+The table gives release 2.0 from its sign-off run R21 (layout of commit
+e9642be), and release 1.3 from its release run R18 at commit c0d414a,
 full / narrowed where they differ, with release 1.2 from R16 at commit
 7488b03 beside it. Release 1.1's figures (R09) are in `runs/README.rst`. Bench figures come
 from the workload run inside the sign-off. Figures that rest on the SRAMs'
 typical-only views (their paths, power and IR drop) are estimates.
 
-| Target (specification or release job) | Limit | Release 1.3 (R18) | Release 1.2 (R16) | Source |
-|---|---|---|---|---|
-| Power at the workload, typical corner | <= 68.0 mW (locked) | 60.48 / 61.04 mW | 60.48 / 61.04 mW, of which 29.4 mW in the SRAMs | power |
-| clk_smp setup, ss_100C_1v60, 5% OCV, 330 ps uncertainty | slack >= 0 | +0.355 / +0.418 ns | +0.355 / +0.418 ns | slack |
-| Hold, ff_n40C_1v95, 50 ps uncertainty | slack >= 0 | +0.131 / +0.123 ns | +0.131 / +0.124 ns | slack |
-| Clock gating setup and hold (enables at the gates) | slack >= 0 | met (included above) | met (included above) | slack |
-| Scan shift mode, 25 MHz | slack >= 0 | setup +1.623 / +1.670 ns | setup +1.625 / +1.671 ns | slack |
-| Throughput | 1 sample per 6 cycles | 6.0 cycles per sample | 6.0 cycles per sample | bench `workload` |
-| Latency, constant | <= 7 cycles | 7 cycles in every run | 7 cycles in every run | bench |
-| Tap load after the header's end | <= 8,192 cycles | 4,165 cycles at most | 4,165 cycles at most | bench |
-| Placed cells | about 36,000 | 35,540 / 34,936, none added, removed, moved or resized | 35,540 / 34,936, 480 spare cells included | placement |
-| Utilization after placement, standard cells over the core less macros and halos | 41% / 48% (47.8% in the plan), one point below allowed | - (metal-only change, not placed again) | 40.8% / 47.3% | `place.rpt`, `make check-floorplan` |
-| Utilization of the final layout | (reported) | 42.8% / 50.2% | 42.8% / 50.2% | `final.rpt` |
-| Die area (locked goal) | <= 2,836,000 um2 | 2,835,683 / 2,693,561 um2 | 2,835,683 / 2,693,561 um2 | goals |
-| Static IR drop per rail, SRAMs at 4 mW | <= 3% | 0.23% / 0.23% (4.1 / 4.2 mV) | 0.23% / 0.23% (4.1 / 4.2 mV) | ir |
-| Signal layers | met1 to met4 | met1 to met4, none on met5 | met1 to met4, none on met5 | routing |
-| DRC, LVS, antennas | clean | 0, clean, 0 in both | 0, clean, 0 in both | drc, lvs, antenna |
-| Clock slew at tt_025C_1v80 | <= 150 ps | 93.8 / 87.6 ps | 93.8 / 87.6 ps | clocks |
-| clk_smp skew at ss, sign-off's figure | within 0.25 ns (release 1.2 job) | 0.171 / 0.219 ns | 0.171 / 0.219 ns | clocks |
-| clk_smp register skew at ss, the project's report (flip-flops and SRAM clock pins) | within 0.25 ns | 0.216 / 0.223 ns | 0.215 / 0.223 ns | `make clock-tree-report` |
-| clk_smp insertion delay at ss, mean over registers | (reported) | 3.009 / 3.488 ns | 3.009 / 3.488 ns | `make clock-tree-report` |
-| Port-register skew | 3% of the period or 500 ps | 0.06 / 0.10 ns | 0.06 / 0.10 ns | clocks |
-| Global-route overflow before detailed routing | none | - (only the 20 changed nets were routed again) | 0 / 2 gcell edges, one track over each | `grt.rpt` |
-| Spare cells | groups over the logic | 7 of 480 used in each revision, 473 left | 480 cells in 32 groups in each revision | `doc/spares/` |
-| Coverage, lines and branches | 90% | 100%, 97.0% (the same 11 branches) | 100%, 97.0%: the 11 branches left are the register file's write conditions taken false, which its clock gates leave unreachable (`doc/design_review.rst`, G-7) | coverage |
-| Mutants, all and control | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | mutants |
-| Pins against release 1.0's abstract, each revision | identical | identical, 372 / 357 shapes | identical, 372 / 357 shapes | `make check-abstract-pins` |
-| West, east and south pins identical between revisions | identical | 78 of 78; 45 north pins moved 57.12 um in order | 78 of 78; 45 north pins moved 57.12 um in order | `make check-pins` |
-| Cells added, removed, resized, moved (release 1.3 job) | 0 | 0, 0, 0, 0 in both | - | frozen |
-| Mask layers that differ from release 1.2 (release 1.3 job) | metal and via layers only | mcon, met1 to met4, via to via3 in both revisions | - | `make check-mask-layers` |
-| Hand-off views of both revisions | readable without this machine | every view checked, plain SDC within 1 ps of the project's timing | every view checked, plain SDC within 1 ps of the project's timing | `make check-views` |
+| Target (specification or release job) | Limit | Release 2.0 (R21) | Release 1.3 (R18) | Release 1.2 (R16) | Source |
+|---|---| --- |---|---|---|
+| Power at the workload, typical corner | <= 68.0 mW (locked) | 48.47 mW (project's power check, R20 method; limit 52.0 mW) - sign-off's check open, `tool:` row | 60.48 / 61.04 mW | 60.48 / 61.04 mW, of which 29.4 mW in the SRAMs | power |
+| clk_smp setup, ss_100C_1v60, 5% OCV, 330 ps uncertainty | slack >= 0 | +1.170 ns | +0.355 / +0.418 ns | +0.355 / +0.418 ns | slack |
+| Hold, ff_n40C_1v95, 50 ps uncertainty | slack >= 0 | +0.125 ns | +0.131 / +0.123 ns | +0.131 / +0.124 ns | slack |
+| Clock gating setup and hold (enables at the gates) | slack >= 0 | met (included above) | met (included above) | met (included above) | slack |
+| Scan shift mode, 25 MHz | slack >= 0 | setup +1.731 ns | setup +1.623 / +1.670 ns | setup +1.625 / +1.671 ns | slack |
+| Throughput | 1 sample per 6 cycles | 6.0 cycles per sample | 6.0 cycles per sample | 6.0 cycles per sample | bench `workload` |
+| Latency, constant | <= 7 cycles | 7 cycles in every run | 7 cycles in every run | 7 cycles in every run | bench |
+| Tap load after the header's end | <= 8,192 cycles | 4,165 cycles at most | 4,165 cycles at most | 4,165 cycles at most | bench |
+| Placed cells | about 36,000 | 35,964, 480 spare cells included | 35,540 / 34,936, none added, removed, moved or resized | 35,540 / 34,936, 480 spare cells included | placement |
+| Utilization after placement, standard cells over the core less macros and halos | 41% / 48% (47.8% in the plan), one point below allowed | 47.8% (target 48%) | - (metal-only change, not placed again) | 40.8% / 47.3% | `place.rpt`, `make check-floorplan` |
+| Utilization of the final layout | (reported) | 51.1% | 42.8% / 50.2% | 42.8% / 50.2% | `final.rpt` |
+| Die area (locked goal) | <= 2,836,000 um2 | 1,827,065 um2 (limit 1,900,000), width over height 2.268 (2.0 to 2.4) | 2,835,683 / 2,693,561 um2 | 2,835,683 / 2,693,561 um2 | goals |
+| Static IR drop per rail, SRAMs at 4 mW | <= 3% | 0.217% / 0.219% (3.9 mV), 2 KB SRAMs at 6 mW (project's check) | 0.23% / 0.23% (4.1 / 4.2 mV) | 0.23% / 0.23% (4.1 / 4.2 mV) | ir |
+| Signal layers | met1 to met4 | met1 to met4, none on met5 | met1 to met4, none on met5 | met1 to met4, none on met5 | routing |
+| DRC, LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 in both | 0, clean, 0 in both | drc, lvs, antenna |
+| Clock slew at tt_025C_1v80 | <= 150 ps | 95.7 ps | 93.8 / 87.6 ps | 93.8 / 87.6 ps | clocks |
+| clk_smp skew at ss, sign-off's figure | within 0.25 ns (release 1.2 job) | 0.306 ns | 0.171 / 0.219 ns | 0.171 / 0.219 ns | clocks |
+| clk_smp register skew at ss, the project's report (flip-flops and SRAM clock pins) | within 0.25 ns | **0.285 ns, over 0.25 ns (open)** | 0.216 / 0.223 ns | 0.215 / 0.223 ns | `make clock-tree-report` |
+| clk_smp insertion delay at ss, mean over registers | (reported) | 3.965 ns | 3.009 / 3.488 ns | 3.009 / 3.488 ns | `make clock-tree-report` |
+| Port-register skew | 3% of the period or 500 ps | 0.14 ns | 0.06 / 0.10 ns | 0.06 / 0.10 ns | clocks |
+| Global-route overflow before detailed routing | none | **8 gcell edges (open)** | - (only the 20 changed nets were routed again) | 0 / 2 gcell edges, one track over each | `grt.rpt` |
+| Spare cells | groups over the logic | 480 cells in 32 groups | 7 of 480 used in each revision, 473 left | 480 cells in 32 groups in each revision | `doc/spares/` |
+| Coverage, lines and branches | 90% | 100%, 97.1% | 100%, 97.0% (the same 11 branches) | 100%, 97.0%: the 11 branches left are the register file's write conditions taken false, which its clock gates leave unreachable (`doc/design_review.rst`, G-7) | coverage |
+| Mutants, all and control | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | mutants |
+| Pins against release 1.0's abstract, each revision | identical | - (own outline) | identical, 372 / 357 shapes | identical, 372 / 357 shapes | `make check-abstract-pins` |
+| West, east and south pins identical between revisions | identical | each port on 1.3's edge, layer and order (`make check-pins-2k`) | 78 of 78; 45 north pins moved 57.12 um in order | 78 of 78; 45 north pins moved 57.12 um in order | `make check-pins` |
+| Cells added, removed, resized, moved (release 1.3 job) | 0 | - | 0, 0, 0, 0 in both | - | frozen |
+| Mask layers that differ from release 1.2 (release 1.3 job) | metal and via layers only | - | mcon, met1 to met4, via to via3 in both revisions | - | `make check-mask-layers` |
+| Hand-off views of both revisions | readable without this machine | every view checked, plain SDC within 1 ps | every view checked, plain SDC within 1 ps of the project's timing | every view checked, plain SDC within 1 ps of the project's timing | `make check-views` |
 
 Release 1.2 keeps the outline of RTL freeze, so that the top level keeps
 the block's size and every pin. Its gated netlist is smaller, since the
@@ -63,6 +73,50 @@ and both revisions pass it in R16. Utilization is standard-cell area
 without taps over 985,405 um2 (full) and 843,808 um2 (narrowed) of free
 core. Release 1.1's figures are R09's final cell areas over the same free
 areas.
+
+## Release 2.0
+
+Release 2.0 has release 1.3's function, ports and registers, `ID` and
+`CTRL.RES_MUTE` included, and keeps the transmit history's 256 x 32 SRAM
+and four MAC lanes. Its header capture holds the window in two
+`sky130_sram_2kbyte_1rw1r_32x512_8` macros in place of six 1 KB macros.
+
+- Memories: 1,365 words of 24 bits in 1,024 rows of 32 bits, interleaved
+  between the two macros, so that a word across two rows is one access;
+  PN595's 1,190-word window fits. Byte masks by word phase, the same
+  four-cycle read latency, read-data registers beside the read pins, a
+  clock gate per macro and port 1 held off (`doc/plan.rst` section 11).
+  The specification and floorplan plan were reviewed before the RTL, and
+  its four findings are fixed (`doc/design_review.rst` section 6).
+- RTL: whole files in `rtl/gfc_2k/` (`gfc_capture.sv`,
+  `gfc_sram_512x32.sv`, and release 1.3's `gfc_regfile.sv`, held to the
+  1.3 patch by `make check-regfile-2k`), listed with the rest of `rtl/` in
+  `design_2k.json`. `make check-capture-2k` is a unit bench of the buffer
+  written from the specification.
+- Outline: 2,035.50 x 897.60 um (1,827,065 um2 against 2,835,683 um2 for
+  release 1.3's full outline), width over height 2.268, 47.8% after
+  placement; the macros stand in one row along the south edge and the
+  logic in one band above them (`doc/floorplan.rst` section 15).
+- Build: `make final RELEASE=2.0`, sign-off configuration
+  `signoff/gfc_2k.toml`; `make signoff` builds it after releases 1.2 and
+  1.3, which stay byte-identical (`make check-release-1.2`, `make
+  check-release-1.3`).
+
+Run R21 (`runs/r21_2k_signoff.rst`) gave `SIGNOFF OPEN gfc_2k (not
+signed off): 26 passed; open: power, ir, goals`. The locked
+`gfc.limits.toml`, which `gfc_2k.toml` must include, assumes a power for
+the 1 KB capture macro, and the command refuses an assumption for a macro
+that the layout lacks, so it runs neither power nor IR drop. Those rows
+stand in `signoff/pending` as `tool:` rows, and `make power-check
+RELEASE=2.0` stands in for them (method calibrated on release 1.2 within
+0.7% of the command's figures, R20): 48.47 mW against 52.0 mW, and a
+drop of 0.219% at most against 3%. Two targets of the release are missed
+after several well-founded attempts (R19) and stand in `signoff/pending`:
+the `clk_smp` register skew is 0.285 ns against 0.25 ns, and global
+routing leaves 8 gcell edges over capacity (detailed routing is clean).
+The locked bench's `registers` run fails on release 2.0 as on release 1.3
+(`CTRL` reads back bit 7), and its other eleven runs pass (`make
+check-locked-bench-2k`); the 1.3 bench passes in full.
 
 ## Release 1.3
 
@@ -239,7 +293,31 @@ Closed:
   (`doc/floorplan.rst` section 13.1).
 - The project's own checks are each seen to fail on a damaged input.
 
+- Release 2.0: specification and floorplan plan reviewed before the RTL,
+  RTL, unit bench of the header buffer, layout in its own outline, every
+  sign-off check but power and IR drop (R21), the project's power and IR
+  check standing in for those, and every project check on the final
+  layout (equivalence, scan shift, four-state reset, floorplan, pin order
+  against release 1.3, views, clock-tree report).
+- Release 1.3 bench: the recovery from an alarm mute with bad taps
+  (`res_mute_recover`, finding M-2) and the other `clk_reg` phases
+  (`make check-seeds`, seeds 2 to 17).
+
 Open:
+- Release 2.0 is not signed off: `gfc_2k:power`, `gfc_2k:ir` and the power
+  goal are `tool:` rows (the command refuses the locked assumption for the
+  1 KB capture macro, which release 2.0 lacks), the `clk_smp` register
+  skew is 0.285 ns against 0.25 ns, and global routing leaves 8 gcell
+  edges over capacity (`signoff/pending`, `runs/r19_skew_overflow.rst`).
+- The locked bench's `registers` run fails on releases 1.3 and 2.0, whose
+  `CTRL` reads back bit 7 (`signoff/pending`, `locked_bench_2k`).
+- With seed 8 the `fade` run fails in the project's simulator: the faded
+  header passes the reference validity rule under noise (`signoff/pending`,
+  `bench_seed_8`, `doc/design_review.rst` section 7).
+- The lock now holds the 2.0 limits: every commit from d9eb979 on passes
+  `signoff lock`, and the release commits of 1.2 (7488b03) and 1.3
+  (c0d414a) fail it for the missing `signoff/gfc_2k.limits.toml`; both
+  releases are rebuilt from main instead.
 - Global routing of the narrowed revision leaves 2 gcell edges one track
   over the adjusted capacity before detailed routing (the full outline
   none), against the job's aim of none; detailed routing routes them with
@@ -252,8 +330,8 @@ Open:
 - Release 1.3: with `RES_MUTE` at 1 a mute clear does not recover a
   failing canceller, since the next window mutes again before any update
   can land; the host must clear `RES_MUTE` first (`doc/interface.rst`
-  section 3.2, review finding M-2), and no bench run plays that recovery.
-  The 1.3 bench's other weak points are listed in `doc/design_review.rst`
+  section 3.2, review finding M-2), as `res_mute_recover` now plays. The
+  1.3 bench's other weak points are listed in `doc/design_review.rst`
   section 5.
 - The two revisions of release 1.3 use different spare inverters for the
   trip and alarm nets (`doc/floorplan.rst` section 14.2), so their
@@ -274,15 +352,17 @@ listed with their versions in [tools/README.rst](tools/README.rst).
 
 | Command | Result |
 |---|---|
-| `make ci` | bench, coverage and mutants; the 1.3 bench on the 1.3 RTL and on the 1.2 RTL, where it must fail; the mask script's failing inputs; four-state reset check; the power table's failing inputs; synthesis and placement of the full outline with the place stage's gates and their failing inputs; equivalence of the placed netlist; scan shift; early sign-off; floorplan check |
+| `make ci` | release 2.0's bench with coverage and mutants, the 1.2 and 1.3 benches side by side; the 1.3 bench on the 1.2 RTL, where it must fail, and with seeds 2 to 17; the locked bench on the 2.0 RTL; the 2.0 register file and header buffer checks; four-state reset on the 1.2, 1.3 and 2.0 RTL; the mask script's and power table's failing inputs; the place stage's gates on the full outline; synthesis and placement of release 2.0 with equivalence, scan shift, early sign-off and the floorplan check with its failing case |
 | `make synth` | netlist in `build/gfc/synth/` |
 | `make place OUTLINE=full` or `narrow` | placed layout in `build/gfc/<outline>/place/` |
 | `make final OUTLINE=full` or `narrow` | routed layout, netlist, SPEF and GDS in `build/gfc/<outline>/final/` |
 | `make views OUTLINE=full` or `narrow` | hand-off views in `build/gfc/<outline>/views/handoff/` |
-| `make signoff` | both revisions of release 1.2 to GDS and their sign-off, the ECO of release 1.3 on both and its sign-off (`SIGNOFF_FLAGS=--release` for a release), and every project check on release 1.3: power tables, equivalence, scan shift, reset, floorplan, pins, views, abstract pins, mask layers, clock trees, ECO pictures |
+| `make signoff` | both revisions of release 1.2 to GDS and their sign-off, the ECO of release 1.3 on both and its sign-off (`SIGNOFF_FLAGS=--release` for a release), every project check on release 1.3, then release 2.0 to GDS, its sign-off and every project check on it; it fails at the end while `gfc_2k` is not signed off |
+| `make final RELEASE=2.0`, `make views RELEASE=2.0` | release 2.0's layout in `build/gfc-2k/2k/`, and its hand-off views |
+| `make check-pins-2k`, `make check-capture-2k`, `make check-locked-bench-2k`, `make check-seeds` | 2.0 pin edges and order against release 1.3; the header buffer's unit bench; the locked bench on the 2.0 RTL; the 1.3 bench with other seeds |
 | `make final RELEASE=1.3 OUTLINE=full` or `narrow` | release 1.3 of a revision: the ECO stage on release 1.2's final layout and the final stage, in `build/gfc-eco/<outline>/` |
 | `make check-mask-layers OUTLINE=full` or `narrow` | the GDS layers that differ between releases 1.2 and 1.3, held to the metal and via layers |
-| `make check-release-1.2`, `make check-eco-bench-fails` | the rebuilt 1.2 DEFs against R16's; the 1.3 bench on the 1.2 RTL, which must fail |
+| `make check-release-1.2`, `make check-release-1.3`, `make check-eco-bench-fails` | the rebuilt 1.2 and 1.3 DEFs against R16's and R18's; the 1.3 bench on the 1.2 RTL, which must fail |
 | `make power-table`, `make power-estimate` | power by unit and class from a sign-off run; power of an unrouted stage |
 | `make power-check RELEASE=2.0 POWER_RUN=build/signoff/gfc_2k` | workload power and static IR drop of a final layout with a sign-off run's activity and typical parasitics, held to the release's limits; it stands in for the sign-off's power and IR checks, which stop on release 2.0 (`runs/r20_power_check.rst`) |
 | `make clock-tree-report TREE_STAGE=cts` or `final` | insertion delay, skew and clock slew of a stage's trees |
