@@ -754,19 +754,19 @@ to 2 of row 0 in macro 0.
 The port keeps release 1.x's timing, with one registered access a cycle,
 writes and reads never in the same cycle.
 
-=====  ====================================================================
-Edge   Action
-=====  ====================================================================
-*c*    request: the writer's ``write_now`` and word address, or the
-       estimator's ``read_request`` and ``read_address``
-*c*+1  port registers load: each macro's select, address and mask, the
-       shared write enable and write data, and the read's phase *p* and the
-       parity of *r0*
-*c*+2  each selected macro takes the access at the edge that its clock gate
-       passes, and a read's data appears after the falling edge
-*c*+3  each wrapper's read-data register takes the 32 bits of its macro
-*c*+4  ``read_word`` takes the selected and rotated 24 bits
-=====  ====================================================================
+=======  ======================================================================
+Edge     Action
+=======  ======================================================================
+*c*      request: the writer's ``write_now`` and word address, or the
+         estimator's ``read_request`` and ``read_address``
+*c* + 1  port registers load: each macro's select, address and mask, the
+         shared write enable and write data, and the read's phase *p* and the
+         parity of *r0*
+*c* + 2  each selected macro takes the access at the edge that its clock gate
+         passes, and a read's data appears after the falling edge
+*c* + 3  each wrapper's read-data register takes the 32 bits of its macro
+*c* + 4  ``read_word`` takes the selected and rotated 24 bits
+=======  ======================================================================
 
 The rows, macro addresses and masks are computed before edge *c* + 1 by
 each source apart, the writer's from its own word position and the reads'
