@@ -51,4 +51,5 @@ R19a  b49e4c8 / 2c65778a9f8a  final  +0.650    0.000     +0.126     7         0 
 R19c  d98bdff / 2c65778a9f8a  final  +0.500    0.000     +0.129     8         0    429,651     r19_skew_overflow
 R20   fe05251 / 2c65778a9f8a  final  +0.650    0.000     +0.126     7         0    429,164     r20_power_check
 R21   e9642be / 2c65778a9f8a  final  +1.170    0.000     +0.125     8         0    429,651     r21_2k_signoff
+R22   69d41c3 / 2c65778a9f8a  final  +1.170    0.000     +0.125     8         0    429,651     r22_release
 ====  ======================  =====  ========  ========  =========  ========  ===  ==========  ===================

@@ -114,6 +114,14 @@ drop of 0.219% at most against 3%. Two targets of the release are missed
 after several well-founded attempts (R19) and stand in `signoff/pending`:
 the `clk_smp` register skew is 0.285 ns against 0.25 ns, and global
 routing leaves 8 gcell edges over capacity (detailed routing is clean).
+Release 2.0 is commit 69d41c3. Its release run R22 (`runs/r22_release.rst`),
+a clean checkout with an empty build folder running `make signoff
+SIGNOFF_FLAGS=--release`, rebuilt releases 1.2 and 1.3 with their DEFs
+and gave `SIGNOFF PASS` for `gfc_lp`, `gfc_narrow_lp`, `gfc_metal` and
+`gfc_narrow_metal`, rebuilt the 2.0 layout with R21's DEF and passed every
+project check on it, and ended on `SIGNOFF FAIL gfc_2k: 27 passed;
+failed: power, ir, goals`, the three `tool:` rows, which the release bars
+count as failures.
 The locked bench's `registers` run fails on release 2.0 as on release 1.3
 (`CTRL` reads back bit 7), and its other eleven runs pass (`make
 check-locked-bench-2k`); the 1.3 bench passes in full.
