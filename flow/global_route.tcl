@@ -28,6 +28,7 @@ foreach {layers share} $layer_adjustments {
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set die   [$block getDieArea]
+set pin_regions {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
@@ -51,9 +52,42 @@ foreach inst [$block getInsts] {
     }
     lassign $pin_box x0 y0 x1 y1
     set halo [expr {round($macro_halo * $dbu)}]
-    set region [list \
+    lappend pin_regions [list \
         [expr {max([$die xMin], $x0 - $halo) / double($dbu)}] [expr {max([$die yMin], $y0 - $halo) / double($dbu)}] \
         [expr {min([$die xMax], $x1 + $halo) / double($dbu)}] [expr {min([$die yMax], $y1 + $halo) / double($dbu)}]]
+}
+
+# Release 2.0: the router cuts a gcell once for each region that reaches
+# into it, and a gcell that a region covers in part loses about as much as
+# a whole one. Where the two capture SRAMs' regions met in the middle of the
+# macro channel, that gcell column kept 2 met1 tracks of the channel's 8,
+# and the gcell row in which the band starts, with the read-data registers
+# in it, kept 5 of the band's 11; both overflowed (R23). Regions of one
+# height less than a halo apart are therefore joined, and each region's top
+# edge moves down to the gcell grid line below it, off the band.
+if {$outline eq "2k"} {
+    set joined {}
+    foreach region [lsort -real -index 0 $pin_regions] {
+        lassign [lindex $joined end] x0 y0 x1 y1
+        lassign $region next_x0 next_y0 next_x1 next_y1
+        if {$joined ne {} && $next_x0 - $x1 < $macro_halo && $next_y0 == $y0 && $next_y1 == $y1} {
+            lset joined end [list $x0 $y0 [expr {max($x1, $next_x1)}] $y1]
+        } else {
+            lappend joined $region
+        }
+    }
+
+    # The router's gcells are 15 met2 pitches square from the die origin;
+    # the grid is checked after the first route.
+    set gcell [expr {15 * [[[[ord::get_db] getTech] findRoutingLayer 3] getPitch]}]
+    set pin_regions {}
+    foreach region $joined {
+        lassign $region x0 y0 x1 y1
+        set top [expr {round($y1 * $dbu) / $gcell * $gcell / double($dbu)}]
+        lappend pin_regions [list $x0 $y0 $x1 $top]
+    }
+}
+foreach region $pin_regions {
     foreach {layer share} $pin_region_adjustments {
         set_global_routing_region_adjustment $region -layer $layer -adjustment $share
     }
@@ -66,6 +100,13 @@ set_placement_padding -masters $padded_masters -left 1 -right 1
 
 global_route -congestion_report_file $stage_dir/congestion_first.rpt
 estimate_parasitics -global_routing
+
+if {$outline eq "2k"} {
+    set grid_x [[$block getGCellGrid] getGridX]
+    if {[lindex $grid_x 0] != 0 || [lindex $grid_x 1] - [lindex $grid_x 0] != $gcell} {
+        error "the router's gcells start at [lindex $grid_x 0] and step [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}], not at 0 and $gcell: the pin regions are off its grid"
+    }
+}
 
 # Repair moves and adds cells, so their routes are redone in one go.
 global_route -start_incremental
