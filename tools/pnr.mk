@@ -22,6 +22,7 @@ CTS_COMMAND       = $(PNR_RUN) flow/cts.tcl
 GRT_COMMAND       = $(PNR_RUN) flow/global_route.tcl
 ROUTE_COMMAND     = $(PNR_RUN) flow/route.tcl
 ECO_COMMAND       = $(PNR_RUN) flow/eco.tcl
+CLOCK_ECO_COMMAND = $(PNR_RUN) flow/clock_eco.tcl
 FINAL_COMMAND     = $(PNR_RUN) flow/final.tcl
 GDS_COMMAND       = $(LAYOUT_RUN) -r flow/gds_merge.py
 PICTURE_COMMAND   = $(PICTURE_RUN) flow/pictures.tcl
@@ -64,6 +65,10 @@ $(ECO_DB): $(LAYOUT_DIR)/eco/inputs.key
 	$(call run_logged,$(PNR_ENV) STAGE_DIR=$(@D) INPUT_DB=$(ECO_START_DB) SDC=$(SDC) SPARE_CHOICE=$(ECO_CHOICE) \
 	    $(ECO_COMMAND),$(@D)/eco.log)
 	cat $(@D)/eco.rpt
+
+$(CLOCK_ECO_DB): $(LAYOUT_DIR)/clock-eco/inputs.key
+	$(call run_logged,$(PNR_ENV) STAGE_DIR=$(@D) INPUT_DB=$(ROUTE_DB) SDC=$(SDC) $(CLOCK_ECO_COMMAND),$(@D)/clock_eco.log)
+	cat $(@D)/clock_eco.rpt
 
 $(FINAL_DB): $(LAYOUT_DIR)/final/inputs.key
 	$(call run_logged,$(PNR_ENV) STAGE_DIR=$(@D) INPUT_DB=$(FINAL_SOURCE_DB) SDC=$(SDC) $(FINAL_COMMAND),$(@D)/final.log)
