@@ -65,9 +65,15 @@ ECO_CHOICE   = $(ECO_ROOT)/full/eco/spare_choice.tcl
 endif
 ifeq ($(RELEASE),1.3)
 FINAL_SOURCE_DB = $(ECO_DB)
+else ifeq ($(RELEASE),2.0)
+FINAL_SOURCE_DB = $(CLOCK_ECO_DB)
 else
 FINAL_SOURCE_DB = $(ROUTE_DB)
 endif
+
+# Release 2.0 balances its clk_smp tree again on the routed layout, ahead
+# of the final stage.
+CLOCK_ECO_DB = $(LAYOUT_DIR)/clock-eco/gfc.odb
 
 ifeq ($(RELEASE),2.0)
 ifneq ($(OUTLINE),2k)
@@ -131,11 +137,12 @@ REPORT_INPUTS    = flow/clock_report.tcl flow/stage_report.tcl
 CTS_INPUTS       = $(SETUP_INPUTS) flow/gates.tcl flow/cts.tcl flow/input_hold.tcl $(REPORT_INPUTS) $(SDC) $(PLACE_DB)
 GRT_INPUTS       = $(SETUP_INPUTS) flow/gates.tcl flow/global_route.tcl flow/input_hold.tcl $(REPORT_INPUTS) $(SDC) $(CTS_DB)
 ifeq ($(OUTLINE),2k)
-GRT_INPUTS      += flow/clock_balance.tcl
+GRT_INPUTS      += flow/clock_balance.tcl flow/clock_walk.tcl
 endif
 ROUTE_INPUTS     = $(SETUP_INPUTS) flow/gates.tcl flow/route.tcl $(SDC) $(GRT_DB)
 FINAL_INPUTS     = $(SETUP_INPUTS) flow/gates.tcl flow/final.tcl $(REPORT_INPUTS) flow/gds_merge.py $(SDC) $(FINAL_SOURCE_DB)
 ECO_INPUTS       = $(SETUP_INPUTS) flow/gates.tcl flow/eco.tcl $(SDC) $(ECO_START_DB) $(ECO_CHOICE)
+CLOCK_ECO_INPUTS = $(SETUP_INPUTS) flow/gates.tcl flow/clock_eco.tcl flow/clock_sizing.tcl flow/clock_walk.tcl $(SDC) $(ROUTE_DB)
 ROUTE_PICTURE_INPUTS = flow/route_pictures.py $(GRT_DB) $(FINAL_DB)
 
 # --------------------------------------------------------------------------
@@ -195,6 +202,9 @@ $(LAYOUT_DIR)/route/inputs.key: $(ROUTE_INPUTS) FORCE
 $(LAYOUT_DIR)/eco/inputs.key: $(ECO_INPUTS) FORCE
 	$(call stage_key,$(ECO_INPUTS),$(OUTLINE) $(ECO_COMMAND))
 
+$(LAYOUT_DIR)/clock-eco/inputs.key: $(CLOCK_ECO_INPUTS) FORCE
+	$(call stage_key,$(CLOCK_ECO_INPUTS),$(OUTLINE) $(CLOCK_ECO_COMMAND))
+
 # Release 1.2 is brought up to date first; its stage keys leave it as it is
 # unless its inputs changed. The narrowed outline needs the full one's, and
 # its ECO takes the spare group that the full outline's ECO chose.
@@ -228,7 +238,7 @@ include checks/mask.mk
 # --------------------------------------------------------------------------
 
 # synth, synth-sdc and the equivalence checks come from tools/synth.mk.
-.PHONY: floorplan place cts grt route eco final pictures route-pictures doc-images
+.PHONY: floorplan place cts grt route eco clock-eco final pictures route-pictures doc-images
 .PHONY: check-floorplan check-floorplan-fails check-place-fails check-pins check-pins-fails
 
 floorplan: $(FLOORPLAN_DB)
@@ -237,6 +247,7 @@ cts: $(CTS_DB)
 grt: $(GRT_DB)
 route: $(ROUTE_DB)
 eco: $(ECO_DB)
+clock-eco: $(CLOCK_ECO_DB)
 final: $(FINAL_DB)
 pictures: $(PICTURES)
 route-pictures: $(ROUTE_PICTURES)

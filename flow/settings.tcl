@@ -265,6 +265,27 @@ set clock_delay_buffer  sky130_fd_sc_hd__clkbuf_1
 set clock_balance_delay 0.220
 set clock_balance_rounds 1
 
+# Release 2.0 balances its clk_smp tree again on the routed layout
+# (clock_eco.tcl). In the first pass, branches whose registers are all early
+# take a delay buffer. In every pass, tree cells above registers outside a
+# window of this width are resized within their cell family where that
+# brings their registers in by the gain each on average, and keeps every
+# clock pin within the slew limit at the typical corner. Passes of changes
+# and routing repeat until the extracted skew is within the goal, which
+# leaves a margin below the 0.25 ns target.
+set clock_sizing_window 0.210
+set clock_sizing_gain   0.0005
+set clock_sizing_slew   0.140
+set clock_sizing_rounds 5
+set clock_delay_least   0.060
+set clock_delay_passes  1
+set clock_eco_skew      0.235
+set clock_eco_passes    3
+
+# Later branches take hold margin from the paths into them, so the ECO
+# repairs hold at the fast corner back to about what the layout had before.
+set clock_eco_hold_margin 0.130
+
 
 set hold_margin         0.150
 
