@@ -23,6 +23,8 @@ GRT_COMMAND       = $(PNR_RUN) flow/global_route.tcl
 ROUTE_COMMAND     = $(PNR_RUN) flow/route.tcl
 ECO_COMMAND       = $(PNR_RUN) flow/eco.tcl
 CLOCK_ECO_COMMAND = $(PNR_RUN) flow/clock_eco.tcl
+ANTENNA_ROUTE_COMMAND = $(PNR_RUN) flow/antenna_route.tcl
+ANTENNA_CHECK_COMMAND = $(PICTURE_RUN) flow/antenna_nets.tcl
 FINAL_COMMAND     = $(PNR_RUN) flow/final.tcl
 GDS_COMMAND       = $(LAYOUT_RUN) -r flow/gds_merge.py
 PICTURE_COMMAND   = $(PICTURE_RUN) flow/pictures.tcl
@@ -69,6 +71,17 @@ $(ECO_DB): $(LAYOUT_DIR)/eco/inputs.key
 $(CLOCK_ECO_DB): $(LAYOUT_DIR)/clock-eco/inputs.key
 	$(call run_logged,$(PNR_ENV) STAGE_DIR=$(@D) INPUT_DB=$(ROUTE_DB) SDC=$(SDC) $(CLOCK_ECO_COMMAND),$(@D)/clock_eco.log)
 	cat $(@D)/clock_eco.rpt
+
+# The router's antenna check missed a violation that the open tool's finds,
+# so the open tool checks the routed DEF before and after.
+$(ANTENNA_DB): $(LAYOUT_DIR)/antenna/inputs.key
+	$(call run_logged,$(PNR_ENV) INPUT_DEF=$(LAYOUT_DIR)/clock-eco/gfc.def REPORT=$(@D)/check_before.rpt \
+	    NETS=$(@D)/antenna_nets.txt $(ANTENNA_CHECK_COMMAND),$(@D)/check_before.log)
+	$(call run_logged,$(PNR_ENV) STAGE_DIR=$(@D) INPUT_DB=$(CLOCK_ECO_DB) NETS=$(@D)/antenna_nets.txt \
+	    $(ANTENNA_ROUTE_COMMAND),$(@D)/antenna_route.log)
+	$(call run_logged,$(PNR_ENV) INPUT_DEF=$(@D)/gfc.def REPORT=$(@D)/check_after.rpt NETS=$(@D)/antenna_left.txt \
+	    NO_VIOLATION=1 $(ANTENNA_CHECK_COMMAND),$(@D)/check_after.log)
+	cat $(@D)/antenna_nets.txt $(@D)/antenna.rpt
 
 $(FINAL_DB): $(LAYOUT_DIR)/final/inputs.key
 	$(call run_logged,$(PNR_ENV) STAGE_DIR=$(@D) INPUT_DB=$(FINAL_SOURCE_DB) SDC=$(SDC) $(FINAL_COMMAND),$(@D)/final.log)
