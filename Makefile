@@ -66,7 +66,7 @@ endif
 ifeq ($(RELEASE),1.3)
 FINAL_SOURCE_DB = $(ECO_DB)
 else ifeq ($(RELEASE),2.0)
-FINAL_SOURCE_DB = $(CLOCK_ECO_DB)
+FINAL_SOURCE_DB = $(ANTENNA_DB)
 else
 FINAL_SOURCE_DB = $(ROUTE_DB)
 endif
@@ -74,6 +74,10 @@ endif
 # Release 2.0 balances its clk_smp tree again on the routed layout, ahead
 # of the final stage.
 CLOCK_ECO_DB = $(LAYOUT_DIR)/clock-eco/gfc.odb
+
+# Its antenna stage then routes again each net that the open tool's antenna
+# check finds, and fails unless none is left.
+ANTENNA_DB   = $(LAYOUT_DIR)/antenna/gfc.odb
 
 ifeq ($(RELEASE),2.0)
 ifneq ($(OUTLINE),2k)
@@ -143,6 +147,7 @@ ROUTE_INPUTS     = $(SETUP_INPUTS) flow/gates.tcl flow/route.tcl $(SDC) $(GRT_DB
 FINAL_INPUTS     = $(SETUP_INPUTS) flow/gates.tcl flow/final.tcl $(REPORT_INPUTS) flow/gds_merge.py $(SDC) $(FINAL_SOURCE_DB)
 ECO_INPUTS       = $(SETUP_INPUTS) flow/gates.tcl flow/eco.tcl $(SDC) $(ECO_START_DB) $(ECO_CHOICE)
 CLOCK_ECO_INPUTS = $(SETUP_INPUTS) flow/gates.tcl flow/clock_eco.tcl flow/clock_sizing.tcl flow/clock_walk.tcl $(SDC) $(ROUTE_DB)
+ANTENNA_INPUTS   = $(SETUP_INPUTS) flow/gates.tcl flow/antenna_nets.tcl flow/antenna_route.tcl $(CLOCK_ECO_DB)
 ROUTE_PICTURE_INPUTS = flow/route_pictures.py $(GRT_DB) $(FINAL_DB)
 
 # --------------------------------------------------------------------------
@@ -205,6 +210,9 @@ $(LAYOUT_DIR)/eco/inputs.key: $(ECO_INPUTS) FORCE
 $(LAYOUT_DIR)/clock-eco/inputs.key: $(CLOCK_ECO_INPUTS) FORCE
 	$(call stage_key,$(CLOCK_ECO_INPUTS),$(OUTLINE) $(CLOCK_ECO_COMMAND))
 
+$(LAYOUT_DIR)/antenna/inputs.key: $(ANTENNA_INPUTS) FORCE
+	$(call stage_key,$(ANTENNA_INPUTS),$(OUTLINE) $(ANTENNA_CHECK_COMMAND) $(ANTENNA_ROUTE_COMMAND))
+
 # Release 1.2 is brought up to date first; its stage keys leave it as it is
 # unless its inputs changed. The narrowed outline needs the full one's, and
 # its ECO takes the spare group that the full outline's ECO chose.
@@ -238,7 +246,7 @@ include checks/mask.mk
 # --------------------------------------------------------------------------
 
 # synth, synth-sdc and the equivalence checks come from tools/synth.mk.
-.PHONY: floorplan place cts grt route eco clock-eco final pictures route-pictures doc-images
+.PHONY: floorplan place cts grt route eco clock-eco antenna final pictures route-pictures doc-images
 .PHONY: check-floorplan check-floorplan-fails check-place-fails check-pins check-pins-fails
 
 floorplan: $(FLOORPLAN_DB)
@@ -248,6 +256,7 @@ grt: $(GRT_DB)
 route: $(ROUTE_DB)
 eco: $(ECO_DB)
 clock-eco: $(CLOCK_ECO_DB)
+antenna: $(ANTENNA_DB)
 final: $(FINAL_DB)
 pictures: $(PICTURES)
 route-pictures: $(ROUTE_PICTURES)
@@ -372,6 +381,19 @@ check-pins-2k-fails:
 	cat $(PINS_2K_DAMAGED).log
 	grep -q '^FAIL  south pins changed order' $(PINS_2K_DAMAGED).log
 	@echo "check-pins-2k failed on the damaged DEF, as it must"
+
+# The antenna stage's check must fail on the clock ECO's DEF, in which the
+# tie net into capture SRAM 0's clk1 breaks the open tool's rule (R24).
+ANTENNA_BAD = $(LAYOUT_DIR)/antenna/bad
+
+.PHONY: check-antenna-fails
+check-antenna-fails: $(ANTENNA_DB)
+	mkdir -p $(ANTENNA_BAD)
+	! $(PNR_ENV) INPUT_DEF=$(LAYOUT_DIR)/clock-eco/gfc.def REPORT=$(ANTENNA_BAD)/check.rpt NETS=$(ANTENNA_BAD)/nets.txt \
+	    NO_VIOLATION=1 $(ANTENNA_CHECK_COMMAND) > $(ANTENNA_BAD)/check.log 2>&1 \
+	    || { echo "the antenna stage's check passed a DEF with a violation"; exit 1; }
+	grep -q 'still break an antenna rule' $(ANTENNA_BAD)/check.log
+	@echo "the antenna stage's check failed on the clock ECO's DEF, as it must"
 
 # --------------------------------------------------------------------------
 # Release 1.3: pictures and lists of the change

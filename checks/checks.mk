@@ -398,6 +398,7 @@ signoff-2k:
 	$(MAKE) --no-print-directory check-floorplan RELEASE=2.0 CHECK_DEF=$(FINAL_2K)/gfc.def CHECK_DB=$(FINAL_2K)/gfc.odb
 	$(MAKE) --no-print-directory check-pins-2k
 	$(MAKE) --no-print-directory check-pins-2k-fails
+	$(MAKE) --no-print-directory check-antenna-fails RELEASE=2.0
 	$(MAKE) --no-print-directory views RELEASE=2.0
 	$(MAKE) --no-print-directory check-views RELEASE=2.0
 	$(MAKE) --no-print-directory check-views-fails RELEASE=2.0
