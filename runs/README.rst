@@ -52,4 +52,7 @@ R19c  d98bdff / 2c65778a9f8a  final  +0.500    0.000     +0.129     8         0 
 R20   fe05251 / 2c65778a9f8a  final  +0.650    0.000     +0.126     7         0    429,164     r20_power_check
 R21   e9642be / 2c65778a9f8a  final  +1.170    0.000     +0.125     8         0    429,651     r21_2k_signoff
 R22   69d41c3 / 2c65778a9f8a  final  +1.170    0.000     +0.125     8         0    429,651     r22_release
+R23a  scratch / 2c65778a9f8a  grt    +0.409    0.000     +0.142     8         -    429,546     r23_overflow
+R23b  ac27d99 / 2c65778a9f8a  grt    +0.581    0.000     +0.146     1         -    429,602     r23_overflow
+R23c  scratch / 2c65778a9f8a  grt    +0.993    0.000     +0.149     6         -    429,162     r23_overflow
 ====  ======================  =====  ========  ========  =========  ========  ===  ==========  ===================
