@@ -1600,29 +1600,29 @@ routing completes them with no violation. Section 15.4's north pins start
 at 834.67 um of the die, over the register file, and the clock pins lie at
 545.33 um (``clk_smp``) and 547.63 um (``clk_reg``) in the pin channel.
 
-The mean ``clk_smp`` insertion delay at ss_100C_1v60 is 3.965 ns, 36% of
-the 11.02 ns period and 0.956 ns more than release 1.3's 3.009 ns. Its
-parts are listed below for the R21 layout (final DEF cc430a2c32e5, which
-R22 rebuilt unchanged) and release 1.3's full outline (R18). They were
+The mean ``clk_smp`` insertion delay at ss_100C_1v60 is 4.106 ns, 37% of
+the 11.02 ns period and 1.097 ns more than release 1.3's 3.009 ns. Its
+parts are listed below for the released layout, that of run R25 (final
+DEF 132df349e923), and for release 1.3's full outline (R18). They were
 read from the final databases with their extracted parasitics and the
 project's constraints, the specification's ``buf_2`` driver on the clock
 port included, by read-only timer queries at the input of every tree cell.
 Each part is averaged over all registers, so the parts add up to the mean.
 
 ===========================================  =================  =================  ==========
-Part of the mean arrival, ss_100C_1v60       Release 2.0 (R21)  Release 1.3 full   Difference
+Part of the mean arrival, ss_100C_1v60       Release 2.0 (R25)  Release 1.3 full   Difference
                                                                 (R18)
 ===========================================  =================  =================  ==========
-Pin to the root buffer's input (ns)          0.378              0.156              +0.222
-Root ``clkbuf_16`` and its net (ns)          0.507              0.479              +0.028
-Lone ``clkbuf_16`` to the first split (ns)   0.327              -                  +0.327
-Buffers below the first split (ns)           2.488              2.115              +0.374
-Clock gates and their nets (ns)              0.266              0.260              +0.006
-Mean arrival at the registers (ns)           3.965              3.009              +0.956
+Pin to the root buffer's input (ns)          0.389              0.156              +0.234
+Root ``clkbuf_16`` and its net (ns)          0.513              0.479              +0.034
+Lone ``clkbuf_16`` to the first split (ns)   0.330              -                  +0.330
+Buffers below the first split (ns)           2.614              2.115              +0.500
+Clock gates and their nets (ns)              0.260              0.260              +0.000
+Mean arrival at the registers (ns)           4.106              3.009              +1.097
 Registers                                    6,493              6,450
-Tree cells above a register                  9 to 12, mean      7 to 8, mean       +2.83
-                                             10.44              7.61
-Buffers below the first split, mean          7.66               5.83               +1.83
+Tree cells above a register                  10 to 13, mean     7 to 8, mean       +3.47
+                                             11.08              7.61
+Buffers below the first split, mean          8.31               5.83               +2.47
 ===========================================  =================  =================  ==========
 
 The ``clk_smp`` pin lies at x = 545.33 um on the south edge, in the pin
@@ -1630,40 +1630,48 @@ channel, and the logic band begins 486 um higher. Its net climbs the
 channel over 506 um of wire to the root buffer at (557, 487) um, in the
 band's lowest row. Release 1.3's root stood at the south edge, 160 um from
 its pin, with 162 um of wire. The clock input therefore loads its driver
-with 0.068 pF against 0.026 pF. Behind the specification's ``buf_2`` that
-load costs 0.222 ns up to the root and slows the root's input edge. From
+with 0.070 pF against 0.026 pF. Behind the specification's ``buf_2`` that
+load costs 0.234 ns up to the root and slows the root's input edge. From
 an ideal edge at the pin, as the timing views count (``integration.rst``
-section 9), the wire adds 3 ps, the root stage is 0.097 ns faster than
+section 9), the wire adds 3 ps, the root stage is 0.098 ns faster than
 release 1.3's, whose net runs 939 um to the first split, and the
-difference in the mean is 0.611 ns (3.369 against 2.759 ns). The driver
-on the longer port net thus accounts for 0.345 ns.
+difference in the mean is 0.733 ns (3.492 against 2.759 ns). The driver
+on the longer port net thus accounts for 0.364 ns.
 
-Depth makes up the rest. The buffers below the root add 0.70 ns, of which
+Depth makes up the rest. The buffers below the root add 0.83 ns, of which
 the faster root gives back 0.10 ns. The root stands above the channel,
 557 um from the west edge, while the registers' centre lies at
 x = 1,005 um. It reaches the first split, whose two buffers lie at
 (793, 626) and (1,019, 637) um, through a lone ``clkbuf_16`` at
-(920, 631) um, which adds 0.327 ns. Release 1.3's root drives both halves
+(920, 631) um, which adds 0.330 ns. Release 1.3's root drives both halves
 of the tree over one net. Levels 1 to 7 of the 2.0 tree hold 1, 1, 2, 6,
-12, 16 and 20 tree cells, against 1, 2, 5, 14, 48, 129 and 339 in release
+12, 15 and 17 tree cells, against 1, 2, 5, 14, 48, 129 and 339 in release
 1.3, so the top of the tree fans out slowly along the band. The clock
-gates are reached at 2.582 ns on average against 1.702 ns, and behind
+gates are reached at 2.718 ns on average against 1.702 ns, and behind
 them a register passes 0.2 buffers more. The tree builder balances every
 branch to the latest one, and in release 2.0 it does so with 53 buffers
 in series, each driving one tree cell within 30 um. They stand in front
-of 4,366 registers and add 0.349 ns to the mean, against 0.056 ns from
-release 1.3's 24. The 60 delay cells of the clock balancing (R19) add
-0.020 ns. Each buffer stage below the split is shorter (0.325 against
-0.363 ns), which gives back about 0.22 ns of what the 1.83 extra levels
-cost. The clock gates cost the same in both releases.
+of 4,366 registers and add 0.340 ns to the mean, against 0.056 ns from
+release 1.3's 24. The 59 delay cells of the balancing on the global
+routes add 0.019 ns. Each buffer stage below the split is shorter (0.315
+against 0.363 ns), which gives back about 0.28 ns of what the 2.47 extra
+levels cost. The clock gates cost the same in both releases.
+
+The clock ECO on the routed layout (``flow/clock_eco.tcl``) put 17 delay
+buffers in front of wholly early branches. They stand in front of 4,194
+registers and add 0.128 ns to the mean, 0.093 ns of it from the two in
+front of the datapath gate (1,808 registers) and of one branch of 1,230
+registers. They make up most of the difference from the first cut of
+this layout (R21), which had no clock ECO and whose mean was 3.965 ns.
 
 Along the path to the register nearest the mean
-(``u_capture.port_data[21]``, 3.965 ns), the clock reaches the root at
-0.378 ns, the first split at 1.211 ns and the capture gate, the seventh
-cell, at 2.441 ns, and passes eleven cells in all. In release 1.3 the
-register nearest the mean (``u_tx_line.line_data[456]``, 3.009 ns) is
-reached through the root at 0.156 ns, the first split at 0.634 ns and its
-gate, the sixth cell, at 2.151 ns, after eight cells. No tree was built
-again, so it is not shown how much of the depth a clock pin nearer the
-band or a root placed further east would save. The insertion delay is
-not a target, but the top level must balance ``clk_smp`` to it.
+(``u_estimator.g_tap[20].u_correlator.low_q[3]``, 4.106 ns), the clock
+reaches the root at 0.389 ns, the first split at 1.232 ns and the
+datapath gate, the sixth cell, at 2.221 ns, behind one of the ECO's delay
+buffers, and passes ten cells in all. In release 1.3 the register nearest
+the mean (``u_tx_line.line_data[456]``, 3.009 ns) is reached through the
+root at 0.156 ns, the first split at 0.634 ns and its gate, the sixth
+cell, at 2.151 ns, after eight cells. The tree was not built again, so it
+is not shown how much of the depth a clock pin nearer the band or a root
+placed further east would save. The insertion delay is not a target, but
+the top level must balance ``clk_smp`` to it.

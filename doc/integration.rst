@@ -351,8 +351,8 @@ Supplies                ``vccd1`` and ``vssd1`` on met5 as before; the
                         (26.9 mA), 16 mW of it the macros' assumed power, and
                         the block's own drop is 3.95 mV (0.22%) with feeds at
                         both die edges
-Timing views            new; ``clk_smp`` insertion from the clock pin 3.28 to
-                        3.56 ns at ss_100C_1v60 (2.67 to 2.89 ns in 1.3), so
+Timing views            new; ``clk_smp`` insertion from the clock pin 3.40 to
+                        3.65 ns at ss_100C_1v60 (2.67 to 2.89 ns in 1.3), so
                         the top level must balance ``clk_smp`` anew (below)
 Constraints (SDC)       same commands
 Scan chains             eight chains as before, the ``clk_smp`` chains 927 to
@@ -368,26 +368,27 @@ The top level must balance its ``clk_smp`` to them. Their values in ns,
 for a rising clock with an ideal edge at the pin, are listed below with
 the mean over all registers, which the timer gives on the same netlist,
 parasitics and constraints. They were read from the hand-off views of the
-R21 layout, which R22 rebuilt unchanged, and of release 1.3's full outline
-(R18).
+released layout, that of run R25 (final DEF 132df349e923), and of release
+1.3's full outline (R18).
 
 =============  ========  ========  ======  ========  ========  ======
 Corner         2.0       2.0       2.0     1.3       1.3       1.3
                earliest  latest    mean    earliest  latest    mean
 =============  ========  ========  ======  ========  ========  ======
-ss_100C_1v60   3.277     3.561     3.369   2.673     2.888     2.759
-tt_025C_1v80   1.800     1.979     1.858   1.471     1.579     1.517
-ff_n40C_1v95   1.181     1.317     1.231   0.980     1.051     1.011
+ss_100C_1v60   3.403     3.648     3.492   2.673     2.888     2.759
+tt_025C_1v80   1.858     2.023     1.922   1.471     1.579     1.517
+ff_n40C_1v95   1.218     1.346     1.272   0.980     1.051     1.011
 =============  ========  ========  ======  ========  ========  ======
 
 At ss_100C_1v60 an input transition of 0.224 ns adds 0.10 ns to both
-arcs. The clock input's capacitance is 0.068 pF against 0.026 pF
+arcs. The clock input's capacitance is 0.070 pF against 0.026 pF
 in release 1.3, most of it the 506 um of wire up the pin channel to the
 root buffer. The hand-off SDC counts its port delays from arrivals that
-include the specification's ``buf_2`` driver on that wire (mean 3.964 ns
-at ss_100C_1v60 and 1.426 ns at ff_n40C_1v95), about 0.6 ns above the
-view at ss_100C_1v60. The cause of the later tree is given in
-``floorplan.rst`` section 15.6.
+include the specification's ``buf_2`` driver on that wire (mean 4.106 ns
+at ss_100C_1v60 and 1.472 ns at ff_n40C_1v95), about 0.6 ns above the
+view at ss_100C_1v60. The clock ECO's 17 delay buffers make the tree
+later by 0.128 ns at ss_100C_1v60. The cause of the later tree is given
+in ``floorplan.rst`` section 15.6.
 
 Release 2.0 is not signed off: the sign-off command stops its power and
 IR-drop checks on a locked power assumption for a macro that this release
