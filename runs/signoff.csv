@@ -19,18 +19,19 @@ gfc_2k,aspect_ratio,2.26771
 gfc_2k,bench_cycles_per_sample,6
 gfc_2k,bench_latency_cycles,7
 gfc_2k,bench_swap_cycles,4117
-gfc_2k,cell_area_um2,429651
+gfc_2k,cell_area_um2,437157
 gfc_2k,core_area_um2,859800
 gfc_2k,die_area_um2,1.82706e+06
 gfc_2k,excepted_endpoints,9620
 gfc_2k,exceptions,14
-gfc_2k,hold_slack_ns,0.124954
+gfc_2k,hold_slack_ns,0.14486
 gfc_2k,max_delays_ns,10
 gfc_2k,period_ns,11.022
-gfc_2k,setup_slack_ns,1.17036
+gfc_2k,power_mw,48.7003
+gfc_2k,setup_slack_ns,1.15503
 gfc_2k,synth_cells,31441
 gfc_2k,timed_endpoints,31058
-gfc_2k,wire_length_um,1.70606e+06
+gfc_2k,wire_length_um,1.71764e+06
 gfc_eco,bench_cycles_per_sample,6
 gfc_eco,bench_latency_cycles,7
 gfc_eco,bench_swap_cycles,4117
