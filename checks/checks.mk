@@ -63,7 +63,7 @@ POWER_NETLIST    ?= $(LAYOUT_ROOT)/$(OUTLINE)/final/gfc.v
 POWER_TABLE      ?= $(SIGNOFF_OUT)/power_$(OUTLINE).rst
 POWER_RUN_NAME   ?= $(notdir $(POWER_RUN))
 POWER_INSTANCES  ?= $(POWER_RUN)/power/instances.tsv
-POWER_TABLE_ARGS ?= --report $(POWER_RUN)/report.json
+POWER_TABLE_ARGS ?= --report $(POWER_RUN)/report.json --config $(POWER_CONFIG)
 
 .PHONY: power-table check-power-table-fails
 power-table:
