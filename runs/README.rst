@@ -55,4 +55,9 @@ R22   69d41c3 / 2c65778a9f8a  final  +1.170    0.000     +0.125     8         0 
 R23a  scratch / 2c65778a9f8a  grt    +0.409    0.000     +0.142     8         -    429,546     r23_overflow
 R23b  ac27d99 / 2c65778a9f8a  grt    +0.581    0.000     +0.146     1         -    429,602     r23_overflow
 R23c  scratch / 2c65778a9f8a  grt    +0.993    0.000     +0.149     6         -    429,162     r23_overflow
+R24a  scratch / 2c65778a9f8a  final  +0.510    0.000     +0.129     8         0    -           r24_clock_eco
+R24g  scratch / 2c65778a9f8a  final  +0.461    0.000     +0.103     1         0    -           r24_clock_eco
+R24i  6bf2f26 / 2c65778a9f8a  final  +0.383    0.000     +0.149     1         0    437,157     r24_clock_eco
+R24j  scratch / 2c65778a9f8a  final  +0.324    0.000     +0.148     5         0    -           r24_clock_eco
+R25   c92dcf0 / 2c65778a9f8a  final  +1.155    0.000     +0.145     1         0    437,157     r25_2k_signoff
 ====  ======================  =====  ========  ========  =========  ========  ===  ==========  ===================

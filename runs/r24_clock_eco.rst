@@ -38,7 +38,10 @@ and repeats on the new extraction.
 =======
 
 The runs are listed below. Skew is the project's register skew at the
-final stage (extracted, ss), setup and hold are from ``final.rpt``, and
+final stage (``make clock-tree-report``, extracted, ss), except where
+marked with an asterisk, which is the clock ECO's own measure of its last
+pass, taken with three corners loaded; setup and hold are from
+``final.rpt``, and
 the sign-off columns come from ``signoff run --only clocks,slack,electrical``
 on the same layout where it was run. R24e to R24j carry R23b's global
 route.
@@ -55,14 +58,14 @@ R24c   as R24b, window 0.21 ns                   0.274  +0.640  +0.118  -       
 R24d   as R24c, three passes                     0.223  +0.450  +0.122  (fail)    +1.164    +0.118
 R24e   R24d with a slew limit of 0.14 ns at      0.270  +0.466  +0.111  -         -         -
        tt, on R23b's route
-R24f   R24e with delay buffers in every pass     0.328  +0.252  +0.064  -         -         -
+R24f   R24e with delay buffers in every pass     0.328* +0.252  +0.064  -         -         -
 R24g   R24e with delay buffers in the first      0.241  +0.461  +0.103  0.267     +1.157    +0.089
        pass only
-R24h   R24g and hold repaired to 0.15 ns         0.248  +0.384  +0.163  -         -         -
+R24h   R24g and hold repaired to 0.15 ns         0.248* +0.384  +0.163  -         -         -
        (2,010 cells)
-R24i   R24g and hold repaired to 0.13 ns         0.248  +0.383  +0.149  0.269     +1.155    +0.145
+R24i   R24g and hold repaired to 0.13 ns         0.244  +0.383  +0.149  0.269     +1.155    +0.145
        (1,826 cells)
-R24j   R24i with the tap-bank gates cloned,      0.262  +0.324  +0.148  -         -         -
+R24j   R24i with the tap-bank gates cloned,      0.262* +0.324  +0.148  -         -         -
        133 copies, no balancing on global
        routes
 =====  ========================================  =====  ======  ======  ========  ========  ========
@@ -83,13 +86,13 @@ Delay buffers in front of wholly early branches, with their size chosen
 like a tree cell's, lifted them. Placed in every pass (R24f), each pass
 measured a later latest register after the previous pass's routing and
 added more, and the skew grew to 0.328 ns. Placed in the first pass only
-(R24g), 17 buffers, one in front of the datapath gate, and 33 resized
+(R24g), 17 buffers, one in front of the datapath gate, and 34 resized
 cells gave 0.241 ns. The later branches took hold margin from the paths
 into them (sign-off hold +0.089 against +0.125 ns), so the stage ends with
 a hold repair at the fast corner on the extracted layout. At a margin of
 0.13 ns (R24i) it added 1,826 buffers, and sign-off's hold came to +0.145
 ns. The extra passes and the repair also moved the skew from 0.241 to
-0.248 ns.
+0.244 ns (0.248 ns by the ECO's own measure).
 
 Cloning (R24j) split each tap-bank gate into three copies of about 11
 registers each, placed at their clusters' centres. At the tree stage the
@@ -119,15 +122,16 @@ no violation. The stage's check was seen to fail on the clock ECO's DEF
 5. Result
 =========
 
-R24i is kept, with the antenna stage: 17 delay buffers, 33 tree cells
-resized and 1,826 hold buffers on the routed layout. The project's
-register skew is 0.248 ns, within the 0.25 ns target, and sign-off's own
+R24i is kept, with the antenna stage: 17 delay buffers, 32 tree cells
+resized (a 33rd went back to its size in a later pass) and 1,826 hold
+buffers on the routed layout. The project's register skew is 0.244 ns,
+within the 0.25 ns target, and sign-off's own
 ``clk_smp`` skew figure is 0.269 ns, from 0.306 ns. With R23b, global
 routing leaves 1 edge over, from 8. Sign-off's hold rose from +0.125 to
 +0.145 ns, and its setup fell from +1.170 to +1.155 ns, 15 ps less, on a
 path inside the estimator whose registers both lie behind the datapath
-gate. The mean insertion delay grew from 3.965 to about 4.10 ns at ss,
-mostly from the delay buffer in front of the datapath gate. The whole
+gate. The mean insertion delay grew from 3.965 to 4.106 ns at ss, 0.128 ns of
+it from the 17 delay buffers (``doc/floorplan.rst`` section 15.6). The whole
 sign-off of this layout is R25.
 
 Not run: a clock ECO that picks the best pass rather than the last, and
