@@ -1520,14 +1520,14 @@ output stage. The channels hold no cells, so they hold no spares.
 15.6 Results
 ------------
 
-The release 2.0 layout was built by ``make final RELEASE=2.0`` at commit
-e9642be and signed off in run R21 (``runs/r21_2k_signoff.rst``), which
-passed 26 checks and left ``power``, ``ir`` and the power goal open: the
-sign-off command stops them on the locked power assumption for the 1 KB
-capture macro, which this release no longer has, and the project's power
-check stands in for them (run R20, ``make power-check RELEASE=2.0``).
-SRAM paths, power and IR drop rest on the macros' typical-only views and
-are estimates.
+Release 2.0.1 is built by ``make final RELEASE=2.0`` and was signed off in
+run R25 (``runs/r25_2k_signoff.rst``), which passed all 29 checks, power
+and IR drop among them. After detailed routing, the flow balances the
+``clk_smp`` tree again on the extracted wires (section 15.7) and routes
+again each net that the antenna check of the open tool lists. The first
+cut, release 2.0 (R21), had neither stage and the pin regions of section
+15.7's first paragraph. SRAM paths, power and IR drop rest on the macros'
+typical-only views and are estimates.
 
 The pictures below show the placement, its density, the routed layout and
 the global-route congestion, written by ``make pictures`` and ``make
@@ -1543,62 +1543,63 @@ route-pictures`` with ``RELEASE=2.0``.
 
 .. figure:: images/gfc_2k_route.png
 
-   Release 2.0, routed
+   Release 2.0.1, routed
 
 .. figure:: images/gfc_2k_congestion.png
 
-   Release 2.0, gcell edges over the adjusted capacity at global route
+   Release 2.0.1, the one gcell edge over the adjusted capacity at global
+   route
 
-Release 2.0 is set against release 1.3's full outline in the table below,
-both from whole sign-off runs (R21 and R18) unless a source is named.
+Release 2.0.1 is set against the first cut and release 1.3's full outline
+in the table below, all from whole sign-off runs (R25, R21 and R18) unless
+a source is named.
 
-=====================================  ======================  ======================
-Figure                                 Release 2.0 (R21)       Release 1.3 full (R18)
-=====================================  ======================  ======================
-Die (um)                               2,035.50 x 897.60       2,488.14 x 1,139.68
-Die area (um2)                         1,827,065               2,835,683
-Width over height                      2.268                   2.183
-SRAM macros, area (um2)                3, 759,789              7, 1,410,353
-Synthesized cells                      31,441                  31,336
-Placed cells with spares, taps apart   35,964                  35,540
-Standard-cell area (um2)               429,651                 421,758
-Utilization after placement            47.8%                   40.8%
-Utilization of the final layout        51.1%                   42.8%
-Wire length (mm)                       1,706.1                 1,829.2
-Power at the workload (mW)             48.47 (R20 method)      60.48
-Setup, func, ss_100C_1v60 (ns)         +1.170                  +0.355
-Hold, func, ff_n40C_1v95 (ns)          +0.125                  +0.131
-Setup, shift, ss_100C_1v60 (ns)        +1.731                  +1.623
-Register skew, project report (ns)     0.285                   0.216
-Clock skew, sign-off (ns)              0.306                   0.171
-Mean insertion delay (ns)              3.965                   3.009
-Port-register skew (ns)                0.142                   0.056
-Clock slew at tt (ps)                  95.7                    93.8
-Static IR drop, worst rail             0.219% (R20 method)     0.23%
-Global-route overflow (edges)          8                       0
-DRC, router violations                 0, 0                    0, 0
-=====================================  ======================  ======================
+=====================================  ===================  =================  ===================
+Figure                                 Release 2.0.1 (R25)  Release 2.0 (R21)  Release 1.3 full
+                                                                               (R18)
+=====================================  ===================  =================  ===================
+Die (um)                               2,035.50 x 897.60    same               2,488.14 x 1,139.68
+Die area (um2)                         1,827,065            same               2,835,683
+Width over height                      2.268                same               2.183
+SRAM macros, area (um2)                3, 759,789           same               7, 1,410,353
+Synthesized cells                      31,441               same               31,336
+Placed cells, final, taps apart        37,816               35,964             35,540
+Standard-cell area (um2)               437,157              429,651            421,758
+Utilization after placement            47.8%                47.8%              40.8%
+Utilization of the final layout        51.9%                51.1%              42.8%
+Wire length (mm)                       1,717.6              1,706.1            1,829.2
+Power at the workload (mW)             48.70                48.47 (R20         60.48
+                                                            method)
+Setup, func, ss_100C_1v60 (ns)         +1.155               +1.170             +0.355
+Hold, func, ff_n40C_1v95 (ns)          +0.145               +0.125             +0.131
+Setup, shift, ss_100C_1v60 (ns)        +1.651               +1.731             +1.623
+Register skew, project report (ns)     0.244                0.285              0.216
+Clock skew, sign-off (ns)              0.269                0.306              0.171
+Mean insertion delay (ns)              4.106                3.965              3.009
+Port-register skew (ns)                0.108                0.142              0.056
+Clock slew at tt (ps)                  111.7                95.7               93.8
+Static IR drop, worst rail             0.221%               0.219% (R20        0.23%
+                                                            method)
+Global-route overflow (edges)          1                    8                  0
+DRC, router violations                 0, 0                 0, 0               0, 0
+=====================================  ===================  =================  ===================
 
 The worst setup path at ss_100C_1v60 runs inside the estimator, from
 ``u_estimator.difference_negative[13]`` to
-``u_estimator.g_tap[14].u_correlator.high_q[10]``, with 1.170 ns to
+``u_estimator.g_tap[14].u_correlator.high_q[10]``, with 1.155 ns to
 spare. The capture's port registers and read path, whose row arithmetic
 review finding B-2 moved ahead of the write select, are not among the
 worst paths. All 64 read-data registers lie within 42.3 um of their
-``dout0`` pins.
+``dout0`` pins. Section 15.4's north pins start at 834.67 um of the die,
+over the register file, and the clock pins lie at 545.33 um
+(``clk_smp``) and 547.63 um (``clk_reg``) in the pin channel.
 
-Two targets of the release are not met and stand in ``signoff/pending``.
-The ``clk_smp`` register skew is 0.285 ns against 0.25 ns: the 48 tap-bank
-gates each clock 32 registers spread over about 350 by 250 um of the long
-band, and their branches arrive last. A delay buffer in front of a tree
-cell adds 0.15 to 0.23 ns, as much as the target, so balancing the early
-leaves on the global routes (``flow/clock_balance.tcl``) took the skew
-from 0.322 ns only to 0.285 ns (R19). Global routing leaves 8 gcell edges
-(9 tracks) over the adjusted capacity, two at the mouth of the macro
-channel and one or two over capture SRAM 0's read registers, and detailed
-routing completes them with no violation. Section 15.4's north pins start
-at 834.67 um of the die, over the register file, and the clock pins lie at
-545.33 um (``clk_smp``) and 547.63 um (``clk_reg``) in the pin channel.
+The ``clk_smp`` register skew of 0.244 ns meets the 0.25 ns target, but
+sign-off's own skew figure, 0.269 ns, is over it, and global routing
+leaves 1 gcell edge one track over the adjusted capacity, in the tap bank
+where the 48 tap-bank gates stand together. Both stand in
+``signoff/pending``. Detailed routing completes the edge with no
+violation.
 
 The mean ``clk_smp`` insertion delay at ss_100C_1v60 is 4.106 ns, 37% of
 the 11.02 ns period and 1.097 ns more than release 1.3's 3.009 ns. Its
@@ -1675,3 +1676,37 @@ cell, at 2.151 ns, after eight cells. The tree was not built again, so it
 is not shown how much of the depth a clock pin nearer the band or a root
 placed further east would save. The insertion delay is not a target, but
 the top level must balance ``clk_smp`` to it.
+
+15.7 Routing regions, clock ECO and antenna stage
+-------------------------------------------------
+
+Global routing keeps a larger reserve on met1 and met2 over each SRAM's
+pin rows. In release 2.0.1 the two capture SRAMs' regions are joined
+across the macro channel, and each region's top edge ends on the gcell
+line below the logic band (483.0 um over the capture SRAMs, 462.3 um over
+the history), so that neither the channel's middle gcell column nor the
+band's lowest row, which holds the read-data registers, is cut twice.
+This took the overflow from 8 gcell edges to 1 (R23).
+
+The tree builder's estimate read the datapath gate's registers 0.06 ns
+later than the extracted wires do, so the tree is balanced once more after
+detailed routing (``flow/clock_eco.tcl``, R24). Each pass extracts the
+layout and measures every register. In the first pass a delay buffer goes
+in front of each branch whose registers are all early and stay below the
+latest one. In every pass the tree cells above registers outside a
+0.21 ns window are resized within their family where that brings the
+registers in and keeps every clock pin within 0.14 ns of slew at the
+typical corner. The changed cells are legalized and routed again, and the
+passes end at 0.235 ns or after three. The later branches take hold
+margin from the paths into them, so hold is then repaired at the fast
+corner to 0.13 ns. On the released layout this put in 17 delay buffers,
+resized 32 tree cells and added 1,826 hold buffers.
+
+The router's antenna check counts the gate area of every load on a net,
+and the open tool's, which sign-off uses, holds each pin on its own. The
+antenna stage therefore checks the routed layout with the latter, and
+routes each net that it lists again with metal bridges alone, after
+removing the net's diodes and unread load gates. On the released layout
+this took the tie net into capture SRAM 0's ``clk1`` pin off 450 um of
+met4.
+

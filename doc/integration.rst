@@ -347,9 +347,9 @@ Macros                  three: the transmit history (32x256) and two 2 KB
                         capture macros, in one row along the south edge; the
                         block's abstract obstructs them as before
 Supplies                ``vccd1`` and ``vssd1`` on met5 as before; the
-                        workload draws 48.47 mW in the project's estimate
-                        (26.9 mA), 16 mW of it the macros' assumed power, and
-                        the block's own drop is 3.95 mV (0.22%) with feeds at
+                        workload draws 48.70 mW (27.1 mA, sign-off R25),
+                        16 mW of it the macros' assumed power, and the
+                        block's own drop is 3.99 mV (0.22%) with feeds at
                         both die edges
 Timing views            new; ``clk_smp`` insertion from the clock pin 3.40 to
                         3.65 ns at ss_100C_1v60 (2.67 to 2.89 ns in 1.3), so
@@ -390,8 +390,11 @@ view at ss_100C_1v60. The clock ECO's 17 delay buffers make the tree
 later by 0.128 ns at ss_100C_1v60. The cause of the later tree is given
 in ``floorplan.rst`` section 15.6.
 
-Release 2.0 is not signed off: the sign-off command stops its power and
-IR-drop checks on a locked power assumption for a macro that this release
-does not have, and the clock skew and global-route overflow targets of
-the release are missed (``floorplan.rst`` section 15.6). Every other
-check of the command passed in run R21.
+Release 2.0.1 is signed off: run R25 passed every check of the command
+on the released layout, power and IR drop included. Sign-off's own
+``clk_smp`` skew figure, 0.269 ns, is over the release's 0.25 ns, while
+the project's register skew is 0.244 ns, and global routing leaves one
+gcell edge over its reserve (``floorplan.rst`` section 15.6). Neither
+changes a view. The first cut, release 2.0 at commit 69d41c3, had other
+views (clock arcs 3.28 to 3.56 ns at ss_100C_1v60), which release 2.0.1's
+replace.
