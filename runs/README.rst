@@ -60,4 +60,5 @@ R24g  scratch / 2c65778a9f8a  final  +0.461    0.000     +0.103     1         0 
 R24i  6bf2f26 / 2c65778a9f8a  final  +0.383    0.000     +0.149     1         0    437,157     r24_clock_eco
 R24j  scratch / 2c65778a9f8a  final  +0.324    0.000     +0.148     5         0    -           r24_clock_eco
 R25   c92dcf0 / 2c65778a9f8a  final  +1.155    0.000     +0.145     1         0    437,157     r25_2k_signoff
+R26   c7793fb / 2c65778a9f8a  final  +1.155    0.000     +0.145     1         0    437,157     r26_release
 ====  ======================  =====  ========  ========  =========  ========  ===  ==========  ===================
