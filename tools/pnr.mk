@@ -13,7 +13,7 @@ LAYOUT_TOOL   ?= klayout
 PNR_RUN        = $(PNR) -no_init -no_splash -threads $(PNR_THREADS) -exit
 PICTURE_RUN    = QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -no_init -no_splash -threads $(PNR_THREADS) -exit
 LAYOUT_RUN     = $(LAYOUT_TOOL) -zz
-PNR_ENV        = OUTLINE=$(OUTLINE) VIEWS_DIR=$(VIEWS_DIR)
+PNR_ENV        = OUTLINE=$(OUTLINE) RELEASE=$(RELEASE) VIEWS_DIR=$(VIEWS_DIR)
 
 FLOORPLAN_COMMAND = $(PNR_RUN) $(FLOORPLAN_SCRIPT)
 PLACE_COMMAND     = $(PNR_RUN) flow/place.tcl
@@ -75,9 +75,9 @@ $(CLOCK_ECO_DB): $(LAYOUT_DIR)/clock-eco/inputs.key
 # The router's antenna check missed a violation that the open tool's finds,
 # so the open tool checks the routed DEF before and after.
 $(ANTENNA_DB): $(LAYOUT_DIR)/antenna/inputs.key
-	$(call run_logged,$(PNR_ENV) INPUT_DEF=$(LAYOUT_DIR)/clock-eco/gfc.def REPORT=$(@D)/check_before.rpt \
+	$(call run_logged,$(PNR_ENV) INPUT_DEF=$(ANTENNA_SOURCE_DEF) REPORT=$(@D)/check_before.rpt \
 	    NETS=$(@D)/antenna_nets.txt $(ANTENNA_CHECK_COMMAND),$(@D)/check_before.log)
-	$(call run_logged,$(PNR_ENV) STAGE_DIR=$(@D) INPUT_DB=$(CLOCK_ECO_DB) NETS=$(@D)/antenna_nets.txt \
+	$(call run_logged,$(PNR_ENV) STAGE_DIR=$(@D) INPUT_DB=$(ANTENNA_SOURCE_DB) NETS=$(@D)/antenna_nets.txt \
 	    $(ANTENNA_ROUTE_COMMAND),$(@D)/antenna_route.log)
 	$(call run_logged,$(PNR_ENV) INPUT_DEF=$(@D)/gfc.def REPORT=$(@D)/check_after.rpt NETS=$(@D)/antenna_left.txt \
 	    NO_VIOLATION=1 $(ANTENNA_CHECK_COMMAND),$(@D)/check_after.log)

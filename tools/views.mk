@@ -25,7 +25,7 @@ VIEW_CORNERS  = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 FINAL_SOURCE  = $(abspath $(LAYOUT_DIR)/final)
 
 # Each outline's own sign-off configuration
-VIEWS_SIGNOFF_CONFIG ?= $(if $(filter narrow,$(OUTLINE)),signoff/gfc_narrow_lp.toml,$(if $(filter 2k,$(OUTLINE)),signoff/gfc_2k.toml,signoff/gfc_lp.toml))
+VIEWS_SIGNOFF_CONFIG ?= $(if $(filter narrow,$(OUTLINE)),signoff/gfc_narrow_lp.toml,$(if $(filter 2k,$(OUTLINE)),$(if $(filter 2.1,$(RELEASE)),signoff/gfc_2k_clock.toml,signoff/gfc_2k.toml),signoff/gfc_lp.toml))
 VIEWS_SDC_INPUTS      = $(VIEWS_SIGNOFF_CONFIG) $(wildcard constraints/*.sdc) flow/sdc_copy.py
 
 # Hand-off constraints carry setup at the slow corner and hold at the fast
