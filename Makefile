@@ -6,8 +6,8 @@
 # layers. Its RTL and bench are copies of rtl/ and tb/ with the patches in
 # eco/ applied, and all that it builds goes below build/gfc-eco.
 RELEASE ?= 1.2
-ifeq ($(filter $(RELEASE),1.2 1.3 2.0),)
-$(error RELEASE must be 1.2, 1.3 or 2.0)
+ifeq ($(filter $(RELEASE),1.2 1.3 2.0 2.1),)
+$(error RELEASE must be 1.2, 1.3, 2.0 or 2.1)
 endif
 
 ECO_ROOT = build/gfc-eco
@@ -22,11 +22,15 @@ endif
 # Release 2.0 captures into two 2 KB SRAMs in place of the six 1 KB ones.
 # Its file list is design_2k.json, its one outline is 2k, and all that it
 # builds goes below build/gfc-2k.
+# Release 2.1 is release 2.0's netlist, outline, macros and pins with a
+# clock tree of its own (flow/clock_tree.tcl); it builds below
+# build/gfc-2k-clock from release 2.0's synthesis.
 SRAM_MASTERS = sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_1kbyte_1rw1r_32x256_8
-ifeq ($(RELEASE),2.0)
+RELEASE_2K   = $(filter 2.0 2.1,$(RELEASE))
+ifneq ($(RELEASE_2K),)
 DESIGN_JSON  ?= design_2k.json
 SYNTH_DIR     = build/gfc-2k/synth
-LAYOUT_ROOT   = build/gfc-2k
+LAYOUT_ROOT   = $(if $(filter 2.1,$(RELEASE)),build/gfc-2k-clock,build/gfc-2k)
 OUTLINE      ?= 2k
 SRAM_MASTERS  = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 endif
@@ -65,7 +69,7 @@ ECO_CHOICE   = $(ECO_ROOT)/full/eco/spare_choice.tcl
 endif
 ifeq ($(RELEASE),1.3)
 FINAL_SOURCE_DB = $(ECO_DB)
-else ifeq ($(RELEASE),2.0)
+else ifneq ($(RELEASE_2K),)
 FINAL_SOURCE_DB = $(ANTENNA_DB)
 else
 FINAL_SOURCE_DB = $(ROUTE_DB)
@@ -76,12 +80,19 @@ endif
 CLOCK_ECO_DB = $(LAYOUT_DIR)/clock-eco/gfc.odb
 
 # Its antenna stage then routes again each net that the open tool's antenna
-# check finds, and fails unless none is left.
+# check finds, and fails unless none is left. Release 2.1's tree is built
+# balanced, and its antenna stage reads the routed layout.
 ANTENNA_DB   = $(LAYOUT_DIR)/antenna/gfc.odb
+ifeq ($(RELEASE),2.1)
+ANTENNA_SOURCE_DB = $(ROUTE_DB)
+else
+ANTENNA_SOURCE_DB = $(CLOCK_ECO_DB)
+endif
+ANTENNA_SOURCE_DEF = $(basename $(ANTENNA_SOURCE_DB)).def
 
-ifeq ($(RELEASE),2.0)
+ifneq ($(RELEASE_2K),)
 ifneq ($(OUTLINE),2k)
-$(error release 2.0 has the one outline 2k)
+$(error release $(RELEASE) has the one outline 2k)
 endif
 else ifeq ($(filter $(OUTLINE),full narrow),)
 $(error OUTLINE must be full or narrow)
@@ -139,6 +150,9 @@ endif
 PICTURE_INPUTS   = $(SETUP_INPUTS) flow/pictures.tcl $(PLACE_DB)
 REPORT_INPUTS    = flow/clock_report.tcl flow/stage_report.tcl
 CTS_INPUTS       = $(SETUP_INPUTS) flow/gates.tcl flow/cts.tcl flow/input_hold.tcl $(REPORT_INPUTS) $(SDC) $(PLACE_DB)
+ifeq ($(RELEASE),2.1)
+CTS_INPUTS      += flow/clock_tree.tcl
+endif
 GRT_INPUTS       = $(SETUP_INPUTS) flow/gates.tcl flow/global_route.tcl flow/input_hold.tcl $(REPORT_INPUTS) $(SDC) $(CTS_DB)
 ifeq ($(OUTLINE),2k)
 GRT_INPUTS      += flow/clock_balance.tcl flow/clock_walk.tcl
@@ -147,7 +161,7 @@ ROUTE_INPUTS     = $(SETUP_INPUTS) flow/gates.tcl flow/route.tcl $(SDC) $(GRT_DB
 FINAL_INPUTS     = $(SETUP_INPUTS) flow/gates.tcl flow/final.tcl $(REPORT_INPUTS) flow/gds_merge.py $(SDC) $(FINAL_SOURCE_DB)
 ECO_INPUTS       = $(SETUP_INPUTS) flow/gates.tcl flow/eco.tcl $(SDC) $(ECO_START_DB) $(ECO_CHOICE)
 CLOCK_ECO_INPUTS = $(SETUP_INPUTS) flow/gates.tcl flow/clock_eco.tcl flow/clock_sizing.tcl flow/clock_walk.tcl $(SDC) $(ROUTE_DB)
-ANTENNA_INPUTS   = $(SETUP_INPUTS) flow/gates.tcl flow/antenna_nets.tcl flow/antenna_route.tcl $(CLOCK_ECO_DB)
+ANTENNA_INPUTS   = $(SETUP_INPUTS) flow/gates.tcl flow/antenna_nets.tcl flow/antenna_route.tcl $(ANTENNA_SOURCE_DB)
 ROUTE_PICTURE_INPUTS = flow/route_pictures.py $(GRT_DB) $(FINAL_DB)
 
 # --------------------------------------------------------------------------

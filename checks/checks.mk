@@ -35,7 +35,7 @@ check-function-eco: eco-sources
 # --------------------------------------------------------------------------
 
 # Release 2.0 has a sign-off configuration of its own.
-EARLY_CONFIG = $(if $(filter 2.0,$(RELEASE)),signoff/gfc_2k.toml,signoff/gfc_lp.toml)
+EARLY_CONFIG = $(if $(filter 2.0,$(RELEASE)),signoff/gfc_2k.toml,$(if $(filter 2.1,$(RELEASE)),signoff/gfc_2k_clock.toml,signoff/gfc_lp.toml))
 
 .PHONY: check-early
 check-early: place
@@ -49,6 +49,8 @@ check-early: place
 # Sign-off configuration of the release and outline, and its run
 ifeq ($(RELEASE),2.0)
 POWER_CONFIG_NAME = gfc_2k
+else ifeq ($(RELEASE),2.1)
+POWER_CONFIG_NAME = gfc_2k_clock
 else ifeq ($(RELEASE),1.3)
 POWER_CONFIG_NAME = $(if $(filter narrow,$(OUTLINE)),gfc_narrow_metal,gfc_metal)
 else
@@ -217,6 +219,36 @@ check-power-sources-2k:
 	python3 checks/power_sources.py build/gfc-2k/2k/final/gfc.def $(SIGNOFF_OUT)/gfc_2k_power.toml
 	cmp $(SIGNOFF_OUT)/gfc_2k_power.toml signoff/gfc_2k_power.toml
 
+# Release 2.1 is fed at release 2.0's points, from its own final DEF.
+.PHONY: check-power-sources-2k-clock
+check-power-sources-2k-clock:
+	mkdir -p $(SIGNOFF_OUT)
+	python3 checks/power_sources.py build/gfc-2k-clock/2k/final/gfc.def $(SIGNOFF_OUT)/gfc_2k_clock_power.toml
+	cmp $(SIGNOFF_OUT)/gfc_2k_clock_power.toml signoff/gfc_2k_power.toml
+
+# Release 2.1's abstract keeps every pin of release 2.0.1's, listed in
+# checks/abstract_pins_2k.txt (written from the abstract of run R25's
+# layout by abstract_pins.py write). Neither abstract is built from here.
+ABSTRACT_2K_LEF       ?= build/gfc-2k/2k/views/handoff/gfc.lef
+ABSTRACT_2K_CLOCK_LEF ?= build/gfc-2k-clock/2k/views/handoff/gfc.lef
+
+.PHONY: check-abstract-pins-2k check-abstract-pins-2k-fails
+check-abstract-pins-2k:
+	python3 checks/abstract_pins.py compare $(ABSTRACT_2K_CLOCK_LEF) checks/abstract_pins_2k.txt
+
+# The check must fail on a copy of release 2.1's abstract with the clk_smp
+# pin moved by one met2 pitch.
+check-abstract-pins-2k-fails:
+	mkdir -p $(ABSTRACT_BAD)
+	awk '/PIN clk_smp/ { moving = 1 } moving && /^ *RECT / { sub(/RECT  545\.26 /, "RECT  545.72 "); moving = 0 } { print }' \
+	    $(ABSTRACT_2K_CLOCK_LEF) > $(ABSTRACT_BAD)/gfc_2k_clock.lef
+	! cmp -s $(ABSTRACT_BAD)/gfc_2k_clock.lef $(ABSTRACT_2K_CLOCK_LEF) || { echo "check-abstract-pins-2k-fails: the pin was not moved"; exit 1; }
+	! python3 checks/abstract_pins.py compare $(ABSTRACT_BAD)/gfc_2k_clock.lef checks/abstract_pins_2k.txt \
+	    > $(ABSTRACT_BAD)/moved_2k.log 2>&1 || { echo "abstract_pins passed a moved pin"; exit 1; }
+	grep -q 'FAIL  clk_smp' $(ABSTRACT_BAD)/moved_2k.log
+	grep -m2 FAIL $(ABSTRACT_BAD)/moved_2k.log
+	@echo "check-abstract-pins-2k failed on the abstract with clk_smp moved, as it must"
+
 # Each abstract keeps the pins of release 1.0's abstract of the same
 # outline, listed in checks/abstract_pins_OUTLINE.txt.
 .PHONY: check-abstract-pins check-abstract-pins-fails
@@ -275,6 +307,21 @@ check-release-1.3-fails:
 	    || { echo "check-release-1.3 passed a changed DEF"; exit 1; }
 	grep FAILED $(SIGNOFF_OUT)/release-1.3/check.log
 	@echo "check-release-1.3 failed on the changed DEF, as it must"
+
+# Release 2.0.1 rebuilt from main must be the released layout of R25 and R26.
+.PHONY: check-release-2.0 check-release-2.0-fails
+check-release-2.0:
+	sha256sum -c eco/release-2.0.sha256
+
+# The check must fail on a copy of the 2.0.1 DEF with one byte added.
+check-release-2.0-fails:
+	mkdir -p $(SIGNOFF_OUT)/release-2.0
+	{ cat build/gfc-2k/2k/final/gfc.def; echo; } > $(SIGNOFF_OUT)/release-2.0/gfc.def
+	sed -e 's# build/gfc-2k/2k/final/gfc.def# $(SIGNOFF_OUT)/release-2.0/gfc.def#' eco/release-2.0.sha256 > $(SIGNOFF_OUT)/release-2.0/sums
+	! sha256sum -c $(SIGNOFF_OUT)/release-2.0/sums > $(SIGNOFF_OUT)/release-2.0/check.log 2>&1 \
+	    || { echo "check-release-2.0 passed a changed DEF"; exit 1; }
+	grep FAILED $(SIGNOFF_OUT)/release-2.0/check.log
+	@echo "check-release-2.0 failed on the changed DEF, as it must"
 
 # Release 2.0 keeps release 1.3's register file as a whole file, which must
 # equal the 1.3 patch applied to rtl/.
@@ -371,7 +418,8 @@ signoff:
 	$(MAKE) --no-print-directory check-release-1.3
 	$(MAKE) --no-print-directory check-release-1.3-fails
 	$(MAKE) --no-print-directory signoff-2k
-	@echo "signoff: the sign-off command has run on release 1.2 and 1.3 of both revisions and on release 2.0, and the project's own checks on releases 1.3 and 2.0"
+	$(MAKE) --no-print-directory signoff-2k-clock
+	@echo "signoff: the sign-off command has run on release 1.2 and 1.3 of both revisions and on releases 2.0.1 and 2.1, and the project's own checks on releases 1.3, 2.0.1 and 2.1"
 
 # Release 2.0: layout, sign-off and the project's own checks. The project's
 # checks run whatever the verdict, which is judged at the end.
@@ -403,5 +451,39 @@ signoff-2k:
 	$(MAKE) --no-print-directory check-views RELEASE=2.0
 	$(MAKE) --no-print-directory check-views-fails RELEASE=2.0
 	$(MAKE) --no-print-directory clock-tree-report RELEASE=2.0 TREE_STAGE=final
+	$(MAKE) --no-print-directory check-release-2.0
+	$(MAKE) --no-print-directory check-release-2.0-fails
 	grep -h 'SIGNOFF' $(SIGNOFF_OUT)/gfc_2k.log
 	test "$$(cat $(SIGNOFF_OUT)/gfc_2k.status)" = 0 || { echo "signoff-2k: gfc_2k is not signed off; see signoff/pending"; exit 1; }
+
+# Release 2.1: release 2.0's netlist with its own clock tree. Its layout,
+# sign-off and the project's checks on the changed netlist; the checks of
+# release 2.0's RTL and bench (register file, header buffer, locked bench)
+# read the same files and run in signoff-2k.
+FINAL_2K_CLOCK = build/gfc-2k-clock/2k/final
+
+.PHONY: signoff-2k-clock
+signoff-2k-clock:
+	$(MAKE) --no-print-directory synth RELEASE=2.1
+	$(MAKE) --no-print-directory final RELEASE=2.1
+	$(MAKE) --no-print-directory check-power-sources-2k-clock
+	mkdir -p $(SIGNOFF_OUT)
+	$(SIGNOFF) run signoff/gfc_2k_clock.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_2K_JOBS) > $(SIGNOFF_OUT)/gfc_2k_clock.log 2>&1; \
+	    echo $$? > $(SIGNOFF_OUT)/gfc_2k_clock.status; tail -n 40 $(SIGNOFF_OUT)/gfc_2k_clock.log
+	$(MAKE) --no-print-directory power-check RELEASE=2.1 POWER_RUN=build/signoff/gfc_2k_clock
+	$(MAKE) --no-print-directory check-power-check-fails RELEASE=2.1 POWER_RUN=build/signoff/gfc_2k_clock
+	$(MAKE) --no-print-directory eq-place RELEASE=2.1 EQ_PLACED=$(FINAL_2K_CLOCK)/gfc.v
+	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(FINAL_2K_CLOCK)/gfc.v SCAN_NAME=final_2k_clock
+	$(MAKE) --no-print-directory check-scan-fails SCAN_NETLIST=$(FINAL_2K_CLOCK)/gfc.v SCAN_NAME=final_2k_clock
+	$(MAKE) --no-print-directory check-reset-x RELEASE=2.1 XCHECK_SOURCES=$(FINAL_2K_CLOCK)/gfc.v XCHECK_NAME=final_2k_clock XCHECK_ARGS=+netlist
+	$(MAKE) --no-print-directory check-floorplan RELEASE=2.1 CHECK_DEF=$(FINAL_2K_CLOCK)/gfc.def CHECK_DB=$(FINAL_2K_CLOCK)/gfc.odb
+	$(MAKE) --no-print-directory check-pins-2k PINS_2K_DEF=$(FINAL_2K_CLOCK)/gfc.def
+	$(MAKE) --no-print-directory check-pins-2k-fails PINS_2K_DEF=$(FINAL_2K_CLOCK)/gfc.def
+	$(MAKE) --no-print-directory views RELEASE=2.1
+	$(MAKE) --no-print-directory check-views RELEASE=2.1
+	$(MAKE) --no-print-directory check-views-fails RELEASE=2.1
+	$(MAKE) --no-print-directory check-abstract-pins-2k
+	$(MAKE) --no-print-directory check-abstract-pins-2k-fails
+	$(MAKE) --no-print-directory clock-tree-report RELEASE=2.1 TREE_STAGE=final
+	grep -h 'SIGNOFF' $(SIGNOFF_OUT)/gfc_2k_clock.log
+	test "$$(cat $(SIGNOFF_OUT)/gfc_2k_clock.status)" = 0 || { echo "signoff-2k-clock: gfc_2k_clock is not signed off; see signoff/pending"; exit 1; }

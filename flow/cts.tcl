@@ -22,11 +22,22 @@ estimate_parasitics -placement
 # Clock trees
 # --------------------------------------------------------------------------
 
+# Release 2.1 designs the top of the clk_smp tree (clock_tree.tcl), and the
+# tree builder builds each region's tap net and the gated nets below it.
+set tree_net_options {}
+if {$clock_plan in {designed clone}} {
+    source $flow_dir/clock_tree.tcl
+}
+if {$clock_plan eq "designed"} {
+    set tree_net_options [list -clk_nets [lmap net $clock_tree_nets {$net getName}]]
+}
+
 clock_tree_synthesis \
+    {*}$tree_net_options \
     -buf_list   $clock_buffers \
     -root_buf   $clock_root_buffer \
     -max_skew   $clock_max_skew \
-    -apply_ndr  none \
+    -apply_ndr  $clock_tree_ndr \
     {*}$clock_tree_options
 
 # Port budgets now count from the mean clock arrival, so the constraints

@@ -5,6 +5,10 @@
 set outline             $::env(OUTLINE)
 set design_top          gfc
 
+# Release 2.1 shares release 2.0's outline (2k) and differs in its clock
+# tree; stages that know no release take the release 2.0 settings.
+set release             [expr {[info exists ::env(RELEASE)] ? $::env(RELEASE) : {}}]
+
 if {$outline ni {full narrow 2k}} {
     error "OUTLINE must be full, narrow or 2k, not '$outline'"
 }
@@ -288,6 +292,55 @@ set clock_eco_hold_margin 0.130
 
 
 set hold_margin         0.150
+
+# --------------------------------------------------------------------------
+# Designed clock tree (release 2.1)
+# --------------------------------------------------------------------------
+
+# Release 2.1. The plan of doc/floorplan.rst section 16 was built at the
+# tree stage (R27, runs/r27_clock_tree.rst): clock_tree.tcl puts a root
+# beside the pin, a trunk to the band's middle and an H-tree to the centres
+# of columns x rows regions, copies each clock gate per cluster of its
+# registers (clone grid) and has the tree builder build each region's tap
+# net ("designed"), or only copies the gates ("clone"). Both came out later
+# and wider than the tree builder's own tree from the port, since the
+# builder balances nets that it builds in separate calls neither against
+# each other nor across gates. Release 2.1 therefore keeps the builder's
+# tree ("builder") and changes what the runs showed to matter: the builder
+# copies the clock gates per cluster, the leaves aim at 0.20 ns at ss, the
+# root's nets get the double-spacing rule, and hold is repaired to a margin
+# from the pairs of flow and sign-off figures.
+set clock_plan          builder
+set clock_designed_port clk_smp
+set clock_region_columns 4
+set clock_region_rows   2
+set clock_clone_columns 8
+set clock_clone_rows    2
+set clock_top_buffer    sky130_fd_sc_hd__clkbuf_16
+set clock_top_reach     700.0
+set clock_top_layers    met3-met4
+set clock_top_ndr_width   {met3:met4 *2}
+set clock_top_ndr_spacing {met3:met4 *2}
+
+# Releases 1.x and 2.0 build their trees without non-default rules.
+#
+# Release 2.1: the leaves aim at 0.20 ns at ss, which kept every register
+# clock pin under sign-off's 150 ps at tt (0.22 ns left 4 pins at 155 ps,
+# R27a). The tree builder copies clock gates per cluster of their registers
+# (-clone_clock_gates), the root's nets take the double-spacing rule
+# (root_only; half gave 0.244 against 0.231 ns of sign-off skew), and the
+# delay cells on the first global routes stay (window 0.18 ns). Hold is
+# repaired to 0.05 ns: on four layouts the flow's final hold lay 4 to 14 ps
+# above sign-off's (R21, R24d, R24g, R24i), and the margin covers three
+# times the largest difference and the drift from global route to the
+# final stage.
+set clock_tree_ndr      none
+if {$release eq "2.1"} {
+    set clock_tree_options   {-no_timing -max_slew 0.200 -clone_clock_gates}
+    set clock_tree_ndr       root_only
+    set hold_margin          0.050
+    set clock_balance_window 0.180
+}
 
 # Slew and load margins, in percent, of the repair on global routes
 set repair_slew_margin  20
