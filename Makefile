@@ -139,6 +139,7 @@ FLOORPLAN_INPUTS = $(SETUP_INPUTS) flow/floorplan.tcl flow/scan_swap.tcl flow/pd
 else ifeq ($(OUTLINE),2k)
 FLOORPLAN_SCRIPT = flow/floorplan_2k.tcl
 FLOORPLAN_INPUTS = $(SETUP_INPUTS) flow/floorplan_2k.tcl flow/scan_swap.tcl flow/pdn.tcl $(NETLIST)
+
 else
 FLOORPLAN_SCRIPT = flow/narrow_floorplan.tcl
 FLOORPLAN_INPUTS = $(SETUP_INPUTS) flow/narrow_floorplan.tcl flow/pdn.tcl flow/channel_density.tcl $(FROZEN_DB)
@@ -151,7 +152,7 @@ PICTURE_INPUTS   = $(SETUP_INPUTS) flow/pictures.tcl $(PLACE_DB)
 REPORT_INPUTS    = flow/clock_report.tcl flow/stage_report.tcl
 CTS_INPUTS       = $(SETUP_INPUTS) flow/gates.tcl flow/cts.tcl flow/input_hold.tcl $(REPORT_INPUTS) $(SDC) $(PLACE_DB)
 ifeq ($(RELEASE),2.1)
-CTS_INPUTS      += flow/clock_tree.tcl
+CTS_INPUTS      += flow/clock_tree.tcl flow/clock_root.tcl
 endif
 GRT_INPUTS       = $(SETUP_INPUTS) flow/gates.tcl flow/global_route.tcl flow/input_hold.tcl $(REPORT_INPUTS) $(SDC) $(CTS_DB)
 ifeq ($(OUTLINE),2k)

@@ -25,6 +25,9 @@ estimate_parasitics -placement
 # Release 2.1 designs the top of the clk_smp tree (clock_tree.tcl), and the
 # tree builder builds each region's tap net and the gated nets below it.
 set tree_net_options {}
+if {$clock_root_at_pin} {
+    source $flow_dir/clock_root.tcl
+}
 if {$clock_plan in {designed clone}} {
     source $flow_dir/clock_tree.tcl
 }

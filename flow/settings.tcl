@@ -334,10 +334,20 @@ set clock_top_ndr_spacing {met3:met4 *2}
 # above sign-off's (R21, R24d, R24g, R24i), and the margin covers three
 # times the largest difference and the drift from global route to the
 # final stage.
+# Release 2.1's root driver stands at the clk_smp pin, in a row of this
+# many sites that the clock tree stage adds in the pin channel, on the row
+# line where the channel's met4 ground strap begins (clock_root.tcl). The
+# row's power rail joins the grid through a met4 strap piece at the given
+# x, a quarter pitch east of the ground strap, up to the next power strap
+# on met5.
+set clock_root_at_pin   [expr {$release eq "2.1"}]
+set clock_root_row_sites 60
+set clock_root_strap_x  556.60
+
 set clock_tree_ndr      none
 if {$release eq "2.1"} {
-    set clock_tree_options   {-no_timing -max_slew 0.200 -clone_clock_gates}
-    set clock_tree_ndr       root_only
+    set clock_tree_options   {-max_slew 0.200 -max_skew 0.150 -clone_clock_gates}
+    set clock_tree_ndr       half
     set hold_margin          0.050
     set clock_balance_window 0.180
 }
