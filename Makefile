@@ -307,6 +307,22 @@ check-floorplan-fails: $(PLACE_DB)
 	$(if $(filter 2k,$(OUTLINE)),grep -q '^FAIL  south_keepout' $(DAMAGED_DEF).log)
 	@echo "check-floorplan failed on the damaged DEF, as it must"
 
+# Release 2.1: the check must fail on a copy of the final DEF in which a
+# read-data register stands in the clock root row of the pin channel.
+ROOT_ROW_DAMAGED = /tmp/gfc-2k-clock-root-row.def
+
+.PHONY: check-root-row-fails
+check-root-row-fails:
+	awk 'BEGIN { moved = 0 } \
+	     /^ *- u_capture\.g_macro.*rdata.*\+ PLACED/ && !moved { sub(/\( [0-9]+ [0-9]+ \) [A-Z]+/, "( 532220 32640 ) N"); moved = 1 } \
+	     { print }' $(LAYOUT_DIR)/final/gfc.def > $(ROOT_ROW_DAMAGED)
+	! cmp -s $(ROOT_ROW_DAMAGED) $(LAYOUT_DIR)/final/gfc.def || { echo "check-root-row-fails: no register was moved"; exit 1; }
+	! $(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(ROOT_ROW_DAMAGED) CHECK_DB=$(LAYOUT_DIR)/final/gfc.odb \
+	    > $(ROOT_ROW_DAMAGED).log 2>&1 || { echo "check-floorplan passed a register in the clock root row"; exit 1; }
+	grep -E '^FAIL' $(ROOT_ROW_DAMAGED).log
+	grep -q '^FAIL  halo_keepout' $(ROOT_ROW_DAMAGED).log
+	@echo "check-floorplan failed on the register in the clock root row, as it must"
+
 # Each gate of the place stage must stop it on a damaged copy of its inputs:
 # constraints that leave the sample outputs untimed or name a missing pin,
 # SRAMs that overlap, turn, leave the grid or reach out of the core, a flop

@@ -477,6 +477,7 @@ signoff-2k-clock:
 	$(MAKE) --no-print-directory check-scan-fails SCAN_NETLIST=$(FINAL_2K_CLOCK)/gfc.v SCAN_NAME=final_2k_clock
 	$(MAKE) --no-print-directory check-reset-x RELEASE=2.1 XCHECK_SOURCES=$(FINAL_2K_CLOCK)/gfc.v XCHECK_NAME=final_2k_clock XCHECK_ARGS=+netlist
 	$(MAKE) --no-print-directory check-floorplan RELEASE=2.1 CHECK_DEF=$(FINAL_2K_CLOCK)/gfc.def CHECK_DB=$(FINAL_2K_CLOCK)/gfc.odb
+	$(MAKE) --no-print-directory check-root-row-fails RELEASE=2.1
 	$(MAKE) --no-print-directory check-pins-2k PINS_2K_DEF=$(FINAL_2K_CLOCK)/gfc.def
 	$(MAKE) --no-print-directory check-pins-2k-fails PINS_2K_DEF=$(FINAL_2K_CLOCK)/gfc.def
 	$(MAKE) --no-print-directory views RELEASE=2.1

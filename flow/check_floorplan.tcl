@@ -143,20 +143,63 @@ proc overlaps_halo {x1 y1 x2 y2} {
     return 0
 }
 
+# Release 2.1 puts its clk_smp root into the pin channel on purpose: one
+# row named CLOCK_ROOT_ROW, its two taps and the root buffer alone
+# (clock_root.tcl). Any other row or cell in a halo, or another cell in
+# that row, still fails.
+set root_rows {}
+if {$release eq "2.1"} {
+    foreach row [$block getRows] {
+        if {[$row getName] eq "CLOCK_ROOT_ROW"} {
+            lappend root_rows [box_um [$row getBBox]]
+        }
+    }
+}
+proc in_root_row {box} {
+    lassign $box x1 y1 x2 y2
+    foreach row $::root_rows {
+        lassign $row rx1 ry1 rx2 ry2
+        if {$x1 >= $rx1 - 0.01 && $x2 <= $rx2 + 0.01 && $y1 >= $ry1 - 0.01 && $y2 <= $ry2 + 0.01} {
+            return 1
+        }
+    }
+    return 0
+}
+proc is_root_cell {inst} {
+    return [expr {[regexp {^clock_root_tap_(west|east)$} [$inst getName]] || [regexp {^clk_smp_root[0-9]*$} [$inst getName]]}]
+}
+
 set bad_rows 0
+set root_cells 0
 foreach row [$block getRows] {
+    if {[$row getName] eq "CLOCK_ROOT_ROW" && $root_rows ne {}} {
+        continue
+    }
     if {[overlaps_halo {*}[box_um [$row getBBox]]]} {
         incr bad_rows
     }
 }
 set bad_cells 0
 foreach inst $cells {
-    if {[overlaps_halo {*}[box_um [$inst getBBox]]]} {
+    set box [box_um [$inst getBBox]]
+    if {$root_rows ne {} && [in_root_row $box]} {
+        if {[is_root_cell $inst]} {
+            incr root_cells
+        } else {
+            incr bad_cells
+        }
+        continue
+    }
+    if {[overlaps_halo {*}$box]} {
         incr bad_cells
     }
 }
+if {$root_rows ne {} && $root_cells != 3} {
+    incr bad_cells
+}
 verdict halo_keepout [expr {$bad_rows == 0 && $bad_cells == 0}] \
-    "$bad_rows rows and $bad_cells standard cells in macro halos"
+    [expr {$root_rows eq {} ? "$bad_rows rows and $bad_cells standard cells in macro halos" \
+        : "$bad_rows rows and $bad_cells standard cells in macro halos, besides the clock root row with $root_cells of its 3 cells"}]
 
 # Release 2.0's macro row spans the core, so no row or cell may lie below
 # the lower edge of its highest halo.
