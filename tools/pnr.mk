@@ -32,6 +32,7 @@ ROUTE_PICTURE_COMMAND = $(LAYOUT_RUN) -r flow/route_pictures.py
 CHECK_COMMAND     = $(PNR_RUN) flow/check_floorplan.tcl
 DAMAGE_COMMAND    = $(PNR_RUN) flow/damage.tcl
 CLOCK_TREE_COMMAND    = $(PNR_RUN) flow/clock_tree_report.tcl
+CLOCK_PARTS_COMMAND   = $(PNR_RUN) flow/clock_parts.tcl
 POWER_ESTIMATE_COMMAND = $(PICTURE_RUN) flow/power_estimate.tcl
 POWER_FINAL_COMMAND    = $(PICTURE_RUN) flow/power_final.tcl
 SPARE_LIST_COMMAND    = $(PICTURE_RUN) flow/spare_list.tcl
@@ -127,6 +128,23 @@ clock-tree-report:
 	$(call run_logged,$(PNR_ENV) INPUT_DB=$(LAYOUT_DIR)/$(TREE_STAGE)/gfc.odb SDC=$(SDC) REPORT=$(LAYOUT_DIR)/$(TREE_STAGE)/clock_tree.rpt \
 	    $(CLOCK_TREE_COMMAND),$(LAYOUT_DIR)/$(TREE_STAGE)/clock_tree.log)
 	cat $(LAYOUT_DIR)/$(TREE_STAGE)/clock_tree.rpt
+
+# Parts of the mean clk_smp arrival at the registers, from the final
+# database and its slow-corner SPEF (doc/floorplan.rst sections 15.6 and 16)
+.PHONY: clock-parts clock-parts-fails
+clock-parts:
+	test -f $(LAYOUT_DIR)/final/gfc.odb || { echo "clock-parts: $(LAYOUT_DIR)/final/gfc.odb is missing"; exit 1; }
+	$(call run_logged,$(PNR_ENV) INPUT_DB=$(LAYOUT_DIR)/final/gfc.odb SDC=$(SDC) REPORT=$(LAYOUT_DIR)/final/clock_parts.rpt \
+	    $(CLOCK_PARTS_COMMAND),$(LAYOUT_DIR)/final/clock_parts.log)
+	cat $(LAYOUT_DIR)/final/clock_parts.rpt
+
+# The report must stop on a database without extracted parasitics beside
+# it (the routed stage's).
+clock-parts-fails:
+	! $(PNR_ENV) INPUT_DB=$(LAYOUT_DIR)/route/gfc.odb SDC=$(SDC) REPORT=$(LAYOUT_DIR)/route/clock_parts.rpt \
+	    $(CLOCK_PARTS_COMMAND) > $(LAYOUT_DIR)/route/clock_parts.log 2>&1 || { echo "clock-parts passed a database without parasitics"; exit 1; }
+	grep -o 'clock_parts: no extracted parasitics.*' $(LAYOUT_DIR)/route/clock_parts.log
+	@echo "clock-parts failed on the routed database without parasitics, as it must"
 
 # Workload power of an unrouted stage, for judging a change before routing.
 # laypnr has no command that sets a pin's activity, so openroad reads the
