@@ -1710,3 +1710,160 @@ removing the net's diodes and unread load gates. On the released layout
 this took the tie net into capture SRAM 0's ``clk1`` pin off 450 um of
 met4.
 
+
+16. Release 2.1 clock tree
+==========================
+
+Release 2.1 keeps release 2.0.1's RTL, netlist, outline, macros, pins and
+placement, and builds its ``clk_smp`` tree anew. It is built with ``make
+final RELEASE=2.1`` below ``build/gfc-2k-clock``; its sign-off
+configuration is ``signoff/gfc_2k_clock.toml``. The trials behind it are
+run R27 (``runs/r27_clock_tree.rst``), its whole sign-off is R29.
+
+16.1 What the tree serves
+-------------------------
+
+Release 2.0's placement gives the tree these sinks and places:
+
+- 6,493 register clock pins: 6,490 flip-flops and the ``clk0`` pins of the
+  three SRAMs, each behind its own gate. Their centre lies at
+  (1,005.6, 672.9) um. The logic band, the extent of the rows, spans
+  x = 4.6 to 2,030.9 um and y = 467.8 to 892.2 um.
+- The registers fill the band evenly. Split into eight columns of 254 um
+  and two rows of 212 um, the cells hold (south row, west to east) 427,
+  562, 491, 588, 434, 335, 414 and 322 registers, and (north row) 125,
+  300, 386, 635, 466, 275, 419 and 311.
+- 117 clock gates hang on the port net beside 1,445 free flip-flops: the
+  48 tap-bank gates with 32 registers each, whose registers spread over
+  about 300 by 250 um around (840, 720) um, the datapath gate with 1,808
+  registers from x = 740 to 1,951 um, the capture gate (177), 24 line
+  gates (25 each), 26 register-file gates, and 17 gates of the output
+  stage, monitor, canceller and SRAM ports.
+- The ``clk_smp`` pin lies at x = 545.33 um on the south edge, in the pin
+  channel between the transmit history and capture SRAM 0. The channel is
+  60 um wide and lies wholly in the two macros' halos, so it has no rows;
+  one met4 ground strap runs up its middle (x = 542.8 um) from y = 31.84
+  um, and the met5 straps cross it every 13.6 um.
+
+In release 2.0.1 the port's net climbed the channel over 506 um to a root
+in the band, behind the specification's ``buf_2`` driver, and the mean
+insertion delay was 4.106 ns at ss (section 15.6).
+
+16.2 Plan
+---------
+
+The plan, as written before the trials:
+
+1. Root at the pin. A ``clkbuf_16`` stands in the channel right behind
+   the port, so that the ``buf_2`` drives a few microns, and the root
+   drives the long climb.
+2. Trunk and balanced top. From the root a trunk runs up the channel and
+   along the band to its middle, and an H-tree splits the band into 4 by
+   2 regions of 507 by 212 um, one ``clkbuf_16`` at each branching point,
+   placed by the script at the points that the rows give
+   (``flow/clock_tree.tcl``). Each region's tap is reached in five equal
+   stages (root, middle, half, quarter, region).
+3. Gates with their registers. Every clock gate whose registers lie in
+   more than one region (or clone cell) gets one copy per cell, with the
+   same enable and test enable, placed at the centre of its registers
+   there.
+4. Leaves by the tree builder. Each region's tap net and each gated net
+   below it is built by the tree builder (``-clk_nets``).
+5. Wiring. The trunk and top nets take a rule of double width and
+   spacing on met3 and met4.
+6. Hold. The hold margin of the repair follows from the difference
+   between the flow's and sign-off's hold figures on the same layout
+   (section 16.5), in place of the fixed 0.15 ns.
+7. Clock ECO. The stage of release 2.0.1 runs only if the tree built so
+   misses the skew targets.
+
+16.3 What the trials showed
+---------------------------
+
+Run R27 built each part at the tree stage, on release 2.0's placement, and
+judged it by the project's register arrivals with the placement's wire
+estimates; the promising ones went through the whole flow
+(``runs/r27_clock_tree.rst``). At that stage release 2.0's own tree read a
+mean of 3.966 ns with the flip-flops spread over 0.207 ns.
+
+- The designed top was slow. From the port, the root in the band
+  (0.40 ns for the port's stage) and the five top stages took 2.56 ns to
+  the region taps: each ``clkbuf_16`` stage cost 0.25 to 0.56 ns at ss,
+  the long ones most, and an H level costs a whole stage however short
+  its span.
+- The tree builder balances only within one call's net. Built per net,
+  the regions' and gates' trees ended 3.43 to 4.89 ns; with the gated
+  nets built first, so that each gate's insertion delay was known, 3.52
+  to 4.40 ns (mean 4.14 ns). Across regions nothing balanced them, and
+  the regions' own trees took 1.1 to 2.0 ns below their taps.
+- Copies of the gates per cluster, by the script, made every tree later
+  (4.0 to 4.4 ns). The tree builder's own copies (``-clone_clock_gates``),
+  which it places with the registers it gives each copy, made its tree
+  earlier (3.711 ns against 3.858 ns at the same leaf slew).
+- The tree builder's root followed the port net into the band wherever
+  the root stood: with a root at the pin, it put its own root buffer in
+  the band ahead of it (3.927 ns). Told to leave the port's net alone, it
+  built from the pin root, and the mean fell to 2.953 ns.
+- Leaves aimed at 0.22 ns left 4 register clock pins at 155 ps at tt,
+  over sign-off's 150 ps; 0.20 ns kept all below 136 ps.
+- Built without timing, the tree left a 0.33 ns skew across a lane's
+  adder path (launch 3.112 ns, capture 2.778 ns), and the flow's setup
+  slack in ``clk_smp`` fell to 0.41 ns. Built with timing in view and a
+  skew limit of 0.15 ns, it kept 0.98 to 1.09 ns.
+
+16.4 Release 2.1's tree
+-----------------------
+
+Release 2.1 keeps what paid in the trials and builds the rest with the
+tree builder:
+
+- Root at the pin (``flow/clock_root.tcl``). The tree stage adds one row
+  of 60 sites to the pin channel, centred on the pin, on the row line at
+  32.64 um where the channel's ground strap begins, with a tap at each
+  end. Its ground rail meets that strap; its power rail meets a met4 strap
+  piece at x = 556.6 um that climbs to the next met5 power strap
+  (45.44 um). The via stacks and patches are copies of those that the
+  grid generator draws in the band. A fixed ``clkbuf_16`` stands there
+  behind the port, and blockages keep the row's other sites empty. A row
+  added in the floorplan instead moved the whole placement and lost setup
+  (R27, trials F10 and F11); this one leaves release 2.0's placement as
+  it is.
+- The tree builder builds from the root's output and leaves the port's
+  net alone. It builds with timing in view under a skew limit of
+  0.15 ns, copies clock gates per cluster of their registers, aims the
+  leaves at 0.20 ns at ss, and puts the double-spacing rule on the upper
+  half of the tree's levels.
+- The delay cells of release 2.0's balancing on the first global routes
+  stay; on this tree they found no branch to delay.
+- Hold is repaired to 0.05 ns (section 16.5).
+- No clock ECO: the tree meets both skew targets as built.
+- The designed trunk and H-tree of ``flow/clock_tree.tcl`` and its gate
+  copies are kept in the flow as trial settings (``clock_plan``
+  ``designed`` and ``clone``), not used by the release.
+
+16.5 Hold margin
+----------------
+
+On seven layouts the flow's final hold figure at ff_n40C_1v95 and
+sign-off's were read on the same DEF:
+
+=============================  ===========  ==========  ==========
+Layout                         Flow (ns)    Sign-off    Difference
+                                            (ns)        (ns)
+=============================  ===========  ==========  ==========
+R21 (release 2.0)              +0.129       +0.125      0.004
+R24d                           +0.122       +0.118      0.004
+R24g                           +0.103       +0.089      0.014
+R24i (release 2.0.1)           +0.149       +0.145      0.004
+R27 F1                         +0.073       +0.064      0.009
+R27 F14                        +0.057       +0.043      0.014
+R27 F16 (release 2.1)          +0.058       +0.045      0.013
+=============================  ===========  ==========  ==========
+
+Sign-off never read more than 14 ps less than the flow. From the repair on
+global routes to the final stage the flow's own figure moved by +0.003 to
+-0.005 ns in the same runs. A margin of 0.05 ns covers three times the
+largest difference and that drift, and leaves sign-off's hold above
+0.03 ns; the 0.15 ns of release 2.0 padded every path by 0.1 ns more
+than any pair called for, and release 2.0.1's clock ECO added 1,826 more
+buffers for a 0.13 ns margin.
