@@ -180,11 +180,13 @@ foreach row [$block getRows] {
     }
 }
 set bad_cells 0
+set root_boxes {}
 foreach inst $cells {
     set box [box_um [$inst getBBox]]
     if {$root_rows ne {} && [in_root_row $box]} {
         if {[is_root_cell $inst]} {
             incr root_cells
+            lappend root_boxes $box
         } else {
             incr bad_cells
         }
@@ -197,9 +199,22 @@ foreach inst $cells {
 if {$root_rows ne {} && $root_cells != 3} {
     incr bad_cells
 }
+
+# The root's n-well is tied only through the taps, so the three cells
+# must abut.
+set root_gaps 0
+set root_boxes [lsort -real -index 0 $root_boxes]
+for {set index 1} {$index < [llength $root_boxes]} {incr index} {
+    if {abs([lindex $root_boxes $index 0] - [lindex $root_boxes [expr {$index - 1}] 2]) > 0.005} {
+        incr root_gaps
+    }
+}
+if {$root_gaps > 0} {
+    incr bad_cells $root_gaps
+}
 verdict halo_keepout [expr {$bad_rows == 0 && $bad_cells == 0}] \
     [expr {$root_rows eq {} ? "$bad_rows rows and $bad_cells standard cells in macro halos" \
-        : "$bad_rows rows and $bad_cells standard cells in macro halos, besides the clock root row with $root_cells of its 3 cells"}]
+        : "$bad_rows rows and $bad_cells standard cells in macro halos or gaps, besides the clock root row with $root_cells of its 3 abutting cells"}]
 
 # Release 2.0's macro row spans the core, so no row or cell may lie below
 # the lower edge of its highest halo.

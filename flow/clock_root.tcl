@@ -2,20 +2,10 @@
 # clock_root.tcl   Root driver of clk_smp at its pin (release 2.1)
 # ==========================================================================
 
-# Sourced by cts.tcl ahead of the tree builder, on release 2.0's placement.
-# The pin channel between the transmit history and the first capture SRAM
-# lies wholly in the macros' halos and has no rows, so release 2.0's root
-# stood in the band, 470 um north of the pin, and the specification's buf_2
-# driver of the clk_smp port drove that wire. This script
-#   - adds one row of clock_root_row_sites sites to the channel, centred on
-#     the pin, on the row line where the channel's met4 ground strap
-#     begins, with a tap at each end,
-#   - joins its two rails to the grid: the ground rail to that strap, the
-#     power rail through a met4 strap piece up to the next met5 power
-#     strap, with the via stacks and patches that pdngen uses in the band,
-#   - puts a clkbuf_16 there behind the port, fixed and kept, blocks the
-#     row's other sites, and has the tree builder leave the port's net
-#     alone and build from the root's output.
+# The pin channel lies wholly in the macros' halos and has no rows, so the
+# tree stage adds one short row there for the clk_smp root, right behind
+# the port. Its power rail has no strap of its own in the channel and is
+# joined to the next met5 power strap by a met4 piece.
 
 proc root_fail {message} {
     error "clock_root: $message"
@@ -196,16 +186,18 @@ proc root_stack {net_name} {
     root_fail "no complete rail-to-strap via stack of $net_name in the band"
 }
 
-# A via of a name drawn by pdngen, met4 to met5
+# A met4 to met5 via that pdngen drew on a core strap, as wide as the strap
 proc root_strap_via {net_name} {
+    set width [expr {round($::met4_strap_width * [[ord::get_db_block] getDbUnitsPerMicron])}]
     foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
         foreach box [$swire getWires] {
-            if {[$box isVia] && [$box getBlockVia] ne "NULL" && [string match via5_6_* [[$box getBlockVia] getName]]} {
+            if {[$box isVia] && [$box getBlockVia] ne "NULL" && [string match via5_6_* [[$box getBlockVia] getName]] \
+                    && [$box xMax] - [$box xMin] == $width} {
                 return [[$box getBlockVia] getName]
             }
         }
     }
-    root_fail "no met4 to met5 via of $net_name"
+    root_fail "no met4 to met5 via of $net_name as wide as the straps"
 }
 
 proc root_draw_stack {swire stack x y} {
@@ -230,15 +222,7 @@ proc root_draw_stack {swire stack x y} {
 odb::dbRow_create $block CLOCK_ROOT_ROW $site $row_x0 $row_y0 $orient HORIZONTAL $clock_root_row_sites $site_w
 
 set tap [[ord::get_db] findMaster $tap_master]
-foreach {name x} [list clock_root_tap_west $row_x0 clock_root_tap_east [expr {$row_x1 - [$tap getWidth]}]] {
-    set inst [odb::dbInst_create $block $tap $name]
-    $inst setOrient $orient
-    $inst setLocation $x $row_y0
-    $inst setPlacementStatus FIRM
-}
-if {($row_x1 - $row_x0 - [$tap getWidth]) / 2.0 > $tap_distance * $dbu} {
-    root_fail "the row's middle lies over $tap_distance um from both taps"
-}
+set tap_w [$tap getWidth]
 
 set rail_half [expr {round($rail_width * $dbu / 2)}]
 set strap_half [expr {round($met4_strap_width * $dbu / 2)}]
@@ -263,9 +247,10 @@ foreach {net_name y} [list $low_net $row_y0 $high_net $row_y1] {
 # --------------------------------------------------------------------------
 
 set root_master [[ord::get_db] findMaster $clock_top_buffer]
-set root_x [expr {[$core xMin] + (($pin_x - [$root_master getWidth] / 2 - [$core xMin]) / $site_w) * $site_w}]
-if {$root_x < $row_x0 + [$tap getWidth] || $root_x + [$root_master getWidth] > $row_x1 - [$tap getWidth]} {
-    root_fail "the root does not fit between the row's taps"
+set root_w [$root_master getWidth]
+set root_x [expr {[$core xMin] + (($pin_x - $root_w / 2 - [$core xMin]) / $site_w) * $site_w}]
+if {$root_x - $tap_w < $row_x0 || $root_x + $root_w + $tap_w > $row_x1} {
+    root_fail "the root and its taps do not fit in the row"
 }
 set root [insert_buffer -buffer_cell [get_lib_cells */$clock_top_buffer] -net [get_nets [$port_net getName]] \
     -location [list [expr {$root_x / double($dbu)}] [expr {$row_y0 / double($dbu)}]] \
@@ -277,12 +262,23 @@ if {$root_inst eq "NULL"} {
 $root_inst setOrient $orient
 $root_inst setLocation $root_x $row_y0
 $root_inst setPlacementStatus FIRM
+
+# The taps abut the root on both sides, so that its n-well is one with
+# theirs; standard cells carry no well ties of their own.
+foreach {name x} [list clock_root_tap_west [expr {$root_x - $tap_w}] clock_root_tap_east [expr {$root_x + $root_w}]] {
+    set inst [odb::dbInst_create $block $tap $name]
+    $inst setOrient $orient
+    $inst setLocation $x $row_y0
+    $inst setPlacementStatus FIRM
+}
+if {$root_w / 2.0 > $tap_distance * $dbu} {
+    root_fail "the root's middle lies over $tap_distance um from its taps"
+}
 global_connect
 
 # The row's other sites stay empty of everything else.
-set tap_w [$tap getWidth]
-odb::dbBlockage_create $block [expr {$row_x0 + $tap_w}] $row_y0 $root_x $row_y1
-odb::dbBlockage_create $block [expr {$root_x + [$root_master getWidth]}] $row_y0 [expr {$row_x1 - $tap_w}] $row_y1
+odb::dbBlockage_create $block $row_x0 $row_y0 [expr {$root_x - $tap_w}] $row_y1
+odb::dbBlockage_create $block [expr {$root_x + $root_w + $tap_w}] $row_y0 $row_x1 $row_y1
 
 set_dont_touch [get_cells [$root_inst getName]]
 set_cts_config -skip_nets [get_nets [$port_net getName]]

@@ -2,19 +2,10 @@
 # clock_tree.tcl   Designed top of the clk_smp tree (release 2.1)
 # ==========================================================================
 
-# Sourced by cts.tcl ahead of the tree builder. The script
-#   - puts the root driver beside the clk_smp pin and a trunk from it to
-#     the middle of the logic band,
-#   - splits the band into regions (columns times rows) and builds an
-#     H-tree from the band's middle to each region's centre, one buffer at
-#     each branching point,
-#   - moves every clk_smp sink to the tap of its region, and gives each
-#     clock gate whose registers lie in several regions one copy in each,
-#     beside its registers there, with the same enable and test enable,
-#   - returns the nets that the tree builder is to build: each region's
-#     tap net and every gated net below it.
-# Positions are derived from the rows of the band and the pin; objects are
-# found by query. Settings are in settings.tcl under "Designed clock tree".
+# Trial structures of release 2.1, chosen by clock_plan: "designed" puts a
+# root, a trunk and an H-tree to the region taps and copies the gates per
+# region, "clone" only copies the gates. Release 2.1 uses neither
+# (doc/floorplan.rst section 16.3).
 
 proc ct_um {value} {
     return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]

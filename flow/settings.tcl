@@ -324,16 +324,14 @@ set clock_top_ndr_spacing {met3:met4 *2}
 
 # Releases 1.x and 2.0 build their trees without non-default rules.
 #
-# Release 2.1: the leaves aim at 0.20 ns at ss, which kept every register
-# clock pin under sign-off's 150 ps at tt (0.22 ns left 4 pins at 155 ps,
-# R27a). The tree builder copies clock gates per cluster of their registers
-# (-clone_clock_gates), the root's nets take the double-spacing rule
-# (root_only; half gave 0.244 against 0.231 ns of sign-off skew), and the
-# delay cells on the first global routes stay (window 0.18 ns). Hold is
-# repaired to 0.05 ns: on four layouts the flow's final hold lay 4 to 14 ps
-# above sign-off's (R21, R24d, R24g, R24i), and the margin covers three
-# times the largest difference and the drift from global route to the
-# final stage.
+# Release 2.1 (doc/floorplan.rst section 16.4): the tree is built with
+# timing in view under a 0.15 ns skew limit, since without timing it put
+# 0.33 ns of skew across the lanes' adder paths (R27 F12). Leaves aim at
+# 0.20 ns at ss, which keeps register clock pins under sign-off's 150 ps at
+# tt (0.22 ns left 4 pins at 155 ps, R27 F1). The tree builder copies clock
+# gates per cluster of their registers, the upper half of its levels takes
+# the rule of double spacing at minimum width, and the delay cells on the
+# first global routes stay. Hold is repaired to 0.05 ns (section 16.5).
 # Release 2.1's root driver stands at the clk_smp pin, in a row of this
 # many sites that the clock tree stage adds in the pin channel, on the row
 # line where the channel's met4 ground strap begins (clock_root.tcl). The
@@ -346,7 +344,8 @@ set clock_root_strap_x  556.60
 
 set clock_tree_ndr      none
 if {$release eq "2.1"} {
-    set clock_tree_options   {-max_slew 0.200 -max_skew 0.150 -clone_clock_gates}
+    set clock_tree_options   {-max_slew 0.200 -clone_clock_gates}
+    set clock_max_skew       0.150
     set clock_tree_ndr       half
     set hold_margin          0.050
     set clock_balance_window 0.180
