@@ -1770,7 +1770,8 @@ The plan, as written before the trials:
 4. Leaves by the tree builder. Each region's tap net and each gated net
    below it is built by the tree builder (``-clk_nets``).
 5. Wiring. The trunk and top nets take a rule of double width and
-   spacing on met3 and met4.
+   spacing on met3 and met4 (the release keeps the tree builder's rule,
+   double spacing at minimum width, section 16.4).
 6. Hold. The hold margin of the repair follows from the difference
    between the flow's and sign-off's hold figures on the same layout
    (section 16.5), in place of the fixed 0.15 ns.
@@ -1805,7 +1806,10 @@ mean of 3.966 ns with the flip-flops spread over 0.207 ns.
   the band ahead of it (3.927 ns). Told to leave the port's net alone, it
   built from the pin root, and the mean fell to 2.953 ns.
 - Leaves aimed at 0.22 ns left 4 register clock pins at 155 ps at tt,
-  over sign-off's 150 ps; 0.20 ns kept all below 136 ps.
+  over sign-off's 150 ps; at 0.20 ns sign-off read 134 to 136 ps in the
+  trials from the band's root and 121 ps on release 2.1's tree, whose
+  slowest clock pin in the project's report is capture SRAM 0's
+  ``clk0`` at 144.2 ps.
 - Built without timing, the tree left a 0.33 ns skew across a lane's
   adder path (launch 3.112 ns, capture 2.778 ns), and the flow's setup
   slack in ``clk_smp`` fell to 0.41 ns. Built with timing in view and a
@@ -1819,20 +1823,25 @@ tree builder:
 
 - Root at the pin (``flow/clock_root.tcl``). The tree stage adds one row
   of 60 sites to the pin channel, centred on the pin, on the row line at
-  32.64 um where the channel's ground strap begins, with a tap at each
-  end. Its ground rail meets that strap; its power rail meets a met4 strap
-  piece at x = 556.6 um that climbs to the next met5 power strap
-  (45.44 um). The via stacks and patches are copies of those that the
-  grid generator draws in the band. A fixed ``clkbuf_16`` stands there
-  behind the port, and blockages keep the row's other sites empty. A row
+  32.64 um where the channel's ground strap begins. Its ground rail meets
+  that strap; its power rail meets a met4 strap piece at x = 556.6 um that
+  climbs to the next met5 power strap (45.44 um). The via stacks and
+  patches are copies of those that the grid generator draws in the band.
+  A fixed ``clkbuf_16`` stands there behind the port with a tap abutting
+  it on each side, so that its n-well is tied, and blockages keep the
+  row's other sites empty. With the taps at the row's ends instead, the
+  root's n-well was an island and LVS found ``vccd1`` in two pieces (R29,
+  design review C-1). A row
   added in the floorplan instead moved the whole placement and lost setup
   (R27, trials F10 and F11); this one leaves release 2.0's placement as
   it is.
 - The tree builder builds from the root's output and leaves the port's
   net alone. It builds with timing in view under a skew limit of
   0.15 ns, copies clock gates per cluster of their registers, aims the
-  leaves at 0.20 ns at ss, and puts the double-spacing rule on the upper
-  half of the tree's levels.
+  leaves at 0.20 ns at ss, and puts its rule of double spacing at minimum
+  width on the upper half of the tree's levels and on both clock ports'
+  nets. The same options build ``clk_reg``'s tree, which grows from 18 to
+  23 cells and arrives 0.20 ns later at ss (2.339 against 2.137 ns).
 - The delay cells of release 2.0's balancing on the first global routes
   stay; on this tree they found no branch to delay.
 - Hold is repaired to 0.05 ns (section 16.5).
