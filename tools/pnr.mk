@@ -33,6 +33,7 @@ CHECK_COMMAND     = $(PNR_RUN) flow/check_floorplan.tcl
 DAMAGE_COMMAND    = $(PNR_RUN) flow/damage.tcl
 CLOCK_TREE_COMMAND    = $(PNR_RUN) flow/clock_tree_report.tcl
 CLOCK_PARTS_COMMAND   = $(PNR_RUN) flow/clock_parts.tcl
+HOLD_PAIRS_COMMAND    = $(PNR_RUN) flow/hold_pairs.tcl
 POWER_ESTIMATE_COMMAND = $(PICTURE_RUN) flow/power_estimate.tcl
 POWER_FINAL_COMMAND    = $(PICTURE_RUN) flow/power_final.tcl
 SPARE_LIST_COMMAND    = $(PICTURE_RUN) flow/spare_list.tcl
@@ -145,6 +146,29 @@ clock-parts-fails:
 	    $(CLOCK_PARTS_COMMAND) > $(LAYOUT_DIR)/route/clock_parts.log 2>&1 || { echo "clock-parts passed a database without parasitics"; exit 1; }
 	grep -o 'clock_parts: no extracted parasitics.*' $(LAYOUT_DIR)/route/clock_parts.log
 	@echo "clock-parts failed on the routed database without parasitics, as it must"
+
+# The flow's hold slack at ff against a sign-off run's, endpoint by
+# endpoint (doc/floorplan.rst section 16.5). HOLD_RUN names the sign-off
+# run of the same layout.
+HOLD_RUN   ?= build/signoff/$(if $(filter 2.1,$(RELEASE)),gfc_2k_clock,gfc_2k)
+HOLD_TSV   ?= $(HOLD_RUN)/timing/func/ff_n40C_1v95/sta.tsv
+HOLD_BOUND ?= 0.2
+
+.PHONY: hold-pairs hold-pairs-fails
+hold-pairs:
+	$(call run_logged,$(PNR_ENV) INPUT_DB=$(LAYOUT_DIR)/final/gfc.odb SDC=$(SDC) SIGNOFF_TSV=$(HOLD_TSV) BOUND=$(HOLD_BOUND) \
+	    REPORT=$(LAYOUT_DIR)/final/hold_pairs.rpt $(HOLD_PAIRS_COMMAND),$(LAYOUT_DIR)/final/hold_pairs.log)
+	cat $(LAYOUT_DIR)/final/hold_pairs.rpt
+
+# The report must stop on a sign-off table that holds no hold slacks.
+hold-pairs-fails:
+	mkdir -p $(LAYOUT_DIR)/final/hold-pairs-bad
+	grep -v -P '^slack\tmin\thold\t' $(HOLD_TSV) > $(LAYOUT_DIR)/final/hold-pairs-bad/sta.tsv
+	! $(PNR_ENV) INPUT_DB=$(LAYOUT_DIR)/final/gfc.odb SDC=$(SDC) SIGNOFF_TSV=$(LAYOUT_DIR)/final/hold-pairs-bad/sta.tsv BOUND=$(HOLD_BOUND) \
+	    REPORT=$(LAYOUT_DIR)/final/hold-pairs-bad/hold_pairs.rpt $(HOLD_PAIRS_COMMAND) > $(LAYOUT_DIR)/final/hold-pairs-bad/hold_pairs.log 2>&1 \
+	    || { echo "hold-pairs passed a table without hold slacks"; exit 1; }
+	grep -o 'hold_pairs: .*holds no hold slacks' $(LAYOUT_DIR)/final/hold-pairs-bad/hold_pairs.log
+	@echo "hold-pairs failed on the table without hold slacks, as it must"
 
 # Workload power of an unrouted stage, for judging a change before routing.
 # laypnr has no command that sets a pin's activity, so openroad reads the
