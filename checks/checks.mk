@@ -472,6 +472,8 @@ signoff-2k-clock:
 	    echo $$? > $(SIGNOFF_OUT)/gfc_2k_clock.status; tail -n 40 $(SIGNOFF_OUT)/gfc_2k_clock.log
 	$(MAKE) --no-print-directory power-check RELEASE=2.1 POWER_RUN=build/signoff/gfc_2k_clock
 	$(MAKE) --no-print-directory check-power-check-fails RELEASE=2.1 POWER_RUN=build/signoff/gfc_2k_clock
+	$(MAKE) --no-print-directory hold-pairs RELEASE=2.1
+	$(MAKE) --no-print-directory hold-pairs-fails RELEASE=2.1
 	$(MAKE) --no-print-directory eq-place RELEASE=2.1 EQ_PLACED=$(FINAL_2K_CLOCK)/gfc.v
 	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(FINAL_2K_CLOCK)/gfc.v SCAN_NAME=final_2k_clock
 	$(MAKE) --no-print-directory check-scan-fails SCAN_NETLIST=$(FINAL_2K_CLOCK)/gfc.v SCAN_NAME=final_2k_clock
