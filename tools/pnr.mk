@@ -131,13 +131,20 @@ clock-tree-report:
 	cat $(LAYOUT_DIR)/$(TREE_STAGE)/clock_tree.rpt
 
 # Parts of the mean clk_smp arrival at the registers, from the final
-# database and its slow-corner SPEF (doc/floorplan.rst sections 15.6 and 16)
+# database and its SPEF of PARTS_CORNER (slow, typical or fast), behind the
+# specification's port driver or, with IDEAL_PIN=1, from an ideal edge at
+# the pin as the timing views count (doc/floorplan.rst sections 15.6 and
+# 16, integration.rst section 10)
+PARTS_CORNER ?= slow
+IDEAL_PIN    ?= 0
+PARTS_REPORT  = $(LAYOUT_DIR)/final/clock_parts_$(PARTS_CORNER)$(if $(filter 1,$(IDEAL_PIN)),_ideal).rpt
+
 .PHONY: clock-parts clock-parts-fails
 clock-parts:
 	test -f $(LAYOUT_DIR)/final/gfc.odb || { echo "clock-parts: $(LAYOUT_DIR)/final/gfc.odb is missing"; exit 1; }
-	$(call run_logged,$(PNR_ENV) INPUT_DB=$(LAYOUT_DIR)/final/gfc.odb SDC=$(SDC) REPORT=$(LAYOUT_DIR)/final/clock_parts.rpt \
-	    $(CLOCK_PARTS_COMMAND),$(LAYOUT_DIR)/final/clock_parts.log)
-	cat $(LAYOUT_DIR)/final/clock_parts.rpt
+	$(call run_logged,$(PNR_ENV) INPUT_DB=$(LAYOUT_DIR)/final/gfc.odb SDC=$(SDC) REPORT=$(PARTS_REPORT) \
+	    CORNER=$(PARTS_CORNER) IDEAL_PIN=$(IDEAL_PIN) $(CLOCK_PARTS_COMMAND),$(basename $(PARTS_REPORT)).log)
+	cat $(PARTS_REPORT)
 
 # The report must stop on a database without extracted parasitics beside
 # it (the routed stage's).
