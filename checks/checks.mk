@@ -489,6 +489,7 @@ signoff-2k-clock:
 	$(MAKE) --no-print-directory check-abstract-pins-2k-fails
 	$(MAKE) --no-print-directory clock-tree-report RELEASE=2.1 TREE_STAGE=final
 	$(MAKE) --no-print-directory clock-parts RELEASE=2.1
+	$(foreach corner,slow typical fast,$(MAKE) --no-print-directory clock-parts RELEASE=2.1 PARTS_CORNER=$(corner) IDEAL_PIN=1;)
 	$(MAKE) --no-print-directory clock-parts-fails RELEASE=2.1
 	grep -h 'SIGNOFF' $(SIGNOFF_OUT)/gfc_2k_clock.log
 	test "$$(cat $(SIGNOFF_OUT)/gfc_2k_clock.status)" = 0 || { echo "signoff-2k-clock: gfc_2k_clock is not signed off; see signoff/pending"; exit 1; }

@@ -15,7 +15,8 @@
 # cells of each class above a register.
 
 set flow_dir [file dirname [file normalize [info script]]]
-set timing_corners {slow}
+set parts_corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set timing_corners [list $parts_corner]
 source $flow_dir/settings.tcl
 source $flow_dir/setup.tcl
 source $flow_dir/gates.tcl
@@ -26,9 +27,26 @@ proc parts_fail {message} {
 
 read_db $::env(INPUT_DB)
 set ::clock_tree_built 1
-read_constraints $::env(SDC)
+# With IDEAL_PIN=1 the ports see ideal edges in place of the
+# specification's driver, as the timing views count: the constraints are
+# read without their set_driving_cell lines.
+set sdc_path $::env(SDC)
+if {[info exists ::env(IDEAL_PIN)] && $::env(IDEAL_PIN)} {
+    set stream [open $sdc_path]
+    set text [read $stream]
+    close $stream
+    set kept [lsearch -all -inline -not -regexp [split $text "\n"] {^\s*set_driving_cell\s}]
+    if {[llength $kept] == [llength [split $text "\n"]]} {
+        parts_fail "$sdc_path has no set_driving_cell line to leave out"
+    }
+    set sdc_path [file rootname $::env(REPORT)]_ideal.sdc
+    set stream [open $sdc_path w]
+    puts -nonewline $stream [join $kept "\n"]
+    close $stream
+}
+read_constraints $sdc_path
 set_propagated_clock [all_clocks]
-set spef [file dirname [file normalize $::env(INPUT_DB)]]/gfc_slow.spef
+set spef [file dirname [file normalize $::env(INPUT_DB)]]/gfc_$parts_corner.spef
 if {![file exists $spef]} {
     parts_fail "no extracted parasitics at $spef"
 }
@@ -146,7 +164,7 @@ if {$registers == 0} {
 }
 
 set stream [open $::env(REPORT) w]
-puts $stream "# clock_parts.tcl on $::env(INPUT_DB), slow corner, $spef"
+puts $stream "# clock_parts.tcl on $::env(INPUT_DB), $parts_corner corner, $spef[expr {[info exists ::env(IDEAL_PIN)] && $::env(IDEAL_PIN) ? {, ideal edge at the pin} : {}}]"
 puts $stream [format "%-8s %9s %9s" class mean_ns cells]
 foreach class $classes {
     puts $stream [format "%-8s %9.3f %9.2f" $class [expr {$time($class) / $registers}] [expr {double($cells($class)) / $registers}]]
