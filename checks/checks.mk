@@ -237,10 +237,10 @@ check-abstract-pins-2k:
 	python3 checks/abstract_pins.py compare $(ABSTRACT_2K_CLOCK_LEF) checks/abstract_pins_2k.txt
 
 # The check must fail on a copy of release 2.1's abstract with the clk_smp
-# pin moved by one met2 pitch.
+# pin moved east by one met2 pitch.
 check-abstract-pins-2k-fails:
 	mkdir -p $(ABSTRACT_BAD)
-	awk '/PIN clk_smp/ { moving = 1 } moving && /^ *RECT / { sub(/RECT  545\.26 /, "RECT  545.72 "); moving = 0 } { print }' \
+	awk '/PIN clk_smp/ { moving = 1 } moving && /^ *RECT / { sub(/RECT  545\.26 0 545\.4 /, "RECT  545.72 0 545.86 "); moving = 0 } { print }' \
 	    $(ABSTRACT_2K_CLOCK_LEF) > $(ABSTRACT_BAD)/gfc_2k_clock.lef
 	! cmp -s $(ABSTRACT_BAD)/gfc_2k_clock.lef $(ABSTRACT_2K_CLOCK_LEF) || { echo "check-abstract-pins-2k-fails: the pin was not moved"; exit 1; }
 	! python3 checks/abstract_pins.py compare $(ABSTRACT_BAD)/gfc_2k_clock.lef checks/abstract_pins_2k.txt \
