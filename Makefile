@@ -276,10 +276,13 @@ final: $(FINAL_DB)
 pictures: $(PICTURES)
 route-pictures: $(ROUTE_PICTURES)
 
-# The layout document shows the pictures of both outlines.
+# The layout document shows the pictures of both outlines. Release 2.1's
+# pictures keep their own names (gfc_2k_clock_*), beside release 2.0.1's.
+DOC_IMAGE_PREFIX = $(if $(filter 2.1,$(RELEASE)),gfc_2k_clock_,gfc_$(OUTLINE)_)
 doc-images: $(PICTURES) $(ROUTE_PICTURES)
 	mkdir -p doc/images
-	cp $(LAYOUT_DIR)/pictures/*.png $(LAYOUT_DIR)/route-pictures/*.png doc/images/
+	for f in $(LAYOUT_DIR)/pictures/*.png $(LAYOUT_DIR)/route-pictures/*.png; do \
+	    b=$$(basename $$f); cp $$f doc/images/$(DOC_IMAGE_PREFIX)$${b#gfc_$(OUTLINE)_}; done
 
 # The check must fail on a copy of the placed DEF whose first capture SRAM
 # is turned upside down and whose first west pin is moved south of its span.
