@@ -157,7 +157,7 @@ nothing. The alarm is evaluated whether or not the output is muted, so a
 long mute with a lowered ``RES_LIMIT`` sets it as well. ``RES_LIMIT`` resets
 to 0xFFFF, which no ``PWR_RES`` exceeds, so the alarm is off until the host
 lowers it. The alarm is meant for the rise of the residual after a tap
-update that ``design_review.rst`` section 7 lists for PN595 headers.
+update that ``design_review.rst`` section 8 lists for PN595 headers.
 
 3.5 Alarm mute
 --------------

@@ -369,7 +369,7 @@ Open:
   `CTRL` reads back bit 7 (`signoff/pending`, `locked_bench_2k`).
 - With seed 8 the `fade` run fails in the project's simulator: the faded
   header passes the reference validity rule under noise (`signoff/pending`,
-  `bench_seed_8`, `doc/design_review.rst` section 7).
+  `bench_seed_8`, `doc/design_review.rst` section 8).
 - The lock's level limits changed at 94a3f5a: every commit from it on
   passes `signoff lock`, and every earlier one fails it, the release
   commits of 1.2 (7488b03), 1.3 (c0d414a) and 2.0 (69d41c3) among them;
@@ -392,7 +392,7 @@ Open:
 - The two revisions of release 1.3 use different spare inverters for the
   trip and alarm nets (`doc/floorplan.rst` section 14.2), so their
   netlists differ in those two cells.
-- The limits of the design listed in `doc/design_review.rst` section 7
+- The limits of the design listed in `doc/design_review.rst` section 8
   (held-chip coupling, PN595 leakage, pulse table range).
 - The bench's weak points for the residual alarm, listed in
   `runs/r08_eco.rst`: the interrupt is not checked to the cycle, and a
