@@ -607,7 +607,128 @@ check SRAM timing beyond the typical view, the 2.0 cell area, routability
 of the band at 48%, hold at the macro inputs, clock skew, or the place of
 spares and chains. Those are judged by the layout runs and sign-off.
 
-7. Left open
+7. Release 2.1 clock tree
+=========================
+
+The clock-tree plan of release 2.1 (``floorplan.rst`` section 16 at
+commit 7295f9b, with ``flow/clock_root.tcl`` and the settings) was
+reviewed against the requirements and the built layouts of releases 2.0.1
+and 2.1, by read-only timer queries on both final databases, a KLayout
+query of the n-well around the root row in the 2.1 GDS, and reads of the
+DEFs, netlists and logs. The review ran no sign-off check. Its findings
+and their cover are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C-1
+     - The root row held a tap at each end, the root in the middle and
+       two blocked gaps of 8.74 um, so the root's n-well was an island
+       with no tap. Sign-off's LVS of that layout (R29) found ``vccd1``
+       in two pieces at the root's ``VPB``.
+     - high
+     - The taps abut the root on both sides (commit 68d6001), and
+       ``check-floorplan`` requires the row's three cells to abut.
+     - LVS in R30 (passed); ``make check-floorplan RELEASE=2.1`` and
+       ``make check-root-row-fails``
+   * - C-2
+     - No layout with the root row had a whole sign-off: R28 was of the
+       tree with its root in the band, and its build was rebuilt while it
+       ran; F12 to F16 had only the clocks, slack and electrical checks.
+     - high
+     - Whole sign-off of the release layout with the build held still.
+     - R29 (failed LVS, C-1) and R30 on the fixed layout
+   * - C-3
+     - The integration notes and hand-off views gave release 2.0.1 only.
+       The clock pin's load fell from 0.070 to 0.013 pF and the mean
+       arrival from 4.106 to 3.222 ns at ss, so a top level balanced to
+       2.0.1's arcs would be several tenths of a ns off.
+     - medium
+     - Views of release 2.1 (``make views RELEASE=2.1``) and
+       ``integration.rst`` section 10 with its arcs and pins.
+     - ``make check-views RELEASE=2.1`` and ``make
+       check-abstract-pins-2k`` in ``signoff-2k-clock``
+   * - C-4
+     - The tree options of release 2.1 also build ``clk_reg``, which
+       grows from 18 to 23 cells and arrives 0.2 ns later; hold from
+       ``reg_wdata[15]`` to ``u_bridge.transfer_data[15]`` at ff falls
+       from +0.149 to +0.058 ns in the flow, the layout's worst.
+     - medium
+     - Kept, and stated in ``floorplan.rst`` section 16.4 and in the
+       views' ``clk_reg`` arcs. The path meets hold at sign-off (+0.045
+       ns, R30) with the specification's budgets; the top level times
+       it with the 2.1 views.
+     - sign-off hold (slack, func, ff_n40C_1v95) in R30; ``integration.rst``
+       section 10
+   * - C-5
+     - The hold margin rested on pairs of worst figures, which can lie at
+       different endpoints.
+     - medium
+     - ``make hold-pairs`` pairs the flow's and sign-off's hold slack per
+       endpoint: sign-off reads at most 37 ps (2.0.1) and 34 ps (2.1)
+       below the flow, inside the 0.05 ns margin (``floorplan.rst``
+       section 16.5).
+     - ``make hold-pairs RELEASE=2.1`` and ``make hold-pairs-fails`` in
+       ``signoff-2k-clock``
+   * - C-6
+     - The plan said every clock pin stays below 136 ps at tt; the
+       project's report reads 144.2 ps at capture SRAM 0's ``clk0``.
+     - low
+     - Text corrected; sign-off's limit of 150 ps holds (120.6 ps at the
+       registers).
+     - sign-off clocks check; ``make clock-tree-report RELEASE=2.1``
+   * - C-7
+     - ``final/clock_tree.rpt`` in the 2.1 build was left from an older
+       tree.
+     - low
+     - The report is written again by ``signoff-2k-clock`` after the
+       final stage; figures in the documents name their run.
+     - ``make clock-tree-report RELEASE=2.1`` in the release run
+   * - C-8
+     - The skew limit was given twice (0.200 ns, then 0.150 ns in the
+       options); the tree builder took the later one.
+     - low
+     - ``clock_max_skew`` is 0.150 ns for release 2.1, given once
+       (commit 68d6001); the layout is unchanged.
+     - the tree stage's log (CTS-0911)
+   * - C-9
+     - Global routing leaves 4 edges over the adjusted capacity against
+       release 2.0.1's 1, not listed.
+     - low
+     - Listed in ``signoff/pending`` (``grt_overflow_2k_clock``) with the
+       trials that did not lower it.
+     - ``grt.rpt``; detailed routing and DRC in R30
+   * - C-10
+     - The power piece's met4-to-met5 via was the first one found, 1.74 um
+       wide on a 1.6 um piece.
+     - low
+     - The script takes a via as wide as the straps (commit 68d6001).
+     - DRC in R30
+   * - C-11
+     - The plan, the settings comment and the layout disagreed on the
+       routing rule; the layout's rule keeps minimum width at double
+       spacing and is also on both clock ports' nets.
+     - low
+     - Section 16 and the settings now state the rule as used.
+     - reading the DEF's non-default rules
+
+The review also worked these cases and found them sound: the nets and
+joins of the root row's rails, the row's clearance from both macros,
+routing near the row (the root's net climbs 455 um on met4 at x = 554.3
+um, 1.35 um from the power piece), antennas, the top level over the
+channel (release 2.0.1's abstract already obstructs it), release 2.0.1's
+DEF and settings, both skew figures, and the parts of the mean arrival.
+It did not check DRC, LVS, equivalence, power or IR drop, the shift-mode
+figures, metal density in the channel, releases 1.2 and 1.3, or crosstalk
+on the root's net.
+
+8. Left open
 ============
 
 The first review did not check clock-tree insertion and skew, hold, the
