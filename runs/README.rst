@@ -61,4 +61,17 @@ R24i  6bf2f26 / 2c65778a9f8a  final  +0.383    0.000     +0.149     1         0 
 R24j  scratch / 2c65778a9f8a  final  +0.324    0.000     +0.148     5         0    -           r24_clock_eco
 R25   c92dcf0 / 2c65778a9f8a  final  +1.155    0.000     +0.145     1         0    437,157     r25_2k_signoff
 R26   c7793fb / 2c65778a9f8a  final  +1.155    0.000     +0.145     1         0    437,157     r26_release
+R27a  scratch / 2c65778a9f8a  final  +0.852    0.000     +0.073     4         0    -           r27_clock_tree
+R27b  scratch / 2c65778a9f8a  final  +0.892    0.000     +0.077     4         0    -           r27_clock_tree
+R27c  scratch / 2c65778a9f8a  final  +0.984    0.000     +0.057     4         0    -           r27_clock_tree
+R27d  5a795df / 2c65778a9f8a  final  +1.092    0.000     +0.058     4         0    422,725     r27_clock_tree
+R29   5a795df / 2c65778a9f8a  final  +1.277    0.000     +0.045     4         0    422,725     r30_2k_clock_signoff
+R30   9576312 / 2c65778a9f8a  final  +1.277    0.000     +0.045     4         0    422,725     r30_2k_clock_signoff
 ====  ======================  =====  ========  ========  =========  ========  ===  ==========  ===================
+
+R27a to R27d are the whole-flow trials F1, F9, F14 and F16 of
+``r27_clock_tree.rst``, with the flow's own final figures; R27d is the
+tree of release 2.1, whose final DEF differs from R30's only in the root
+row's taps. R29 and R30 give sign-off's figures. R28, a whole sign-off
+whose build folder was rebuilt while it ran, decided nothing and has no
+row (``r30_2k_clock_signoff.rst``).
