@@ -1718,7 +1718,8 @@ Release 2.1 keeps release 2.0.1's RTL, netlist, outline, macros, pins and
 placement, and builds its ``clk_smp`` tree anew. It is built with ``make
 final RELEASE=2.1`` below ``build/gfc-2k-clock``; its sign-off
 configuration is ``signoff/gfc_2k_clock.toml``. The trials behind it are
-run R27 (``runs/r27_clock_tree.rst``), its whole sign-off is R29.
+run R27 (``runs/r27_clock_tree.rst``), its whole sign-off is R30
+(``runs/r30_2k_clock_signoff.rst``).
 
 16.1 What the tree serves
 -------------------------
@@ -1869,10 +1870,158 @@ R27 F14                        +0.057       +0.043      0.014
 R27 F16 (release 2.1)          +0.058       +0.045      0.013
 =============================  ===========  ==========  ==========
 
-Sign-off never read more than 14 ps less than the flow. From the repair on
-global routes to the final stage the flow's own figure moved by +0.003 to
--0.005 ns in the same runs. A margin of 0.05 ns covers three times the
-largest difference and that drift, and leaves sign-off's hold above
-0.03 ns; the 0.15 ns of release 2.0 padded every path by 0.1 ns more
-than any pair called for, and release 2.0.1's clock ECO added 1,826 more
-buffers for a 0.13 ns margin.
+Sign-off never read more than 14 ps less than the flow's worst figure.
+The worst figures of the two can lie at different endpoints, so ``make
+hold-pairs`` (``flow/hold_pairs.tcl``) also pairs them endpoint by
+endpoint: the flow's timer on the final database with its fast-corner
+SPEF against the slack table of sign-off's func run at ff_n40C_1v95.
+
+=======================  ======  ===============  ==========  ==========
+Layout and sign-off run  Pairs   Pairs under      Largest     Largest
+                                 0.2 ns           gap, all    gap under
+                                                  (ns)        0.2 ns (ns)
+=======================  ======  ===============  ==========  ==========
+Release 2.0.1, R25       13,323  890              0.037       0.023
+Release 2.1, R30         13,400  1,820            0.034       0.028
+=======================  ======  ===============  ==========  ==========
+
+Sign-off reads at most 37 ps below the flow at any endpoint. From the
+repair on global routes to the final stage the flow's own worst figure
+moved by +0.003 to -0.005 ns in the runs above. A margin of 0.05 ns
+covers the largest endpoint gap and that drift with about 10 ps left. The
+0.15 ns of release 2.0 padded every path by 0.1 ns more than any pair
+called for, and release 2.0.1's clock ECO added 1,826 more buffers for a
+0.13 ns margin. The worst hold of release 2.1 at sign-off, +0.045 ns, is
+the register port path from ``reg_wdata[15]`` to
+``u_bridge.transfer_data[15]``, whose input delay counts from
+``clk_reg``'s own arrival (design review C-4).
+
+16.6 Results
+------------
+
+Release 2.1 is built by ``make final RELEASE=2.1`` (final DEF
+511312db6382) and was signed off in run R30
+(``runs/r30_2k_clock_signoff.rst``): ``SIGNOFF PASS gfc_2k_clock``, 29
+checks passed. Its targets, measured on that layout by R30 and by the
+project's reports on the same database:
+
+==============================================  ===========  ==============  ============
+Target of release 2.1                           Limit        Release 2.1     Release 2.0.1
+                                                             (R30)           (R25)
+==============================================  ===========  ==============  ============
+Mean ``clk_smp`` insertion delay, ss            <= 3.4 ns    3.222 ns        4.106 ns
+Register skew, project report, ss               <= 0.25 ns   0.217 ns        0.244 ns
+``clk_smp`` skew, sign-off's figure, ss         <= 0.25 ns   0.200 ns        0.269 ns
+Global-route overflow                           none         **4 edges**     1 edge
+Placed cells, final stage, hold buffers in      <= 36,000    35,184          37,816
+Power at the workload                           < 48.70 mW   47.89 mW        48.70 mW
+Clock-tree cells' share of it                   (reported)   6.08 mW         6.92 mW
+Setup, func, ss_100C_1v60                       >= +1.155    +1.277 ns       +1.155 ns
+Hold, func, ff_n40C_1v95                        >= 0         +0.045 ns       +0.145 ns
+==============================================  ===========  ==============  ============
+
+All but the overflow are met. The 4 edges, one track each at (980, 511),
+(1,670, 559), (1,366, 580) and (731, 607) um, lie in the dense logic, away
+from the clock gates and the channel; gate copies, the routing rule and
+more rounds of the final route did not change the count (R27, trials F15
+to F18). They stand in ``signoff/pending`` (``grt_overflow_2k_clock``).
+Detailed routing completes them with no violation.
+
+The two skew figures count different sinks and arrivals:
+
+- ``make clock-tree-report`` (``flow/clock_tree_report.tcl``) counts the
+  6,490 flip-flops and the ``clk0`` pins of the three SRAMs, 6,493
+  registers, at ss_100C_1v60 with the project's constraints, the
+  specification's ``buf_2`` on the clock port included. A register's
+  arrival is the mean of its early and late arrival, and the skew is the
+  latest less the earliest: 3.151 to 3.367 ns. The clock gates' own
+  clock pins (196, arrivals 1.262 to 2.907 ns) are reported apart and not
+  counted.
+- Sign-off's ``clock_skew_ns`` counts the 6,490 flip-flop clock pins that
+  its func run at ss_100C_1v60 lists as ``clk_smp`` sinks, without the
+  SRAM clock pins and the gates: arrivals 3.176 to 3.375 ns, mean
+  3.246 ns (``clock_latency_ns``).
+
+The pictures below are of the released layout, written by ``make
+route-pictures RELEASE=2.1`` and copied by ``make doc-images
+RELEASE=2.1``. Its placement is release 2.0's (section 15.6).
+
+.. figure:: images/gfc_2k_clock_route.png
+
+   Release 2.1, routed. The root's net climbs the pin channel on met4
+   from the ``clk_smp`` pin at x = 545.33 um.
+
+.. figure:: images/gfc_2k_clock_congestion.png
+
+   Release 2.1, the 4 gcell edges over the adjusted capacity at global
+   route
+
+The figures of R30 beside R25's:
+
+=====================================  ===================  ===================
+Figure                                 Release 2.1 (R30)    Release 2.0.1 (R25)
+=====================================  ===================  ===================
+Placed cells, final, taps apart        35,184               37,816
+Standard-cell area (um2)               422,725              437,157
+Utilization of the final layout        50.2%                51.9%
+Clock-tree cells, ``clk_smp`` and      650, 196             1,226, 119
+clock gates
+Hold buffers inserted by the flow      185                  2,309
+Wire length (mm)                       1,710.5              1,717.6
+Power at the workload (mW)             47.89                48.70
+Setup, func, ss_100C_1v60 (ns)         +1.277               +1.155
+Hold, func, ff_n40C_1v95 (ns)          +0.045               +0.145
+Setup, shift, ss_100C_1v60 (ns)        +1.838               +1.651
+Port-register skew (ns)                0.082                0.108
+Clock slew at tt (ps)                  120.6                111.7
+Static IR drop, worst rail             0.218%               0.221%
+DRC, router violations                 0, 0                 0, 0
+=====================================  ===================  ===================
+
+The worst setup path at ss_100C_1v60 runs through the estimator's carry
+chain, from ``u_estimator.difference_negative[0]`` to
+``u_estimator.g_tap[7].u_correlator.carry_q``, with 1.277 ns to spare;
+both registers hang below the datapath gate, which the clock now reaches
+as the third cell after the pin (1.707 ns at the gate's output). The
+worst hold, +0.045 ns at ff_n40C_1v95, is the register port's path from
+``reg_wdata[15]`` (section 16.5). The flow's final figure is +0.058 ns
+after the repair to 0.05 ns, and sign-off reads 13 ps less; release
+2.0.1's repair to 0.15 and 0.13 ns left +0.145 ns.
+
+The parts of the mean ``clk_smp`` arrival are set against release
+2.0.1's below, both read by ``make clock-parts`` (``flow/clock_parts.tcl``)
+from the final databases and their slow-corner SPEF, with the
+specification's ``buf_2`` on the clock port, averaged over the 6,493
+registers. On release 2.0.1 its classes give the figures of section 15.6:
+the port's stage there is 15.6's pin to the root, and the buffers above
+the gates hold 15.6's lone ``clkbuf_16`` and the buffers below the first
+split that lie ahead of a gate.
+
+===========================================  ==============  ==============  ==========
+Part of the mean arrival, ss_100C_1v60       Release 2.1     Release 2.0.1   Difference
+                                             (R30 layout)    (R25 layout)
+===========================================  ==============  ==============  ==========
+Port's stage (``buf_2`` and its net) (ns)    0.082           0.389           -0.307
+Root ``clkbuf_16`` and its net (ns)          0.396           0.513           -0.117
+Buffers above the gates (ns)                 1.745           2.128           -0.383
+Clock gates and their nets (ns)              0.276           0.260           +0.016
+Buffers below the gates (ns)                 0.722           0.815           -0.093
+Mean arrival at the registers (ns)           3.222           4.106           -0.884
+Buffers above the gates, mean per register   4.70            7.05            -2.35
+Buffers below the gates, mean per register   1.86            2.26            -0.40
+===========================================  ==============  ==============  ==========
+
+This answers what section 15.6 left open. The root at the pin takes
+0.307 ns off the port's stage, since the ``buf_2`` now drives a few
+microns in place of 506 um, and 0.117 ns off the root's own stage, whose
+input edge is sharp. Most of the rest, 0.383 ns, comes from 2.35 fewer
+buffers above the gates: built from the pin with timing in view, the tree
+has no lone buffer before its first split and reaches the datapath gate,
+whose 1,808 registers are 28% of all, after two buffers behind the root.
+The tree builder's gate copies stand with their registers, and fewer
+buffers follow the gates (1.86 against 2.26).
+
+From an ideal edge at the pin, as the timing views count, the mean is
+3.088 ns at ss_100C_1v60, 1.703 ns at tt_025C_1v80 and 1.134 ns at
+ff_n40C_1v95 (release 2.0.1: 3.492, 1.922 and 1.272 ns); the views' arcs
+are in ``integration.rst`` section 10.

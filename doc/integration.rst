@@ -398,3 +398,99 @@ gcell edge over its reserve (``floorplan.rst`` section 15.6). Neither
 changes a view. The first cut, release 2.0 at commit 69d41c3, had other
 views (clock arcs 3.28 to 3.56 ns at ss_100C_1v60), which release 2.0.1's
 replace.
+
+10. Release 2.1
+===============
+
+Release 2.1 is release 2.0.1 with a ``clk_smp`` tree designed for the
+outline (``floorplan.rst`` section 16): the same RTL, function, outline,
+macros and pins, and a netlist that differs only in its clock trees and
+the tree builder's copies of clock gates, each with the test enable. Its
+views are built by ``make views RELEASE=2.1`` into
+``build/gfc-2k-clock/2k/views/handoff/``, with the files and checks of
+section 1. ``make check-views RELEASE=2.1`` passed on them, with both
+plain SDC files within 1 ps of the project's constraints, and ``make
+check-abstract-pins-2k`` found the abstract's 318 pin shapes and size
+equal to release 2.0.1's (``checks/abstract_pins_2k.txt``). The outline,
+pins, supplies, constraints' commands, scan chains and register map are
+those of section 9.
+
+What differs from release 2.0.1 for the top level is listed below.
+
+======================  =========================================================
+View or item            Release 2.1 against release 2.0.1
+======================  =========================================================
+Pins, outline, macros   identical (``make check-abstract-pins-2k``)
+``clk_smp`` input       0.0127 pF at ss_100C_1v60 against 0.0700 pF: a
+                        ``clkbuf_16`` stands right behind the pin, in a
+                        one-row island in the pin channel
+``clk_smp`` arcs        0.39 to 0.41 ns earlier at ss_100C_1v60 (below)
+``clk_reg`` arcs        0.24 to 0.26 ns later at ss_100C_1v60; its tree has
+                        23 cells against 18
+``clk_reg`` input       0.0717 pF at ss_100C_1v60 against 0.0760 pF
+Supplies                ``vccd1`` and ``vssd1`` as before; the workload
+                        draws 47.89 mW (sign-off R30) against 48.70 mW, and
+                        the block's own drop is 3.92 mV (0.218%)
+Constraints (SDC)       same commands; the port delays are written from
+                        release 2.1's arrivals (below)
+Scan chains             eight chains with the same flip-flops; the copied
+                        clock gates take the test enable as the originals
+                        do. Test patterns must be generated again for the
+                        new netlist
+======================  =========================================================
+
+The ``clk_smp`` arcs, as defined in section 9, in ns for a rising clock
+with an ideal edge at the pin, at the smallest input transition of the
+views' tables, with the mean over all registers from the same netlist,
+parasitics and constraints (``make clock-parts PARTS_CORNER=<corner>
+IDEAL_PIN=1``). They were read from the hand-off views of the released
+layout, that of run R30 (final DEF 511312db6382), and of release 2.0.1
+(R25):
+
+=============  ========  ========  ======  ========  ========  ======
+Corner         2.1       2.1       2.1     2.0.1     2.0.1     2.0.1
+               earliest  latest    mean    earliest  latest    mean
+=============  ========  ========  ======  ========  ========  ======
+ss_100C_1v60   3.017     3.234     3.088   3.403     3.648     3.492
+tt_025C_1v80   1.656     1.781     1.703   1.858     2.023     1.922
+ff_n40C_1v95   1.098     1.184     1.134   1.218     1.346     1.272
+=============  ========  ========  ======  ========  ========  ======
+
+At ss_100C_1v60 the arcs grow with the input transition, by 0.10 ns at
+its fifth table point, as in release 2.0.1. The top level must balance
+its ``clk_smp`` to these arcs, not to release 2.0.1's.
+
+The ``clk_reg`` arcs at the same transition, in ns:
+
+=============  ========  ========  ========  ========
+Corner         2.1       2.1       2.0.1     2.0.1
+               earliest  latest    earliest  latest
+=============  ========  ========  ========  ========
+ss_100C_1v60   1.706     1.734     1.470     1.479
+tt_025C_1v80   0.939     0.953     0.802     0.817
+ff_n40C_1v95   0.624     0.640     0.528     0.546
+=============  ========  ========  ========  ========
+
+The hand-off SDC counts its port delays from arrivals that include the
+specification's ``buf_2`` on the clock ports. Its header lists, for the
+reference register nearest each clock's mean, early, late and mean in ns:
+
+========  =============  ======  ======  ======  ==============
+Clock     Corner         Early   Late    Mean    2.0.1 mean
+========  =============  ======  ======  ======  ==============
+clk_smp   ss_100C_1v60   3.059   3.381   3.220   4.106
+clk_smp   ff_n40C_1v95   1.122   1.241   1.182   1.472
+clk_reg   ss_100C_1v60   2.222   2.456   2.339   2.137
+clk_reg   ff_n40C_1v95   0.796   0.880   0.838   0.758
+========  =============  ======  ======  ======  ==============
+
+The register port's hold from ``reg_wdata`` is the layout's worst at
+sign-off, +0.045 ns at ff_n40C_1v95, with the port delays of the
+specification counted from these arrivals; the top level times it with
+release 2.1's views and SDC.
+
+Release 2.1 is signed off: run R30 passed every check of the command on
+the released layout, power and IR drop included, with sign-off's own
+``clk_smp`` skew figure at 0.200 ns. Global routing leaves 4 gcell edges
+one track over their reserve (``floorplan.rst`` section 16.6), which
+changes no view.
