@@ -399,6 +399,12 @@ changes a view. The first cut, release 2.0 at commit 69d41c3, had other
 views (clock arcs 3.28 to 3.56 ns at ss_100C_1v60), which release 2.0.1's
 replace.
 
+Release 2.1 (section 10) has the same outline and pins with a tree of its
+own. Its ``clk_smp`` arcs from an ideal edge are 3.017 to 3.234 ns at
+ss_100C_1v60, 1.656 to 1.781 ns at tt_025C_1v80 and 1.098 to 1.184 ns at
+ff_n40C_1v95 (means 3.088, 1.703 and 1.134 ns), against release 2.0.1's
+above; a top level that takes release 2.1 balances to those.
+
 10. Release 2.1
 ===============
 

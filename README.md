@@ -128,9 +128,9 @@ over against 1 (`signoff/pending`). An earlier whole run of the same tree
 with the root's taps apart, R29, failed LVS (the root's n-well had no
 tap); the taps now abut the root.
 
-The netlist changed in its clock tree only, so sign-off's equivalence,
-gate-level simulation, bench, coverage and mutant checks ran on it, and
-the release run reruns the project's equivalence, scan shift and
+The netlist changed in its clock trees and gate copies only. Sign-off's
+equivalence, gate-level simulation, bench, coverage and mutant checks ran
+on it, and the release run reruns the project's equivalence, scan shift and
 four-state reset checks on the final netlist. The abstract's pins are
 identical to release 2.0.1's (`make check-abstract-pins-2k`, with its
 failing case), and the hand-off views give release 2.1's clock arcs
