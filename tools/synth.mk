@@ -106,8 +106,9 @@ define eq_job
 	  echo "verilog_design1_top: '$(SYNTH_TOP)'"; \
 	  echo "verilog_design2_top: '$(SYNTH_TOP)'"; \
 	  echo "liberty_files: [$(EQ_LIBS)]"; \
+	  $(if $(EQ_PAIRED),echo "registers: paired"; echo "golden_x: free";, \
 	  echo "mode: replace"; \
-	  echo "golden_x: $$(grep -qE '^(x|z|undriven|full_case|parallel_case) ' $(1)/in/ref.findings && echo dont_care || echo free)"; \
+	  echo "golden_x: $$(grep -qE '^(x|z|undriven|full_case|parallel_case) ' $(1)/in/ref.findings && echo dont_care || echo free)";) \
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk_smp', 'clk_reg']"; \
 	  echo "control_rule: off"; \
@@ -142,11 +143,19 @@ eq-synth: $(SYNTH_NETLIST)
 	    status=$$?; tail -n 5 run.log; exit $$status
 
 # The placed netlist carries the scan chains: scan_en is held at 0, and the
-# scan outputs are taken off both designs.
+# scan outputs are taken off both designs. Release 2.1's tree builder copies
+# clock gates per cluster of their registers. Compared with free registers
+# (mode replace) its netlist left 1,490 registers of the reference unknown
+# and the check undecided (exit 2), with or without the keys below. It is
+# compared register by register instead (registers: paired, the strict
+# claim), where each register may take a copy of its gate (cloned_gates:
+# allow); paired registers need golden_x: free.
+EQ_PAIRED      = $(filter 2.1,$(RELEASE))
+EQ_PLACE_EXTRA = echo "constants: {scan_en: 0}"; $(if $(EQ_PAIRED),echo "cloned_gates: allow";)
 eq-place: $(SYNTH_NETLIST)
 	test -f $(EQ_PLACED) || { echo "eq-place: $(EQ_PLACED) is missing"; exit 1; }
 	$(call eq_reference,$(EQ_PLACE_DIR),--remove-port scan_out)
 	python3 tools/drop_output.py scan_out $(EQ_PLACED) $(EQ_PLACE_DIR)/in/net.v
-	$(call eq_job,$(EQ_PLACE_DIR),echo "constants: {scan_en: 0}";)
+	$(call eq_job,$(EQ_PLACE_DIR),$(EQ_PLACE_EXTRA))
 	cd $$(cd $(EQ_PLACE_DIR) && pwd -P) && $(EQCHECK) --config job.yaml > run.log 2>&1; \
 	    status=$$?; tail -n 5 run.log; exit $$status
