@@ -67,6 +67,8 @@ R27c  scratch / 2c65778a9f8a  final  +0.984    0.000     +0.057     4         0 
 R27d  5a795df / 2c65778a9f8a  final  +1.092    0.000     +0.058     4         0    422,725     r27_clock_tree
 R29   5a795df / 2c65778a9f8a  final  +1.277    0.000     +0.045     4         0    422,725     r30_2k_clock_signoff
 R30   9576312 / 2c65778a9f8a  final  +1.277    0.000     +0.045     4         0    422,725     r30_2k_clock_signoff
+R31   1849520 / 2c65778a9f8a  final  +1.277    0.000     +0.045     4         0    422,725     r31_release
+R32   62b9bed / 2c65778a9f8a  final  +1.277    0.000     +0.045     4         0    422,725     r31_release
 ====  ======================  =====  ========  ========  =========  ========  ===  ==========  ===================
 
 R27a to R27d are the whole-flow trials F1, F9, F14 and F16 of
@@ -74,4 +76,5 @@ R27a to R27d are the whole-flow trials F1, F9, F14 and F16 of
 tree of release 2.1, whose final DEF differs from R30's only in the root
 row's taps. R29 and R30 give sign-off's figures. R28, a whole sign-off
 whose build folder was rebuilt while it ran, decided nothing and has no
-row (``r30_2k_clock_signoff.rst``).
+row (``r30_2k_clock_signoff.rst``). R31 and R32, the release runs of 2.1,
+give release 2.1's sign-off figures (``r31_release.rst``).

@@ -27,7 +27,7 @@ outline: a root at the clock pin, a tree built from it with timing in
 view, clock gates copied with their registers and hold repaired to a
 derived margin (`doc/floorplan.rst` section 16). Its layout was signed
 off in run R30 (`SIGNOFF PASS gfc_2k_clock`, layout of commit 9576312,
-the same as release commit 1849520's); its release run is R31 (section
+the same as release commit 62b9bed's); its release run is R32 (section
 Release 2.1). The mean insertion delay fell from 4.106 to 3.222 ns at ss
 and sign-off's skew figure from 0.269 to 0.200 ns; global routing leaves
 4 edges over.
@@ -37,7 +37,7 @@ and sign-off's skew figure from 0.269 to 0.200 ns; global routing leaves
 ## Targets and results
 
 The table gives release 2.1 from its sign-off run R30 (layout of commit
-9576312, the same as release commit 1849520's), release 2.0.1 from its
+9576312, the same as release commit 62b9bed's), release 2.0.1 from its
 sign-off run R25 (layout of commit c92dcf0, the same as release commit
 c7793fb's), and release 1.3
 from its release run R18 at commit c0d414a, full / narrowed where they
@@ -95,7 +95,7 @@ Release 2.1 keeps release 2.0.1's RTL, bench, outline, macros, pins and
 placement, and builds its `clk_smp` tree anew (`doc/floorplan.rst`
 section 16). Build it with `make final RELEASE=2.1` below
 `build/gfc-2k-clock/`; its sign-off configuration is
-`signoff/gfc_2k_clock.toml`. Release 2.1 is commit 1849520; later commits
+`signoff/gfc_2k_clock.toml`. Release 2.1 is commit 62b9bed; later commits
 change only records, documents and this README.
 
 - Root at the pin: the tree stage adds a one-row island with its taps to
@@ -137,9 +137,19 @@ failing case), and the hand-off views give release 2.1's clock arcs
 (`doc/integration.rst` section 10): `clk_smp` 3.017 to 3.234 ns at ss
 from an ideal edge, against 3.403 to 3.648 ns.
 
-The release run R31 (`runs/r31_release.rst`) is a clean checkout of
+The first release run, R31 (`runs/r31_release.rst`, a clean checkout of
 1849520 with an empty build folder running `make signoff
-SIGNOFF_FLAGS=--release`.
+SIGNOFF_FLAGS=--release`), gave `SIGNOFF PASS` for all six
+configurations with the 1.2, 1.3 and 2.0.1 DEFs byte-identical, and
+stopped with exit 2 when the project's equivalence check of release 2.1's
+final netlist ended undecided on the tree builder's gate copies. Commit
+62b9bed compares that netlist register by register, which proves it
+equal. The release run R32, a clean checkout of 62b9bed run the same
+way, exited 0 after 116 minutes: `SIGNOFF PASS` for `gfc_lp`,
+`gfc_narrow_lp`, `gfc_metal`, `gfc_narrow_metal`, `gfc_2k` and
+`gfc_2k_clock`, the 1.2, 1.3 and 2.0.1 DEFs byte-identical to R16's,
+R18's and R25's, R30's DEF for 2.1, and every project check on releases
+1.3, 2.0.1 and 2.1 passed.
 
 ![Routed block of release 2.1](doc/images/gfc_2k_clock_route_small.png)
 
@@ -428,8 +438,9 @@ Closed:
   sign-off's skew 0.200 ns (at most 0.25), 35,184 placed cells (at most
   36,000), 47.89 mW (below 48.70), setup +1.277 ns (at least +1.155),
   hold met, sign-off R30 with every check passed, abstract pins identical
-  to 2.0.1's, and hand-off views with the 2.1 arcs
-  (`doc/integration.rst` section 10).
+  to 2.0.1's, hand-off views with the 2.1 arcs (`doc/integration.rst`
+  section 10), and the release run R32 with every project check on
+  releases 1.3, 2.0.1 and 2.1.
 - Release 1.3 bench: the recovery from an alarm mute with bad taps
   (`res_mute_recover`, finding M-2) and the other `clk_reg` phases
   (`make check-seeds`, seeds 2 to 17).
