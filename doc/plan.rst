@@ -324,9 +324,11 @@ between the frame start and the update (section 6.3):
 6.1 PN generator
 ----------------
 
-Each mode has a Fibonacci LFSR of *m* bits. The state *q* is loaded from the
-start state at the frame start (section 6.5). The chip bit is *q[m-1]*, the
-chip value is *c* = +1 for bit 0 and -1 for bit 1, and one step is
+Each mode has a Fibonacci LFSR of *m* bits with the generator polynomial of
+GB 20600-2006 for its header. The state *q* is loaded from the low *m* bits
+of the start state at the frame start (section 6.5). The chip bit is
+*q[m-1]*, the chip value is *c* = +1 for bit 0 and -1 for bit 1, and one
+step is
 
 .. code-block:: text
 
@@ -335,13 +337,13 @@ chip value is *c* = +1 for bit 0 and -1 for bit 1, and one step is
 with the feedback *f* given below. Each polynomial is maximal, so the sequence
 repeats after 2^m - 1 chips.
 
-=====  ===  ===========================================  ======
-Mode   m    f                                            Period
-=====  ===  ===========================================  ======
-1      8    q[7] ^ q[5] ^ q[4] ^ q[0]                    255
-2      10   q[9] ^ q[2]                                  1,023
-3      9    q[8] ^ q[3]                                  511
-=====  ===  ===========================================  ======
+=====  ===  ===========================  ===========================  ======
+Mode   m    Generator                    f                            Period
+=====  ===  ===========================  ===========================  ======
+1      8    1 + x + x^5 + x^6 + x^8      q[7] ^ q[5] ^ q[4] ^ q[0]    255
+2      10   1 + x^3 + x^10               q[9] ^ q[2]                  1,023
+3      9    1 + x^2 + x^7 + x^8 + x^9    q[8] ^ q[7] ^ q[6] ^ q[1]    511
+=====  ===  ===========================  ===========================  ======
 
 Header chip *j* is the chip bit before step *j*, so chip 0 is the start
 state's top bit. Header sample *k* carries chip *floor(k/2)*. The 4QAM symbol

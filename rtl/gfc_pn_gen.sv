@@ -31,6 +31,11 @@ module gfc_pn_gen #(
 
   // The three generators share one register. The m-bit state is aligned to
   // bit 9, so the chip q[m-1] comes straight from a flip-flop in every mode.
+  // The generators are those of GB 20600-2006: 1 + x + x^5 + x^6 + x^8 for
+  // PN420, 1 + x^3 + x^10 for PN595 and 1 + x^2 + x^7 + x^8 + x^9 for
+  // PN945. In the register form q <= {q[m-2:0], f} the feedbacks are
+  // q[7] ^ q[5] ^ q[4] ^ q[0], q[9] ^ q[2] and q[8] ^ q[7] ^ q[6] ^ q[1];
+  // the tap masks below take those bits of the aligned state.
   function automatic logic [9:0] aligned(input logic [9:0] state, input logic [1:0] select);
     case (select)
       2'd1:    aligned = {state[7:0], 2'b00};
@@ -45,7 +50,7 @@ module gfc_pn_gen #(
     case (select)
       2'd1:    taps = 10'b10_1100_0100;
       2'd2:    taps = 10'b10_0000_0100;
-      default: taps = 10'b10_0001_0000;
+      default: taps = 10'b11_1000_0100;
     endcase
     feedback      = ^(state & taps);
     next_state    = {state[8:0], feedback};
