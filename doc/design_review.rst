@@ -65,9 +65,14 @@ an entry marked *open* has no test or run yet.
      - A reset of one domain alone tears a register transfer or returns data
        from logic in reset.
      - serious
-     - Only request and acknowledge reset; held address and data; no new
-       request until the acknowledge reads 0.
-     - ``reset_smp``, ``reset_reg`` (mid-transfer, first-cycle access)
+     - Only request and acknowledge reset, on ``clk_reg`` by either reset
+       through a synchronizer of their own, so that no ``reg_ack`` comes
+       while ``rst_smp_n`` is low and a transfer that it cuts is carried
+       out once after the release; held address and data; no new request
+       until the acknowledge reads 0.
+     - ``reset_smp``, ``reset_reg`` (mid-transfer, first-cycle access);
+       ``make check-bridge-reset`` (``rst_smp_n`` across a write's and a
+       read's handshake)
    * - DR-5
      - A load or update between the two 16-bit halves of a tap write leaves
        a torn tap.

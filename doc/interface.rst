@@ -283,7 +283,9 @@ the update starts                             status event; taps already written
 =========
 
 Both resets assert asynchronously and release through two-stage synchronizers
-in their own domain. A reset of one domain alone behaves as follows.
+in their own domain. Either reset also holds the register port's transfer
+control on ``clk_reg`` in reset, through a synchronizer of its own. A reset of
+one domain alone behaves as follows.
 
 ========================  ================================================================
 Reset                     Behaviour

@@ -534,9 +534,12 @@ in the cycles in which it does not load, and ``scan_en`` forces every gate
 open. Section 8.1 lists them.
 
 Each domain has its own reset synchronizer, with asynchronous assertion and a
-two-stage synchronous release. In ``test_mode`` both synchronizers are
-bypassed so that the tester drives the resets from the pins. What a reset of
-one domain alone does is specified in ``interface.rst``.
+two-stage synchronous release. The register port's transfer control on
+``clk_reg`` has a third, which either reset asserts, so that the port
+acknowledges nothing while the ``clk_smp`` domain is in reset. In
+``test_mode`` the synchronizers are bypassed so that the tester drives the
+resets from the pins. What a reset of one domain alone does is specified in
+``interface.rst``.
 
 The modes are ``func`` (``test_mode`` and ``scan_en`` held at 0) and
 ``shift`` (both at 1, both clocks at 40 ns). Full mux-D scan puts every

@@ -64,6 +64,17 @@ module gfc #(
     .rst_out_n (reg_reset_n)
   );
 
+  // The register port's transfer control on clk_reg is in reset while either
+  // domain is, so that it acknowledges nothing while rst_smp_n is low
+  logic transfer_reset_n;
+
+  gfc_reset_sync u_transfer_reset (
+    .clk       (clk_reg),
+    .rst_in_n  (rst_reg_n & rst_smp_n),
+    .test_mode (test_mode),
+    .rst_out_n (transfer_reset_n)
+  );
+
   // The chains are stitched after placement, which connects these ports
   logic [7:0] unused_scan_in;
 
@@ -82,24 +93,25 @@ module gfc #(
   logic         mute_latched;
 
   gfc_reg_bridge u_bridge (
-    .clk_reg      (clk_reg),
-    .rst_reg_n    (reg_reset_n),
-    .reg_req      (reg_req),
-    .reg_write    (reg_write),
-    .reg_addr     (reg_addr),
-    .reg_wdata    (reg_wdata),
-    .reg_ack      (reg_ack),
-    .reg_rdata    (reg_rdata),
-    .reg_irq      (reg_irq),
-    .reg_mute     (reg_mute),
-    .clk_smp      (clk_smp),
-    .rst_smp_n    (smp_reset_n),
-    .write_strobe (write_strobe),
-    .address      (register_address),
-    .write_data   (register_write_data),
-    .read_data    (register_read_data),
-    .irq_level    (irq_level),
-    .mute_level   (mute_latched)
+    .clk_reg        (clk_reg),
+    .rst_reg_n      (reg_reset_n),
+    .rst_transfer_n (transfer_reset_n),
+    .reg_req        (reg_req),
+    .reg_write      (reg_write),
+    .reg_addr       (reg_addr),
+    .reg_wdata      (reg_wdata),
+    .reg_ack        (reg_ack),
+    .reg_rdata      (reg_rdata),
+    .reg_irq        (reg_irq),
+    .reg_mute       (reg_mute),
+    .clk_smp        (clk_smp),
+    .rst_smp_n      (smp_reset_n),
+    .write_strobe   (write_strobe),
+    .address        (register_address),
+    .write_data     (register_write_data),
+    .read_data      (register_read_data),
+    .irq_level      (irq_level),
+    .mute_level     (mute_latched)
   );
 
   logic         cancel_enable;

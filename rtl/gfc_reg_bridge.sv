@@ -6,6 +6,7 @@ module gfc_reg_bridge (
   // Register clock side
   input  logic        clk_reg,
   input  logic        rst_reg_n,
+  input  logic        rst_transfer_n,
   input  logic        reg_req,
   input  logic        reg_write,
   input  logic [7:0]  reg_addr,
@@ -30,11 +31,18 @@ module gfc_reg_bridge (
   // clk_reg side
   // ==========================================================================
 
-  // Only the request and acknowledge flip-flops are reset. The transfer's
-  // address, data and write flag are loaded when it starts and stay stable
-  // until the acknowledge from clk_smp has fallen, which the synchronizer
-  // reads as high after a reset, so that no transfer starts before the
-  // other side has let go of the last one.
+  // Only the request and acknowledge flip-flops are reset, by
+  // rst_transfer_n, which is low while either domain is in reset: rst_reg_n
+  // or rst_smp_n asserts it at once and it is released through a two-stage
+  // synchronizer on clk_reg. So reg_ack is low while rst_smp_n is low, and
+  // a transfer that the reset of clk_smp cuts, whether its write has landed
+  // or not, ends no earlier than after the release: the host still holds
+  // reg_req, and the transfer starts again against the reset register values
+  // and is acknowledged once. The transfer's address, data and write flag
+  // are loaded when it starts and stay stable until the acknowledge from
+  // clk_smp has fallen, which the synchronizer reads as high after a reset,
+  // so that no transfer starts before the other side has let go of the last
+  // one.
   logic        request;
   logic        acknowledge_seen;
   logic        transfer_write;
@@ -49,7 +57,7 @@ module gfc_reg_bridge (
     .RESET_VALUE (1'b1)
   ) u_acknowledge_sync (
     .clk   (clk_reg),
-    .rst_n (rst_reg_n),
+    .rst_n (rst_transfer_n),
     .d     (acknowledge),
     .q     (acknowledge_seen)
   );
@@ -57,8 +65,8 @@ module gfc_reg_bridge (
   assign start  = reg_req & ~request & ~acknowledge_seen;
   assign finish = request & acknowledge_seen;
 
-  always_ff @(posedge clk_reg or negedge rst_reg_n) begin
-    if (!rst_reg_n) begin
+  always_ff @(posedge clk_reg or negedge rst_transfer_n) begin
+    if (!rst_transfer_n) begin
       request <= 1'b0;
       reg_ack <= 1'b0;
     end else begin

@@ -93,7 +93,7 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 scheme = "reset"
 from   = ["rst_smp_n", "rst_reg_n"]
 modes  = ["func"]
-reason = "both resets assert asynchronously and release through a two-stage synchronizer in their own domain"
+reason = "both resets assert asynchronously and release through a two-stage synchronizer in their own domain; either one also resets the register port's transfer control through a two-stage synchronizer on clk_reg"
 
 [[crossing]]
 scheme = "other"
