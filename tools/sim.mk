@@ -159,6 +159,57 @@ check-capture-2k-fails:
 	@echo "check-capture-2k failed on the RTL with a faulty phase 1 mask, as it must"
 
 # --------------------------------------------------------------------------
+# Header PN generator
+# --------------------------------------------------------------------------
+
+# The unit bench holds the chips of every mode to figures of GB 20600-2006
+# typed into it. PN_GEN_RTL may name another copy of the generator.
+PN_GEN_RTL     ?= rtl/gfc_pn_gen.sv
+PN_GEN_DIR     ?= build/pn-gen
+PN_GEN_NAME    ?= rtl
+PN_GEN_TIMEOUT ?= 120
+PN_GEN_LOG      = $(PN_GEN_DIR)/$(PN_GEN_NAME).log
+
+.PHONY: check-pn-gen check-pn-gen-fails
+check-pn-gen:
+	test -f $(PN_GEN_RTL) || { echo "check-pn-gen: $(PN_GEN_RTL) is missing"; exit 1; }
+	mkdir -p $(PN_GEN_DIR)
+	printf '%s\n' $(PN_GEN_RTL) checks/gfc_pn_gen_tb.sv > $(PN_GEN_DIR)/$(PN_GEN_NAME).f
+	timeout $(PN_GEN_TIMEOUT) $(POPPY) sim -f $(PN_GEN_DIR)/$(PN_GEN_NAME).f $(SIM_OPTIONS) \
+	    --threads 1 --build-threads 1 --top gfc_pn_gen_tb \
+	    > $(PN_GEN_LOG) 2>&1 || { grep -E '^ERROR|^PN-GEN|rror' $(PN_GEN_LOG) | head -30; exit 1; }
+	grep -q '^PN-GEN PASS' $(PN_GEN_LOG)
+	! grep -q '^ERROR' $(PN_GEN_LOG)
+	grep -E '^pn-gen:|^PN-GEN' $(PN_GEN_LOG)
+
+# The same bench must fail on a copy of the generator whose mode 3 feedback
+# is that of 1 + x^4 + x^9, another m-sequence of period 511. Only the mode
+# 3 runs may fail there.
+PN_GEN_FAULT_DIR  = $(PN_GEN_DIR)/fault
+PN_GEN_FAULT     ?= s/default: taps = 10'b11_1000_0100;/default: taps = 10'b10_0001_0000;/
+PN_GEN_FAULT_LOG  = $(PN_GEN_DIR)/fault.log
+
+check-pn-gen-fails:
+	rm -rf $(PN_GEN_FAULT_DIR)
+	mkdir -p $(PN_GEN_FAULT_DIR)
+	cp $(PN_GEN_RTL) $(PN_GEN_FAULT_DIR)/gfc_pn_gen.sv
+	sed -i "$(PN_GEN_FAULT)" $(PN_GEN_FAULT_DIR)/gfc_pn_gen.sv
+	test "$$(diff $(PN_GEN_RTL) $(PN_GEN_FAULT_DIR)/gfc_pn_gen.sv | grep -c '^[<>]')" = 2 \
+	    || { echo "check-pn-gen-fails: the fault did not change exactly one line"; exit 1; }
+	! $(MAKE) --no-print-directory check-pn-gen PN_GEN_NAME=fault PN_GEN_RTL=$(PN_GEN_FAULT_DIR)/gfc_pn_gen.sv \
+	    > $(PN_GEN_DIR)/fault.make.log 2>&1 || { echo "check-pn-gen passed the faulty generator"; exit 1; }
+	grep -q '^PN-GEN FAIL' $(PN_GEN_FAULT_LOG) || { echo "check-pn-gen-fails: the bench gave no verdict"; exit 1; }
+	grep -q '^ERROR mode 3 ' $(PN_GEN_FAULT_LOG) || { echo "check-pn-gen-fails: no error on a mode 3 chip"; exit 1; }
+	! grep '^ERROR' $(PN_GEN_FAULT_LOG) | grep -v '^ERROR mode 3 ' || { echo "check-pn-gen-fails: errors outside mode 3"; exit 1; }
+	grep -q '^pn-gen: mode 1 .*: pass$$' $(PN_GEN_FAULT_LOG) && grep -q '^pn-gen: mode 2 .*: pass$$' $(PN_GEN_FAULT_LOG) \
+	    && ! grep -E '^pn-gen: mode [12] .*: fail' $(PN_GEN_FAULT_LOG) \
+	    || { echo "check-pn-gen-fails: modes 1 and 2 did not pass"; exit 1; }
+	! grep '^pn-gen: mode 3 .*: pass$$' $(PN_GEN_FAULT_LOG) || { echo "check-pn-gen-fails: a mode 3 run passed"; exit 1; }
+	grep -m6 '^ERROR' $(PN_GEN_FAULT_LOG)
+	grep -E '^pn-gen:|^PN-GEN' $(PN_GEN_FAULT_LOG)
+	@echo "check-pn-gen failed on the generator with the mode 3 feedback of 1 + x^4 + x^9, as it must"
+
+# --------------------------------------------------------------------------
 # Release 1.3 bench with other seeds
 # --------------------------------------------------------------------------
 
@@ -316,3 +367,85 @@ check-locked-bench-2k-fails:
 	    > $(LOCKED_DIR).fails.log 2>&1 || { echo "check-locked-bench-2k passed with no open row"; exit 1; }
 	grep -E '^FAIL  test=registers ' $(LOCKED_DIR).fails.log
 	@echo "check-locked-bench-2k failed without its open row, as it must"
+
+# --------------------------------------------------------------------------
+# Register transfers cut by the sample-domain reset
+# --------------------------------------------------------------------------
+
+# The bench sweeps rst_smp_n across a write and a read of GAIN_Q on the
+# release 2.0 sources, once with each seed of BRIDGE_RESET_SEEDS, which sets
+# its clock phases and reset low times. BRIDGE_RESET_RTL may name another
+# copy of the sources. A run passes with exit status 0, its seed,
+# BRIDGE-RESET PASS and no error line.
+BRIDGE_RESET_SOURCES  = $(shell python3 -c 'import json; print(" ".join(json.load(open("design_2k.json"))["files"]))')
+BRIDGE_RESET_RTL     ?= $(BRIDGE_RESET_SOURCES)
+BRIDGE_RESET_DIR      = build/bridge-reset
+BRIDGE_RESET_NAME    ?= rtl
+BRIDGE_RESET_SEEDS   ?= 1 2 3
+BRIDGE_RESET_TIMEOUT ?= 300
+BRIDGE_RESET_LIST     = $(BRIDGE_RESET_DIR)/$(BRIDGE_RESET_NAME).f
+
+.PHONY: check-bridge-reset check-bridge-reset-fails
+check-bridge-reset:
+	test -n "$(BRIDGE_RESET_RTL)" || { echo "check-bridge-reset: no sources"; exit 1; }
+	test -n "$(BRIDGE_RESET_SEEDS)" || { echo "check-bridge-reset: no seed"; exit 1; }
+	for file in $(BRIDGE_RESET_RTL) checks/gfc_bridge_reset_tb.sv; do \
+	    test -f $$file || { echo "check-bridge-reset: $$file is missing"; exit 1; }; \
+	done
+	mkdir -p $(BRIDGE_RESET_DIR)
+	printf '%s\n' $(BRIDGE_RESET_RTL) checks/gfc_bridge_reset_tb.sv > $(BRIDGE_RESET_LIST)
+	@failing=0; \
+	for seed in $(BRIDGE_RESET_SEEDS); do \
+	    log=$(BRIDGE_RESET_DIR)/$(BRIDGE_RESET_NAME)_seed$$seed.log; \
+	    start=$$(date +%s); \
+	    timeout $(BRIDGE_RESET_TIMEOUT) $(POPPY) sim -f $(BRIDGE_RESET_LIST) $(SIM_MODELS) $(SIM_OPTIONS) \
+	        --threads 2 --build-threads 2 --top gfc_bridge_reset_tb +seed=$$seed > $$log 2>&1; \
+	    status=$$?; \
+	    seconds=$$(( $$(date +%s) - start )); \
+	    if [ $$status = 0 ] && grep -q "^bridge-reset: seed $$seed\$$" $$log && grep -q '^BRIDGE-RESET PASS' $$log \
+	        && ! grep -q '^ERROR' $$log && ! grep -q '^BRIDGE-RESET FAIL' $$log; then \
+	        echo "seed $$seed: $$(grep -m1 '^BRIDGE-RESET PASS' $$log), $$seconds s"; \
+	    else \
+	        echo "seed $$seed: failed with exit status $$status (124 is the time-out), $$seconds s, $$log"; \
+	        grep -E '^ERROR|^BRIDGE-RESET|rror' $$log | head -10; \
+	        failing=$$((failing + 1)); \
+	    fi; \
+	    grep -E '^bridge-reset: (write|read) sweep|^bridge-reset: reg_ack|^bridge-reset: [0-9]+ cases' $$log | sed 's/^/    /'; \
+	done; \
+	echo "check-bridge-reset ($(BRIDGE_RESET_NAME)): seeds $(BRIDGE_RESET_SEEDS), $$failing failing"; \
+	test $$failing = 0
+
+# The same bench must fail on a copy of the sources in which the bridge's
+# transfer control is reset by rst_reg_n alone. Each seed's run must reach
+# its verdict with a reg_ack while rst_smp_n is low, and with a second
+# reg_ack or a wrong GAIN_Q.
+BRIDGE_RESET_FAULT_DIR  = $(BRIDGE_RESET_DIR)/fault
+BRIDGE_RESET_FAULT     ?= s/\.rst_transfer_n (transfer_reset_n)/.rst_transfer_n (reg_reset_n)/
+BRIDGE_RESET_FAULT_RTL  = $(patsubst rtl/gfc.sv,$(BRIDGE_RESET_FAULT_DIR)/gfc.sv,$(BRIDGE_RESET_SOURCES))
+
+check-bridge-reset-fails:
+	rm -rf $(BRIDGE_RESET_FAULT_DIR) $(BRIDGE_RESET_DIR)/fault_seed*.log
+	mkdir -p $(BRIDGE_RESET_FAULT_DIR)
+	cp rtl/gfc.sv $(BRIDGE_RESET_FAULT_DIR)/gfc.sv
+	sed -i "$(BRIDGE_RESET_FAULT)" $(BRIDGE_RESET_FAULT_DIR)/gfc.sv
+	test "$$(diff rtl/gfc.sv $(BRIDGE_RESET_FAULT_DIR)/gfc.sv | grep -c '^[<>]')" = 2 \
+	    || { echo "check-bridge-reset-fails: the fault did not change exactly one line"; exit 1; }
+	echo " $(BRIDGE_RESET_FAULT_RTL) " | grep -q ' $(BRIDGE_RESET_FAULT_DIR)/gfc.sv ' \
+	    || { echo "check-bridge-reset-fails: design_2k.json does not list rtl/gfc.sv"; exit 1; }
+	! $(MAKE) --no-print-directory check-bridge-reset BRIDGE_RESET_NAME=fault BRIDGE_RESET_RTL="$(BRIDGE_RESET_FAULT_RTL)" \
+	    > $(BRIDGE_RESET_DIR)/fault.make.log 2>&1 || { echo "check-bridge-reset passed the faulty RTL"; exit 1; }
+	@for seed in $(BRIDGE_RESET_SEEDS); do \
+	    log=$(BRIDGE_RESET_DIR)/fault_seed$$seed.log; \
+	    grep -q -E '^BRIDGE-RESET FAIL: [0-9]+ errors' $$log \
+	        || { echo "check-bridge-reset-fails: seed $$seed gave no verdict"; tail -5 $$log; exit 1; }; \
+	    edge=$$(grep -c '^ERROR .*: reg_ack at the clk_reg edge at .* with rst_smp_n low' $$log); \
+	    level=$$(grep -c '^ERROR .*: reg_ack high at .* while rst_smp_n is low' $$log); \
+	    spare=$$(grep -c '^ERROR .*: reg_ack at .* with no transfer pending' $$log); \
+	    value=$$(grep -c -E "^ERROR .*: (GAIN_Q reads 0x[0-9a-f]+ after the release|read's reg_rdata 0x[0-9a-f]+), expected" $$log); \
+	    echo "seed $$seed: $$(grep -m1 '^BRIDGE-RESET FAIL' $$log): reg_ack at an edge in reset $$edge," \
+	         "reg_ack high in reset $$level, reg_ack with no transfer $$spare, wrong GAIN_Q or read data $$value"; \
+	    test $$edge -gt 0 && test $$level -gt 0 && test $$((spare + value)) -gt 0 \
+	        || { echo "check-bridge-reset-fails: seed $$seed lacks an expected kind of error"; exit 1; }; \
+	done
+	grep -m6 '^ERROR' $(BRIDGE_RESET_DIR)/fault_seed$(firstword $(BRIDGE_RESET_SEEDS)).log
+	@echo "check-bridge-reset failed on the RTL whose transfer control ignores rst_smp_n, as it must"
