@@ -185,6 +185,10 @@ ci:
 	$(MAKE) --no-print-directory check-reset-x RELEASE=2.0 XCHECK_NAME=rtl-2k
 	$(MAKE) --no-print-directory check-capture-2k
 	$(MAKE) --no-print-directory check-capture-2k-fails
+	$(MAKE) --no-print-directory check-pn-gen
+	$(MAKE) --no-print-directory check-pn-gen-fails
+	$(MAKE) --no-print-directory check-bridge-reset
+	$(MAKE) --no-print-directory check-bridge-reset-fails
 	$(MAKE) --no-print-directory check-mask-layers-fails
 	$(MAKE) --no-print-directory check-power-table-fails
 	$(MAKE) --no-print-directory floorplan OUTLINE=full
