@@ -47,7 +47,8 @@ Port                        Dir  Width  Clock    Function
 
 Samples are two's complement. ``smp_in_header_mode`` is 1 for PN420, 2 for
 PN595 and 3 for PN945, and is read only with ``smp_in_frame_start``. In
-functional mode ``scan_en`` and ``test_mode`` must be 0.
+functional mode ``scan_en`` and ``test_mode`` must be 0. ``clk_reg`` may run
+at any frequency up to 50 MHz, and may stop while no transfer is in flight.
 
 2. Sample port
 ==============
@@ -111,7 +112,7 @@ Address   Name            Access  Reset      Fields
 0x01      ``CTRL``        RW      0x0023     0 ``CANCEL_EN``, 1 ``EST_EN``, 2 ``HOLD``,
                                              3 ``HOST_MUTE``, 6:4 ``STEP``,
                                              7 ``RES_MUTE`` (release 1.3)
-0x02      ``CMD``         WO      -          0 ``LOAD``
+0x02      ``CMD``         WO      -          0 ``LOAD``; reads 0
 0x03      ``STATUS``      mixed   0x0000     0 ``MUTE`` (W1C), 1 ``REF_INVALID`` (W1C),
                                              2 ``DISCARDED`` (W1C), 3 ``SPACING`` (W1C),
                                              4 ``SKIPPED`` (W1C), 5 ``UPDATED`` (W1C),
@@ -142,8 +143,12 @@ Address   Name            Access  Reset      Fields
 
 The ``ID`` reset value is for ``LANES`` = 4. Both tap banks reset to zero.
 ``STEP`` *k* sets the step size to 2^-k. ``reg_irq`` is high while any
-``STATUS`` bit 6:0 is 1 with its ``IRQ_EN`` bit set. ``BUSY`` is 1 from the
-start of a capture until its automatic load, cancellation or discard.
+``STATUS`` bit 6:0 is 1 with its ``IRQ_EN`` bit set. It follows ``STATUS``
+and ``IRQ_EN`` after one ``clk_smp`` cycle and two rising edges of
+``clk_reg``, and ``reg_mute`` follows ``STATUS.MUTE`` after two rising edges
+of ``clk_reg``. ``BUSY`` is 1 from the start of a capture until its
+automatic load, cancellation or discard, or until the validity decision of
+an invalid reference, which sets ``REF_INVALID``.
 
 ``STATUS.RES_HIGH`` is the residual alarm (``plan.rst`` section 3.4). It is
 set 9 ``clk_smp`` cycles after the edge that takes in a window's 1,024th
@@ -268,10 +273,12 @@ Mute clear and a window over ``RES_LIMIT``    a clear landing at the edge that t
                                               cycle later or after leaves the window its result and alarm
 Write of ``GAIN``, ``CTRL`` or ``PULSE``      takes effect at one ``clk_smp`` edge; samples in flight
 while samples flow                            may see either value, sample by sample
-Frame start while the estimator is busy       not captured; ``STATUS.SKIPPED`` is set
-Frame start inside a capture window           the capture is discarded and the new header is not
-                                              captured; ``STATUS.DISCARDED`` and ``STATUS.SKIPPED`` are
+Frame start after a capture's frame start     the capture is discarded and the new header is not
+and before its update starts                  captured; ``STATUS.DISCARDED`` and ``STATUS.SKIPPED`` are
                                               both set (a mode-0 frame start sets only ``DISCARDED``)
+Frame start while the estimator is busy       not captured; ``STATUS.SKIPPED`` is set (a mode-0 frame
+after the update starts, up to and            start does nothing)
+including the sample of the automatic load
 Mute, ``HOLD`` or ``EST_EN`` cleared before   the capture is discarded (``STATUS.DISCARDED``)
 the update starts
 Mute, ``HOLD`` or ``EST_EN`` cleared after    the update and the automatic load are cancelled with no
@@ -297,8 +304,10 @@ Reset                     Behaviour
                           running; a transfer in flight waits and is carried out once after
                           the release, against the reset register values
 ``rst_smp_n`` released    the sample count restarts at 0; the history reads as zero until
-                          filled; the first accepted sample is the first valid one taken
-                          at or after the synchronized release
+                          filled; the first accepted sample is the first valid one at or
+                          after the third rising edge of ``clk_smp`` after ``rst_smp_n``
+                          rises (one edge later where the synchronizer resolves late; the
+                          first edge in ``test_mode``)
 ``rst_reg_n`` low         ``reg_ack``, ``reg_irq`` and ``reg_mute`` are low and no transfer
                           is accepted; the sample path keeps running on its register values,
                           ``CTRL.RES_MUTE`` included

@@ -140,8 +140,10 @@ where sat16u limits to 0 .. 65,535. Both powers use the same scale, so their
 ratio is the cancellation seen at the input.
 
 The oscillation detector counts samples with clip(n) = 1 within the current
-window. When the count reaches ``OSC_LIMIT`` (non-zero), the mute latches and
-applies from sample *n* + 1 on, where *n* is the sample that reached the limit.
+window. Every clipped sample that brings the count to ``OSC_LIMIT`` or above
+(non-zero) trips the mute, also after ``OSC_LIMIT`` is lowered below the
+count. The mute latches and applies from sample *n* + 1 on, where *n* is the
+sample that tripped it.
 The mute stays latched until the host clears it (``interface.rst``). A clear
 restarts the monitor's window, with its sums and clip count, and loads no
 register. ``OSC_LIMIT`` = 0 disables the detector.
@@ -307,16 +309,16 @@ and each bank holds three byte lanes (bits 7:0, 15:8 and 23:16 of the word
 {w_q, w_i}).
 
 A capture starts at a frame start with mode 1 to 3 when ``CTRL.EST_EN`` is 1,
-``CTRL.HOLD`` is 0 and the estimator is idle. A frame start that arrives while
-the estimator is busy sets ``STATUS.SKIPPED`` and is not captured. The capture
-is discarded, and ``STATUS.DISCARDED`` is set, when any of the following occurs
-between the frame start and the update (section 6.3):
+``CTRL.HOLD`` is 0 and the estimator is idle. A frame start with mode 1 to 3
+that arrives while the estimator is busy sets ``STATUS.SKIPPED`` and is not
+captured. The capture is discarded, and ``STATUS.DISCARDED`` is set, when any
+of the following occurs between the frame start and the update (section 6.3):
 
 - the output is muted (host mute, or ``STATUS.MUTE`` set by the oscillation
   detector or the alarm),
 - the history is not filled (section 4.3) for a window sample,
 - ``CTRL.HOLD`` is set or ``CTRL.EST_EN`` is cleared,
-- another frame start arrives.
+- another frame start arrives (with any mode, 0 included).
 
 6. Estimator
 ============
@@ -419,9 +421,10 @@ and 12 in *G* the correction is
 by 2^31 sets the effective step between 1/8 and 1 times 2^-k, so the loop
 never overshoots for any ``STEP``.
 
-The update reads the active bank and writes the shadow bank. One 17 x 13-bit
-multiplier serves *P*, the pulse terms and the *T* corrections in turn, with
-the wide operand taken in two halves. A valid update sets ``STATUS.UPDATED``
+The update reads the active bank and writes the shadow bank. The taps are
+corrected and written in order, tap 0 first. One 17 x 13-bit multiplier
+serves *P*, the pulse terms and the *T* corrections in turn, with the wide
+operand taken in two halves. A valid update sets ``STATUS.UPDATED``
 after the last tap is written, increments ``EST_COUNT`` and arms the
 automatic load.
 
