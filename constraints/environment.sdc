@@ -38,8 +38,12 @@ set_timing_derate -late  1.10 -cell_delay $sram_cells
 set_timing_derate -early 1.10 -cell_check $sram_cells
 set_timing_derate -late  1.10 -cell_check $sram_cells
 
-# The macro address and mask pins carry a 0.04 ns limit that no cell meets,
-# so they are held to this design limit, the cells' own. A design-wide 0.5 ns
-# buffered a third of the nets, so the layout flow instead repairs the macro
-# pins alone to 0.5 ns, the macro library's default.
+# The macro address and mask pins carry a 0.04 ns limit, the last point of
+# their slew tables, which no cell meets. They are meant to stay within
+# 0.5 ns, the macro library's limit on its other pins. A design-wide 0.5 ns
+# buffered a third of the nets, and the timers take a limit only on the
+# design, a port or a clock, not on a pin. So the layout flow repairs these
+# pins to 0.5 ns in its run-time copy of the macro library, sign-off holds
+# them to the 1.5 ns below ([[timing.macro_pin]]), and make check-macro-slew
+# holds them to 0.5 ns at every corner of the final layout.
 set_max_transition 1.5 [current_design]

@@ -35,8 +35,10 @@ foreach master $sram_masters {
 }
 
 # The SRAMs' 0.04 ns slew limit on address and mask pins is met by no cell
-# and would stop repair. The copy holds those pins to the library's default
-# of 0.5 ns instead; sign-off still judges them by the kit's view.
+# and would stop repair. The copy holds those pins to 0.5 ns, the library's
+# limit on its other pins, so that the flow repairs them to it; sign-off
+# holds them to the SDC's 1.5 ns, and make check-macro-slew to 0.5 ns
+# (constraints/environment.sdc).
 foreach master $sram_masters {
     set stream [open $sram_dir/lib/${master}_TT_1p8V_25C.lib]
     set text [read $stream]

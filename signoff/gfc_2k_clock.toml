@@ -73,7 +73,7 @@ output_pct = [0.0, 25.0]
 [[timing.macro_pin]]
 name   = ["u_tx_history.u_sram.u_macro/addr*", "u_tx_history.u_sram.u_macro/wmask0*",
           "u_capture.g_macro*.u_sram.u_macro/addr*", "u_capture.g_macro*.u_sram.u_macro/wmask0*"]
-reason = "the macro Liberty limits address and mask pins to 0.04 ns, which no cell meets; they are held to the SDC's limit"
+reason = "the macro Liberty limits address and mask pins to 0.04 ns, the last point of its slew tables, which no cell meets; the timer takes no limit on a pin, so they are held to the SDC's 1.5 ns here and to 0.5 ns by make check-macro-slew"
 
 # --------------------------------------------------------------------------
 # Scan
