@@ -177,6 +177,31 @@ hold-pairs-fails:
 	grep -o 'hold_pairs: .*holds no hold slacks' $(LAYOUT_DIR)/final/hold-pairs-bad/hold_pairs.log
 	@echo "hold-pairs failed on the table without hold slacks, as it must"
 
+# SRAM address and mask pins against their 0.5 ns at each corner of the
+# final layout (flow/macro_slew.tcl), one corner a session.
+MACRO_SLEW_LIMIT   ?= 0.5
+MACRO_SLEW_DIR      = $(LAYOUT_DIR)/final/macro-slew
+MACRO_SLEW_COMMAND  = $(PNR_RUN) flow/macro_slew.tcl
+
+.PHONY: check-macro-slew check-macro-slew-fails
+check-macro-slew:
+	mkdir -p $(MACRO_SLEW_DIR)
+	@for corner in slow typical fast; do \
+	    $(PNR_ENV) CORNER=$$corner INPUT_DB=$(LAYOUT_DIR)/final/gfc.odb SDC=$(SDC) LIMIT=$(MACRO_SLEW_LIMIT) \
+	        REPORT=$(MACRO_SLEW_DIR)/$$corner.rpt $(MACRO_SLEW_COMMAND) > $(MACRO_SLEW_DIR)/$$corner.log 2>&1 \
+	        || { grep -h 'macro_slew:' $(MACRO_SLEW_DIR)/$$corner.log || tail -n 20 $(MACRO_SLEW_DIR)/$$corner.log; exit 1; }; \
+	    grep -q '^over_limit *0$$' $(MACRO_SLEW_DIR)/$$corner.rpt || { echo "check-macro-slew: no verdict at $$corner"; exit 1; }; \
+	    echo "$$corner: $$(awk '$$1 == "pins" {p = $$2} $$1 == "worst_ns" {w = $$2} $$1 == "worst_pin" {n = $$2} END {print p " pins, worst " w " ns at " n}' $(MACRO_SLEW_DIR)/$$corner.rpt)"; \
+	done
+	@echo "check-macro-slew: every SRAM address and mask pin within $(MACRO_SLEW_LIMIT) ns at slow, typical and fast"
+
+# The check must fail with a limit below the slow corner's worst pin.
+check-macro-slew-fails:
+	! $(MAKE) --no-print-directory check-macro-slew MACRO_SLEW_LIMIT=0.05 > $(MACRO_SLEW_DIR)-bad.log 2>&1 \
+	    || { echo "check-macro-slew passed a limit of 0.05 ns"; exit 1; }
+	grep -o 'macro_slew: .* pins over 0.05 ns at slow.*' $(MACRO_SLEW_DIR)-bad.log
+	@echo "check-macro-slew failed on a limit of 0.05 ns, as it must"
+
 # Workload power of an unrouted stage, for judging a change before routing.
 # laypnr has no command that sets a pin's activity, so openroad reads the
 # stage's DEF. The activity comes from a sign-off power run of the same
