@@ -63,7 +63,7 @@ utl::redirectFileEnd
 # --------------------------------------------------------------------------
 
 repair_design
-repair_timing -setup -hold -hold_margin $hold_margin {*}$repair_timing_options
+repair_timing -setup -hold -setup_margin $repair_setup_margin -hold_margin $hold_margin {*}$repair_timing_options
 detailed_placement
 check_placement
 check_macros

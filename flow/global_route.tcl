@@ -121,7 +121,7 @@ if {$clock_balance_window ne {}} {
 # than these estimates (the transmit history's data pins at 1.74 ns against
 # the 1.5 ns limit), so repair keeps a margin.
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-repair_timing -setup -hold -hold_margin $hold_margin {*}$repair_timing_options
+repair_timing -setup -hold -setup_margin $repair_setup_margin -hold_margin $hold_margin {*}$repair_timing_options
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair.rpt
 

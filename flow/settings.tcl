@@ -330,8 +330,13 @@ set clock_top_ndr_spacing {met3:met4 *2}
 # 0.20 ns at ss, which keeps register clock pins under sign-off's 150 ps at
 # tt (0.22 ns left 4 pins at 155 ps, R27 F1). The tree builder copies clock
 # gates per cluster of their registers, the upper half of its levels takes
-# the rule of double spacing at minimum width, and the delay cells on the
-# first global routes stay. Hold is repaired to 0.05 ns (section 16.5).
+# the rule of double spacing at minimum width, and hold is repaired to
+# 0.05 ns (section 16.5). The branches are not balanced on the first global
+# routes: on release 2.1.1's netlist the balancing put 44 delay buffers in
+# front of branches that the routed layout then clocked latest, up to
+# 0.26 ns after the earliest (section 16.7). Setup is repaired to a margin of
+# 1.0 ns, so that the release keeps release 2.0.1's setup slack whatever
+# skew the tree leaves across a path.
 # Release 2.1's root driver stands at the clk_smp pin, in a row of this
 # many sites that the clock tree stage adds in the pin channel, on the row
 # line where the channel's met4 ground strap begins (clock_root.tcl). The
@@ -343,12 +348,14 @@ set clock_root_row_sites 60
 set clock_root_strap_x  556.60
 
 set clock_tree_ndr      none
+set repair_setup_margin 0.0
 if {$release eq "2.1"} {
     set clock_tree_options   {-max_slew 0.200 -clone_clock_gates}
     set clock_max_skew       0.150
     set clock_tree_ndr       half
     set hold_margin          0.050
-    set clock_balance_window 0.180
+    set clock_balance_window {}
+    set repair_setup_margin  1.000
 }
 
 # Slew and load margins, in percent, of the repair on global routes
