@@ -277,8 +277,8 @@ check-abstract-pins-fails:
 	grep -m2 FAIL $(ABSTRACT_BAD)/moved.log
 	@echo "check-abstract-pins failed on both damaged abstracts, as it must"
 
-# Release 1.2 rebuilt from rtl/ must be the released layout, since the ECO
-# of release 1.3 starts from it.
+# Release 1.2 rebuilt at its own commit must be the released layout, since
+# the ECO of release 1.3 starts from it.
 .PHONY: check-release-1.2 check-release-1.2-fails
 check-release-1.2:
 	sha256sum -c eco/release-1.2.sha256
@@ -296,7 +296,8 @@ check-release-1.2-fails:
 	grep FAILED $(SIGNOFF_OUT)/release-1.2/check.log
 	@echo "check-release-1.2 failed on the changed DEF, as it must"
 
-# Release 1.3 rebuilt from main must be the released layout of R17 and R18.
+# Release 1.3 rebuilt at its own commit must be the released layout of R17
+# and R18.
 .PHONY: check-release-1.3 check-release-1.3-fails
 check-release-1.3:
 	sha256sum -c eco/release-1.3.sha256
@@ -312,7 +313,8 @@ check-release-1.3-fails:
 	grep FAILED $(SIGNOFF_OUT)/release-1.3/check.log
 	@echo "check-release-1.3 failed on the changed DEF, as it must"
 
-# Release 2.0.1 rebuilt from main must be the released layout of R25 and R26.
+# Release 2.0.1 rebuilt at its own commit must be the released layout of
+# R25 and R26.
 .PHONY: check-release-2.0 check-release-2.0-fails
 check-release-2.0:
 	sha256sum -c eco/release-2.0.sha256
@@ -356,114 +358,29 @@ check-mask-layers:
 	! grep -v -x -F $(foreach layer,$(MASK_ALLOWED),-e $(layer)) $(MASK_OUT)/differing_$(OUTLINE).txt \
 	    || { echo "check-mask-layers: a base layer differs"; exit 1; }
 
-# Release 1.3: both outlines of release 1.2 are built from rtl/ and signed
-# off, the ECO is applied to each, and the sign-off command and the
-# project's own checks run on both revisions of 1.3. A release adds
+# The sign-off run of the release. The RTL of main carries the PN945
+# generator and the register port's reset repairs, with which only release
+# 2.1.1 is laid out, so a release run builds and signs off release 2.1.1
+# alone. Releases 1.2, 1.3, 2.0.1 and 2.1 are rebuilt and signed off at
+# their own commits, whose make signoff compares each DEF with its sums
+# (check-release-1.2, -1.3 and -2.0 below). A release adds
 # SIGNOFF_FLAGS=--release.
 ECO_FULL   = $(ECO_ROOT)/full/final
 ECO_NARROW = $(ECO_ROOT)/narrow/final
 
-# The two revisions' runs go side by side, each with half the jobs, and
-# their logs are shown once both have ended. $(1) and $(2) name the
-# configurations.
-PAIR_JOBS ?= 7
-define signoff_pair
-	mkdir -p $(SIGNOFF_OUT)
-	$(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_FLAGS) -j $(PAIR_JOBS) > $(SIGNOFF_OUT)/$(1).log 2>&1 & first=$$!; \
-	    $(SIGNOFF) run signoff/$(2).toml $(SIGNOFF_FLAGS) -j $(PAIR_JOBS) > $(SIGNOFF_OUT)/$(2).log 2>&1; second=$$?; \
-	    wait $$first; first=$$?; \
-	    cat $(SIGNOFF_OUT)/$(1).log $(SIGNOFF_OUT)/$(2).log; \
-	    test $$first = 0 && test $$second = 0
-endef
-
 .PHONY: signoff
 signoff:
-	$(MAKE) --no-print-directory final OUTLINE=full
-	$(MAKE) --no-print-directory final OUTLINE=narrow
-	$(MAKE) --no-print-directory check-release-1.2
-	$(MAKE) --no-print-directory check-release-1.2-fails
-	$(MAKE) --no-print-directory check-power-sources
-	$(call signoff_pair,gfc_lp,gfc_narrow_lp)
-	$(MAKE) --no-print-directory eco-sources
-	$(MAKE) --no-print-directory synth RELEASE=1.3
-	$(MAKE) --no-print-directory final RELEASE=1.3 OUTLINE=full
-	$(MAKE) --no-print-directory final RELEASE=1.3 OUTLINE=narrow
-	$(MAKE) --no-print-directory check-power-sources RELEASE=1.3
-	$(call signoff_pair,gfc_metal,gfc_narrow_metal)
-	$(MAKE) --no-print-directory power-table RELEASE=1.3 OUTLINE=full POWER_RUN=build/signoff/gfc_metal POWER_TABLE=$(SIGNOFF_OUT)/power_metal_full.rst
-	$(MAKE) --no-print-directory power-table RELEASE=1.3 OUTLINE=narrow POWER_RUN=build/signoff/gfc_narrow_metal POWER_TABLE=$(SIGNOFF_OUT)/power_metal_narrow.rst
-	$(MAKE) --no-print-directory check-power-table-fails
-	$(MAKE) --no-print-directory eq-place RELEASE=1.3 OUTLINE=full EQ_PLACED=$(ECO_FULL)/gfc.v
-	$(MAKE) --no-print-directory eq-place RELEASE=1.3 OUTLINE=narrow EQ_PLACED=$(ECO_NARROW)/gfc.v
-	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(ECO_FULL)/gfc.v SCAN_NAME=eco_full
-	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(ECO_NARROW)/gfc.v SCAN_NAME=eco_narrow
-	$(MAKE) --no-print-directory check-scan-fails SCAN_NETLIST=$(ECO_FULL)/gfc.v SCAN_NAME=eco_full
-	$(MAKE) --no-print-directory check-reset-x XCHECK_SOURCES=$(ECO_FULL)/gfc.v XCHECK_NAME=eco_full XCHECK_ARGS=+netlist
-	$(MAKE) --no-print-directory check-reset-x XCHECK_SOURCES=$(ECO_NARROW)/gfc.v XCHECK_NAME=eco_narrow XCHECK_ARGS=+netlist
-	$(MAKE) --no-print-directory check-floorplan RELEASE=1.3 OUTLINE=full CHECK_DEF=$(ECO_FULL)/gfc.def CHECK_DB=$(ECO_FULL)/gfc.odb
-	$(MAKE) --no-print-directory check-floorplan RELEASE=1.3 OUTLINE=narrow CHECK_DEF=$(ECO_NARROW)/gfc.def CHECK_DB=$(ECO_NARROW)/gfc.odb
-	$(MAKE) --no-print-directory check-pins RELEASE=1.3
-	$(MAKE) --no-print-directory check-pins-fails RELEASE=1.3
-	$(MAKE) --no-print-directory check-eco-bench-fails
-	$(MAKE) --no-print-directory views RELEASE=1.3 OUTLINE=full
-	$(MAKE) --no-print-directory views RELEASE=1.3 OUTLINE=narrow
-	$(MAKE) --no-print-directory check-views RELEASE=1.3 OUTLINE=full
-	$(MAKE) --no-print-directory check-views RELEASE=1.3 OUTLINE=narrow
-	$(MAKE) --no-print-directory check-views-fails RELEASE=1.3 OUTLINE=full
-	$(MAKE) --no-print-directory check-abstract-pins RELEASE=1.3
-	$(MAKE) --no-print-directory check-abstract-pins-fails RELEASE=1.3
-	$(MAKE) --no-print-directory check-mask-layers OUTLINE=full
-	$(MAKE) --no-print-directory check-mask-layers OUTLINE=narrow
-	$(MAKE) --no-print-directory check-mask-layers-fails
-	$(MAKE) --no-print-directory clock-tree-report RELEASE=1.3 OUTLINE=full TREE_STAGE=final
-	$(MAKE) --no-print-directory clock-tree-report RELEASE=1.3 OUTLINE=narrow TREE_STAGE=final
-	$(MAKE) --no-print-directory eco-pictures RELEASE=1.3 OUTLINE=full
-	$(MAKE) --no-print-directory eco-pictures RELEASE=1.3 OUTLINE=narrow
-	$(MAKE) --no-print-directory check-release-1.3
-	$(MAKE) --no-print-directory check-release-1.3-fails
-	$(MAKE) --no-print-directory signoff-2k
 	$(MAKE) --no-print-directory signoff-2k-clock
-	@echo "signoff: the sign-off command has run on release 1.2 and 1.3 of both revisions and on releases 2.0.1 and 2.1, and the project's own checks on releases 1.3, 2.0.1 and 2.1"
+	@echo "signoff: the sign-off command and the project's own checks have run on release 2.1.1"
 
-# Release 2.0: layout, sign-off and the project's own checks. The project's
-# checks run whatever the verdict, which is judged at the end.
 SIGNOFF_2K_JOBS ?= 14
-FINAL_2K         = build/gfc-2k/2k/final
 
-.PHONY: signoff-2k
-signoff-2k:
-	$(MAKE) --no-print-directory synth RELEASE=2.0
-	$(MAKE) --no-print-directory final RELEASE=2.0
-	$(MAKE) --no-print-directory check-power-sources-2k
-	mkdir -p $(SIGNOFF_OUT)
-	$(SIGNOFF) run signoff/gfc_2k.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_2K_JOBS) > $(SIGNOFF_OUT)/gfc_2k.log 2>&1; \
-	    echo $$? > $(SIGNOFF_OUT)/gfc_2k.status; tail -n 40 $(SIGNOFF_OUT)/gfc_2k.log
-	$(MAKE) --no-print-directory power-check RELEASE=2.0 POWER_RUN=build/signoff/gfc_2k
-	$(MAKE) --no-print-directory check-power-check-fails RELEASE=2.0 POWER_RUN=build/signoff/gfc_2k
-	$(MAKE) --no-print-directory check-locked-bench-2k
-	$(MAKE) --no-print-directory check-regfile-2k
-	$(MAKE) --no-print-directory check-capture-2k
-	$(MAKE) --no-print-directory eq-place RELEASE=2.0 EQ_PLACED=$(FINAL_2K)/gfc.v
-	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(FINAL_2K)/gfc.v SCAN_NAME=final_2k
-	$(MAKE) --no-print-directory check-scan-fails SCAN_NETLIST=$(FINAL_2K)/gfc.v SCAN_NAME=final_2k
-	$(MAKE) --no-print-directory check-reset-x RELEASE=2.0 XCHECK_SOURCES=$(FINAL_2K)/gfc.v XCHECK_NAME=final_2k XCHECK_ARGS=+netlist
-	$(MAKE) --no-print-directory check-floorplan RELEASE=2.0 CHECK_DEF=$(FINAL_2K)/gfc.def CHECK_DB=$(FINAL_2K)/gfc.odb
-	$(MAKE) --no-print-directory check-pins-2k
-	$(MAKE) --no-print-directory check-pins-2k-fails
-	$(MAKE) --no-print-directory check-antenna-fails RELEASE=2.0
-	$(MAKE) --no-print-directory views RELEASE=2.0
-	$(MAKE) --no-print-directory check-views RELEASE=2.0
-	$(MAKE) --no-print-directory check-views-fails RELEASE=2.0
-	$(MAKE) --no-print-directory clock-tree-report RELEASE=2.0 TREE_STAGE=final
-	$(MAKE) --no-print-directory check-release-2.0
-	$(MAKE) --no-print-directory check-release-2.0-fails
-	grep -h 'SIGNOFF' $(SIGNOFF_OUT)/gfc_2k.log
-	test "$$(cat $(SIGNOFF_OUT)/gfc_2k.status)" = 0 || { echo "signoff-2k: gfc_2k is not signed off; see signoff/pending"; exit 1; }
-
-# Release 2.1: release 2.0's netlist with its own clock tree. Its layout,
-# sign-off and the project's checks on the changed netlist; the checks of
-# release 2.0's RTL and bench (register file, header buffer, locked bench)
-# read the same files and run in signoff-2k.
+# Release 2.1.1: release 2.0's RTL, with the repairs, and release 2.1's
+# clock tree. Its layout, sign-off and the project's checks on the RTL and
+# bench and on the final netlist. The pin order against release 1.3
+# (check-pins-2k) needs release 1.3's layout, which is not built here;
+# check-abstract-pins-2k holds every pin shape to release 2.0.1's, whose
+# order that check passed.
 FINAL_2K_CLOCK = build/gfc-2k-clock/2k/final
 
 .PHONY: signoff-2k-clock
@@ -478,14 +395,21 @@ signoff-2k-clock:
 	$(MAKE) --no-print-directory check-power-check-fails RELEASE=2.1 POWER_RUN=build/signoff/gfc_2k_clock
 	$(MAKE) --no-print-directory hold-pairs RELEASE=2.1
 	$(MAKE) --no-print-directory hold-pairs-fails RELEASE=2.1
+	$(MAKE) --no-print-directory check-macro-slew RELEASE=2.1
+	$(MAKE) --no-print-directory check-macro-slew-fails RELEASE=2.1
+	$(MAKE) --no-print-directory check-locked-bench-2k
+	$(MAKE) --no-print-directory check-regfile-2k
+	$(MAKE) --no-print-directory check-capture-2k
+	$(MAKE) --no-print-directory check-pn-gen
+	$(MAKE) --no-print-directory check-pn-gen-fails
+	$(MAKE) --no-print-directory check-bridge-reset
+	$(MAKE) --no-print-directory check-bridge-reset-fails
 	$(MAKE) --no-print-directory eq-place RELEASE=2.1 EQ_PLACED=$(FINAL_2K_CLOCK)/gfc.v
 	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(FINAL_2K_CLOCK)/gfc.v SCAN_NAME=final_2k_clock
 	$(MAKE) --no-print-directory check-scan-fails SCAN_NETLIST=$(FINAL_2K_CLOCK)/gfc.v SCAN_NAME=final_2k_clock
 	$(MAKE) --no-print-directory check-reset-x RELEASE=2.1 XCHECK_SOURCES=$(FINAL_2K_CLOCK)/gfc.v XCHECK_NAME=final_2k_clock XCHECK_ARGS=+netlist
 	$(MAKE) --no-print-directory check-floorplan RELEASE=2.1 CHECK_DEF=$(FINAL_2K_CLOCK)/gfc.def CHECK_DB=$(FINAL_2K_CLOCK)/gfc.odb
 	$(MAKE) --no-print-directory check-root-row-fails RELEASE=2.1
-	$(MAKE) --no-print-directory check-pins-2k PINS_2K_DEF=$(FINAL_2K_CLOCK)/gfc.def
-	$(MAKE) --no-print-directory check-pins-2k-fails PINS_2K_DEF=$(FINAL_2K_CLOCK)/gfc.def
 	$(MAKE) --no-print-directory views RELEASE=2.1
 	$(MAKE) --no-print-directory check-views RELEASE=2.1
 	$(MAKE) --no-print-directory check-views-fails RELEASE=2.1
