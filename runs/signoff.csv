@@ -36,19 +36,19 @@ gfc_2k_clock,aspect_ratio,2.26771
 gfc_2k_clock,bench_cycles_per_sample,6
 gfc_2k_clock,bench_latency_cycles,7
 gfc_2k_clock,bench_swap_cycles,4117
-gfc_2k_clock,cell_area_um2,422725
+gfc_2k_clock,cell_area_um2,421950
 gfc_2k_clock,core_area_um2,1.74165e+06
 gfc_2k_clock,die_area_um2,1.82706e+06
-gfc_2k_clock,excepted_endpoints,9832
+gfc_2k_clock,excepted_endpoints,9780
 gfc_2k_clock,exceptions,14
-gfc_2k_clock,hold_slack_ns,0.044594
+gfc_2k_clock,hold_slack_ns,0.050223
 gfc_2k_clock,max_delays_ns,10
 gfc_2k_clock,period_ns,11.022
-gfc_2k_clock,power_mw,47.8912
-gfc_2k_clock,setup_slack_ns,1.27738
-gfc_2k_clock,synth_cells,31441
-gfc_2k_clock,timed_endpoints,31211
-gfc_2k_clock,wire_length_um,1.7105e+06
+gfc_2k_clock,power_mw,47.9271
+gfc_2k_clock,setup_slack_ns,1.3138
+gfc_2k_clock,synth_cells,31403
+gfc_2k_clock,timed_endpoints,31141
+gfc_2k_clock,wire_length_um,1.72465e+06
 gfc_eco,bench_cycles_per_sample,6
 gfc_eco,bench_latency_cycles,7
 gfc_eco,bench_swap_cycles,4117
