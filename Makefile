@@ -22,9 +22,11 @@ endif
 # Release 2.0 captures into two 2 KB SRAMs in place of the six 1 KB ones.
 # Its file list is design_2k.json, its one outline is 2k, and all that it
 # builds goes below build/gfc-2k.
-# Release 2.1 is release 2.0's netlist, outline, macros and pins with a
-# clock tree of its own (flow/clock_tree.tcl); it builds below
-# build/gfc-2k-clock from release 2.0's synthesis.
+# RELEASE=2.1 builds release 2.1.1: release 2.0's sources, outline, macros
+# and pins with release 2.1's clock tree (flow/clock_tree.tcl), below
+# build/gfc-2k-clock from release 2.0's synthesis. The sources of main carry
+# release 2.1.1's repairs, so the other releases' targets no longer build
+# the released layouts, which are built at their own commits (README).
 SRAM_MASTERS = sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_1kbyte_1rw1r_32x256_8
 RELEASE_2K   = $(filter 2.0 2.1,$(RELEASE))
 ifneq ($(RELEASE_2K),)
@@ -276,9 +278,10 @@ final: $(FINAL_DB)
 pictures: $(PICTURES)
 route-pictures: $(ROUTE_PICTURES)
 
-# The layout document shows the pictures of both outlines. Release 2.1's
-# pictures keep their own names (gfc_2k_clock_*), beside release 2.0.1's.
-DOC_IMAGE_PREFIX = $(if $(filter 2.1,$(RELEASE)),gfc_2k_clock_,gfc_$(OUTLINE)_)
+# The layout document shows the pictures of both outlines. Release 2.1.1's
+# pictures keep their own names (gfc_2k_repair_*), beside those of releases
+# 2.0.1 (gfc_2k_*) and 2.1 (gfc_2k_clock_*).
+DOC_IMAGE_PREFIX = $(if $(filter 2.1,$(RELEASE)),gfc_2k_repair_,gfc_$(OUTLINE)_)
 doc-images: $(PICTURES) $(ROUTE_PICTURES)
 	mkdir -p doc/images
 	for f in $(LAYOUT_DIR)/pictures/*.png $(LAYOUT_DIR)/route-pictures/*.png; do \
