@@ -69,6 +69,10 @@ R29   5a795df / 2c65778a9f8a  final  +1.277    0.000     +0.045     4         0 
 R30   9576312 / 2c65778a9f8a  final  +1.277    0.000     +0.045     4         0    422,725     r30_2k_clock_signoff
 R31   1849520 / 2c65778a9f8a  final  +1.277    0.000     +0.045     4         0    422,725     r31_release
 R32   62b9bed / 2c65778a9f8a  final  +1.277    0.000     +0.045     4         0    422,725     r31_release
+R33a  scratch / a4b102294e9b  final  +0.318    0.000     +0.054     10        0    419,226     r33_repair_layout
+R33b  scratch / a4b102294e9b  final  +0.497    0.000     +0.054     17        0    419,044     r33_repair_layout
+R33d  02a92e6 / a4b102294e9b  final  +1.116    0.000     +0.054     12        0    421,950     r33_repair_layout
+R34   60bbca4 / a4b102294e9b  final  +1.314    0.000     +0.050     12        0    421,950     r34_repair_signoff
 ====  ======================  =====  ========  ========  =========  ========  ===  ==========  ===================
 
 R27a to R27d are the whole-flow trials F1, F9, F14 and F16 of
@@ -77,4 +81,6 @@ tree of release 2.1, whose final DEF differs from R30's only in the root
 row's taps. R29 and R30 give sign-off's figures. R28, a whole sign-off
 whose build folder was rebuilt while it ran, decided nothing and has no
 row (``r30_2k_clock_signoff.rst``). R31 and R32, the release runs of 2.1,
-give release 2.1's sign-off figures (``r31_release.rst``).
+give release 2.1's sign-off figures (``r31_release.rst``). R33a, R33b and
+R33d are release 2.1.1's layout trials L1, A and D with the flow's own
+final figures, and R34 is its sign-off (``r34_repair_signoff.rst``).
