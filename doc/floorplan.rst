@@ -2025,3 +2025,87 @@ From an ideal edge at the pin, as the timing views count, the mean is
 3.088 ns at ss_100C_1v60, 1.703 ns at tt_025C_1v80 and 1.134 ns at
 ff_n40C_1v95 (release 2.0.1: 3.492, 1.922 and 1.272 ns); the views' arcs
 are in ``integration.rst`` section 10.
+
+16.7 Release 2.1.1
+------------------
+
+Release 2.1.1 is laid out from the repaired netlist (a4b102294e9b, two
+flip-flops and a few gates more than release 2.0's) with the outline,
+macros, pins, root and tree options of section 16.4. Placement starts
+anew, and on its result two of section 16.4's settings no longer served
+(R33, ``runs/r33_repair_layout.rst``):
+
+- The branches are not balanced on the first global routes. On this
+  placement the balancing put 44 delay buffers in front of branches that
+  the routed layout then clocked latest, 0.26 ns after the earliest, and
+  one of them delayed the launch of the worst setup path.
+- Setup is repaired to a margin of 1.0 ns on the tree and global-route
+  stages. Without it the new placement's longer data paths left
+  +0.665 ns at sign-off, with 145 endpoints below release 2.0.1's
+  +1.155 ns, most of them in the estimator's correlators. The margin took
+  139 cells.
+
+Release 2.1.1 is built by ``make final RELEASE=2.1`` (final DEF
+60c6fb5bf946) and was signed off in run R34
+(``runs/r34_repair_signoff.rst``): ``SIGNOFF PASS gfc_2k_clock``, 29
+checks passed. Release 2.1's targets, measured on that layout:
+
+==============================================  ===========  ==============  ============
+Target of release 2.1                           Limit        Release 2.1.1   Release 2.1
+                                                             (R34)           (R30)
+==============================================  ===========  ==============  ============
+Mean ``clk_smp`` insertion delay, ss            <= 3.4 ns    3.329 ns        3.222 ns
+Register skew, project report, ss               <= 0.25 ns   0.244 ns        0.217 ns
+``clk_smp`` skew, sign-off's figure, ss         <= 0.25 ns   0.214 ns        0.200 ns
+Global-route overflow                           none         **12 edges**    **4 edges**
+Placed cells, final stage, hold buffers in      <= 36,000    35,230          35,184
+Power at the workload                           < 48.70 mW   47.93 mW        47.89 mW
+Clock-tree cells' share of it                   (reported)   6.04 mW         6.08 mW
+Setup, func, ss_100C_1v60                       >= +1.155    +1.314 ns       +1.277 ns
+Hold, func, ff_n40C_1v95                        >= 0         +0.050 ns       +0.045 ns
+SRAM address and mask pin slew, every corner    <= 0.5 ns    0.325 ns        -
+==============================================  ===========  ==============  ============
+
+All but the overflow are met. The 12 edges, one track each, lie in the
+logic band: five at x = 1,249 to 1,318 um, y = 455 to 518 um, five in a
+column at x = 842 to 849 um, y = 669 to 745 um, one at (538, 469) um
+beside the pin channel and one at (759, 642) um. No trial aimed at them,
+and they stand in ``signoff/pending``
+(``grt_overflow_2k_clock``). Detailed routing completes them with no
+violation.
+
+The SRAM pins' slew is read by ``make check-macro-slew``
+(``flow/macro_slew.tcl``) on the final layout at each corner, since
+sign-off's timer takes no limit on a pin; its worst is
+``u_capture.g_macro[1].u_sram.u_macro/wmask0[2]``, 0.325 ns at ss,
+0.193 ns at tt and 0.138 ns at ff.
+
+The tree builder copied the clock gates into 156 (196 in release 2.1).
+The parts of the mean arrival, by ``make clock-parts``:
+
+===========================================  ==============  ==============
+Part of the mean arrival, ss_100C_1v60       Release 2.1.1   Release 2.1
+                                             (R34 layout)    (R30 layout)
+===========================================  ==============  ==============
+Port's stage (``buf_2`` and its net) (ns)    0.083           0.082
+Root ``clkbuf_16`` and its net (ns)          0.417           0.396
+Buffers above the gates (ns)                 1.800           1.745
+Clock gates and their nets (ns)              0.271           0.276
+Buffers below the gates (ns)                 0.759           0.722
+Mean arrival at the registers (ns)           3.329           3.222
+Buffers above the gates, mean per register   4.62            4.70
+Buffers below the gates, mean per register   1.90            1.86
+===========================================  ==============  ==============
+
+From an ideal edge at the pin the mean is 3.195 ns at ss_100C_1v60,
+1.762 ns at tt_025C_1v80 and 1.172 ns at ff_n40C_1v95; the views' arcs
+are in ``integration.rst`` section 11.
+
+.. figure:: images/gfc_2k_repair_route.png
+
+   Release 2.1.1, routed
+
+.. figure:: images/gfc_2k_repair_congestion.png
+
+   Release 2.1.1, the 12 gcell edges over the adjusted capacity at global
+   route
