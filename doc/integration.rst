@@ -500,3 +500,99 @@ the released layout, power and IR drop included, with sign-off's own
 ``clk_smp`` skew figure at 0.200 ns. Global routing leaves 4 gcell edges
 one track over their reserve (``floorplan.rst`` section 16.6), which
 changes no view.
+
+11. Release 2.1.1
+=================
+
+Release 2.1.1 is release 2.1 with three repairs (``floorplan.rst``
+section 16.7): the PN945 generator of GB 20600-2006 (``plan.rst`` section
+6.1), a register port that acknowledges nothing while ``rst_smp_n`` is
+low (``interface.rst`` section 5), and SRAM address and mask pins within
+0.5 ns. It has release 2.1's outline, macros, pins, register map and
+constraints' commands, and a new placement and tree. Its views are built
+by ``make views RELEASE=2.1`` into ``build/gfc-2k-clock/2k/views/handoff/``,
+with the files and checks of section 1. ``make check-views RELEASE=2.1``
+passed on them, with both plain SDC files within 1 ps of the project's
+constraints, and ``make check-abstract-pins-2k`` found the abstract's 318
+pin shapes and size equal to release 2.0.1's.
+
+What differs from release 2.1 for the top level is listed below.
+
+======================  =========================================================
+View or item            Release 2.1.1 against release 2.1
+======================  =========================================================
+Function                PN945 headers correlate with GB 20600-2006's PN511;
+                        ``reg_ack`` stays low while ``rst_smp_n`` is low, and
+                        a transfer that the reset cuts is carried out once
+                        after the release
+Pins, outline, macros   identical (``make check-abstract-pins-2k``)
+``clk_smp`` input       0.0127 pF at ss_100C_1v60, as before
+``clk_smp`` arcs        0.08 to 0.11 ns later at ss_100C_1v60 (below)
+``clk_reg`` arcs        0.51 to 0.53 ns earlier at ss_100C_1v60
+``clk_reg`` input       0.0737 pF at ss_100C_1v60 against 0.0717 pF
+``rst_smp_n``           also resets the register port's transfer control on
+                        ``clk_reg`` through a synchronizer there; it keeps its
+                        ``set_max_delay`` bound of 10 ns
+Supplies                ``vccd1`` and ``vssd1`` as before; the workload draws
+                        47.93 mW (sign-off R34), and the block's own drop is
+                        3.88 mV (0.216%)
+Constraints (SDC)       same commands; the port delays are written from
+                        release 2.1.1's arrivals (below)
+Scan chains             eight chains; the ``clk_reg`` chain has the two
+                        flip-flops of the new synchronizer more. Test
+                        patterns must be generated again for the new netlist
+======================  =========================================================
+
+The ``clk_smp`` arcs, as defined in section 9, in ns for a rising clock
+with an ideal edge at the pin, at the smallest input transition of the
+views' tables, with the mean over all registers (``make clock-parts
+PARTS_CORNER=<corner> IDEAL_PIN=1``), read from the views of the layout
+of run R34 (final DEF 60c6fb5bf946):
+
+=============  ========  ========  ======  ========  ========  ======
+Corner         2.1.1     2.1.1     2.1.1   2.1       2.1       2.1
+               earliest  latest    mean    earliest  latest    mean
+=============  ========  ========  ======  ========  ========  ======
+ss_100C_1v60   3.102     3.346     3.195   3.017     3.234     3.088
+tt_025C_1v80   1.699     1.846     1.762   1.656     1.781     1.703
+ff_n40C_1v95   1.123     1.230     1.172   1.098     1.184     1.134
+=============  ========  ========  ======  ========  ========  ======
+
+The ``clk_reg`` arcs at the same transition, in ns:
+
+=============  ========  ========  ========  ========
+Corner         2.1.1     2.1.1     2.1       2.1
+               earliest  latest    earliest  latest
+=============  ========  ========  ========  ========
+ss_100C_1v60   1.193     1.207     1.706     1.734
+tt_025C_1v80   0.663     0.671     0.939     0.953
+ff_n40C_1v95   0.439     0.445     0.624     0.640
+=============  ========  ========  ========  ========
+
+The hand-off SDC's header lists, for the reference register nearest each
+clock's mean, early, late and mean arrival in ns, with the
+specification's ``buf_2`` on the clock ports:
+
+========  =============  ======  ======  ======  ==============
+Clock     Corner         Early   Late    Mean    2.1 mean
+========  =============  ======  ======  ======  ==============
+clk_smp   ss_100C_1v60   3.161   3.494   3.327   3.220
+clk_smp   ff_n40C_1v95   1.159   1.281   1.220   1.182
+clk_reg   ss_100C_1v60   1.753   1.937   1.845   2.339
+clk_reg   ff_n40C_1v95   0.620   0.686   0.653   0.838
+========  =============  ======  ======  ======  ==============
+
+The register port's hold from ``reg_wdata`` is again the layout's worst
+at sign-off, +0.050 ns at ff_n40C_1v95. The session that writes the
+timing views has no port drivers, so it reads the scan input path from
+``scan_in[1]`` to the transmit history's read-data register 0.036 ns
+short of hold at ff_n40C_1v95; with the specification's ``buf_2`` sign-off
+reads it +0.110 ns. A top level that drives the scan inputs faster than a
+``buf_2`` must time that path with these views.
+
+Release 2.1.1 is signed off: run R34 passed every check of the command on
+the released layout. Sign-off holds the SRAM address and mask pins to the
+design's 1.5 ns, since its timer takes no limit on a pin, and ``make
+check-macro-slew`` holds them to 0.5 ns (0.325 ns at most, at ss). Global
+routing leaves 12 gcell edges one track over their reserve, which changes
+no view.
