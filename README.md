@@ -32,11 +32,23 @@ Release 2.1). The mean insertion delay fell from 4.106 to 3.222 ns at ss
 and sign-off's skew figure from 0.269 to 0.200 ns; global routing leaves
 4 edges over.
 
+Release 2.1.1 is release 2.1 with three repairs, laid out once more: PN945
+headers stepped with GB 20600-2006's PN511 generator, a register port that
+acknowledges nothing while `rst_smp_n` is low, and SRAM address and mask
+pins held to 0.5 ns. It was signed off in run R34 (`SIGNOFF PASS
+gfc_2k_clock`, layout of commit 02a92e6, the same as commit 60bbca4's).
+It is the only release that carries the repairs; releases 1.0 to 2.1 are
+built at their own commits (section Releases at their own commits).
+Global routing leaves 12 edges over, and sign-off's timer cannot hold the
+SRAM pins to 0.5 ns, which the project's own check does.
+
 ![Routed block of release 1.2, full outline: MAC cluster and estimator in the west, capture SRAMs in the east, transmit history in the north-west](doc/images/gfc_full_route_small.png)
 
 ## Targets and results
 
-The table gives release 2.1 from its sign-off run R30 (layout of commit
+The table gives release 2.1.1 from its sign-off run R34 (layout of
+commit 02a92e6, the same as commit 60bbca4's), release 2.1 from its
+sign-off run R30 (layout of commit
 9576312, the same as release commit 62b9bed's), release 2.0.1 from its
 sign-off run R25 (layout of commit c92dcf0, the same as release commit
 c7793fb's), and release 1.3
@@ -47,37 +59,38 @@ differ, with release 1.2 from R16 at commit 7488b03 beside it. Release
 workload run inside the sign-off. Figures that rest on the SRAMs'
 typical-only views (their paths, power and IR drop) are estimates.
 
-| Target (specification or release job) | Limit | Release 2.1 (R30) | Release 2.0.1 (R25) | Release 1.3 (R18) | Release 1.2 (R16) | Source |
-|---|---|---| --- |---|---|---|
-| Power at the workload, typical corner | <= 68.0 mW (locked) | 47.89 mW (limit 52.0 mW); the project's power check 47.87 mW | 48.70 mW (limit 52.0 mW); the project's power check 48.68 mW | 60.48 / 61.04 mW | 60.48 / 61.04 mW, of which 29.4 mW in the SRAMs | power |
-| clk_smp setup, ss_100C_1v60, 5% OCV, 330 ps uncertainty | slack >= 0 | +1.277 ns | +1.155 ns | +0.355 / +0.418 ns | +0.355 / +0.418 ns | slack |
-| Hold, ff_n40C_1v95, 50 ps uncertainty | slack >= 0 | +0.045 ns | +0.145 ns | +0.131 / +0.123 ns | +0.131 / +0.124 ns | slack |
-| Clock gating setup and hold (enables at the gates) | slack >= 0 | met (included above) | met (included above) | met (included above) | met (included above) | slack |
-| Scan shift mode, 25 MHz | slack >= 0 | setup +1.838 ns | setup +1.651 ns | setup +1.623 / +1.670 ns | setup +1.625 / +1.671 ns | slack |
-| Throughput | 1 sample per 6 cycles | 6.0 cycles per sample | 6.0 cycles per sample | 6.0 cycles per sample | 6.0 cycles per sample | bench `workload` |
-| Latency, constant | <= 7 cycles | 7 cycles in every run | 7 cycles in every run | 7 cycles in every run | 7 cycles in every run | bench |
-| Tap load after the header's end | <= 8,192 cycles | 4,165 cycles at most | 4,165 cycles at most | 4,165 cycles at most | 4,165 cycles at most | bench |
-| Placed cells | about 36,000 | 35,184 at final (target of release 2.1: at most 36,000, hold buffers included), 480 spare cells included | 37,816 at final (34,191 at placement), 480 spare cells included | 35,540 / 34,936, none added, removed, moved or resized | 35,540 / 34,936, 480 spare cells included | placement |
-| Utilization after placement, standard cells over the core less macros and halos | 41% / 48% (47.8% in the plan), one point below allowed | 47.8% (release 2.0's placement) | 47.8% (target 48%) | - (metal-only change, not placed again) | 40.8% / 47.3% | `place.rpt`, `make check-floorplan` |
-| Utilization of the final layout | (reported) | 50.2% | 51.9% | 42.8% / 50.2% | 42.8% / 50.2% | `final.rpt` |
-| Die area (locked goal) | <= 2,836,000 um2 | 1,827,065 um2, as 2.0.1 | 1,827,065 um2 (limit 1,900,000), width over height 2.268 (2.0 to 2.4) | 2,835,683 / 2,693,561 um2 | 2,835,683 / 2,693,561 um2 | goals |
-| Static IR drop per rail, SRAMs at 4 mW | <= 3% | 0.211% / 0.218% (3.8 / 3.9 mV) | 0.219% / 0.221% (3.9 / 4.0 mV), 2 KB SRAMs at 6 mW | 0.23% / 0.23% (4.1 / 4.2 mV) | 0.23% / 0.23% (4.1 / 4.2 mV) | ir |
-| Signal layers | met1 to met4 | met1 to met4, none on met5 | met1 to met4, none on met5 | met1 to met4, none on met5 | met1 to met4, none on met5 | routing |
-| DRC, LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 in both | 0, clean, 0 in both | drc, lvs, antenna |
-| Clock slew at tt_025C_1v80 | <= 150 ps | 120.6 ps | 111.7 ps | 93.8 / 87.6 ps | 93.8 / 87.6 ps | clocks |
-| clk_smp skew at ss, sign-off's figure | within 0.25 ns (release 1.2 job) | 0.200 ns | **0.269 ns, over 0.25 ns (open)** | 0.171 / 0.219 ns | 0.171 / 0.219 ns | clocks |
-| clk_smp register skew at ss, the project's report (flip-flops and SRAM clock pins) | within 0.25 ns | 0.217 ns | 0.244 ns | 0.216 / 0.223 ns | 0.215 / 0.223 ns | `make clock-tree-report` |
-| clk_smp insertion delay at ss, mean over registers | (reported) | 3.222 ns (target of release 2.1: at most 3.4 ns) | 4.106 ns | 3.009 / 3.488 ns | 3.009 / 3.488 ns | `make clock-tree-report` |
-| Port-register skew | 3% of the period or 500 ps | 0.08 ns | 0.11 ns | 0.06 / 0.10 ns | 0.06 / 0.10 ns | clocks |
-| Global-route overflow before detailed routing | none | **4 gcell edges, one track each (open)** | **1 gcell edge, one track (open)** | - (only the 20 changed nets were routed again) | 0 / 2 gcell edges, one track over each | `grt.rpt` |
-| Spare cells | groups over the logic | 480 cells in 32 groups | 480 cells in 32 groups | 7 of 480 used in each revision, 473 left | 480 cells in 32 groups in each revision | `doc/spares/` |
-| Coverage, lines and branches | 90% | 100%, 97.1% | 100%, 97.1% | 100%, 97.0% (the same 11 branches) | 100%, 97.0%: the 11 branches left are the register file's write conditions taken false, which its clock gates leave unreachable (`doc/design_review.rst`, G-7) | coverage |
-| Mutants, all and control | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | mutants |
-| Pins against release 1.0's abstract, each revision | identical | identical to release 2.0.1's abstract, 318 shapes (`make check-abstract-pins-2k`) | - (own outline) | identical, 372 / 357 shapes | identical, 372 / 357 shapes | `make check-abstract-pins` |
-| West, east and south pins identical between revisions | identical | as 2.0.1 (`make check-pins-2k`) | each port on 1.3's edge, layer and order (`make check-pins-2k`) | 78 of 78; 45 north pins moved 57.12 um in order | 78 of 78; 45 north pins moved 57.12 um in order | `make check-pins` |
-| Cells added, removed, resized, moved (release 1.3 job) | 0 | - | - | 0, 0, 0, 0 in both | - | frozen |
-| Mask layers that differ from release 1.2 (release 1.3 job) | metal and via layers only | - | - | mcon, met1 to met4, via to via3 in both revisions | - | `make check-mask-layers` |
-| Hand-off views of both revisions | readable without this machine | every view checked, plain SDC within 1 ps | every view checked, plain SDC within 1 ps | every view checked, plain SDC within 1 ps of the project's timing | every view checked, plain SDC within 1 ps of the project's timing | `make check-views` |
+| Target (specification or release job) | Limit | Release 2.1.1 (R34) | Release 2.1 (R30) | Release 2.0.1 (R25) | Release 1.3 (R18) | Release 1.2 (R16) | Source |
+|---|---|---|---| --- |---|---|---|
+| Power at the workload, typical corner | <= 68.0 mW (locked) | 47.93 mW (limit 52.0 mW); the project's power check 47.90 mW | 47.89 mW (limit 52.0 mW); the project's power check 47.87 mW | 48.70 mW (limit 52.0 mW); the project's power check 48.68 mW | 60.48 / 61.04 mW | 60.48 / 61.04 mW, of which 29.4 mW in the SRAMs | power |
+| clk_smp setup, ss_100C_1v60, 5% OCV, 330 ps uncertainty | slack >= 0 | +1.314 ns | +1.277 ns | +1.155 ns | +0.355 / +0.418 ns | +0.355 / +0.418 ns | slack |
+| Hold, ff_n40C_1v95, 50 ps uncertainty | slack >= 0 | +0.050 ns | +0.045 ns | +0.145 ns | +0.131 / +0.123 ns | +0.131 / +0.124 ns | slack |
+| Clock gating setup and hold (enables at the gates) | slack >= 0 | met (included above) | met (included above) | met (included above) | met (included above) | met (included above) | slack |
+| Scan shift mode, 25 MHz | slack >= 0 | setup +1.819 ns | setup +1.838 ns | setup +1.651 ns | setup +1.623 / +1.670 ns | setup +1.625 / +1.671 ns | slack |
+| Throughput | 1 sample per 6 cycles | 6.0 cycles per sample | 6.0 cycles per sample | 6.0 cycles per sample | 6.0 cycles per sample | 6.0 cycles per sample | bench `workload` |
+| Latency, constant | <= 7 cycles | 7 cycles in every run | 7 cycles in every run | 7 cycles in every run | 7 cycles in every run | 7 cycles in every run | bench |
+| Tap load after the header's end | <= 8,192 cycles | 4,165 cycles at most | 4,165 cycles at most | 4,165 cycles at most | 4,165 cycles at most | 4,165 cycles at most | bench |
+| Placed cells | about 36,000 | 35,230 at final (target of release 2.1: at most 36,000, hold buffers included), 480 spare cells included | 35,184 at final (target of release 2.1: at most 36,000, hold buffers included), 480 spare cells included | 37,816 at final (34,191 at placement), 480 spare cells included | 35,540 / 34,936, none added, removed, moved or resized | 35,540 / 34,936, 480 spare cells included | placement |
+| Utilization after placement, standard cells over the core less macros and halos | 41% / 48% (47.8% in the plan), one point below allowed | 48.0% (its own placement, target 48%) | 47.8% (release 2.0's placement) | 47.8% (target 48%) | - (metal-only change, not placed again) | 40.8% / 47.3% | `place.rpt`, `make check-floorplan` |
+| Utilization of the final layout | (reported) | 50.1% | 50.2% | 51.9% | 42.8% / 50.2% | 42.8% / 50.2% | `final.rpt` |
+| Die area (locked goal) | <= 2,836,000 um2 | 1,827,065 um2, as 2.0.1 | 1,827,065 um2, as 2.0.1 | 1,827,065 um2 (limit 1,900,000), width over height 2.268 (2.0 to 2.4) | 2,835,683 / 2,693,561 um2 | 2,835,683 / 2,693,561 um2 | goals |
+| Static IR drop per rail, SRAMs at 4 mW | <= 3% | 0.211% / 0.216% (3.8 / 3.9 mV) | 0.211% / 0.218% (3.8 / 3.9 mV) | 0.219% / 0.221% (3.9 / 4.0 mV), 2 KB SRAMs at 6 mW | 0.23% / 0.23% (4.1 / 4.2 mV) | 0.23% / 0.23% (4.1 / 4.2 mV) | ir |
+| Signal layers | met1 to met4 | met1 to met4, none on met5 | met1 to met4, none on met5 | met1 to met4, none on met5 | met1 to met4, none on met5 | met1 to met4, none on met5 | routing |
+| DRC, LVS, antennas | clean | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 | 0, clean, 0 in both | 0, clean, 0 in both | drc, lvs, antenna |
+| Clock slew at tt_025C_1v80 | <= 150 ps | 122.8 ps | 120.6 ps | 111.7 ps | 93.8 / 87.6 ps | 93.8 / 87.6 ps | clocks |
+| clk_smp skew at ss, sign-off's figure | within 0.25 ns (release 1.2 job) | 0.214 ns | 0.200 ns | **0.269 ns, over 0.25 ns (open)** | 0.171 / 0.219 ns | 0.171 / 0.219 ns | clocks |
+| clk_smp register skew at ss, the project's report (flip-flops and SRAM clock pins) | within 0.25 ns | 0.244 ns | 0.217 ns | 0.244 ns | 0.216 / 0.223 ns | 0.215 / 0.223 ns | `make clock-tree-report` |
+| clk_smp insertion delay at ss, mean over registers | (reported) | 3.329 ns (target of release 2.1: at most 3.4 ns) | 3.222 ns (target of release 2.1: at most 3.4 ns) | 4.106 ns | 3.009 / 3.488 ns | 3.009 / 3.488 ns | `make clock-tree-report` |
+| Port-register skew | 3% of the period or 500 ps | 0.08 ns | 0.08 ns | 0.11 ns | 0.06 / 0.10 ns | 0.06 / 0.10 ns | clocks |
+| Global-route overflow before detailed routing | none | **12 gcell edges, one track each (open)** | **4 gcell edges, one track each (open)** | **1 gcell edge, one track (open)** | - (only the 20 changed nets were routed again) | 0 / 2 gcell edges, one track over each | `grt.rpt` |
+| Spare cells | groups over the logic | 480 cells in 32 groups | 480 cells in 32 groups | 480 cells in 32 groups | 7 of 480 used in each revision, 473 left | 480 cells in 32 groups in each revision | `doc/spares/` |
+| Coverage, lines and branches | 90% | 100%, 97.1% | 100%, 97.1% | 100%, 97.1% | 100%, 97.0% (the same 11 branches) | 100%, 97.0%: the 11 branches left are the register file's write conditions taken false, which its clock gates leave unreachable (`doc/design_review.rst`, G-7) | coverage |
+| Mutants, all and control | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | mutants |
+| Pins against release 1.0's abstract, each revision | identical | identical to release 2.0.1's abstract, 318 shapes (`make check-abstract-pins-2k`) | identical to release 2.0.1's abstract, 318 shapes (`make check-abstract-pins-2k`) | - (own outline) | identical, 372 / 357 shapes | identical, 372 / 357 shapes | `make check-abstract-pins` |
+| West, east and south pins identical between revisions | identical | as 2.0.1 (the abstract's pins are 2.0.1's) | as 2.0.1 (`make check-pins-2k`) | each port on 1.3's edge, layer and order (`make check-pins-2k`) | 78 of 78; 45 north pins moved 57.12 um in order | 78 of 78; 45 north pins moved 57.12 um in order | `make check-pins` |
+| Cells added, removed, resized, moved (release 1.3 job) | 0 | - | - | - | 0, 0, 0, 0 in both | - | frozen |
+| Mask layers that differ from release 1.2 (release 1.3 job) | metal and via layers only | - | - | - | mcon, met1 to met4, via to via3 in both revisions | - | `make check-mask-layers` |
+| Hand-off views of both revisions | readable without this machine | every view checked, plain SDC within 1 ps | every view checked, plain SDC within 1 ps | every view checked, plain SDC within 1 ps | every view checked, plain SDC within 1 ps of the project's timing | every view checked, plain SDC within 1 ps of the project's timing | `make check-views` |
+| SRAM address and mask pin slew, every corner | <= 0.5 ns (release 2.1.1 job) | 0.325 ns at ss, the project's check (sign-off holds 1.5 ns: `tool:` row open) | - | - | - | - | `make check-macro-slew` |
 
 Release 1.2 keeps the outline of RTL freeze, so that the top level keeps
 the block's size and every pin. Its gated netlist is smaller, since the
@@ -89,14 +102,71 @@ without taps over 985,405 um2 (full) and 843,808 um2 (narrowed) of free
 core. Release 1.1's figures are R09's final cell areas over the same free
 areas.
 
+## Release 2.1.1
+
+Release 2.1.1 is release 2.1 with three repairs, laid out once more with
+release 2.1's outline, macros, pins and clock tree. It is built by `make
+final RELEASE=2.1` below `build/gfc-2k-clock/` and signed off with
+`signoff/gfc_2k_clock.toml`. It is the only release that carries the
+repairs (section Releases at their own commits).
+
+- PN945 headers: the mode-3 generator steps GB 20600-2006's PN511,
+  1 + x^2 + x^7 + x^8 + x^9 (`doc/plan.rst` section 6.1). Releases up to
+  2.1 stepped 1 + x^4 + x^9, another sequence of period 511, so a real
+  PN945 header gave `STATUS.REF_INVALID` and no update. The locked
+  reference model carries the standard's feedback, and the bench's PN945
+  runs fail on the old generator. `make check-pn-gen` holds the RTL's
+  chips of all three modes to figures of GB 20600-2006 typed into its
+  bench, and fails on the old feedback (`make check-pn-gen-fails`).
+- Register port in a sample-domain reset: the transfer control on
+  `clk_reg` is reset by either reset through a synchronizer of its own,
+  so `reg_ack` stays low while `rst_smp_n` is low, and a transfer that
+  the reset cuts is carried out and acknowledged once after the release
+  (`doc/interface.rst` section 5, design review DR-4). Before, a reset
+  during the acknowledge gave `reg_ack` in reset and the write lost or
+  done twice. `make check-bridge-reset` sweeps `rst_smp_n` across a
+  write's and a read's handshake in 3 ns steps with random clock phases,
+  and fails on the RTL without the repair (`make
+  check-bridge-reset-fails`).
+- SRAM address and mask pins: held to 0.5 ns, the macro library's limit
+  on its other pins, in place of the design's 1.5 ns. Sign-off's timer
+  takes no limit on a pin (a pin-level `set_max_transition` stops it with
+  "unsupported object type Pin"), so sign-off still holds these pins to
+  1.5 ns, and `make check-macro-slew` holds them to 0.5 ns at ss, tt and
+  ff on the final layout: the worst is 0.325 ns at ss
+  (`signoff/pending`, `macro_pin_slew`, a `tool:` row).
+- Layout: the placement starts anew from the repaired netlist. Release
+  2.1's flow left 0.26 ns of skew and +0.498 ns of setup there, since
+  its balancing on the first global routes delayed the branches that
+  routing then made the latest. Release 2.1.1 drops that balancing and
+  has repair aim at 1.0 ns of setup slack, which takes 139 cells (R33,
+  `runs/r33_repair_layout.rst`, `doc/floorplan.rst` section 16.7).
+
+Run R34 (`runs/r34_repair_signoff.rst`), `signoff run
+signoff/gfc_2k_clock.toml --record` on the layout of commit 02a92e6 (final
+DEF 60c6fb5bf946), gave `SIGNOFF PASS gfc_2k_clock: 29 passed`, with every
+check run in full on the new RTL and netlist. Against release 2.1 (R30):
+setup +1.314 against +1.277 ns, hold +0.050 against +0.045 ns, sign-off's
+skew 0.214 against 0.200 ns, register skew 0.244 against 0.217 ns, mean
+insertion delay 3.329 against 3.222 ns, 35,230 against 35,184 placed
+cells and 47.93 against 47.89 mW (`runs/power/r34_repair.rst`). All of
+release 2.1's targets are met but the overflow: global routing leaves 12
+edges one track over, against 4 (`signoff/pending`). The hand-off views
+give release 2.1.1's clock arcs (`doc/integration.rst` section 11):
+`clk_smp` 3.102 to 3.346 ns at ss from an ideal edge, and `clk_reg` 0.51 ns
+earlier than release 2.1's.
+
+![Routed block of release 2.1.1](doc/images/gfc_2k_repair_route_small.png)
+
 ## Release 2.1
 
 Release 2.1 keeps release 2.0.1's RTL, bench, outline, macros, pins and
 placement, and builds its `clk_smp` tree anew (`doc/floorplan.rst`
-section 16). Build it with `make final RELEASE=2.1` below
-`build/gfc-2k-clock/`; its sign-off configuration is
-`signoff/gfc_2k_clock.toml`. Release 2.1 is commit 62b9bed; later commits
-change only records, documents and this README.
+section 16). Release 2.1 is commit 62b9bed, where `make final
+RELEASE=2.1` builds it below `build/gfc-2k-clock/` and its sign-off
+configuration is `signoff/gfc_2k_clock.toml`. The commits after it up to
+6c2d363 change only records, documents and this README; from 7865824 on,
+main carries release 2.1.1's repairs (section Release 2.1.1).
 
 - Root at the pin: the tree stage adds a one-row island with its taps to
   the pin channel and puts a fixed `clkbuf_16` right behind the
@@ -176,10 +246,11 @@ and four MAC lanes. Its header capture holds the window in two
   release 1.3's full outline), width over height 2.268, 47.8% after
   placement; the macros stand in one row along the south edge and the
   logic in one band above them (`doc/floorplan.rst` section 15).
-- Build: `make final RELEASE=2.0` (floorplan to routing, clock ECO,
-  antenna stage, final), sign-off configuration `signoff/gfc_2k.toml`;
-  `make signoff` builds it after releases 1.2 and 1.3, which stay
-  byte-identical (`make check-release-1.2`, `make check-release-1.3`).
+- Build, at its commit: `make final RELEASE=2.0` (floorplan to routing,
+  clock ECO, antenna stage, final), sign-off configuration
+  `signoff/gfc_2k.toml`; `make signoff` builds it after releases 1.2 and
+  1.3, which stay byte-identical (`make check-release-1.2`, `make
+  check-release-1.3`).
 
 ### Release 2.0.1
 
@@ -260,9 +331,9 @@ metal layers of both revisions' release 1.2 layouts, from spare cells: no
 cell is added, removed, moved or resized, and the base layers, pins,
 outline and clock tree stay (`doc/floorplan.rst` section 14).
 
-- `rtl/`, `tb/` and the layout scripts stay at release 1.2, so make
-  rebuilds both 1.2 layouts (`make check-release-1.2` holds their DEFs to
-  R16's). `eco/rtl.patch` and `eco/tb.patch` are the RTL and bench of the
+- At its commit, `rtl/`, `tb/` and the layout scripts stay at release
+  1.2, so make rebuilds both 1.2 layouts (`make check-release-1.2` holds
+  their DEFs to R16's). `eco/rtl.patch` and `eco/tb.patch` are the RTL and bench of the
   change, which make applies to copies under `build/gfc-eco/`; the patched
   bench fails on the 1.2 RTL (`make check-eco-bench-fails`).
 - `flow/eco.tcl` runs on each revision's final 1.2 database. It finds the
@@ -352,16 +423,8 @@ The power by unit and cell class before and after is in
 `runs/power/r09_*.rst` and `runs/power/r16_*.rst`, made by
 `make power-table` from each sign-off run (`runs/r14_release.rst`).
 
-Releases 1.0 and 1.1 stay buildable from their own commits:
-
-| Release | Commit | Rebuild and sign-off | In such a run today |
-|---|---|---|---|
-| 1.0 | 7d6f931 | `git checkout 7d6f931 && make signoff SIGNOFF_FLAGS=--release` (R07) | the sign-off's lock check compares the files locked for release 1.2 (the 1.1 bench and the 68 mW limits), which that commit does not hold, so it fails ("4 of 5 locked files are missing or changed") |
-| 1.1 | e6b26eb | `git checkout e6b26eb && make signoff SIGNOFF_FLAGS=--release` (R09) | the same lock failure |
-
-The lock failure was seen with `signoff run --only lock` in a checkout of
-each commit beside the lock. The whole runs were not repeated, so nothing
-else is known to differ from R07 and R09.
+Release 1.2 and the releases before and after it are built at their own
+commits (section Releases at their own commits).
 
 ## Release 1.1
 
@@ -382,13 +445,45 @@ Release 1.0 of both revisions is commit 7d6f931, signed off under the
 release bars from a clean checkout of that commit (run R07,
 `runs/r07_release.rst`).
 
+## Releases at their own commits
+
+The RTL of main carries release 2.1.1's repairs, so `make signoff` builds
+and signs off release 2.1.1 alone, and the targets of releases 1.2, 1.3
+and 2.0 (`RELEASE=1.2`, `1.3`, `2.0`) now lay out the repaired RTL, not
+the released layouts. Each released layout is rebuilt and signed off from
+its own commit, where its layout scripts, ECO stages and DEF sums stand.
+Releases 1.0 to 2.1 do not carry the repairs: their mode-3 generator is
+1 + x^4 + x^9, and their register port can acknowledge a transfer while
+`rst_smp_n` is low and then lose it or carry it out twice.
+
+| Release | Commit | Rebuild and sign-off | Release run | `signoff lock` at that commit today |
+|---|---|---|---|---|
+| 1.0 | 7d6f931 | `git checkout 7d6f931 && make signoff SIGNOFF_FLAGS=--release` | R07 | fails: 7 of 7 locked files missing or changed |
+| 1.1 | e6b26eb | the same at e6b26eb | R09 | fails: 7 of 7 |
+| 1.2 | 7488b03 | the same at 7488b03 | R16 | fails: 6 of 7 |
+| 1.3 | c0d414a | the same at c0d414a, with the metal ECO stage `flow/eco.tcl` | R18 | fails: 6 of 7 |
+| 2.0.1 | c7793fb | the same at c7793fb, with the clock ECO stage `flow/clock_eco.tcl` | R26 | fails: `tb/gfc_model.sv` |
+| 2.1 | 62b9bed | the same at 62b9bed | R32 | fails: `tb/gfc_model.sv` |
+| 2.1.1 | see section Release 2.1.1 | `make signoff SIGNOFF_FLAGS=--release` on main | R35 | passes |
+
+`signoff lock` was run in a checkout of each commit beside the lock. The
+lock now holds the reference model with GB 20600-2006's PN945 generator,
+which no earlier commit has, and releases 1.0 to 1.3 also lack the limits
+and bench patch locked since. The whole release runs were not repeated at
+those commits, so nothing else is known to differ from their records. The
+ECO stages of releases 1.3 (`flow/eco.tcl`) and 2.0.1
+(`flow/clock_eco.tcl`) and the DEF sums in `eco/` stay in the tree, and
+neither `make signoff` nor `make ci` runs them; the patches in `eco/`
+still give release 1.3's RTL and the bench of releases 1.3 and 2.x.
+
 ## Hand-off views
 
 Each revision's views are written by `make views OUTLINE=full` or
 `OUTLINE=narrow` into `build/gfc/<outline>/views/handoff/` and checked by
 `make check-views` (`doc/integration.rst`). What release 1.2 gives the top
-level anew is in `doc/integration.rst` section 7; releases 2.0.1 and 2.1
-(`make views RELEASE=2.0` or `2.1`) are in sections 9 and 10.
+level anew is in `doc/integration.rst` section 7, and releases 2.0.1 and
+2.1 are in sections 9 and 10, each built at its own commit. Release
+2.1.1's views (`make views RELEASE=2.1`) are in section 11.
 
 | View | File |
 |---|---|
@@ -444,31 +539,49 @@ Closed:
 - Release 1.3 bench: the recovery from an alarm mute with bad taps
   (`res_mute_recover`, finding M-2) and the other `clk_reg` phases
   (`make check-seeds`, seeds 2 to 17).
+- Release 2.1.1: the PN945 generator of GB 20600-2006, with the locked
+  model's PN945 runs failing on the old generator and passing on the new,
+  and a unit check of all three generators against the standard's chips;
+  the register port held in reset by either reset, with a bench that
+  sweeps `rst_smp_n` across a write and a read and fails without the
+  repair; the SRAM address and mask pins within 0.5 ns on the new layout
+  (0.325 ns at ss); ten port behaviours written into the interface and
+  plan; release 2.1's targets met on the new layout but the overflow;
+  sign-off R34 with every check passed; hand-off views with the 2.1.1
+  arcs (`doc/integration.rst` section 11).
 
 Open:
-- Release 2.1: global routing leaves 4 gcell edges one track over the
-  adjusted capacity in the dense logic (`grt_overflow_2k_clock`,
-  `doc/floorplan.rst` section 16.6), against the target of none; detailed
-  routing completes them with no violation.
+- Release 2.1.1: global routing leaves 12 gcell edges one track over the
+  adjusted capacity in the logic band (`grt_overflow_2k_clock`,
+  `doc/floorplan.rst` section 16.7), against the target of none and the 4
+  of release 2.1; detailed routing completes them with no violation.
+- Release 2.1.1: sign-off holds the SRAM address and mask pins to the
+  design's 1.5 ns, since its timer takes no limit on a pin
+  (`macro_pin_slew`, a `tool:` row in `signoff/pending`); `make
+  check-macro-slew` holds them to 0.5 ns in its place (0.325 ns at ss).
+- Releases 1.0 to 2.1 do not carry release 2.1.1's repairs: their PN945
+  headers never give a valid reference, and their register port can
+  acknowledge a transfer while `rst_smp_n` is low (section Releases at
+  their own commits).
 - Release 2.0.1: sign-off's own `clk_smp` skew figure is 0.269 ns against
   0.25 ns (`clock_skew_2k`), and global routing leaves 1 gcell edge one
   track over its reserve (`grt_overflow_2k`). Release 2.1 meets the skew
   target on the same outline.
-- The locked bench's `registers` run fails on releases 1.3 and 2.0, whose
-  `CTRL` reads back bit 7 (`signoff/pending`, `locked_bench_2k`).
+- The locked bench's `registers` run fails on releases 1.3, 2.0, 2.1 and
+  2.1.1, whose `CTRL` reads back bit 7 (`signoff/pending`,
+  `locked_bench_2k`).
 - With seed 8 the `fade` run fails in the project's simulator: the faded
   header passes the reference validity rule under noise (`signoff/pending`,
   `bench_seed_8`, `doc/design_review.rst` section 8).
-- The lock's level limits changed at 94a3f5a: every commit from it on
-  passes `signoff lock`, and every earlier one fails it, the release
-  commits of 1.2 (7488b03), 1.3 (c0d414a) and 2.0 (69d41c3) among them;
-  those releases are rebuilt from main instead.
+- The lock now holds the reference model with GB 20600-2006's PN945
+  generator, so `signoff lock` fails at every release commit before
+  release 2.1.1 (section Releases at their own commits).
 - Global routing of the narrowed revision leaves 2 gcell edges one track
   over the adjusted capacity before detailed routing (the full outline
   none), against the job's aim of none; detailed routing routes them with
   no violation (`signoff/pending`, `runs/r13_layout.rst`).
-- Releases 1.0 and 1.1 were not rebuilt after this release's changes; only
-  their lock check was run at their commits (section Release 1.2).
+- Releases 1.0 to 2.1 were not rebuilt at their commits after these
+  changes; only their lock check was run there.
 - A stuck-open register-file gate would not be seen by the bench, since the
   write still selects the data (`doc/design_review.rst`, G-7); no such
   mutant survived the sign-off's draw.
@@ -490,22 +603,24 @@ Open:
 ## Use
 
 The landing checks run with `make ci` (this is the test command; `.ci/run`
-calls it). They need the installed sign-off command `signoff`, which is the
+calls it). The targets of releases 1.2, 1.3 and 2.0 lay out main's RTL,
+which carries release 2.1.1's repairs, not the released layouts. They need the installed sign-off command `signoff`, which is the
 project's sign-off and is not part of this repository, the sky130A kit in
 `$PDK_ROOT`, and the synthesis, layout, simulation and equivalence tools
 listed with their versions in [tools/README.rst](tools/README.rst).
 
 | Command | Result |
 |---|---|
-| `make ci` | release 2.0's bench with coverage and mutants, the 1.2 and 1.3 benches side by side; the 1.3 bench on the 1.2 RTL, where it must fail, and with seeds 2 to 17; the locked bench on the 2.0 RTL; the 2.0 register file and header buffer checks; four-state reset on the 1.2, 1.3 and 2.0 RTL; the mask script's and power table's failing inputs; the place stage's gates on the full outline; synthesis and placement of release 2.0 with equivalence, scan shift, early sign-off and the floorplan check with its failing case |
+| `make ci` | release 2.0's bench with coverage and mutants, the 1.2 and 1.3 benches side by side; the 1.3 bench on the 1.2 RTL, where it must fail, and with seeds 2 to 17; the locked bench on the 2.0 RTL; the 2.0 register file and header buffer checks; four-state reset on the 1.2, 1.3 and 2.0 RTL; the PN generator's and the reset sweep's benches, each with its failing case; the mask script's and power table's failing inputs; the place stage's gates on the full outline; synthesis and placement of release 2.0 with equivalence, scan shift, early sign-off and the floorplan check with its failing case |
 | `make synth` | netlist in `build/gfc/synth/` |
 | `make place OUTLINE=full` or `narrow` | placed layout in `build/gfc/<outline>/place/` |
 | `make final OUTLINE=full` or `narrow` | routed layout, netlist, SPEF and GDS in `build/gfc/<outline>/final/` |
 | `make views OUTLINE=full` or `narrow` | hand-off views in `build/gfc/<outline>/views/handoff/` |
-| `make signoff` | both revisions of release 1.2 to GDS and their sign-off, the ECO of release 1.3 on both and its sign-off (`SIGNOFF_FLAGS=--release` for a release), every project check on release 1.3, then release 2.0 to GDS, its sign-off and every project check on it, then release 2.1 likewise; it fails at the end unless `gfc_2k` and `gfc_2k_clock` are signed off |
+| `make signoff` | release 2.1.1 to GDS, its sign-off (`SIGNOFF_FLAGS=--release` for a release) and every project check on its RTL, bench and final layout; it fails at the end unless `gfc_2k_clock` is signed off |
 | `make final RELEASE=2.0`, `make views RELEASE=2.0` | release 2.0's layout in `build/gfc-2k/2k/`, and its hand-off views |
-| `make final RELEASE=2.1`, `make views RELEASE=2.1` | release 2.1's layout in `build/gfc-2k-clock/2k/`, and its hand-off views |
-| `make check-abstract-pins-2k`, `make hold-pairs RELEASE=2.1`, `make clock-parts RELEASE=2.1` | 2.1's abstract pins against 2.0.1's; the flow's and sign-off's hold per endpoint; the parts of the mean `clk_smp` arrival (`PARTS_CORNER`, `IDEAL_PIN=1`) |
+| `make final RELEASE=2.1`, `make views RELEASE=2.1` | release 2.1.1's layout in `build/gfc-2k-clock/2k/`, and its hand-off views |
+| `make check-pn-gen`, `make check-bridge-reset`, `make check-macro-slew RELEASE=2.1` | the PN chips of all three modes against GB 20600-2006; register transfers cut by `rst_smp_n`; the SRAM address and mask pins' slew at every corner; each with a `-fails` target that must fail |
+| `make check-abstract-pins-2k`, `make hold-pairs RELEASE=2.1`, `make clock-parts RELEASE=2.1` | 2.1.1's abstract pins against 2.0.1's; the flow's and sign-off's hold per endpoint; the parts of the mean `clk_smp` arrival (`PARTS_CORNER`, `IDEAL_PIN=1`) |
 | `make check-floorplan RELEASE=2.1`, `make check-root-row-fails` | the floorplan check with the clock root row, and its failing case |
 | `make doc-images RELEASE=2.1` | the layout pictures of a release into `doc/images/` |
 | `make check-pins-2k`, `make check-capture-2k`, `make check-locked-bench-2k`, `make check-seeds` | 2.0 pin edges and order against release 1.3; the header buffer's unit bench; the locked bench on the 2.0 RTL; the 1.3 bench with other seeds |
@@ -523,13 +638,13 @@ listed with their versions in [tools/README.rst](tools/README.rst).
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL of release 1.2, one module per file |
-| `tb/` | self-checking testbench and bit-exact reference model of release 1.1, locked |
+| `rtl/` | SystemVerilog RTL, one module per file, with release 2.1.1's repairs; `rtl/gfc_2k/` holds release 2.0's own files |
+| `tb/` | self-checking testbench and bit-exact reference model, locked |
 | `eco/` | release 1.3: RTL and bench patches, the design file that names their copies, and the sums of release 1.2's DEFs |
 | `constraints/` | SDC by mode (`func`, `shift`) and for the layout flow |
 | `flow/` | floorplan, power grid, scan, placement, spare, clock tree, routing and report scripts |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
-| `checks/` | the project's own checks (reset, scan shift, power table, power and IR limits, abstract pins) and the landing targets |
-| `signoff/` | sign-off configurations of both revisions of releases 1.2 and 1.3 and of releases 2.0.1 (`gfc_2k`) and 2.1 (`gfc_2k_clock`), and the locked limits; `pending` lists what is still missed |
+| `checks/` | the project's own checks (reset, scan shift, PN generator, register transfers in reset, power table, power and IR limits, abstract pins) and the landing targets |
+| `signoff/` | sign-off configurations of both revisions of releases 1.2 and 1.3, of release 2.0.1 (`gfc_2k`) and of releases 2.1 and 2.1.1 (`gfc_2k_clock`), and the locked limits; `pending` lists what is still missed |
 | `doc/` | specification (`plan.rst`), interface, layout, design review, integration, spare lists |
 | `runs/` | table and records of the runs that decided something, and the power tables |
