@@ -778,3 +778,18 @@ The seed runs of ``make check-seeds`` found two more.
   of 3,326 in one and 2,830 in the other). The seed runs therefore play
   other stimulus than the sign-off's, and the locked bench is left as it
   is.
+
+The checks of release 2.1.1's repairs leave the following untested.
+
+- ``make check-pn-gen`` holds the generators to chips computed from each
+  polynomial in the register form of ``plan.rst`` section 6.1, from start
+  states of its own choosing. The header start phases that GB 20600-2006
+  lists for PN945 are not typed in, and which end of the register gives
+  the chip rests on that register form.
+- ``make check-bridge-reset`` sweeps the assertion of ``rst_smp_n`` in
+  3 ns steps, with its release at a random time and never on a ``clk_reg``
+  edge. It reads ``GAIN_Q`` only, with no sample traffic and no
+  ``test_mode``, and does not play a host that keeps ``reg_req`` high for
+  its next transfer, a reset of ``rst_reg_n`` during a transfer, or the
+  netlist. A write carried out twice with the same value and one
+  ``reg_ack`` cannot be seen at the ports.
