@@ -122,9 +122,8 @@ repairs (section Releases at their own commits).
   `clk_reg` is reset by either reset through a synchronizer of its own,
   so `reg_ack` stays low while `rst_smp_n` is low, and a transfer that
   the reset cuts is carried out and acknowledged once after the release
-  (`doc/interface.rst` section 5, design review DR-4). Before, a reset
-  during the acknowledge gave `reg_ack` in reset and the write lost or
-  done twice. `make check-bridge-reset` sweeps `rst_smp_n` across a
+  (`doc/interface.rst` section 5, design review DR-4). `make
+  check-bridge-reset` sweeps `rst_smp_n` across a
   write's and a read's handshake in 3 ns steps with random clock phases,
   and fails on the RTL without the repair (`make
   check-bridge-reset-fails`).
@@ -135,12 +134,11 @@ repairs (section Releases at their own commits).
   1.5 ns, and `make check-macro-slew` holds them to 0.5 ns at ss, tt and
   ff on the final layout: the worst is 0.325 ns at ss
   (`signoff/pending`, `macro_pin_slew`, a `tool:` row).
-- Layout: the placement starts anew from the repaired netlist. Release
-  2.1's flow left 0.26 ns of skew and +0.498 ns of setup there, since
-  its balancing on the first global routes delayed the branches that
-  routing then made the latest. Release 2.1.1 drops that balancing and
-  has repair aim at 1.0 ns of setup slack, which takes 139 cells (R33,
-  `runs/r33_repair_layout.rst`, `doc/floorplan.rst` section 16.7).
+- Layout: the placement starts anew from the repaired netlist. The flow
+  builds release 2.1's tree without its balancing on the first global
+  routes, and its repair aims at 1.0 ns of setup slack, which takes 139
+  cells (`doc/floorplan.rst` section 16.7, trials in R33,
+  `runs/r33_repair_layout.rst`).
 
 Run R34 (`runs/r34_repair_signoff.rst`), `signoff run
 signoff/gfc_2k_clock.toml --record` on the layout of commit 02a92e6 (final
@@ -595,7 +593,8 @@ Open:
   trip and alarm nets (`doc/floorplan.rst` section 14.2), so their
   netlists differ in those two cells.
 - The limits of the design listed in `doc/design_review.rst` section 8
-  (held-chip coupling, PN595 leakage, pulse table range).
+  (held-chip coupling, PN595 leakage, pulse table range), and what the
+  checks of release 2.1.1's repairs leave untested there.
 - The bench's weak points for the residual alarm, listed in
   `runs/r08_eco.rst`: the interrupt is not checked to the cycle, and a
   limit raised exactly at the loading edge is not tested.
