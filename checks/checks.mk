@@ -377,14 +377,15 @@ SIGNOFF_2K_JOBS ?= 14
 
 # Release 2.1.1: release 2.0's RTL, with the repairs, and release 2.1's
 # clock tree. Its layout, sign-off and the project's checks on the RTL and
-# bench and on the final netlist. The pin order against release 1.3
+# bench and on the final netlist. The bench that design_2k.json names is
+# the release 1.3 bench, which eco-sources writes below build/gfc-eco. The pin order against release 1.3
 # (check-pins-2k) needs release 1.3's layout, which is not built here;
 # check-abstract-pins-2k holds every pin shape to release 2.0.1's, whose
 # order that check passed.
 FINAL_2K_CLOCK = build/gfc-2k-clock/2k/final
 
 .PHONY: signoff-2k-clock
-signoff-2k-clock:
+signoff-2k-clock: eco-sources
 	$(MAKE) --no-print-directory synth RELEASE=2.1
 	$(MAKE) --no-print-directory final RELEASE=2.1
 	$(MAKE) --no-print-directory check-power-sources-2k-clock
