@@ -73,6 +73,7 @@ R33a  scratch / a4b102294e9b  final  +0.318    0.000     +0.054     10        0 
 R33b  scratch / a4b102294e9b  final  +0.497    0.000     +0.054     17        0    419,044     r33_repair_layout
 R33d  02a92e6 / a4b102294e9b  final  +1.116    0.000     +0.054     12        0    421,950     r33_repair_layout
 R34   60bbca4 / a4b102294e9b  final  +1.314    0.000     +0.050     12        0    421,950     r34_repair_signoff
+R36   5759536 / a4b102294e9b  final  +1.314    0.000     +0.050     12        0    421,950     r35_release
 ====  ======================  =====  ========  ========  =========  ========  ===  ==========  ===================
 
 R27a to R27d are the whole-flow trials F1, F9, F14 and F16 of
@@ -84,3 +85,5 @@ row (``r30_2k_clock_signoff.rst``). R31 and R32, the release runs of 2.1,
 give release 2.1's sign-off figures (``r31_release.rst``). R33a, R33b and
 R33d are release 2.1.1's layout trials L1, A and D with the flow's own
 final figures, and R34 is its sign-off (``r34_repair_signoff.rst``).
+R35, its first release run, stopped before any figure of its own and has
+no row; R36 gives release 2.1.1's sign-off figures (``r35_release.rst``).

@@ -104,6 +104,6 @@ The worst hold at ff_n40C_1v95 is again the register port's input path,
 3. Not checked
 ==============
 
-The release run of 2.1.1 is R35 (``r35_release.rst``). The SRAM pins'
+The release run of 2.1.1 is R36 (``r35_release.rst``). The SRAM pins'
 0.5 ns is the project's check, not sign-off's (``signoff/pending``,
 ``macro_pin_slew``).

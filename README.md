@@ -36,7 +36,8 @@ Release 2.1.1 is release 2.1 with three repairs, laid out once more: PN945
 headers stepped with GB 20600-2006's PN511 generator, a register port that
 acknowledges nothing while `rst_smp_n` is low, and SRAM address and mask
 pins held to 0.5 ns. It was signed off in run R34 (`SIGNOFF PASS
-gfc_2k_clock`, layout of commit 02a92e6, the same as commit 60bbca4's).
+gfc_2k_clock`, layout of commit 02a92e6, the same as commit 60bbca4's),
+and its release run R36 at release commit 5759536 exited 0.
 It is the only release that carries the repairs; releases 1.0 to 2.1 are
 built at their own commits (section Releases at their own commits).
 Global routing leaves 12 edges over, and sign-off's timer cannot hold the
@@ -108,7 +109,8 @@ Release 2.1.1 is release 2.1 with three repairs, laid out once more with
 release 2.1's outline, macros, pins and clock tree. It is built by `make
 final RELEASE=2.1` below `build/gfc-2k-clock/` and signed off with
 `signoff/gfc_2k_clock.toml`. It is the only release that carries the
-repairs (section Releases at their own commits).
+repairs (section Releases at their own commits). Release 2.1.1 is commit
+5759536; later commits change only records, documents and this README.
 
 - PN945 headers: the mode-3 generator steps GB 20600-2006's PN511,
   1 + x^2 + x^7 + x^8 + x^9 (`doc/plan.rst` section 6.1). Releases up to
@@ -153,6 +155,15 @@ edges one track over, against 4 (`signoff/pending`). The hand-off views
 give release 2.1.1's clock arcs (`doc/integration.rst` section 11):
 `clk_smp` 3.102 to 3.346 ns at ss from an ideal edge, and `clk_reg` 0.51 ns
 earlier than release 2.1's.
+
+The release run R36 (`runs/r35_release.rst`), a clean checkout of 5759536
+with an empty build folder running `make signoff SIGNOFF_FLAGS=--release`,
+exited 0 after 51 minutes: R34's DEF, `SIGNOFF PASS gfc_2k_clock: 30
+passed` with the record check, and every project check on release
+2.1.1's RTL, bench and final layout, each with its failing case. The
+first release run, R35 at 919ae3e, stopped because the release target no
+longer wrote the bench sources that the sign-off reads; commit 5759536
+writes them.
 
 ![Routed block of release 2.1.1](doc/images/gfc_2k_repair_route_small.png)
 
@@ -462,7 +473,7 @@ Releases 1.0 to 2.1 do not carry the repairs: their mode-3 generator is
 | 1.3 | c0d414a | the same at c0d414a, with the metal ECO stage `flow/eco.tcl` | R18 | fails: 6 of 7 |
 | 2.0.1 | c7793fb | the same at c7793fb, with the clock ECO stage `flow/clock_eco.tcl` | R26 | fails: `tb/gfc_model.sv` |
 | 2.1 | 62b9bed | the same at 62b9bed | R32 | fails: `tb/gfc_model.sv` |
-| 2.1.1 | see section Release 2.1.1 | `make signoff SIGNOFF_FLAGS=--release` on main | R35 | passes |
+| 2.1.1 | 5759536 | `make signoff SIGNOFF_FLAGS=--release` | R36 | passes |
 
 `signoff lock` was run in a checkout of each commit beside the lock. The
 lock now holds the reference model with GB 20600-2006's PN945 generator,
@@ -546,7 +557,8 @@ Closed:
   (0.325 ns at ss); ten port behaviours written into the interface and
   plan; release 2.1's targets met on the new layout but the overflow;
   sign-off R34 with every check passed; hand-off views with the 2.1.1
-  arcs (`doc/integration.rst` section 11).
+  arcs (`doc/integration.rst` section 11); the release run R36 with every
+  project check.
 
 Open:
 - Release 2.1.1: global routing leaves 12 gcell edges one track over the
