@@ -125,10 +125,9 @@ repairs (section Releases at their own commits). Release 2.1.1 is commit
   so `reg_ack` stays low while `rst_smp_n` is low, and a transfer that
   the reset cuts is carried out and acknowledged once after the release
   (`doc/interface.rst` section 5, design review DR-4). `make
-  check-bridge-reset` sweeps `rst_smp_n` across a
-  write's and a read's handshake in 3 ns steps with random clock phases,
-  and fails on the RTL without the repair (`make
-  check-bridge-reset-fails`).
+  check-bridge-reset` sweeps `rst_smp_n` across a write's and a read's
+  handshake in 3 ns steps with random clock phases, and fails on the RTL
+  without the repair (`make check-bridge-reset-fails`).
 - SRAM address and mask pins: held to 0.5 ns, the macro library's limit
   on its other pins, in place of the design's 1.5 ns. Sign-off's timer
   takes no limit on a pin (a pin-level `set_max_transition` stops it with
@@ -160,10 +159,9 @@ The release run R36 (`runs/r35_release.rst`), a clean checkout of 5759536
 with an empty build folder running `make signoff SIGNOFF_FLAGS=--release`,
 exited 0 after 51 minutes: R34's DEF, `SIGNOFF PASS gfc_2k_clock: 30
 passed` with the record check, and every project check on release
-2.1.1's RTL, bench and final layout, each with its failing case. The
-first release run, R35 at 919ae3e, stopped because the release target no
-longer wrote the bench sources that the sign-off reads; commit 5759536
-writes them.
+2.1.1's RTL, bench and final layout, each with its failing case. An
+earlier release run, R35, stopped on a release target that left out the
+bench sources, which commit 5759536 writes.
 
 ![Routed block of release 2.1.1](doc/images/gfc_2k_repair_route_small.png)
 
